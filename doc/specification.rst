@@ -1,0 +1,598 @@
+=============================
+Quillwort-RFIB specification
+=============================
+
+Quillwort-RFIB removes impulsive interference from the filterbank output of
+the pulsar-search chip and normalizes what is left. The band is 4 GHz wide,
+dual polarization, in 1,024 channels. Every cycle of the 1.0 GHz core clock
+the block takes four channels of X and Y power, so one spectrum arrives in
+256 cycles. For every channel and polarization the block learns a median and
+a MAD from a running 32-bin histogram, scales each sample by them, and clips
+or zeroes the samples that lie beyond a set multiple of the MAD. The top then
+adds X and Y, removes each spectrum's mean over all channels (zero-DM), flags
+broadband bursts and sends four 8-bit channels a cycle to the dedisperser.
+
+The block is four identical lane partitions (``rfib_lane``, instances
+``u_lane0`` to ``u_lane3``) and a top (``rfib``), in ASAP7. Lane k takes
+channels 4m+k, where m is the beat index within the spectrum. This document
+is the reference for the RTL, the Python model in ``model/`` and the
+testbench. Where a figure is given here it is exact, and the model follows it
+bit for bit.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   s_axis (west) -> stream_in -> u_lane0..3 -> zero_dm -> spectrum_buffer
+                                                 |              |
+                                           burst_detect ---> stream_out -> m_axis (east)
+
+   ring_in (north) -> ring_node -> config_sync -> core configuration
+                          ^------- status_sync <- core status
+
+Input stream
+============
+
+The input is a valid-only AXI4-Stream. There is no TREADY, so the block must
+take a beat in every cycle in which ``s_axis_tvalid`` is high.
+
+.. list-table:: Input beat
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``s_axis_tdata[32k+15:32k]``
+     - X power of channel 4m+k, unsigned 16 bits
+   * - ``s_axis_tdata[32k+31:32k+16]``
+     - Y power of channel 4m+k, unsigned 16 bits
+   * - ``s_axis_tlast``
+     - high on beat m = 255, the last of a spectrum
+
+Beats of one spectrum are normally sent back to back. Gaps (cycles with
+``s_axis_tvalid`` low) are allowed anywhere, inside or between spectra. A gap
+inside a spectrum delays that spectrum's output by its length. A gap between
+spectra costs nothing.
+
+Beat alignment
+--------------
+
+``stream_in`` counts beats with an 8-bit counter m. A beat is consistent when
+``s_axis_tlast`` is high exactly when m = 255. On an inconsistent beat:
+
+1. the beat is discarded and the alignment error count (status register
+   ``ALIGN_ERRORS``) is incremented,
+2. the spectrum in progress is dropped: beats already taken still update the
+   histograms and any refresh already started in it completes, but nothing of
+   that spectrum reaches ``m_axis``,
+3. the epoch spectrum counter s advances by one, as at the end of a spectrum,
+4. every later beat is ignored up to and including the next beat with
+   ``s_axis_tlast`` high, and the beat after that is beat 0.
+
+Waiting for a full tlast after the error keeps the refresh schedule safe. A
+refresh started at beat j of the broken spectrum has at least 256 cycles
+before beat j of the next accepted spectrum can reach the same histogram.
+
+Start-up
+--------
+
+After ``rst_n`` is released the core clears every histogram and state word in
+an initialization sweep of 512 cycles. Input beats are ignored during the
+sweep and up to and including the first beat with ``s_axis_tlast`` high after
+it. The beat after that is beat 0 of spectrum 0 of the first epoch. Status bit
+``READY`` is high from then on.
+
+Epochs and the refresh schedule
+===============================
+
+An epoch is E spectra, where E is the ``EPOCH_LENGTH`` register (reset 4,096,
+at least 512). The core keeps the spectrum index s within the epoch. s is 0
+in the first spectrum after start-up and advances at every spectrum end
+(``s_axis_tlast``) and at every dropped spectrum. When s+1 would reach E, s
+returns to 0 instead. E is read at that moment, so a new epoch length takes
+effect at the next spectrum end.
+
+In spectrum s of an epoch, for s < 256, every lane refreshes its lane channel
+j = s, both polarizations. The refresh starts after beat j has been binned,
+counted and normalized with the old state, so beat j's sample is part of the
+histogram that the refresh reads. The new state and histogram are in place
+before beat j of the next spectrum, which uses them. Spectra 256 to E-1 of an
+epoch refresh nothing. With E below 512, the refresh of channel 255 and that
+of the next epoch's channel 0 would share one spectrum, hence the floor.
+
+A refresh takes at most 240 cycles at any value of ``SEARCH_BINS``, counted
+from the cycle that beat j is taken by the lane. The result does not depend
+on ``SEARCH_BINS``, which sets only the cycles that the search takes.
+
+Lane
+====
+
+Each lane sees one channel per beat. Lane channel j (0 to 255) is beat j of
+the spectrum.
+
+Histogram
+---------
+
+For every lane channel j and polarization p (0 for X, 1 for Y) the lane keeps
+32 bins of unsigned 16-bit counts. Counts saturate at 65,535.
+
+The window of a histogram is its origin O (16 bits) and width exponent w
+(0 to 11), so bin b holds samples from O + b·2^w to O + (b+1)·2^w - 1. The
+window always lies inside the 16-bit range: O + 32·2^w ≤ 65,536. A sample x
+is counted in bin
+
+.. code-block:: text
+
+   b = clamp((x - O) >> w, 0, 31)
+
+where x - O is signed. Samples below the window go to bin 0 and samples above
+it to bin 31.
+
+Histogram memory
+^^^^^^^^^^^^^^^^
+
+Each lane has eight ``fakeram_256x128`` macros. Bank number 4p + (j mod 4)
+holds the histograms of polarization p for the channels with that j mod 4.
+A histogram is four 128-bit words at address {j[7:2], b[4:3]}, and bin b is
+in bits [16·b[2:0]+15 : 16·b[2:0]] of its word.
+
+Every bank repeats a four-cycle frame without stopping:
+
+.. list-table:: Bank frame
+   :header-rows: 1
+
+   * - phase
+     - access
+   * - 0
+     - increment read
+   * - 1
+     - maintenance read (refresh, initialization)
+   * - 2
+     - increment write
+   * - 3
+     - maintenance write
+
+A beat reaches its bank at any phase, so each bank holds the increment (word
+address and one-hot bin select) in a holding register for 0 to 3 cycles until
+phase 0. The next increment for the same bank comes at least four cycles
+later. The modify step is one cycle: the read word is registered, the selected
+16-bit field is incremented with saturation and merged into the word, and the
+result is the write data in phase 2. An idle increment slot writes nothing.
+
+Refresh
+-------
+
+A refresh of one histogram, with old window (O, w) and counts c[0..31]:
+
+1. N = sum of c[i]. If N = 0 the state and the histogram stay as they are.
+2. The median bin mb is the smallest b with 2·(c[0] + ... + c[b]) ≥ N.
+3. The distance d is the smallest d ≥ 0 with 2·(sum of c[i] for
+   max(0, mb-d) ≤ i ≤ min(31, mb+d)) ≥ N. The MAD is (d + 1/2)·2^w, so it is
+   never zero.
+4. Lost window. If mb = 0 and O ≠ 0, or mb = 31 and O + 32·2^w ≠ 65,536, the
+   level lies outside the window. The state word returns to its reset value
+   and all 32 counts are cleared. Steps 5 to 7 are skipped.
+5. Median value: med = O + mb·2^w + (2^w >> 1), the centre of the median bin.
+6. New window. Let M2 = (2d+1)·2^w (twice the MAD) and L = floor(log2 M2).
+   w' = clamp(L - 2, 0, 11), so a bin is between a quarter and half a MAD
+   wide. O' = clamp(med - 16·2^w', 0, 65,536 - 32·2^w').
+7. Scale. R = floor(32,768 / (2d+1)), and the MAD exponent is e = w. The
+   reciprocal comes from a sequential divider in the refresh engine.
+8. Rebinning. Each old count is halved (c[i] >> 1) and added, with saturation,
+   to the new bin that holds the old bin's centre:
+
+   .. code-block:: text
+
+      t[i] = clamp((O + i·2^w + (2^w >> 1) - O') >> w', 0, 31)
+      c'[k] = min(65535, sum of (c[i] >> 1) over all i with t[i] = k)
+
+9. The state word {O', w', med, R, e} and the counts c' are written.
+
+A channel with no lasting level change settles in a few epochs. For example,
+with the reset window (O = 0, w = 11) and every sample near 1,000, the first
+refresh finds mb = 0, which is not a lost window because O = 0, d = 0, so
+w' = 9 and O' = 0. The next finds mb = 1 and narrows to w' = 7, and so on.
+A lasting step outside the window is caught by step 4 at the next refresh, and
+the refresh after that measures it with the full-range window.
+
+State memory
+------------
+
+Each lane has four ``fakeregfile_128x64`` macros (one read port, one write
+port). Macro (p, j[0]) holds the state of polarization p for the channels
+with that parity, at address j[7:1], so each macro is read every other beat.
+
+.. list-table:: State word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+   * - [15:0]
+     - O, window origin
+     - 0
+   * - [19:16]
+     - w, width exponent (0 to 11)
+     - 11
+   * - [35:20]
+     - med, median
+     - 0
+   * - [51:36]
+     - R, reciprocal of the MAD
+     - 32,768
+   * - [55:52]
+     - e, MAD exponent (0 to 11)
+     - 5
+   * - [63:56]
+     - zero
+     - 0
+
+The reset word gives z = 16·x / 16, so a sample passes unscaled (a MAD of 16)
+until its channel's first refresh. Every beat reads its channel's word, and a
+refresh writes it. By the schedule a state read and the write of the same word
+never fall in one cycle, and an increment and a refresh never touch one
+histogram word in one frame. Assertions in ``hist_bank`` and ``state_store``
+check both.
+
+Normalizer
+----------
+
+For each sample x with state {med, R, e}:
+
+.. code-block:: text
+
+   diff = x - med                          17-bit signed
+   prod = diff · R                         33-bit signed
+   z    = (prod + 2^(9+e)) >>> (10 + e)    z in units of MAD/16
+
+so z = 16·(x - med)/MAD, rounded half up. With the clip level K
+(``CLIP_LEVEL``, units of MAD/16):
+
+* |z| ≤ K: the output is z, flag low.
+* |z| > K: the flag is high, and the output is sign(z)·K (clip mode) or 0
+  (zero mode, ``CONTROL.ZERO_MODE``).
+
+The lane output is 12-bit two's complement. Since |output| ≤ K ≤ 2,047 it
+never overflows.
+
+Lane ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, already synchronized by the top, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - beat valid
+   * - ``in_beat``
+     - in
+     - 8
+     - lane channel j
+   * - ``in_x``, ``in_y``
+     - in
+     - 16 each
+     - X and Y power
+   * - ``in_refresh``
+     - in
+     - 1
+     - refresh channel j after this beat
+   * - ``cfg_clip_level``
+     - in
+     - 11
+     - K
+   * - ``cfg_zero_mode``
+     - in
+     - 1
+     - zero instead of clip
+   * - ``out_valid``
+     - out
+     - 1
+     - result valid
+   * - ``out_x``, ``out_y``
+     - out
+     - 12 each
+     - normalized X and Y
+   * - ``out_x_flag``, ``out_y_flag``
+     - out
+     - 1 each
+     - clipped or zeroed
+   * - ``out_ready``
+     - out
+     - 1
+     - initialization sweep done
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - shift enable and test mode, not registered in the lane
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - four scan chains
+
+The result of the beat presented at ``in_*`` in cycle t is at ``out_*`` in
+cycle t+7 (parameter ``LATENCY``). ``in_valid`` is low and ``in_refresh`` is
+ignored until ``out_ready`` is high. Every data port is registered inside the
+lane.
+
+Top
+===
+
+Zero-DM and output
+------------------
+
+The top adds the two lane outputs of each channel, v = zx + zy (13-bit
+signed), and the clip flag of the channel, f = flag_x | flag_y. For each
+spectrum:
+
+.. code-block:: text
+
+   total = sum of v over the 1,024 channels      23-bit signed
+   mean  = (total + 512) >>> 10                  14-bit signed
+   y     = v - mean
+   out   = sat8((y · G + 16) >>> 5)              G = OUTPUT_GAIN, units of 1/32
+
+sat8 limits to -128..127. The burst flag of the spectrum is
+
+.. code-block:: text
+
+   burst = (|mean| > BURST_MEAN) or (number of channels with f = 1 > BURST_COUNT)
+
+and every output beat of that spectrum carries it.
+
+.. list-table:: Output beat
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``m_axis_tdata[8k+7:8k]``
+     - out of channel 4m+k, two's complement
+   * - ``m_axis_tuser[k]``
+     - f of channel 4m+k
+   * - ``m_axis_tuser[4]``
+     - burst flag of the spectrum
+   * - ``m_axis_tlast``
+     - high on beat m = 255
+
+Spectrum buffer
+---------------
+
+The mean is known only after the last beat, so each spectrum waits in one of
+three ``fakeram_256x64`` macros. Word m holds four 16-bit fields, one a slot,
+of v in bits [14:0] and f in bit 15. Spectrum n is written while n-1 is read
+out, and the third buffer takes spectrum n+1, which starts before the readout
+of n-1 ends. A dropped spectrum's buffer is reused by the next spectrum.
+Output order is input order.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - west register, crossing register
+     - 2
+   * - lane, input to output
+     - 7
+   * - crossing register with X+Y
+     - 1
+   * - rest of the spectrum after beat 0
+     - 255
+   * - adder tree and accumulator to the mean
+     - 3
+   * - buffer read, subtract, gain, saturate, output register
+     - 6
+   * - total for every beat, with no gap inside the spectrum
+     - 274
+
+The limit is 280 cycles, which the dedisperser's time stamps assume. The
+testbench measures the worst beat of every run.
+
+Ring and registers
+==================
+
+The register ring runs on ``ring_clk`` (100 MHz), asynchronous to ``clk``.
+Bytes move with ``ring_in_valid`` and ``ring_out_valid``. A frame is four
+bytes in consecutive valid cycles, and the byte count restarts whenever
+``ring_in_valid`` is low.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - [7] write, [6] acknowledge, [5:4] reserved, [3:0] node number
+   * - 1
+     - register address
+   * - 2
+     - data [15:8]
+   * - 3
+     - data [7:0]
+
+``ring_node`` passes every frame on with a delay of four ``ring_clk`` cycles.
+A frame whose node number equals the parameter ``NODE_ID`` (1), whose
+acknowledge bit is low, and whose address is in the map below, is executed:
+a write updates the register (writes to read-only registers are ignored), a
+read replaces bytes 2 and 3 with the register, and the acknowledge bit is set
+in both cases. Any other frame passes unchanged.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5246
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ZERO_MODE``
+   * - 0x02
+     - ``CLIP_LEVEL``
+     - RW
+     - 96
+     - [10:0] K, units of MAD/16
+   * - 0x03
+     - ``EPOCH_LENGTH``
+     - RW
+     - 4,096
+     - [15:0] E, a write below 512 stores 512
+   * - 0x04
+     - ``OUTPUT_GAIN``
+     - RW
+     - 8
+     - [7:0] G, units of 1/32
+   * - 0x05
+     - ``BURST_MEAN``
+     - RW
+     - 48
+     - [12:0] mean threshold
+   * - 0x06
+     - ``BURST_COUNT``
+     - RW
+     - 256
+     - [10:0] clipped-channel threshold
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``READY``, [1] ``CONFIG_VALID``
+   * - 0x11
+     - ``SPECTRA``
+     - RO
+     - 0
+     - spectra sent, modulo 65,536
+   * - 0x12
+     - ``BURSTS``
+     - RO
+     - 0
+     - spectra with the burst flag, modulo 65,536
+   * - 0x13
+     - ``ALIGN_ERRORS``
+     - RO
+     - 0
+     - alignment errors, saturating at 65,535
+   * - 0x14
+     - ``EPOCHS``
+     - RO
+     - 0
+     - epochs started, modulo 65,536
+
+Unused bits read as 0. Reserved bits [5:4] of byte 0 pass unchanged.
+
+Clock-domain crossings
+======================
+
+The ``clk`` and ``ring_clk`` domains meet only in ``config_sync`` and
+``status_sync``, each a four-phase handshake whose request and acknowledge
+pass through two-flop synchronizers (``bit_sync``).
+
+Configuration. The ring domain keeps the registers and a transfer bank. When
+a register has been written, or the core's synchronized ``CONFIG_VALID`` is
+low, and no transfer is in progress, the ring loads the bank and raises the
+request. The core captures the whole bank when the synchronized request is
+high and its acknowledge is low, raises the acknowledge and sets
+``CONFIG_VALID``. The ring lowers the request on the synchronized acknowledge,
+and the core lowers the acknowledge on the synchronized request's fall. The
+bank stays unchanged while the request is high.
+
+A captured configuration takes effect in the core at the next beat 0. A
+register write therefore reaches the output stream from the first spectrum
+that starts at least 100 ns after the frame's last byte enters ``ring_in``.
+``EPOCH_LENGTH`` is read at spectrum ends as above.
+
+Status. The core keeps a status bank with no reset. When no status transfer is
+in progress (request low and synchronized acknowledge low) it loads the bank
+from its counters and raises the request, and the ring captures the bank
+into its read-only registers in the same four-phase way. The status registers
+therefore lag the core by at most 100 ns.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-flop ``reset_sync`` in their own domain. ASAP7 scan
+flops have no asynchronous reset, so every other flop uses the synchronized
+reset synchronously, and each ``clock_gate`` ORs its domain's synchronized
+reset into its enable, so that flops behind a closed gate still see it.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect in its own domain
+     - seen by the other domain
+   * - ``rst_n``
+     - 100 ns, with both clocks running
+     - pipelines, counters and configuration copy cleared, ``m_axis_tvalid``
+       low, input ignored until the sweep is over and a ``s_axis_tlast`` has
+       passed, histograms and state cleared by the sweep
+     - ``CONFIG_VALID`` falls, so the ring sends the whole configuration
+       again; the status registers keep their last values until the core
+       sends new ones
+   * - ``ring_rst_n``
+     - 60 ns, with both clocks running
+     - registers return to their reset values, ``ring_out_valid`` low, the
+       ring input is ignored
+     - the core keeps running on its configuration until the ring sends the
+       reset values, within 100 ns after the release
+
+The ``rst_n`` minimum covers the synchronizer (two ``clk`` cycles), the clock
+gate's latch (one cycle), and the status handshake: a ring capture of the
+status bank in flight must end, and the ring's acknowledge must fall, before
+the core may load the bank again. That takes at most five ``ring_clk`` cycles
+after the core's request falls. The ``ring_rst_n`` minimum covers the
+synchronizer and the latch (three ``ring_clk`` cycles) and the core's side of
+both handshakes, which clears in four ``clk`` cycles. No port accepts a
+transfer while the logic behind it is in reset.
+
+Clocks, scan and gating
+=======================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - ``clk``
+     - 1.0 GHz, the 8.0 GS/s ADC clock divided by eight outside the block
+     - 100 MHz
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+
+``scan_mode`` bypasses the reset synchronizers and holds every clock gate
+open through its test enable, which is ``scan_en``. Chains are stitched by
+location after placement, one clock a chain: four in each lane, two core
+chains and one ring chain at the top (``scan_in[18:0]``, ``scan_out[18:0]``,
+lane k on bits [4k+3:4k], the top's core chains on 16 and 17, the ring chain
+on 18). Synchronizer flops stay out of the chains. ``scan_en`` and
+``scan_mode`` are plain nets at the lane boundary, timed in ``shift`` and held
+by case analysis in ``func``.
+
+Clock gates (``clock_gate``, an ``ICGx1_ASAP7_75t_R`` wrapper) are used on the
+refresh engine, the ring register file and the output path.
