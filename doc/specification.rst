@@ -66,12 +66,17 @@ Beat alignment
    histograms and any refresh already started in it completes, but nothing of
    that spectrum reaches ``m_axis``,
 3. the epoch spectrum counter s advances by one, as at the end of a spectrum,
-4. every later beat is ignored up to and including the next beat with
-   ``s_axis_tlast`` high, and the beat after that is beat 0.
+4. every later beat is ignored up to and including the first beat with
+   ``s_axis_tlast`` high that arrives at least 256 cycles after the beat that
+   started the most recent refresh (beat j of a spectrum with s = j), and the
+   beat after that is beat 0.
 
-Waiting for a full tlast after the error keeps the refresh schedule safe. A
-refresh started at beat j of the broken spectrum has at least 256 cycles
-before beat j of the next accepted spectrum can reach the same histogram.
+The 256-cycle rule keeps the refresh schedule safe. A refresh started at beat
+j of the broken spectrum may run for 240 cycles, and beat j of the next
+accepted spectrum must not reach its histogram before it ends. For example,
+if beat 0 starts the refresh of channel 0, beat 1 carries an early tlast and
+beat 2 carries another tlast, the tlast on beat 2 does not end the
+resynchronization, and the block waits for a later one.
 
 Start-up
 --------
@@ -501,6 +506,12 @@ in both cases. Any other frame passes unchanged.
      - epochs started, modulo 65,536
 
 Unused bits read as 0. Reserved bits [5:4] of byte 0 pass unchanged.
+
+While the ring domain is in reset, which lasts until two ``ring_clk`` cycles
+after ``ring_rst_n`` rises, ``ring_out_valid`` is low and ``ring_in`` is
+ignored. The byte count starts at the first valid byte after that, so a frame
+cut by the release arrives as a short frame, which is passed on unchanged and
+not executed.
 
 Clock-domain crossings
 ======================
