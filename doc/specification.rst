@@ -34,20 +34,9 @@ Data flow
 Input stream
 ============
 
-The input is a valid-only AXI4-Stream. There is no TREADY, so the block must
-take a beat in every cycle in which ``s_axis_tvalid`` is high.
-
-.. list-table:: Input beat
-   :header-rows: 1
-
-   * - bits
-     - content
-   * - ``s_axis_tdata[32k+15:32k]``
-     - X power of channel 4m+k, unsigned 16 bits
-   * - ``s_axis_tdata[32k+31:32k+16]``
-     - Y power of channel 4m+k, unsigned 16 bits
-   * - ``s_axis_tlast``
-     - high on beat m = 255, the last of a spectrum
+The input is a valid-only AXI4-Stream, with X and Y power of four channels a
+beat (:doc:`interface` gives the ports and bit fields). There is no TREADY, so
+the block must take a beat in every cycle in which ``s_axis_tvalid`` is high.
 
 Beats of one spectrum are normally sent back to back. Gaps (cycles with
 ``s_axis_tvalid`` low) are allowed anywhere, inside or between spectra. A gap
@@ -357,19 +346,7 @@ sat8 limits to -128..127. The burst flag of the spectrum is
 
 and every output beat of that spectrum carries it.
 
-.. list-table:: Output beat
-   :header-rows: 1
-
-   * - bits
-     - content
-   * - ``m_axis_tdata[8k+7:8k]``
-     - out of channel 4m+k, two's complement
-   * - ``m_axis_tuser[k]``
-     - f of channel 4m+k
-   * - ``m_axis_tuser[4]``
-     - burst flag of the spectrum
-   * - ``m_axis_tlast``
-     - high on beat m = 255
+The output beat carries four such values and flags, as :doc:`interface` lists.
 
 Spectrum buffer
 ---------------
@@ -404,114 +381,21 @@ Latency
    * - total for every beat, with no gap inside the spectrum
      - 274
 
-The limit is 280 cycles, which the dedisperser's time stamps assume. The
-testbench measures the worst beat of every run.
+The limit is 280 cycles, which the dedisperser's time stamps assume. A beat
+cannot leave before the mean of its spectrum is known, so an idle cycle
+inside the spectrum after a beat delays that beat's output by one cycle. The
+latency of a beat is therefore counted as the cycles from its input to its
+output less the idle cycles inside its spectrum after it, which is 274 for
+every beat. The testbench measures the worst beat of every run this way.
 
 Ring and registers
 ==================
 
 The register ring runs on ``ring_clk`` (100 MHz), asynchronous to ``clk``.
-Bytes move with ``ring_in_valid`` and ``ring_out_valid``. A frame is four
-bytes in consecutive valid cycles, and the byte count restarts whenever
-``ring_in_valid`` is low.
-
-.. list-table:: Ring frame
-   :header-rows: 1
-
-   * - byte
-     - content
-   * - 0
-     - [7] write, [6] acknowledge, [5:4] reserved, [3:0] node number
-   * - 1
-     - register address
-   * - 2
-     - data [15:8]
-   * - 3
-     - data [7:0]
-
-``ring_node`` passes every frame on with a delay of four ``ring_clk`` cycles.
-A frame whose node number equals the parameter ``NODE_ID`` (1), whose
-acknowledge bit is low, and whose address is in the map below, is executed:
-a write updates the register (writes to read-only registers are ignored), a
-read replaces bytes 2 and 3 with the register, and the acknowledge bit is set
-in both cases. Any other frame passes unchanged.
-
-.. list-table:: Registers
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - content
-   * - 0x00
-     - ``ID``
-     - RO
-     - 0x5246
-     - block identifier
-   * - 0x01
-     - ``CONTROL``
-     - RW
-     - 0
-     - [0] ``ZERO_MODE``
-   * - 0x02
-     - ``CLIP_LEVEL``
-     - RW
-     - 96
-     - [10:0] K, units of MAD/16
-   * - 0x03
-     - ``EPOCH_LENGTH``
-     - RW
-     - 4,096
-     - [15:0] E, a write below 512 stores 512
-   * - 0x04
-     - ``OUTPUT_GAIN``
-     - RW
-     - 8
-     - [7:0] G, units of 1/32
-   * - 0x05
-     - ``BURST_MEAN``
-     - RW
-     - 48
-     - [12:0] mean threshold
-   * - 0x06
-     - ``BURST_COUNT``
-     - RW
-     - 256
-     - [10:0] clipped-channel threshold
-   * - 0x10
-     - ``STATUS``
-     - RO
-     - 0
-     - [0] ``READY``, [1] ``CONFIG_VALID``
-   * - 0x11
-     - ``SPECTRA``
-     - RO
-     - 0
-     - spectra sent, modulo 65,536
-   * - 0x12
-     - ``BURSTS``
-     - RO
-     - 0
-     - spectra with the burst flag, modulo 65,536
-   * - 0x13
-     - ``ALIGN_ERRORS``
-     - RO
-     - 0
-     - alignment errors, saturating at 65,535
-   * - 0x14
-     - ``EPOCHS``
-     - RO
-     - 0
-     - epochs started, modulo 65,536
-
-Unused bits read as 0. Reserved bits [5:4] of byte 0 pass unchanged.
-
-While the ring domain is in reset, which lasts until two ``ring_clk`` cycles
-after ``ring_rst_n`` rises, ``ring_out_valid`` is low and ``ring_in`` is
-ignored. The byte count starts at the first valid byte after that, so a frame
-cut by the release arrives as a short frame, which is passed on unchanged and
-not executed.
+``ring_node`` passes every frame on after four ``ring_clk`` cycles and
+executes the frames addressed to it (parameter ``NODE_ID``, 1). The frame
+format, the register map and the behaviour at reset are in
+:doc:`interface`.
 
 Clock-domain crossings
 ======================
@@ -553,29 +437,26 @@ reset into its enable, so that flops behind a closed gate still see it.
    :header-rows: 1
 
    * - reset
-     - minimum low time
      - effect in its own domain
      - seen by the other domain
    * - ``rst_n``
-     - 100 ns, with both clocks running
      - pipelines, counters and configuration copy cleared, ``m_axis_tvalid``
        low, input ignored until the sweep is over and a ``s_axis_tlast`` has
        passed, histograms and state cleared by the sweep
      - ``CONFIG_VALID`` falls, so the ring sends the whole configuration
-       again; the status registers keep their last values until the core
-       sends new ones
+       again. The status registers keep their last values until the core
+       sends new ones.
    * - ``ring_rst_n``
-     - 60 ns, with both clocks running
      - registers return to their reset values, ``ring_out_valid`` low, the
        ring input is ignored
      - the core keeps running on its configuration until the ring sends the
        reset values, within 100 ns after the release
 
-The ``rst_n`` minimum covers the synchronizer (two ``clk`` cycles), the clock
+The minimum low times are in :doc:`interface`. The 100 ns of ``rst_n`` cover the synchronizer (two ``clk`` cycles), the clock
 gate's latch (one cycle), and the status handshake: a ring capture of the
 status bank in flight must end, and the ring's acknowledge must fall, before
 the core may load the bank again. That takes at most five ``ring_clk`` cycles
-after the core's request falls. The ``ring_rst_n`` minimum covers the
+after the core's request falls. The 60 ns of ``ring_rst_n`` cover the
 synchronizer and the latch (three ``ring_clk`` cycles) and the core's side of
 both handshakes, which clears in four ``clk`` cycles. No port accepts a
 transfer while the logic behind it is in reset.

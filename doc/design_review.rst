@@ -1,0 +1,143 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+readers who had no part in writing it. Each finding came with a failing case
+worked through the plan. A second reading of the plan added cases S1 to S4.
+The table keeps each case, the fix that went into the specification, and the
+test or run that covers it. The status column says whether that test or run
+has been done on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The bank frame ran free, so a beat could reach its bank in a
+       maintenance slot, and a gap of 1 to 3 cycles moved every later beat
+       there. The single-port macro then gets two requests in one cycle.
+     - high
+     - A holding register in each bank keeps the increment for 0 to 3 cycles
+       until the increment-read slot.
+     - bench run ``gaps`` (gaps of 1, 2, 3 and 5 cycles, start-up at each
+       frame phase) and the ``hist_bank`` assertion
+     - open
+   * - R2
+     - After one domain's reset the toggle follower and the sender's toggle
+       can agree, so the core runs on reset values while the ring reads back
+       programmed ones, or the reverse.
+     - high
+     - Four-phase handshakes, a whole-bank transfer after either reset, asked
+       for by ``CONFIG_VALID`` from the core and sent by the ring after its
+       own reset.
+     - bench runs ``reset_core`` and ``reset_ring``, each after an odd and
+       an even number of writes
+     - open
+   * - R3
+     - With an epoch of 256 spectra the refreshes of channel 255 and of the
+       next epoch's channel 0 share one spectrum, and one engine cannot do
+       both.
+     - high
+     - ``EPOCH_LENGTH`` has a floor of 512.
+     - short runs at E = 512 across an epoch boundary, with the
+       ``hist_bank`` and ``state_store`` assertions on
+     - open
+   * - R4
+     - The top's column was a 56 um gap between lanes, against a 12 um limit
+       on channels, and a 12 um channel cannot hold the keep-out or the
+       buffer macros.
+     - high
+     - Lanes abut with 12 um channels both ways, and a 46 um south band
+       holds the keep-out, the buffers and the output path.
+     - floorplan check of the placed top
+     - open
+   * - R5
+     - A clip flag reaches the top about 262 cycles before its beat leaves,
+       and the buffer word had no room for it.
+     - medium
+     - Each 16-bit buffer field is a 15-bit X+Y sum and the slot's flag.
+     - bench runs ``clip`` and ``zero`` with clipped samples in every slot,
+       ``m_axis_tuser`` compared on every beat
+     - open
+   * - R6
+     - A synchronously reset flop behind a clock gate whose enable is a write
+       strobe sees no edge during reset, so programmed ring registers survive
+       a ring reset.
+     - medium
+     - ``clock_gate`` ORs the synchronized reset into the enable, and the
+       minimum reset length counts the latch's cycle.
+     - bench run ``reset_ring`` (reset values read back) and the four-state
+       reset simulation
+     - open
+   * - R7
+     - With wide bins the median bin alone can hold half the counts, so the
+       MAD came out zero and the scale infinite. A constant channel does this
+       in every epoch.
+     - medium
+     - The MAD is (d + 1/2) bin widths, never zero.
+     - bench run ``narrow`` (narrow noise and constant channels at 0 and
+       65,535)
+     - open
+   * - R8
+     - A registered ``scan_en`` in the lane would sit in a chain and follow
+       the shift data.
+     - medium
+     - ``scan_en`` and ``scan_mode`` are plain nets at the lane boundary.
+     - scan shift simulation through every chain of the final netlists
+     - open
+   * - R9
+     - The lane's check fed its supplies over all its M7 pins and the top saw
+       current only where its M8 lands, so the M7 run between landings was in
+       neither check.
+     - medium
+     - Top M8 straps every 20 um per rail, and the lane's IR check is fed
+       only at those crossings.
+     - lane ``ir`` check with those sources, top ``ir`` with bump sites
+     - open
+   * - S1
+     - After reset a channel refreshed from one RFI sample narrows its window
+       far from the true level. Later samples fall outside it, and the window
+       never comes back, so the channel stays blanked.
+     - high
+     - Samples outside the window count in the end bins. A median in an end
+       bin that is not at the edge of the 16-bit range returns the state to
+       its reset value and clears the histogram (specification, Refresh
+       step 4).
+     - bench run ``lost``, model tests of the refresh
+     - open
+   * - S2
+     - A filterbank restart in mid-spectrum left every channel misaligned for
+       good, or, with a counter restarted at tlast, broke the refresh
+       schedule.
+     - high
+     - An inconsistent tlast drops the spectrum, counts an alignment error,
+       and input is ignored through the next tlast.
+     - bench run ``align``
+     - open
+   * - S3
+     - The top's IR check named power only for the three buffer macros, while
+       the lanes' current also flows through the top's mesh.
+     - medium
+     - None needed in the limits. The top's power check takes each hardened
+       lane's power from the lane's own sign-off run, which is the sign-off
+       command's default for a hardened block. The top's configuration must
+       not override it.
+     - top ``power`` and ``ir`` checks
+     - open
+   * - S4
+     - A core reset during a status capture by the ring changed the held bank
+       under the capture.
+     - medium
+     - The status bank has no reset, and after a core reset the core reloads
+       it only once the ring's acknowledge has fallen. The ``rst_n`` minimum
+       length covers the capture in flight.
+     - bench run ``reset_core``, with the reset started in each cycle of a
+       status transfer
+     - open

@@ -1,0 +1,313 @@
+================
+Interface of rfib
+================
+
+This is what the dedisperser, the filterbank and the register ring see of
+the block: its ports, the streams on them, the ring frames and registers, the
+resets, and the outcome wherever two requests can meet on one address or
+resource. The arithmetic behind the output values is in the specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - edge
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - 
+     - core clock, 1.0 GHz (100 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - core reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - input beat valid, no TREADY
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - west
+     - ``clk``
+     - slot k in [32k+31:32k], X power of channel 4m+k in the low half, Y in
+       the high half, unsigned
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - last beat of a spectrum (m = 255)
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - output beat valid
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - east
+     - ``clk``
+     - channel 4m+k in [8k+7:8k], two's complement
+   * - ``m_axis_tuser``
+     - out
+     - 5
+     - east
+     - ``clk``
+     - [k] clip flag of channel 4m+k, [4] burst flag of the spectrum
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - last beat of a spectrum
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     - 
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - north
+     - ``ring_clk``
+     - bytes from the previous ring node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - north
+     - ``ring_clk``
+     - bytes to the next ring node
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - 
+     - scan shift enable, low in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - north
+     - 
+     - test mode, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 19 each
+     - north
+     - 
+     - scan chains: lane k on [4k+3:4k], top core chains on 16 and 17, ring
+       chain on 18
+
+Input and output streams
+========================
+
+Both streams are AXI4-Stream without TREADY. The block takes a beat in every
+cycle in which ``s_axis_tvalid`` is high, and the dedisperser must take a
+beat in every cycle in which ``m_axis_tvalid`` is high. ``m_axis_tdata``,
+``m_axis_tuser`` and ``m_axis_tlast`` are only meaningful while
+``m_axis_tvalid`` is high.
+
+A spectrum is 256 beats, with ``s_axis_tlast`` on beat 255. Gaps are allowed
+anywhere. Output beats come in input order, and the 256 output beats of a
+spectrum leave back to back once the spectrum has ended. With a spectrum sent
+back to back, every beat leaves 274 cycles after it entered. An idle cycle
+inside a spectrum delays the outputs of the beats before it by one cycle.
+
+Beat alignment, the start-up wait and the dropping of broken spectra are
+given in the specification (Beat alignment, Start-up). Nothing of a dropped
+spectrum appears at ``m_axis``, and ``ALIGN_ERRORS`` counts the events.
+
+Register ring
+=============
+
+The ring runs on ``ring_clk``. A frame is four bytes in consecutive cycles
+with ``ring_in_valid`` high, and the byte count restarts whenever
+``ring_in_valid`` is low, so frames must be separated by at least one idle
+cycle.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - [7] write, [6] acknowledge, [5:4] reserved, [3:0] node number
+   * - 1
+     - register address
+   * - 2
+     - data [15:8]
+   * - 3
+     - data [7:0]
+
+Every frame leaves at ``ring_out`` four ``ring_clk`` cycles after it came in,
+byte for byte. A frame is executed when its node number is 1, its acknowledge
+bit is low and its address is in the map. A write then updates the register
+(writes to read-only registers are ignored) and a read replaces bytes 2 and 3
+with the register's value. In both cases the acknowledge bit is set in the
+frame that leaves. Any other frame, and any frame shorter than four bytes,
+leaves unchanged.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5246
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ZERO_MODE``, zero clipped samples instead of clipping them
+   * - 0x02
+     - ``CLIP_LEVEL``
+     - RW
+     - 96
+     - [10:0] K, in units of MAD/16
+   * - 0x03
+     - ``EPOCH_LENGTH``
+     - RW
+     - 4,096
+     - [15:0] spectra per epoch, a write below 512 stores 512
+   * - 0x04
+     - ``OUTPUT_GAIN``
+     - RW
+     - 8
+     - [7:0] G, in units of 1/32
+   * - 0x05
+     - ``BURST_MEAN``
+     - RW
+     - 48
+     - [12:0] threshold on the magnitude of the spectrum mean
+   * - 0x06
+     - ``BURST_COUNT``
+     - RW
+     - 256
+     - [10:0] threshold on the number of clipped channels
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``READY``, [1] ``CONFIG_VALID``
+   * - 0x11
+     - ``SPECTRA``
+     - RO
+     - 0
+     - spectra sent, modulo 65,536
+   * - 0x12
+     - ``BURSTS``
+     - RO
+     - 0
+     - spectra sent with the burst flag, modulo 65,536
+   * - 0x13
+     - ``ALIGN_ERRORS``
+     - RO
+     - 0
+     - alignment errors, saturating at 65,535
+   * - 0x14
+     - ``EPOCHS``
+     - RO
+     - 0
+     - epochs started, modulo 65,536
+
+Unused bits read as 0. A write reaches the core within 100 ns of the frame's
+last byte entering ``ring_in`` and takes effect at the next beat 0, so the
+first spectrum that starts 100 ns or more after the write uses it.
+``EPOCH_LENGTH`` is read when a spectrum ends. The status registers follow
+the core with a lag of at most 100 ns.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - seen at the ports
+   * - ``rst_n``
+     - 100 ns, both clocks running
+     - ``m_axis_tvalid`` falls at once and stays low until the first output
+       of the new run. Input beats are ignored through the initialization
+       sweep (512 cycles after release) and the first ``s_axis_tlast`` after
+       it. The ring keeps working, and the core receives the programmed
+       configuration again before the sweep ends. The status registers keep
+       their last values until the core sends new ones.
+   * - ``ring_rst_n``
+     - 60 ns, both clocks running
+     - ``ring_out_valid`` falls at once, and ``ring_in`` is ignored until two
+       ``ring_clk`` cycles after the release. A frame cut by the release
+       leaves as a short frame and is not executed. Registers read back their
+       reset values, and the core runs on those from the next beat 0 after
+       they arrive, within 100 ns of the release. The output stream continues
+       without a gap.
+
+Both resets may be asserted together, in any order, and at any point of a
+transfer between the clocks.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - a histogram word
+     - the increment of a beat and the refresh of its channel
+     - cannot meet. The refresh of channel j starts after beat j's increment
+       and ends before beat j of the next accepted spectrum. Beat j's sample
+       is in the histogram that the refresh reads.
+   * - a histogram bank
+     - an increment and a maintenance access in one cycle
+     - cannot meet. Increments use phases 0 and 2 of the bank frame, and the
+       refresh and the sweep use phases 1 and 3.
+   * - a state word
+     - the read for beat j and the refresh write of channel j
+     - cannot meet. The new state is written before beat j of the next
+       spectrum, which uses it.
+   * - a spectrum buffer
+     - the write of spectrum n and the readout of spectrum n-1
+     - cannot meet. They use different buffers, and a dropped spectrum's
+       buffer is reused by the next spectrum.
+   * - the core's configuration
+     - a ring write while a transfer is in flight
+     - the transfer in flight completes with the bank as it was loaded, and
+       a second transfer carries the new value. The core ends with the last
+       value written.
+   * - one register
+     - two writes in successive frames
+     - the later write wins.
+   * - a status register
+     - a ring read and a status capture in the same ``ring_clk`` cycle
+     - the read returns the value before the capture.
+   * - the input stream
+     - beats during the initialization sweep or before the first tlast
+     - the beats are ignored and never counted as alignment errors.
