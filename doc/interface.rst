@@ -253,15 +253,16 @@ Resets
      - seen at the ports
    * - ``rst_n``
      - 100 ns, both clocks running
-     - ``m_axis_tvalid`` falls at once and stays low until the first output
-       of the new run. Input beats are ignored through the initialization
+     - ``m_axis_tvalid`` falls at the first ``clk`` edge after ``rst_n``
+       falls, and stays low until the first output of the new run. Input beats are ignored through the initialization
        sweep (512 cycles after release) and the first ``s_axis_tlast`` after
        it. The ring keeps working, and the core receives the programmed
        configuration again before the sweep ends. The status registers keep
        their last values until the core sends new ones.
    * - ``ring_rst_n``
      - 60 ns, both clocks running
-     - ``ring_out_valid`` falls at once, and ``ring_in`` is ignored until two
+     - ``ring_out_valid`` falls at the first ``ring_clk`` edge after
+       ``ring_rst_n`` falls, and ``ring_in`` is ignored until two
        ``ring_clk`` cycles after the release. A frame cut by the release
        leaves as a short frame and is not executed. Registers read back their
        reset values, and the core runs on those from the next beat 0 after

@@ -348,8 +348,7 @@ module rfib (
     .out_user      (m_axis_tuser)
   );
 
-  // The port drops as soon as the reset arrives, not at the next clock edge.
-  assign m_axis_tvalid = out_valid && core_rst_n;
+  assign m_axis_tvalid = out_valid;
 
   // Status back to the ring
   logic [15:0] spectra;

@@ -112,7 +112,7 @@ module ring_node #(
     end
   end
 
-  assign ring_out_valid = stage_valid[3] && rst_n;
+  assign ring_out_valid = stage_valid[3];
   assign ring_out_data = stage_data[3];
 
   // Register file
