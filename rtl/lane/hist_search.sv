@@ -72,6 +72,8 @@ module hist_search #(
   logic        read_inflight;
   logic        first_issued;
   logic        second_issued;
+  logic        second_done;
+  logic        fetched;
   logic        writeback_active;
   logic        writeback_pol;
   logic [1:0]  writeback_word;
@@ -90,6 +92,7 @@ module hist_search #(
   logic              setup_median;
   logic              setup_distance;
   logic              search_step;
+  logic              search_pending;
   logic              found;
   logic [4:0]        result;
   logic              window_done;
@@ -97,7 +100,7 @@ module hist_search #(
   logic [15:0]       median;
   logic [15:0]       new_origin;
   logic [3:0]        new_width;
-  logic signed [17:0] position_center;
+  logic signed [17:0] position_centre;
   logic              divider_active;
   logic              divider_done;
   logic [15:0]       quotient;
@@ -134,12 +137,14 @@ module hist_search #(
   logic rebin_ready;
 
   assign out_busy = drain_pending || writeback_active;
-  assign rebin_ready = pol ? !out_busy : second_issued;
+  assign rebin_ready = pol ? !out_busy : second_done;
 
-  // Flags for the first and last cycle of a load or rebinning lap
+  // Flags for the first and last cycle of a load or rebinning lap. Laps start
+  // at phase 1 because each bin count is selected a cycle ahead, and a word
+  // captured at phase 3 must be in place when its first bin is selected.
   logic lap_begin_next;
 
-  assign lap_begin_next = (frame_phase == 2'd3) && (((state == FETCH) && read_inflight) || ((state == REBIN_WAIT) && rebin_ready));
+  assign lap_begin_next = (frame_phase == 2'd0) && (((state == FETCH) && fetched) || ((state == REBIN_WAIT) && rebin_ready));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,7 +164,7 @@ module hist_search #(
       window_start <= 1'b0;
       drain_pending <= 1'b0;
     end else begin
-      window_start <= (state == DISTANCE_DONE);
+      window_start <= (state == DISTANCE_DONE) && !search_pending;
       if (drained) begin
         drain_pending <= 1'b0;
       end
@@ -172,7 +177,7 @@ module hist_search #(
         end
         FETCH: begin
           lap_count <= '0;
-          if (frame_phase == 2'd3 && read_inflight) begin
+          if (lap_begin_next) begin
             state <= LOAD;
           end
         end
@@ -189,7 +194,9 @@ module hist_search #(
           end
         end
         MEDIAN_DONE: begin
-          state <= ALIGN;
+          if (!search_pending) begin
+            state <= ALIGN;
+          end
         end
         ALIGN: begin
           lap_count <= '0;
@@ -204,7 +211,9 @@ module hist_search #(
           end
         end
         DISTANCE_DONE: begin
-          state <= WINDOW;
+          if (!search_pending) begin
+            state <= WINDOW;
+          end
         end
         WINDOW: begin
           if (window_done) begin
@@ -213,7 +222,7 @@ module hist_search #(
         end
         REBIN_WAIT: begin
           lap_count <= '0;
-          if (frame_phase == 2'd3 && rebin_ready) begin
+          if (lap_begin_next) begin
             state <= REBIN;
           end
         end
@@ -287,9 +296,7 @@ module hist_search #(
   end
 
   // Maintenance reads. Word 0 of X is read as soon as the refresh starts, word 0
-  // of Y during the X search, and the other words inside the load laps, which
-  // begin at phase 0 so that each word arrives as the last bin of the one
-  // before it is taken.
+  // of Y during the X search, and the other words inside the load laps.
   logic         read_next;
   logic         read_pol;
   logic [1:0]   read_word;
@@ -303,7 +310,7 @@ module hist_search #(
   logic         load_clk;
 
   assign loading = (state == LOAD) || ((state == REBIN) && !pol);
-  assign lap_read = loading && (lap_count[2:0] == 3'd4) && (lap_count[4:3] != 2'd3);
+  assign lap_read = loading && (lap_count[2:0] == 3'd3) && (lap_count[4:3] != 2'd3);
   assign early_read = ((state == IDLE) && start) || ((state == FETCH) && !first_issued);
   assign searching = (state != IDLE) && (state != FETCH) && (state != LOAD) && (state != REBIN) && (state != FINISH);
   assign second_read = !pol && !second_issued && searching;
@@ -317,6 +324,8 @@ module hist_search #(
       read_inflight <= 1'b0;
       first_issued <= 1'b0;
       second_issued <= 1'b0;
+      second_done <= 1'b0;
+      fetched <= 1'b0;
     end else begin
       if (frame_phase == 2'd1) begin
         read_inflight <= maint_read;
@@ -326,6 +335,14 @@ module hist_search #(
       if (state == IDLE) begin
         first_issued <= 1'b0;
         second_issued <= 1'b0;
+        second_done <= 1'b0;
+        fetched <= 1'b0;
+      end
+      if (frame_phase == 2'd3 && second_issued) begin
+        second_done <= 1'b1;
+      end
+      if (frame_phase == 2'd3 && read_inflight && state == FETCH) begin
+        fetched <= 1'b1;
       end
       if (read_next && early_read) begin
         first_issued <= 1'b1;
@@ -350,11 +367,13 @@ module hist_search #(
     load_word <= maint_rdata;
   end
 
-  // One-hot bin select, one step a lap cycle
-  logic [7:0] load_select;
+  // The count for the next lap cycle is selected a cycle ahead, by a one-hot
+  // select that points at bin 0 in the cycle before a lap
+  logic [7:0]  load_select;
+  logic [15:0] selected_count;
 
   always_ff @(posedge clk) begin
-    if (lap_begin_next) begin
+    if (frame_phase == 2'd3 && state != LOAD && state != REBIN) begin
       load_select <= 8'b0000_0001;
     end else begin
       load_select <= {load_select[6:0], load_select[7]};
@@ -362,10 +381,14 @@ module hist_search #(
   end
 
   always_comb begin
-    insert_count = '0;
+    selected_count = '0;
     for (int k = 0; k < 8; k++) begin
-      insert_count = insert_count | (load_word[16 * k +: 16] & {16{load_select[k]}});
+      selected_count = selected_count | (load_word[16 * k +: 16] & {16{load_select[k]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    insert_count <= selected_count;
   end
 
   // Maintenance writes, one word a frame once the rebinning lap has drained
@@ -458,8 +481,9 @@ module hist_search #(
     .rst_n          (rst_n),
     .setup_median   (setup_median),
     .setup_distance (setup_distance),
-    .center         (result),
+    .centre         (result),
     .step           (search_step),
+    .pending        (search_pending),
     .cum            (cum),
     .total          (total),
     .found          (found),
@@ -480,7 +504,7 @@ module hist_search #(
     .median          (median),
     .new_origin      (new_origin),
     .new_width       (new_width),
-    .position_center (position_center)
+    .position_centre (position_centre)
   );
 
   search_divider u_divider (
@@ -503,10 +527,10 @@ module hist_search #(
     .lap_first       (lap_first),
     .lap_last        (lap_last),
     .scatter         (nonempty[pol] && !lost[pol]),
-    .center          (median_bin),
+    .centre          (median_bin),
     .width           (width[pol]),
     .new_width       (new_width),
-    .position_center (position_center),
+    .position_centre (position_centre),
     .cum_front       (cum[0]),
     .cum_back        (cum[31]),
     .word_select     (writeback_select),

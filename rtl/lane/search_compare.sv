@@ -13,10 +13,11 @@ module search_compare #(
   input  logic              rst_n,
   input  logic              setup_median,
   input  logic              setup_distance,
-  input  logic [4:0]        center,
+  input  logic [4:0]        centre,
   input  logic              step,
   input  logic [31:0][20:0] cum,
   input  logic [20:0]       total,
+  output logic              pending,
   output logic              found,
   output logic [4:0]        result
 );
@@ -26,13 +27,15 @@ module search_compare #(
   localparam int PLACES = 16 / SEARCH_BINS;
 
   logic                        median_mode;
-  logic [4:0]                  center_bin;
+  logic [4:0]                  centre_bin;
   logic [PLACES-1:0]           place;
   logic [STEP_BITS-1:0]        step_index;
   logic [SEARCH_BINS-1:0]      hit;
   logic [SEARCH_BINS-1:0]      hit_reg;
-  logic                        step_reg;
-  logic [STEP_BITS-1:0]        step_index_reg;
+  logic                        step_a;
+  logic                        step_b;
+  logic [STEP_BITS-1:0]        step_index_a;
+  logic [STEP_BITS-1:0]        step_index_b;
   logic [LANE_BITS-1:0]        first_lane;
 
   // Mode and step position. The one-hot place picks the lower sums and is
@@ -40,7 +43,7 @@ module search_compare #(
   always_ff @(posedge clk) begin
     if (setup_median || setup_distance) begin
       median_mode <= setup_median;
-      center_bin <= center;
+      centre_bin <= centre;
       place <= PLACES'(setup_distance);
       step_index <= '0;
     end else if (step) begin
@@ -57,10 +60,13 @@ module search_compare #(
     logic [22:0] operand_c;
     logic [22:0] sum_bits;
     logic [22:0] carry_bits;
-    logic [31:0] generate_bits [6];
-    logic [31:0] propagate_bits [6];
+    logic [31:0] generate_bits [4];
+    logic [31:0] propagate_bits [4];
+    logic [2:0]  block_generate;
+    logic [2:0]  block_propagate;
+    logic        top_sign;
+    logic        forced;
     logic        carry_top;
-    logic        negative;
 
     always_comb begin
       lower = '0;
@@ -82,9 +88,9 @@ module search_compare #(
     assign sum_bits = operand_a ^ operand_b ^ operand_c;
     assign carry_bits = (operand_a & operand_b) | (operand_a & operand_c) | (operand_b & operand_c);
 
-    // Sign of sum_bits + 2*carry_bits + 2 by a carry tree. Bit 0 always
-    // carries, so the tree covers bits 1 to 21, padded with blocks that pass
-    // the carry.
+    // Sign of sum_bits + 2*carry_bits + 2 by a carry tree, cut into two
+    // cycles after the blocks of eight. Bit 0 always carries, so the tree
+    // covers bits 1 to 21, padded with blocks that pass the carry.
     always_comb begin
       generate_bits[0] = '0;
       propagate_bits[0] = '1;
@@ -92,33 +98,47 @@ module search_compare #(
         generate_bits[0][k - 1] = sum_bits[k] & carry_bits[k - 1];
         propagate_bits[0][k - 1] = sum_bits[k] | carry_bits[k - 1];
       end
-      for (int level = 1; level < 6; level++) begin
+      for (int level = 1; level < 4; level++) begin
         generate_bits[level] = '0;
         propagate_bits[level] = '1;
-        for (int k = 0; k < (32 >> level); k++) begin
+        for (int k = 0; k < 16; k++) begin
           generate_bits[level][k] = generate_bits[level - 1][2 * k + 1] | (propagate_bits[level - 1][2 * k + 1] & generate_bits[level - 1][2 * k]);
           propagate_bits[level][k] = propagate_bits[level - 1][2 * k + 1] & propagate_bits[level - 1][2 * k];
         end
       end
     end
 
-    assign carry_top = generate_bits[5][0] | propagate_bits[5][0];
-    assign negative = sum_bits[22] ^ carry_bits[21] ^ carry_top;
-    assign hit[m] = !negative || (!median_mode && ({step_index, LANE_BITS'(m)} == center_bin));
+    always_ff @(posedge clk) begin
+      block_generate <= generate_bits[3][2:0];
+      block_propagate <= propagate_bits[3][2:0];
+      top_sign <= sum_bits[22] ^ carry_bits[21];
+      forced <= !median_mode && ({step_index, LANE_BITS'(m)} == centre_bin);
+    end
+
+    assign carry_top = block_generate[2]
+                     | (block_propagate[2] & block_generate[1])
+                     | (block_propagate[2] & block_propagate[1] & block_generate[0])
+                     | (block_propagate[2] & block_propagate[1] & block_propagate[0]);
+    assign hit[m] = !(top_sign ^ carry_top) || forced;
   end
 
   always_ff @(posedge clk) begin
     hit_reg <= hit;
-    step_index_reg <= step_index;
+    step_index_a <= step_index;
+    step_index_b <= step_index_a;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_reg <= 1'b0;
+      step_a <= 1'b0;
+      step_b <= 1'b0;
     end else begin
-      step_reg <= step;
+      step_a <= step;
+      step_b <= step_a;
     end
   end
+
+  assign pending = step_a;
 
   // First hit in lane order
   always_comb begin
@@ -136,9 +156,9 @@ module search_compare #(
       result <= '0;
     end else if (setup_median || setup_distance) begin
       found <= 1'b0;
-    end else if (step_reg && (|hit_reg) && !found) begin
+    end else if (step_b && (|hit_reg) && !found) begin
       found <= 1'b1;
-      result <= {step_index_reg, first_lane};
+      result <= {step_index_b, first_lane};
     end
   end
 

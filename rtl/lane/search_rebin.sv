@@ -15,10 +15,10 @@ module search_rebin (
   input  logic               lap_first,
   input  logic               lap_last,
   input  logic               scatter,
-  input  logic [4:0]         center,
+  input  logic [4:0]         centre,
   input  logic [3:0]         width,
   input  logic [3:0]         new_width,
-  input  logic signed [17:0] position_center,
+  input  logic signed [17:0] position_centre,
   input  logic [20:0]        cum_front,
   input  logic [20:0]        cum_back,
   input  logic [3:0]         word_select,
@@ -62,11 +62,11 @@ module search_rebin (
       previous <= cum_front;
       position <= position + (bin_top ? step_down : step_up);
     end else begin
-      bin_index <= center;
-      bin_zero <= (center == 5'd0);
-      bin_top <= (center == 5'd31);
+      bin_index <= centre;
+      bin_zero <= (centre == 5'd0);
+      bin_top <= (centre == 5'd31);
       previous <= cum_back;
-      position <= position_center;
+      position <= position_centre;
     end
   end
 

@@ -1,4 +1,4 @@
-// New window of one histogram from its median bin and distance, three cycles after start
+// New window of one histogram from its median bin and distance, four cycles after start
 
 module search_window (
   input  logic               clk,
@@ -14,13 +14,15 @@ module search_window (
   output logic [15:0]        median,
   output logic [15:0]        new_origin,
   output logic [3:0]         new_width,
-  output logic signed [17:0] position_center
+  output logic signed [17:0] position_centre
 );
 
-  logic [2:0]         valid;
+  logic [3:0]         valid;
   logic               window_clk;
   logic [15:0]        bin_offset;
   logic [15:0]        half_bin;
+  logic [15:0]        centre_offset;
+  logic [15:0]        origin_reg;
   logic [2:0]         distance_log;
   logic [4:0]         width_sum;
   logic [16:0]        window_top;
@@ -32,18 +34,18 @@ module search_window (
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[1:0], start};
+      valid <= {valid[2:0], start};
     end
   end
 
-  assign done = valid[2];
+  assign done = valid[3];
 
-  // Every stage loads on each of the three edges. The inputs hold still for
+  // Every stage loads on each of the four edges. The inputs hold still for
   // that long, so the last edge leaves all stages correct.
   clock_gate u_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (start || (|valid[1:0])),
+    .enable      (start || (|valid[2:0])),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -64,9 +66,10 @@ module search_window (
   assign width_sum = 5'(width) + 5'(distance_log);
   assign window_top = 17'h10000 - (17'd32 << width);
 
-  // Stage 1: median value, lost test, new width
+  // Stage 1: offset of the median bin centre, lost test, new width
   always_ff @(posedge window_clk) begin
-    median <= origin + (bin_offset | half_bin);
+    centre_offset <= bin_offset | half_bin;
+    origin_reg <= origin;
     lost <= ((median_bin == 5'd0) && (origin != 16'd0)) || ((median_bin == 5'd31) && (17'(origin) != window_top));
     if (width_sum < 5'd2) begin
       new_width <= 4'd0;
@@ -77,7 +80,12 @@ module search_window (
     end
   end
 
-  // Stage 2: new origin, clamped into the 16-bit range
+  // Stage 2: median value
+  always_ff @(posedge window_clk) begin
+    median <= origin_reg + centre_offset;
+  end
+
+  // Stage 3: new origin, clamped into the 16-bit range
   assign new_span = 17'd32 << new_width;
   assign below = 19'(median) - (19'd16 << new_width);
   assign above = 18'(median) + (18'd16 << new_width);
@@ -92,9 +100,9 @@ module search_window (
     end
   end
 
-  // Stage 3: position of the median bin centre in the new window
+  // Stage 4: position of the median bin centre in the new window
   always_ff @(posedge window_clk) begin
-    position_center <= 18'(median) - 18'(new_origin);
+    position_centre <= 18'(median) - 18'(new_origin);
   end
 
 endmodule
