@@ -119,9 +119,18 @@ module hist_bank (
   assign we = slot_inc_write | slot_maint_write;
   assign addr = frame_phase[0] ? maint_addr : (slot_inc_read ? frame_addr : active_addr);
 
-  // While sweeping, the increment-write slot clears the even word of the
-  // frame with the sweep's zero maintenance data.
-  assign wdata = (slot_inc_write && !sweep) ? modified_word : maint_wdata;
+  // The write-data select is decoded a cycle early into a register of this
+  // bank. Taken straight from the shared frame counter it fanned out to all
+  // 1,024 data bits of the lane and cost about 550 ps of buffering. While
+  // sweeping, the increment-write slot clears the even word of the frame
+  // with the sweep's zero maintenance data.
+  logic write_modified;
+
+  always_ff @(posedge clk) begin
+    write_modified <= slot_maint_read && !sweep;
+  end
+
+  assign wdata = write_modified ? modified_word : maint_wdata;
 
   sram_hist u_sram (
     .clk   (clk),

@@ -8,7 +8,7 @@
 // state word is written when the divider has the new scale.
 
 module hist_search #(
-  parameter int SEARCH_BINS = 8
+  parameter int SEARCH_BINS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

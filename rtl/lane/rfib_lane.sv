@@ -4,7 +4,7 @@
 // beat's own increments are written.
 
 module rfib_lane #(
-  parameter int SEARCH_BINS = 8
+  parameter int SEARCH_BINS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
