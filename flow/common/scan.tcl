@@ -1,0 +1,186 @@
+# Scan flop swap and chain stitching, shared by both levels
+
+# Swap every DFFHQN for the SDFH of the same drive and flavor, with SE on
+# scan_en and SI left open until stitching. scan_replace fails on ASAP7, and
+# SDFH keeps the QN output, so the function is unchanged.
+proc rfib_scan_swap { exclude_patterns } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_port [$block findBTerm scan_en]
+  set scan_enable [$scan_port getNet]
+  if { $scan_enable == "NULL" } {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    $scan_port connect $scan_enable
+  }
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^DFFHQNx\d_ASAP7_75t_\w+$} [[$inst getMaster] getName]] } {
+      lappend flops $inst
+    }
+  }
+
+  set swapped 0
+  set kept 0
+  foreach inst $flops {
+    set name [$inst getName]
+    if { [rfib_name_matches $exclude_patterns $name] } {
+      incr kept
+      continue
+    }
+
+    regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavor
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if { $net != "NULL" } {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+
+  # anything sequential that is left has no scan twin
+  set others 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(DFF|DHL|DLL)} $master] } {
+      if { ![rfib_name_matches $exclude_patterns [$inst getName]] } {
+        puts "Warning: [$inst getName] ($master) has no scan twin"
+        incr others
+      }
+    }
+  }
+  puts "Scan swap: $swapped flops swapped, $kept excluded, $others without a scan twin"
+}
+
+proc rfib_name_matches { patterns name } {
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stitch the scan flops of each clock into the chains given as a list of
+# {port_index clock} pairs. The flops of a clock are cut into bands parallel
+# to the edge that holds the scan ports, and each chain runs out along one
+# half of its band and back along the other, so that it starts and ends near
+# its ports.
+proc rfib_scan_stitch { chains } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+
+  set clocks {}
+  foreach chain $chains {
+    lassign $chain index clock
+    dict lappend clocks $clock $index
+  }
+
+  dict for {clock indices} $clocks {
+    set flops {}
+    foreach cell [all_registers -cells -clock $clock] {
+      set inst [sta::sta_to_db_inst $cell]
+      if { [string match SDFH* [[$inst getMaster] getName]] } {
+        lappend flops $inst
+      }
+    }
+
+    # Band direction from the side of the first scan input
+    set port [$block findBTerm "scan_in\[[lindex $indices 0]\]"]
+    set box [$port getBBox]
+    set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set side_distance [dict create \
+      west [expr { $port_x - [$die xMin] }] east [expr { [$die xMax] - $port_x }] \
+      south [expr { $port_y - [$die yMin] }] north [expr { [$die yMax] - $port_y }]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $side_distance] 0]
+    if { $side == "west" || $side == "east" } {
+      set across 1
+      set along 0
+    } else {
+      set across 0
+      set along 1
+    }
+    set outward [expr { $side == "west" || $side == "south" ? "-increasing" : "-decreasing" }]
+    set inward [expr { $outward == "-increasing" ? "-decreasing" : "-increasing" }]
+
+    set points {}
+    foreach inst $flops {
+      lappend points [list {*}[$inst getLocation] $inst]
+    }
+    set points [lsort -integer -index $across $points]
+
+    # Ports in the same order as the bands
+    set ordered_indices {}
+    foreach index $indices {
+      set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+      lappend ordered_indices [list $index [expr { $across ? [$box yMin] : [$box xMin] }]]
+    }
+    set ordered_indices [lsort -integer -index 1 $ordered_indices]
+
+    set count [llength $indices]
+    set total [llength $points]
+    for { set band 0 } { $band < $count } { incr band } {
+      set first [expr { $band * $total / $count }]
+      set last [expr { ($band + 1) * $total / $count - 1 }]
+      set members [lrange $points $first $last]
+      set half [expr { [llength $members] / 2 }]
+      set out_leg [lsort -integer -index $along $outward [lrange $members 0 [expr { $half - 1 }]]]
+      set back_leg [lsort -integer -index $along $inward [lrange $members $half end]]
+      set order [concat $out_leg $back_leg]
+
+      set index [lindex $ordered_indices $band 0]
+      set scan_in [$block findBTerm "scan_in\[$index\]"]
+      set scan_out [$block findBTerm "scan_out\[$index\]"]
+      set previous_net [$scan_in getNet]
+      if { $previous_net == "NULL" } {
+        set previous_net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $previous_net
+      }
+
+      set length 0
+      set previous_point {}
+      foreach point $order {
+        lassign $point x y inst
+        [$inst findITerm SI] connect $previous_net
+        set previous_net [[$inst findITerm QN] getNet]
+        if { $previous_net == "NULL" } {
+          set previous_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          [$inst findITerm QN] connect $previous_net
+        }
+        if { $previous_point != {} } {
+          set length [expr { $length + abs($x - [lindex $previous_point 0]) + abs($y - [lindex $previous_point 1]) }]
+        }
+        set previous_point [list $x $y]
+      }
+
+      # Take scan_out off its tie net, and drop the tie cell once nothing is left on it
+      set tie_net [$scan_out getNet]
+      if { $tie_net != "NULL" } {
+        $scan_out disconnect
+        if { [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
+          set tie [[lindex [$tie_net getITerms] 0] getInst]
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $tie_net
+        }
+      }
+      $scan_out connect $previous_net
+
+      set microns [expr { $length / double([$block getDbUnitsPerMicron]) }]
+      puts $report [format "chain %2d  clock %-8s  flops %5d  first %s  last %s  length %.0f um" \
+        $index $clock [llength $order] [[lindex $order 0 2] getName] [[lindex $order end 2] getName] $microns]
+    }
+  }
+  close $report
+  puts [exec cat $::env(REPORTS_DIR)/scan_chains.rpt]
+}

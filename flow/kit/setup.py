@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Write the run-time technology set-up for both levels from the installed ASAP7 kit."""
+
+import argparse
+import fnmatch
+import gzip
+import pathlib
+import re
+import sys
+
+KIT_DIR = pathlib.Path(__file__).resolve().parent
+CELL_PATTERN = re.compile(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)", re.MULTILINE)
+FLAVOR_TAG = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
+
+
+def read_list(name, columns):
+    entries = []
+    for number, line in enumerate((KIT_DIR / name).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) < columns + 2:
+            sys.exit(f"{name}:{number}: every entry needs {columns} field(s) and a reason")
+        entries.append(fields[:columns])
+    return entries
+
+
+def liberty_cells(platform, flavors):
+    cells = set()
+    for flavor in flavors:
+        tag = FLAVOR_TAG[flavor]
+        files = sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_*_{flavor}_[SF][SF]_nldm_*.lib*"))
+        if not files:
+            sys.exit(f"no Liberty found for {flavor} in {platform}")
+        for path in files:
+            opener = gzip.open if path.suffix == ".gz" else open
+            with opener(path, "rt") as handle:
+                cells.update(name for name in CELL_PATTERN.findall(handle.read()) if name.endswith("_" + tag))
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--platform", required=True, type=pathlib.Path)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    flavors = [entry[0] for entry in read_list("flavors.txt", 1)]
+    unknown = [flavor for flavor in flavors if flavor not in FLAVOR_TAG]
+    if unknown:
+        sys.exit(f"flavors.txt: unknown flavor {unknown}")
+    cells = liberty_cells(args.platform, flavors)
+
+    # every entry must remove something that the kit really has
+    dont_use = [entry[0] for entry in read_list("dont_use.txt", 1)]
+    clock_cells = [entry[0] for entry in read_list("clock_cells.txt", 1)]
+    hold_cells = [entry[0] for entry in read_list("hold_cells.txt", 1)]
+    errors = []
+    for pattern in dont_use:
+        if not fnmatch.filter(cells, pattern):
+            errors.append(f"dont_use.txt: {pattern} matches no cell of {' '.join(flavors)}")
+    for name in clock_cells + hold_cells:
+        if name not in cells:
+            errors.append(f"{name} is not a cell of {' '.join(flavors)}")
+        elif any(fnmatch.fnmatch(name, pattern) for pattern in dont_use):
+            errors.append(f"{name} is also on the don't-use list")
+
+    layers = {}
+    tech_lef = (args.platform / "lef" / "asap7_tech_1x_201209.lef").read_text()
+    routing = re.findall(r"^LAYER (M\d)\s*\n\s*TYPE ROUTING", tech_lef, re.MULTILINE)
+    for level, lowest, highest in read_list("signal_layers.txt", 3):
+        for layer in (lowest, highest):
+            if layer not in routing:
+                errors.append(f"signal_layers.txt: {layer} is not a routing layer")
+        layers[level] = (lowest, highest)
+    if errors:
+        sys.exit("\n".join(errors))
+
+    removed = sorted(name for name in cells if any(fnmatch.fnmatch(name, p) for p in dont_use))
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    # make fragment for both levels
+    lines = [
+        "# Written by flow/kit/setup.py from the installed kit. Do not edit.",
+        f"export ASAP7_USE_VT = {' '.join(flavors)}",
+        f"KIT_DONT_USE_CELLS = {' '.join(dont_use)}",
+        f"export CTS_BUF_LIST = {' '.join(clock_cells)}",
+        f"export CTS_ROOT_BUF = {clock_cells[-1]}",
+        f"export KIT_HOLD_CELLS = {' '.join(hold_cells)}",
+        f"export LAYER_PARASITICS_FILE = {args.out / 'set_rc.tcl'}",
+    ]
+    for level, (lowest, highest) in layers.items():
+        lines.append(f"KIT_MIN_LAYER_{level} = {lowest}")
+        lines.append(f"KIT_MAX_LAYER_{level} = {highest}")
+    (args.out / "kit.mk").write_text("\n".join(lines) + "\n")
+
+    # parasitics: the kit's table, then our own fitted values
+    rc = [
+        "# Written by flow/kit/setup.py. Do not edit.",
+        f"source {args.platform / 'setRC.tcl'}",
+        f"source {KIT_DIR / 'rc_fit.tcl'}",
+    ]
+    (args.out / "set_rc.tcl").write_text("\n".join(rc) + "\n")
+
+    report = [f"{len(cells)} cells in {' '.join(flavors)}, {len(removed)} removed by don't-use"]
+    report += [f"removed {name}" for name in removed]
+    (args.out / "cells.rpt").write_text("\n".join(report) + "\n")
+    print(report[0])
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,75 @@
+# rfib top on ASAP7, with the four lanes as hardened blocks
+
+RFIB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RFIB_KIT ?= $(RFIB_ROOT)/build/kit
+include $(RFIB_KIT)/kit.mk
+
+export RFIB_FLOW = $(RFIB_ROOT)/flow
+export DESIGN_NAME = rfib
+export DESIGN_NICKNAME = rfib
+export PLATFORM = asap7
+
+# sources, with the lane as a black box from its Liberty view
+export VERILOG_FILES = $(sort $(wildcard $(RFIB_ROOT)/rtl/top/*.sv)) \
+                       $(addprefix $(RFIB_ROOT)/rtl/lib/,bit_sync.sv clock_gate.sv reset_sync.sv sram_spectrum.sv)
+export SYNTH_HDL_FRONTEND = slang
+TOP_SDC ?= $(RFIB_ROOT)/constraints/rfib_flow.sdc
+export SDC_FILE = $(TOP_SDC)
+
+# lane abstract and spectrum buffers, typical views only for the buffers
+LANE_LEF ?= $(RFIB_ROOT)/build/top/lane_abstract/rfib_lane.lef
+LANE_LIB ?= $(RFIB_ROOT)/build/top/lane_abstract/rfib_lane_slow.lib
+export ADDITIONAL_LEFS = $(LANE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(LANE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# routing layers
+export MIN_ROUTING_LAYER = $(KIT_MIN_LAYER_rfib)
+export MAX_ROUTING_LAYER = $(KIT_MAX_LAYER_rfib)
+
+# synthesis
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+
+# floorplan
+# The die is two lanes wide and two high, with 12 um channels between them
+# and the 46 um south band for the keep-out and the buffers. It is rounded
+# up to whole sites (0.054 um) and rows (0.27 um), and the remainder is left
+# along the east and north edges. The core starts two rows above the south
+# edge, because pdngen drops every via of a rail that lies on the die edge.
+export RFIB_CHANNEL = 12
+export RFIB_SOUTH_BAND = 46
+ifeq ($(wildcard $(LANE_LEF)),)
+  $(error No lane abstract at $(LANE_LEF))
+endif
+LANE_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
+DIE_WIDTH := $(shell echo $(LANE_SIZE) | awk '{ n = (2 * $$1 + $(RFIB_CHANNEL)) / 0.054; printf "%.3f", (n == int(n) ? n : int(n) + 1) * 0.054 }')
+DIE_HEIGHT := $(shell echo $(LANE_SIZE) | awk '{ n = ($(RFIB_SOUTH_BAND) + 2 * $$2 + $(RFIB_CHANNEL)) / 0.27; printf "%.3f", (n == int(n) ? n : int(n) + 1) * 0.27 }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0.54 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+export PRE_FLOORPLAN_TCL = $(RFIB_FLOW)/rfib/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RFIB_FLOW)/rfib/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(RFIB_FLOW)/rfib/pdn.tcl
+export POST_PDN_TCL = $(RFIB_FLOW)/rfib/pdn_post.tcl
+
+# Pins are placed by edge at the floorplan. The constraints stay in the
+# database, and ORFS places the pins again within them after placement.
+export FOOTPRINT_TCL = $(RFIB_FLOW)/rfib/pins.tcl
+export RFIB_PIN_LAYERS_H = M4 M6
+export RFIB_PIN_LAYERS_V = M5 M7
+export RFIB_PIN_ARGS = -min_distance 2 -min_distance_in_tracks
+export IO_PLACER_H = $(RFIB_PIN_LAYERS_H)
+export IO_PLACER_V = $(RFIB_PIN_LAYERS_V)
+export PLACE_PINS_ARGS = $(RFIB_PIN_ARGS)
+
+# placement
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib/scan_stitch.tcl

@@ -1,0 +1,62 @@
+#!/bin/bash
+# Lane abstract for the top, from a copy of a lane database, one corner a session
+# usage: lane_abstract.sh LANE_RESULTS STAGE OUT_DIR KIT_DIR
+set -euo pipefail
+lane_results=$1
+stage=$2
+out=$3
+kit=$4
+flow=$(cd "$(dirname "$0")/.." && pwd)
+root=$(dirname "$flow")
+dont_use=$(sed -n 's/^KIT_DONT_USE_CELLS = //p' "$kit/kit.mk")
+
+# Each corner gets a session of its own, since with both loaded the fast
+# view takes the slow clock-to-output and hides hold misses at the top.
+for corner in slow typical fast; do
+  case $corner in
+    slow) orfs_corner=WC ;;
+    typical) orfs_corner=TC ;;
+    fast) orfs_corner=BC ;;
+  esac
+  work=$out/work_$corner
+  results=$work/results/asap7/rfib_lane/base
+  rm -rf "$work"
+  mkdir -p "$results"
+  cp "$lane_results/$stage.odb" "$results/"
+
+  # The views SDC sets no driving cell, which write_timing_model would
+  # otherwise count into every arc.
+  cp "$root/constraints/rfib_lane_views.sdc" "$results/$stage.sdc"
+
+  make -C "${FLOW_HOME:-/opt/orfs/flow}" DESIGN_CONFIG="$flow/rfib_lane/config.mk" \
+    WORK_HOME="$work" RFIB_KIT="$kit" NUM_CORES="${NUM_CORES:-4}" \
+    CORNER=$orfs_corner ABSTRACT_SOURCE=$stage DONT_USE_CELLS="$dont_use" \
+    do-generate_abstract > "$out/abstract_$corner.log" 2>&1 \
+    || { tail -20 "$out/abstract_$corner.log"; exit 1; }
+
+  # Before the lane has a clock tree, its clock pin drives one unbuffered
+  # net, and write_timing_model would give that net's delay (about 2 ns)
+  # as insertion delay. The clock tree arcs are then dropped, so that the
+  # top sees the lane's clock as ideal, as the lane's own placement does.
+  case $stage in
+    2_*|3_*)
+      python3 - "$results/rfib_lane_typ.lib" "$out/rfib_lane_$corner.lib" <<'END'
+import re, sys
+text = open(sys.argv[1]).read()
+group = re.compile(r"\n\s*timing\(\) \{[^{}]*_clock_tree_path;(?:[^{}]*\{[^{}]*\})*[^{}]*\}")
+open(sys.argv[2], "w").write(group.sub("", text))
+END
+      ;;
+    *)
+      cp "$results/rfib_lane_typ.lib" "$out/rfib_lane_$corner.lib" ;;
+  esac
+done
+
+# The lane routes signals on M1 to M6 only, and its M7 holds nothing but the
+# supply straps, which stay as pins. write_abstract_lef -bloat_occupied_layers
+# still blocks the whole of M7, which leaves the top no layer over the lanes,
+# so that obstruction is dropped.
+awk '/^ *OBS/ { obstructions = 1 }
+     obstructions && /LAYER M7 ;/ { skip = 1; next }
+     skip && /RECT/ { next }
+     { skip = 0; print }' "$out/work_slow/results/asap7/rfib_lane/base/rfib_lane.lef" > "$out/rfib_lane.lef"

@@ -1,0 +1,35 @@
+# Lane ports on the west edge, next to the crossing at the south-west corner
+
+set block [ord::get_db_block]
+
+# From the corner up: results first, since they feed the top's adder tree at
+# the crossing, then the inputs, control and scan.
+set groups {out_* in_* cfg_* rst_n clk scan_*}
+set ports {}
+foreach group $groups {
+  set members {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [string match $group $name] && [lsearch -exact $ports $name] < 0 } {
+      lappend members $name
+    }
+  }
+  lappend ports {*}[lsort -dictionary $members]
+}
+if { [llength $ports] != [llength [$block getBTerms]] } {
+  error "Lane pins: [llength [$block getBTerms]] ports but [llength $ports] in the groups"
+}
+
+# Alternate M4 and M6 so that neighbours on one layer are 0.384 um apart
+set start 2.0
+set pitch 0.192
+set position 0
+foreach name $ports {
+  set layer [expr { $position % 2 ? "M6" : "M4" }]
+  set y [expr { $start + $position * $pitch }]
+  place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size {0.096 0.048} \
+    -force_to_die_boundary
+  incr position
+}
+puts [format "Lane pins: %d ports on the west edge, y %.2f to %.2f um" \
+  [llength $ports] $start [expr { $start + ($position - 1) * $pitch }]]

@@ -1,0 +1,318 @@
+# Floorplan rules on the placed top
+# TOP_ODB=DATABASE openroad -no_init -exit scripts/top_floorplan_check.tcl
+
+set failures 0
+proc fail { message } {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+if { ![info exists ::env(TOP_ODB)] || ![file readable $::env(TOP_ODB)] } {
+  puts "FAIL no readable database in TOP_ODB"
+  exit 1
+}
+read_db $::env(TOP_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+proc um { value } {
+  global dbu
+  return [expr { $value / double($dbu) }]
+}
+
+# Rules
+set channel_limit 12.0
+set band_height 46.0
+set keepout_size 40.0
+set top_signal_layer 7
+set lane_orientations {u_lane0 MY u_lane1 R180 u_lane2 R0 u_lane3 MX}
+
+set die [$block getDieArea]
+set die_x1 [um [$die xMin]]
+set die_y1 [um [$die yMin]]
+set die_x2 [um [$die xMax]]
+set die_y2 [um [$die yMax]]
+set keepout_x1 [expr { ($die_x1 + $die_x2 - $keepout_size) / 2 }]
+set keepout_x2 [expr { $keepout_x1 + $keepout_size }]
+set keepout_y1 $die_y1
+set keepout_y2 [expr { $die_y1 + $keepout_size }]
+puts [format "die %.3f x %.3f um, keep-out x %.3f to %.3f, y %.3f to %.3f" \
+  [expr { $die_x2 - $die_x1 }] [expr { $die_y2 - $die_y1 }] $keepout_x1 $keepout_x2 $keepout_y1 $keepout_y2]
+
+proc overlaps_keepout { x1 y1 x2 y2 } {
+  global keepout_x1 keepout_x2 keepout_y1 keepout_y2
+  return [expr { $x1 < $keepout_x2 && $x2 > $keepout_x1 && $y1 < $keepout_y2 && $y2 > $keepout_y1 }]
+}
+
+# Macros and cells. CI checks the floorplan (2_*.odb) before the cells are
+# placed, so unplaced cells fail only in a later database.
+set floorplan_only [string match 2_* [file tail $::env(TOP_ODB)]]
+set lanes {}
+set buffers {}
+set cells_in_keepout 0
+set unplaced_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$inst isPlaced] } {
+    if { [$master isBlock] } {
+      fail "macro [$inst getName] is not placed"
+    } else {
+      lappend unplaced_cells [$inst getName]
+    }
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [um [$box xMin]]
+  set y1 [um [$box yMin]]
+  set x2 [um [$box xMax]]
+  set y2 [um [$box yMax]]
+  if { $x1 < $die_x1 - 0.0005 || $y1 < $die_y1 - 0.0005 || $x2 > $die_x2 + 0.0005 || $y2 > $die_y2 + 0.0005 } {
+    fail "[$inst getName] reaches outside the die"
+  }
+  if { [overlaps_keepout $x1 $y1 $x2 $y2] } {
+    incr cells_in_keepout
+    if { $cells_in_keepout <= 5 } {
+      fail "[$inst getName] ([$master getName]) lies in the keep-out"
+    }
+  }
+  if { [$master isBlock] } {
+    if { [$inst getOrient] in {R90 R270 MXR90 MYR90} } {
+      fail "macro [$inst getName] is turned by 90 degrees ([$inst getOrient])"
+    }
+    switch [$master getName] {
+      rfib_lane { dict set lanes [$inst getName] [list $x1 $y1 $x2 $y2 [$inst getOrient]] }
+      fakeram_256x64 { dict set buffers [$inst getName] [list $x1 $y1 $x2 $y2] }
+      default { fail "unexpected macro [$inst getName] ([$master getName])" }
+    }
+  }
+}
+if { $cells_in_keepout > 5 } {
+  fail "$cells_in_keepout instances in the keep-out"
+}
+if { [llength $unplaced_cells] > 0 } {
+  if { $floorplan_only } {
+    puts "cells not placed yet: [llength $unplaced_cells]"
+  } else {
+    fail "[llength $unplaced_cells] cells are not placed, for example [lindex $unplaced_cells 0]"
+  }
+}
+
+# Lanes: names, orientations, south band and channels
+if { [lsort [dict keys $lanes]] != [lsort [dict keys $lane_orientations]] } {
+  fail "lanes are [lsort [dict keys $lanes]], expected u_lane0 to u_lane3"
+}
+dict for {name orientation} $lane_orientations {
+  if { [dict exists $lanes $name] && [lindex [dict get $lanes $name] 4] != $orientation } {
+    fail "$name is [lindex [dict get $lanes $name] 4], expected $orientation"
+  }
+}
+set lowest_lane $die_y2
+dict for {name box} $lanes {
+  set lowest_lane [expr { min($lowest_lane, [lindex $box 1]) }]
+}
+puts [format "south band: %.3f um" [expr { $lowest_lane - $die_y1 }]]
+if { abs($lowest_lane - $die_y1 - $band_height) > 0.001 } {
+  fail [format "south band is %.3f um high, expected %.1f" [expr { $lowest_lane - $die_y1 }] $band_height]
+}
+
+set names [lsort [dict keys $lanes]]
+foreach first $names {
+  foreach second $names {
+    if { [string compare $first $second] >= 0 } {
+      continue
+    }
+    lassign [dict get $lanes $first] ax1 ay1 ax2 ay2
+    lassign [dict get $lanes $second] bx1 by1 bx2 by2
+    set gap_x [expr { max($bx1 - $ax2, $ax1 - $bx2) }]
+    set gap_y [expr { max($by1 - $ay2, $ay1 - $by2) }]
+    if { $gap_x < 0 && $gap_y < 0 } {
+      fail "$first and $second overlap"
+    } elseif { $gap_y < 0 } {
+      puts [format "gap %s-%s: %.3f um (vertical channel)" $first $second $gap_x]
+      if { $gap_x > $channel_limit + 0.0005 } {
+        fail [format "%s and %s are %.3f um apart" $first $second $gap_x]
+      }
+    } elseif { $gap_x < 0 } {
+      puts [format "gap %s-%s: %.3f um (horizontal channel)" $first $second $gap_y]
+      if { $gap_y > $channel_limit + 0.0005 } {
+        fail [format "%s and %s are %.3f um apart" $first $second $gap_y]
+      }
+    }
+  }
+}
+
+# Spectrum buffers in the south band
+if { [dict size $buffers] != 3 } {
+  fail "[dict size $buffers] spectrum buffers, expected 3"
+}
+dict for {name box} $buffers {
+  lassign $box x1 y1 x2 y2
+  if { $y2 > $die_y1 + $band_height } {
+    fail "$name reaches above the south band (y $y2)"
+  }
+}
+
+# Keep-out blockages: placement, and every signal layer
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { ![$blockage isSoft] && [um [$box xMin]] <= $keepout_x1 + 0.001 && [um [$box xMax]] >= $keepout_x2 - 0.001 \
+    && [um [$box yMin]] <= $keepout_y1 + 0.001 && [um [$box yMax]] >= $keepout_y2 - 0.001 } {
+    set placement_blocked 1
+  }
+}
+if { !$placement_blocked } {
+  fail "no hard placement blockage covers the keep-out"
+}
+for { set level 1 } { $level <= $top_signal_layer } { incr level } {
+  set layer [$tech findRoutingLayer $level]
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] == $layer && [um [$box xMin]] <= $keepout_x1 + 0.001 && [um [$box xMax]] >= $keepout_x2 - 0.001 \
+      && [um [$box yMin]] <= $keepout_y1 + 0.001 && [um [$box yMax]] >= $keepout_y2 - 0.001 } {
+      set covered 1
+    }
+  }
+  if { !$covered } {
+    fail "no routing blockage covers the keep-out on [$layer getName]"
+  }
+}
+
+# Signal routing: none in the keep-out, none above M7
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set wires_in_keepout 0
+set wires_above 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire == "NULL" || $wire == "" } {
+    continue
+  }
+  $path_iterator begin $wire
+  while { [$path_iterator getNextPath $path] } {
+    while { [$path_iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      set layer [$shape getTechLayer]
+      if { $layer != "NULL" && [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $top_signal_layer } {
+        incr wires_above
+      }
+      if { [overlaps_keepout [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] } {
+        incr wires_in_keepout
+        if { $wires_in_keepout <= 5 } {
+          fail "net [$net getName] is routed in the keep-out"
+        }
+      }
+    }
+  }
+}
+if { $wires_above > 0 } {
+  fail "$wires_above signal wire shapes above M$top_signal_layer"
+}
+set max_layer [$block getMaxRoutingLayer]
+if { $max_layer > $top_signal_layer } {
+  fail "signal routing is allowed up to layer $max_layer"
+}
+
+# Pins: stream input at the west mouth of the horizontal channel, stream
+# output at the east end of the band, the rest at the north mouth of the
+# vertical channel
+set west_lanes {}
+set south_lanes {}
+dict for {name box} $lanes {
+  lassign $box x1 y1 x2 y2
+  if { $x1 - $die_x1 < 0.001 } {
+    lappend west_lanes $x2
+  }
+  if { abs($y1 - $lowest_lane) < 0.001 } {
+    lappend south_lanes $y2
+  }
+}
+set vertical_channel [list [tcl::mathfunc::max {*}$west_lanes] [expr { [tcl::mathfunc::max {*}$west_lanes] + $channel_limit }]]
+set horizontal_channel [list [tcl::mathfunc::max {*}$south_lanes] [expr { [tcl::mathfunc::max {*}$south_lanes] + $channel_limit }]]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if { [llength $pins] == 0 } {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set x1 [um [$box xMin]]
+  set y1 [um [$box yMin]]
+  set x2 [um [$box xMax]]
+  set y2 [um [$box yMax]]
+  foreach pin_box [[lindex $pins 0] getBoxes] {
+    set layer [$pin_box getTechLayer]
+    if { [$layer getRoutingLevel] > $top_signal_layer } {
+      fail "port $name is on [$layer getName]"
+    }
+  }
+  if { [string match s_axis_* $name] } {
+    set ok [expr { $x1 - $die_x1 < 0.001 && $y1 >= [lindex $horizontal_channel 0] && $y2 <= [lindex $horizontal_channel 1] }]
+    set where "west edge, y [lindex $horizontal_channel 0] to [lindex $horizontal_channel 1]"
+  } elseif { [string match m_axis_* $name] } {
+    set ok [expr { $die_x2 - $x2 < 0.001 && $y2 <= $die_y1 + $band_height }]
+    set where "east edge, y below $band_height"
+  } else {
+    set ok [expr { $die_y2 - $y2 < 0.001 && $x1 >= [lindex $vertical_channel 0] && $x2 <= [lindex $vertical_channel 1] }]
+    set where "north edge, x [lindex $vertical_channel 0] to [lindex $vertical_channel 1]"
+  }
+  if { !$ok } {
+    fail [format "port %s at (%.3f, %.3f), expected on the %s" $name $x1 $y1 $where]
+  }
+}
+
+# Supply: the M8 mesh lands on each lane's M7 straps
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if { $net == "NULL" } {
+    fail "no $net_name net"
+    continue
+  }
+  set landings {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set via [$box getTechVia]
+      if { $via == "NULL" } {
+        set via [$box getBlockVia]
+      }
+      if { [[$via getBottomLayer] getName] != "M7" || [[$via getTopLayer] getName] != "M8" } {
+        continue
+      }
+      dict for {name lane} $lanes {
+        lassign $lane x1 y1 x2 y2
+        set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+        set y [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+        if { $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 } {
+          dict incr landings $name
+        }
+      }
+    }
+  }
+  foreach name [lsort [dict keys $lanes]] {
+    set count [expr { [dict exists $landings $name] ? [dict get $landings $name] : 0 }]
+    puts "$net_name M7-M8 vias on $name: $count"
+    if { $count == 0 } {
+      fail "the M8 mesh does not land on the $net_name straps of $name"
+    }
+  }
+}
+
+if { $failures > 0 } {
+  puts "top floorplan check: $failures failure(s)"
+  exit 1
+}
+puts "top floorplan check: pass"
+exit 0
