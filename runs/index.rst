@@ -1,0 +1,55 @@
+====
+Runs
+====
+
+One row a run that decided something. Slack is at SS with OCV and
+uncertainty, in ps. Area is standard-cell area in um2. A dash means the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lane run1
+     - rfib_lane
+     - RTL bd7f713, flow trial
+     - placement
+     - -494
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`lane_place_trial`
+   * - lane run9
+     - rfib_lane
+     - RTL d014a2c, flow 546079c
+     - placement
+     - -0.4 (-244 before repair)
+     - -0.67
+     - -4 (ideal clock)
+     - 
+     - 
+     - 3,781
+     - :doc:`lane_place_trial`
+   * - top rtl6
+     - rfib
+     - RTL bd7f713, flow 546079c
+     - placement
+     - -198
+     - -283
+     - +1.3 (ideal clock)
+     - 0 (trial global route)
+     - 
+     - 1,734
+     - :doc:`top_place_trial`

@@ -1,0 +1,118 @@
+# Flat timing of rfib with its four lanes, one mode and one corner per session
+# Run by scripts/flat_timing.py, which sets the FLAT_* variables.
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set root $::env(FLAT_ROOT)
+set report_dir $::env(FLAT_REPORTS)
+set with_parasitics [expr { $::env(FLAT_SPEF) != "" }]
+
+# Kit cells of the corner in all three flavors, in the releases that the
+# platform reads, and the memories, which have a typical view only
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+set libraries {}
+foreach flavor {RVT LVT SLVT} {
+  dict for {group release} $releases {
+    lappend libraries $library_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release
+  }
+}
+foreach memory {fakeram_256x128 fakeregfile_128x64 fakeram_256x64} {
+  lappend libraries $library_dir/$memory.lib
+}
+foreach library $libraries {
+  if { ![file readable $library] } {
+    puts "FAIL flat_timing: missing $library"
+    exit 1
+  }
+  read_liberty $library
+}
+
+# Netlists: the lane's defines the module that the top instantiates four times
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design rfib
+
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+foreach lane $lanes {
+  if { [get_cells -quiet $lane] == "" } {
+    puts "FAIL flat_timing: no instance $lane in the top"
+    exit 1
+  }
+  if { [llength [get_cells -quiet $lane/*]] == 0 } {
+    puts "FAIL flat_timing: $lane is linked as a black box, not as the lane netlist"
+    exit 1
+  }
+}
+
+if { $with_parasitics } {
+  read_spef $::env(FLAT_SPEF)
+  foreach lane $lanes {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+  }
+
+  # A SPEF that misses its instance leaves nets bare and the timing too
+  # good, so every driver that has a load must be annotated. Unused memory
+  # outputs and unread ports are listed too and are skipped.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set bare {}
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if { $name == "" || [string match "Found *" $name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin != "" } {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if { $net == "" } {
+      continue
+    }
+    set loads 0
+    set pins [$net connected_pin_iterator]
+    while { [$pins has_next] } {
+      set other [$pins next]
+      if { [$other is_leaf] && [$other is_load] } {
+        incr loads
+      }
+    }
+    $pins finish
+    if { $loads > 0 } {
+      lappend bare $name
+    }
+  }
+  if { [llength $bare] > 0 } {
+    puts "FAIL flat_timing: [llength $bare] loaded drivers without parasitics, first [lindex $bare 0]"
+    exit 1
+  }
+}
+
+# Constraints of the mode on the built tree. A netlist without parasitics
+# has no tree yet either, so its clocks stay ideal. The top's SDC knows only
+# the spectrum buffers among the memories, so the lanes' memories get their
+# own typical-view derate here, as in the lane's SDC.
+set ::clock_tree_built $with_parasitics
+read_sdc $root/constraints/rfib_$mode.sdc
+if { $with_parasitics } {
+  set_propagated_clock [all_clocks]
+}
+foreach memory {fakeram_256x128 fakeregfile_128x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$memory]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$memory]
+}
+
+# Results, in ps
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/${mode}_${corner}_hold.rpt
+
+puts [format "FLAT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f parasitics %s" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [expr { $with_parasitics ? "spef" : "none" }]]
