@@ -1,0 +1,139 @@
+# Quillwort-RFIB: vectors, bench, implementation, early checks and sign-off
+
+LANE_WORK ?= build/lane/main
+TOP_WORK ?= build/top/main
+LANE_RESULTS = $(LANE_WORK)/results/asap7/rfib_lane/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/rfib/base
+
+.PHONY: vectors vectors-check model-test bench bench-lane bench-top \
+	kit lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place \
+	lane-gate early early-lane early-top check-floorplan check-floorplan-lane \
+	check-floorplan-top signoff ci
+
+# reference model and test vectors
+vectors:
+	python3 model/rfib_vectors.py
+
+vectors-check:
+	python3 model/rfib_vectors.py --check
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_rfib_model.py
+
+# Testbench on the RTL, once for each level's configuration. Mutants run too
+# now that the bench passes (FUNCTION_CHECKS=lock,design,bench leaves them out).
+FUNCTION_CHECKS = lock,design,bench,mutants
+
+bench: bench-lane bench-top
+
+bench-lane:
+	signoff run signoff/rfib_lane.toml --only $(FUNCTION_CHECKS) --out build/bench/rfib_lane
+
+bench-top:
+	signoff run signoff/rfib.toml --only $(FUNCTION_CHECKS) --out build/bench/rfib
+
+# implementation flow
+kit lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place:
+	$(MAKE) -C flow $@ LANE_WORK=$(abspath $(LANE_WORK)) TOP_WORK=$(abspath $(TOP_WORK))
+
+# The placed lane must have every macro legal and every supply pin on the grid.
+lane-gate:
+	signoff run signoff/rfib_lane.toml --only macros,grid -D work=$(LANE_WORK) -D stage=3_place --out build/gate/rfib_lane
+
+# constraints held to the limits before routing
+early: early-lane early-top
+
+early-lane:
+	signoff run signoff/rfib_lane.toml -D work=$(LANE_WORK) --early $(LANE_RESULTS)/3_place.odb --out build/early/rfib_lane
+
+# The top reads the routed lane's views once they exist, else the abstract of
+# the placed lane, as the flow does.
+TOP_LANE_VIEWS = $(if $(wildcard build/lane_views/rfib_lane.lef),build/lane_views,build/top/lane_abstract)
+
+early-top:
+	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_WORK) -D views=$(TOP_LANE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/early/rfib
+
+# placed design and flow settings against the floorplan and scan targets
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane:
+	scripts/lane_floorplan_check.sh $(LANE_RESULTS)/3_place.odb
+
+# CI reaches only the top's floorplan, which already fixes what this check
+# reads. A whole run gives it the placed top.
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+
+check-floorplan-top:
+	TOP_ODB=$(TOP_CHECK_DB) openroad -no_init -no_splash -exit scripts/top_floorplan_check.tcl
+
+# Whole sign-off from a clean checkout: both levels to GDS, the lane before the
+# top since the top's levels check reads the lane's run, then our own checks.
+signoff:
+	$(MAKE) -C flow lane-final lane-views LANE_WORK=$(abspath $(LANE_WORK))
+	signoff run signoff/rfib_lane.toml -D work=$(LANE_WORK)
+	$(MAKE) -C flow top-final LANE_WORK=$(abspath $(LANE_WORK)) TOP_WORK=$(abspath $(TOP_WORK))
+	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_WORK)
+	$(MAKE) own-checks
+
+# Own checks that signoff does not make, on the final layouts of both levels.
+
+LANE_REPORTS = $(LANE_WORK)/reports/asap7/rfib_lane/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
+
+.PHONY: own-checks check-reset check-reset-rtl check-reset-netlist check-scan check-scan-lane \
+	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing
+
+own-checks: check-reset check-scan check-slvt check-flat-timing
+
+# four-state reset simulation in Icarus
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	scripts/reset_xcheck.py
+
+check-reset-netlist:
+	scripts/reset_xcheck.py --netlist $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
+
+# scan shift through every chain, lengths from the stitching's report
+check-scan: check-scan-lane check-scan-top
+
+check-scan-lane:
+	scripts/scan_shift.py --level lane --netlist $(LANE_RESULTS)/6_final.v \
+	  --lane-chains $(LANE_REPORTS)/scan_chains.rpt
+
+check-scan-top:
+	scripts/scan_shift.py --level top --netlist $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v \
+	  --lane-chains $(LANE_REPORTS)/scan_chains.rpt --top-chains $(TOP_REPORTS)/scan_chains.rpt
+
+# SLVT share of each level's own cells
+check-slvt: check-slvt-lane check-slvt-top
+
+check-slvt-lane:
+	SLVT_ODB=$(LANE_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+
+check-slvt-top:
+	SLVT_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+
+# flat setup and hold of the top with its four lanes, func and shift at SS and FF
+check-flat-timing:
+	scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v \
+	  --top-spef $(TOP_RESULTS)/6_final.spef --lane-spef $(LANE_RESULTS)/6_final.spef
+
+# What CI runs after .ci/run has installed the tools. Every step runs even
+# after a failure, and the last line counts them.
+CI_STEPS = model-test vectors-check bench-lane bench-top lane-synth lane-place lane-gate early-lane \
+	check-floorplan-lane lane-abstract top-synth early-top top-floorplan check-floorplan-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step TOP_CHECK_DB=$(TOP_RESULTS)/2_floorplan.odb; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,78 @@
+# rfib, scan shift and capture at 100 MHz (times in ps, loads in fF)
+
+# core clock, driven by the tester
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# register ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The spectrum buffers have a typical view only, so they carry 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# Test mode is held for the whole scan test, which bypasses both reset
+# synchronizers. scan_en stays free, so that shift and capture are both timed.
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [delete_from_list [all_outputs] [get_ports m_axis_*]]
+
+# The output stream goes to the dedisperser, the farther neighbour.
+set_load 20 [get_ports m_axis_*]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# west input stream
+set_input_delay {*}$core_edge -max 350 [get_ports s_axis_*]
+set_input_delay {*}$core_edge -min 0 [get_ports s_axis_*]
+
+# east output stream
+set_output_delay {*}$core_edge -max 500 [get_ports m_axis_*]
+set_output_delay {*}$core_edge -min 0 [get_ports m_axis_*]
+
+# register ring
+set_input_delay {*}$ring_edge -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_edge -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# scan chains, all on clk but the ring chain (bit 18)
+set core_scan_in [delete_from_list [get_ports {scan_en scan_in[*]}] [get_ports {scan_in[18]}]]
+set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports {scan_out[18]}]]
+set_input_delay {*}$core_edge -max 4000 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 4000 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$ring_edge -max 4000 [get_ports {scan_in[18]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[18]}]
+set_output_delay {*}$ring_edge -max 4000 [get_ports {scan_out[18]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[18]}]
+
+# With the synchronizers bypassed, each reset reaches every flop of its domain
+# and is held by the tester through the shift. We bound it to one shift period
+# and cut hold, since it never changes next to a clock edge.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# The two domains still meet only in config_sync and status_sync. We bound the
+# crossing to one shift period here, because scan_en, timed on clk, also
+# reaches the ring chain through it. func keeps the tight bound. Hold across
+# the crossing has no meaning and is cut.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
