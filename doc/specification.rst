@@ -477,8 +477,8 @@ Clocks, scan and gating
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
 
-``scan_mode`` bypasses the reset synchronizers and holds every clock gate
-open through its test enable, which is ``scan_en``. Chains are stitched by
+``scan_mode`` bypasses the reset synchronizers. The test enable of every clock
+gate is ``scan_en``, so the gates are open while the chains shift. Chains are stitched by
 location after placement, one clock a chain: four in each lane, two core
 chains and one ring chain at the top (``scan_in[18:0]``, ``scan_out[18:0]``,
 lane k on bits [4k+3:4k], the top's core chains on 16 and 17, the ring chain
@@ -488,3 +488,125 @@ by case analysis in ``func``.
 
 Clock gates (``clock_gate``, an ``ICGx1_ASAP7_75t_R`` wrapper) are used on the
 refresh engine, the ring register file and the output path.
+
+Timing budgets
+==============
+
+Sign-off is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
+5% derates early and late on cells and nets and 10% on the SRAM macros, whose
+views are typical only. Figures that rest on the macro views are therefore
+estimates. Clock uncertainty is 30 ps for setup and 10 ps for hold on
+``clk``, and 300 ps for setup on ``ring_clk``.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - level
+     - input delay
+     - output delay
+   * - ``s_axis_*``
+     - top
+     - 350 ps
+     - 
+   * - ``m_axis_*`` (20 fF)
+     - top
+     - 
+     - 500 ps
+   * - ``ring_*``
+     - top
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_*``, shift only
+     - top
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_*``, shift only
+     - lane
+     - 4.5 ns
+     - 4.5 ns
+   * - every other lane port
+     - lane
+     - 400 ps
+     - 500 ps
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
+10 fF unless listed. The lane's budgets give the top 400 ps from its
+distribution register to a lane input pin, and 500 ps from a lane output pin
+through the X+Y adder into its own crossing register. The extra
+0.5 ns on the lane's scan ports is the run down the vertical channel.
+
+Placement, clock tree and global route each carry their own setup and hold
+margin, set from the slack that each stage lost to sign-off on the worst 500
+endpoints of its level, and at most 80 ps (8% of the period).
+
+Floorplan
+=========
+
+Utilization is instance area (cells, taps and macros) over core area, as the
+flow and sign-off count it. A lane holds 12,360 um2 of macros (eight
+16.72 x 84 um histogram macros and four 8.36 x 33.6 um state macros) and its
+cells, so at 52% its area is A = (12,360 + cells) / 0.52.
+
+The top is the four lanes, 12 um channels between them both ways, and a
+46 um band along the south edge that holds the keep-out, the three
+16.72 x 42 um buffer macros and the output path. For a lane of Wl x Hl the
+die is W = 2·Wl + 12 by H = 2·Hl + 58, and 4:3 needs 3·W = 4·H, so
+
+.. code-block:: text
+
+   Wl = (8·Hl + 196) / 6      and      Wl · Hl = A
+
+With the plan's 2,900 um2 of cells this gives a lane of about 215 x 137 um
+and a die of about 442 x 332 um. The flow derives the lane outline from the
+cell area of the synthesized netlist in the same way, so the die stays 4:3
+as the cell count moves.
+
+.. list-table:: Top floorplan (die origin at the south-west corner)
+   :header-rows: 1
+
+   * - item
+     - place
+   * - south band
+     - full width, y 0 to 46 um
+   * - keep-out
+     - 40 um square centred on the south edge, no cells, macros or signal
+       routing
+   * - ``u_lane1``
+     - R180, south-west
+   * - ``u_lane3``
+     - MX, south-east
+   * - ``u_lane0``
+     - MY, north-west
+   * - ``u_lane2``
+     - R0, north-east
+   * - channels
+     - 12 um, between the lanes both ways, holding the lane ports, X+Y and
+       the adder tree near their crossing
+   * - pins
+     - input at the west mouth of the horizontal channel, output at the east
+       end of the band, clocks, resets, ring and scan at the north mouth of
+       the vertical channel
+
+In a lane (R0 view) the eight histogram macros stand in one row along the
+outer (north) edge as four facing pairs, pins facing across an 8 um bank
+channel. The shared logic and the four state macros fill the band along the
+inner (south) edge, with the state macros and normalizers at the pin end.
+Every lane port is on the west edge, near the south-west corner, so that in
+every orientation it faces the vertical channel next to the crossing. No
+macro is turned by 90 degrees, because their pins are on M4 on one edge.
+Lanes route signals on M1 to M6, so the top can cross a lane only on M7,
+which runs vertically.
+
+Power
+=====
+
+Lanes have M1 and M2 rails and M5 and M6 straps, over the macros too, and
+bring their supplies out as M7 straps. The top adds an M8 and M9 mesh over
+the whole die, with M8 straps every 20 um per rail, which land on the lanes'
+M7. The static IR-drop limit of 3% is shared out as 1% in a lane and 2% at
+the top. The lane's check is fed only where the top's M8 straps cross its
+M7 straps, so the M7 run between landings counts in the lane's 1%. The top
+is fed at bump sites, one per rail every 40 um on M9. Macro power at SS is
+2.5 mW a histogram macro, 1.2 mW a state macro and 2.0 mW a buffer macro,
+and the top's check takes each lane's power from the lane's own run.
