@@ -28,7 +28,7 @@ has been done on the current design.
        until the increment-read slot.
      - bench run ``gaps`` (gaps of 1, 2, 3 and 5 cycles, start-up at each
        frame phase) and the ``hist_bank`` assertion
-     - open
+     - passes (bench, commit fa4176e)
    * - R2
      - After one domain's reset the toggle follower and the sender's toggle
        can agree, so the core runs on reset values while the ring reads back
@@ -39,7 +39,7 @@ has been done on the current design.
        own reset.
      - bench runs ``reset_core`` and ``reset_ring``, each after an odd and
        an even number of writes
-     - open
+     - passes (bench, commit fa4176e)
    * - R3
      - With an epoch of 256 spectra the refreshes of channel 255 and of the
        next epoch's channel 0 share one spectrum, and one engine cannot do
@@ -48,7 +48,7 @@ has been done on the current design.
      - ``EPOCH_LENGTH`` has a floor of 512.
      - short runs at E = 512 across an epoch boundary, with the
        ``hist_bank`` and ``state_store`` assertions on
-     - open
+     - passes (bench, commit fa4176e)
    * - R4
      - The top's column was a 56 um gap between lanes, against a 12 um limit
        on channels, and a 12 um channel cannot hold the keep-out or the
@@ -57,7 +57,7 @@ has been done on the current design.
      - Lanes abut with 12 um channels both ways, and a 46 um south band
        holds the keep-out, the buffers and the output path.
      - floorplan check of the placed top
-     - open
+     - passes on the placed trial top, open on the final layout
    * - R5
      - A clip flag reaches the top about 262 cycles before its beat leaves,
        and the buffer word had no room for it.
@@ -65,7 +65,7 @@ has been done on the current design.
      - Each 16-bit buffer field is a 15-bit X+Y sum and the slot's flag.
      - bench runs ``clip`` and ``zero`` with clipped samples in every slot,
        ``m_axis_tuser`` compared on every beat
-     - open
+     - passes (bench, commit fa4176e)
    * - R6
      - A synchronously reset flop behind a clock gate whose enable is a write
        strobe sees no edge during reset, so programmed ring registers survive
@@ -75,7 +75,7 @@ has been done on the current design.
        minimum reset length counts the latch's cycle.
      - bench run ``reset_ring`` (reset values read back) and the four-state
        reset simulation
-     - open
+     - bench passes; reset simulation passes on RTL and placed trial netlists
    * - R7
      - With wide bins the median bin alone can hold half the counts, so the
        MAD came out zero and the scale infinite. A constant channel does this
@@ -84,14 +84,14 @@ has been done on the current design.
      - The MAD is (d + 1/2) bin widths, never zero.
      - bench run ``narrow`` (narrow noise and constant channels at 0 and
        65,535)
-     - open
+     - passes (bench, commit fa4176e); the second epoch is reached on 48 channels only
    * - R8
      - A registered ``scan_en`` in the lane would sit in a chain and follow
        the shift data.
      - medium
      - ``scan_en`` and ``scan_mode`` are plain nets at the lane boundary.
      - scan shift simulation through every chain of the final netlists
-     - open
+     - passes on placed trial netlists, open on the final netlists
    * - R9
      - The lane's check fed its supplies over all its M7 pins and the top saw
        current only where its M8 lands, so the M7 run between landings was in
@@ -100,7 +100,7 @@ has been done on the current design.
      - Top M8 straps every 20 um per rail, and the lane's IR check is fed
        only at those crossings.
      - lane ``ir`` check with those sources, top ``ir`` with bump sites
-     - open
+     - open: no routed layout yet
    * - S1
      - After reset a channel refreshed from one RFI sample narrows its window
        far from the true level. Later samples fall outside it, and the window
@@ -111,7 +111,7 @@ has been done on the current design.
        its reset value and clears the histogram (specification, Refresh
        step 4).
      - bench run ``lost``, model tests of the refresh
-     - open
+     - passes (bench, commit fa4176e)
    * - S2
      - A filterbank restart in mid-spectrum left every channel misaligned for
        good, or, with a counter restarted at tlast, broke the refresh
@@ -120,7 +120,7 @@ has been done on the current design.
      - An inconsistent tlast drops the spectrum, counts an alignment error,
        and input is ignored through the next tlast.
      - bench run ``align``
-     - open
+     - passes (bench, commit fa4176e)
    * - S3
      - The top's IR check named power only for the three buffer macros, while
        the lanes' current also flows through the top's mesh.
@@ -130,7 +130,7 @@ has been done on the current design.
        command's default for a hardened block. The top's configuration must
        not override it.
      - top ``power`` and ``ir`` checks
-     - open
+     - open: no routed layout yet
    * - S4
      - A core reset during a status capture by the ring changed the held bank
        under the capture.
@@ -140,4 +140,4 @@ has been done on the current design.
        length covers the capture in flight.
      - bench run ``reset_core``, with the reset started in each cycle of a
        status transfer
-     - open
+     - passes (bench, commit fa4176e)

@@ -354,8 +354,11 @@ Spectrum buffer
 The mean is known only after the last beat, so each spectrum waits in one of
 three ``fakeram_256x64`` macros. Word m holds four 16-bit fields, one a slot,
 of v in bits [14:0] and f in bit 15. Spectrum n is written while n-1 is read
-out, and the third buffer takes spectrum n+1, which starts before the readout
-of n-1 ends. A dropped spectrum's buffer is reused by the next spectrum.
+out, and spectrum n+1 goes to the third buffer. With spectra back to back the
+readout of n-1 ends one cycle before n+1 writes its first word, so two
+buffers would just do, with no margin. The third gives the readout a whole
+spectrum of slack, and a later stage added for timing costs nothing. A
+dropped spectrum's buffer is reused by the next spectrum.
 Output order is input order.
 
 Latency

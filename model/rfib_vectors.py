@@ -126,6 +126,94 @@ def add_impulses(rng, power, fraction, low=20000, high=65536):
     return hits
 
 
+# Samples on the clip limits
+
+class Tracker:
+    """Model kept in step with a stream while it is written, for data that
+    depends on the state that a channel has at that point."""
+
+    def __init__(self, stream, config):
+        registers = model.Registers()
+        for address, value in config:
+            registers.write(address, value)
+        self.stream = stream
+        self.block = model.RfibModel(registers)
+        self.fed = 0
+
+    def sync(self):
+        stream = self.stream
+        for line in range(self.fed, len(stream)):
+            self.block.cycle(stream.valid[line], stream.last[line], stream.samples[line], line)
+        self.fed = len(stream)
+        return self.block
+
+
+def clip_boundaries(state, clip_level):
+    """Samples just over and just under both clip limits of a state.
+
+    The order is z = K+1 (flagged), z = K, z = -K and z = -K-1 (flagged). A
+    product that lands exactly on a limit is taken where one exists, which
+    happens for d = 0 and e of 6 or more. None stands for a value outside
+    the 16-bit range.
+    """
+    _, _, median, reciprocal, exponent = state
+    rounding = 1 << (9 + exponent)
+    values = []
+    for limit in ((clip_level + 1) << (10 + exponent), -(clip_level << (10 + exponent))):
+        first = median - ((rounding - limit) // reciprocal)
+        values += [first, first - 1]
+    return [v if 0 <= v <= 65535 else None for v in values]
+
+
+def with_boundaries(samples, tracker, clip_level):
+    """One spectrum's samples, with the channels refreshed earlier in this
+    epoch moved onto their clip limits, one limit a spectrum for four spectra."""
+    block = tracker.sync()
+    spectrum = block.spectrum
+    out = np.array(samples, copy=True)
+    for beat in range(max(0, spectrum - 4), min(spectrum, model.BEATS)):
+        pick = spectrum - beat - 1
+        for k in range(model.SLOTS):
+            channel = model.SLOTS * beat + k
+            for p in range(2):
+                state = block.state(channel, p)
+                value = clip_boundaries(state, clip_level)[pick]
+                if value is None:
+                    continue
+                _, flag = model.normalize([value], state[2], state[3], state[4], clip_level, 0)
+                require(bool(flag[0]) == (pick in (0, 3)), f"clip limit sample {value} of channel {channel}")
+                out[channel, p] = value
+    return out
+
+
+def steer_spectrum(samples, tracker, clip_level, clipped=None, mean=None):
+    """One spectrum's samples with exactly the given number of clipped
+    channels, or exactly the given mean. Only channels still on the reset
+    state are moved, where z equals the sample up to the clip level."""
+    block = tracker.sync()
+    out = np.array(samples, copy=True)
+    free = np.flatnonzero((block.median[:, 0] == 0) & (block.reciprocal[:, 0] == 32768) &
+                          (block.median[:, 1] == 0) & (block.reciprocal[:, 1] == 32768))
+    out[free] = np.minimum(out[free], clip_level)
+
+    def measure():
+        z, flag = model.normalize(out, block.median, block.reciprocal, block.exponent, clip_level, 0)
+        return int(z.sum()), int(flag.any(axis=1).sum())
+
+    total, flagged = measure()
+    if clipped is not None:
+        require(flagged <= clipped <= flagged + free.size, f"{clipped} clipped channels")
+        out[free[:clipped - flagged], 0] = clip_level + 1
+    if mean is not None:
+        missing = 1024 * mean - total
+        for channel in free:
+            step = int(np.clip(missing, -out[channel, 0], clip_level - out[channel, 0]))
+            out[channel, 0] += step
+            missing -= step
+        require(missing == 0, f"mean {mean}")
+    return out
+
+
 # Case files
 
 def expect_line(beat):
@@ -285,14 +373,15 @@ def clip_zero_data(rng, real):
     return to_samples(power)
 
 
-def two_epoch_stream(rng, samples, real, lead_lines):
+def two_epoch_stream(rng, samples, real, lead_lines, config, clip_level):
     stream = Stream(rng)
+    tracker = Tracker(stream, config)
     stream.prime(lead_lines)
     for index in range(real):
-        stream.spectrum(samples[index])
+        stream.spectrum(with_boundaries(samples[index], tracker, clip_level))
     stream.skip_spectra(EPOCH - real)
     for index in range(real, 2 * real):
-        stream.spectrum(samples[index])
+        stream.spectrum(with_boundaries(samples[index], tracker, clip_level))
     return stream
 
 
@@ -311,46 +400,58 @@ def check_clipping(block, real, zero_mode, clip_level):
                     f"clipping both ways in slot {k}")
 
 
-def case_clip(root, rng, zero_mode):
+def case_clip(root, rng, zero_mode, clip_level=27):
     real = 8
-    clip_level = 24
     samples = clip_zero_data(rng, real)
-    stream = two_epoch_stream(rng, samples, real, 13 if zero_mode else 14)
-
     fields = dict(epoch_length=EPOCH, clip_level=clip_level, output_gain=32)
     if zero_mode:
         fields["control"] = 1
         fields["output_gain"] = 255
     config = config_writes(**fields)
+    stream = two_epoch_stream(rng, samples, real, 13 if zero_mode else 14, config, clip_level)
     name = "zero" if zero_mode else "clip"
+    if clip_level == 0:
+        name = "clip_level_zero"
     block, _ = write_case(root, name, config, stream, [("real_spectra_per_epoch", real)])
     check_clipping(block, real, zero_mode, clip_level)
 
 
 def case_burst(root, rng):
-    spectra = 16
     burst_mean = 40
     burst_count = 200
-    clip_level = 64
+    clip_level = 69
 
+    # q quiet, m raised mean, c many clipped channels, b both, d dropout of
+    # the whole band, which gives the only negative mean. The last four sit
+    # on the thresholds: k and K have 200 and 201 clipped channels, e and E
+    # a mean of 40 and 41.
+    kinds = "qqmqcqbqmcqqbmcdkKeE"
+    spectra = len(kinds)
     levels = np.full((model.CHANNELS, 2), 12.0)
     power = chi_square_power(rng, levels, spectra, dof=32)
-    kinds = "qqmqcqbqmcqqbmcq"
     for index, kind in enumerate(kinds):
         if kind in "mb":
             power[index] += 30 * rng.chisquare(64, size=(model.CHANNELS, 2)) / 64
         if kind in "cb":
             channels = rng.choice(model.CHANNELS, size=260, replace=False)
             power[index, channels, 0] = rng.integers(200, 4000, size=260)
+        if kind == "d":
+            power[index] = 0
 
     samples = to_samples(power)
-    stream = Stream(rng)
-    stream.prime(15)
-    for index in range(spectra):
-        stream.spectrum(samples[index], gaps={0: 1 + index % 4})
-
     config = config_writes(epoch_length=EPOCH, clip_level=clip_level, output_gain=128,
                            burst_mean=burst_mean, burst_count=burst_count)
+    stream = Stream(rng)
+    tracker = Tracker(stream, config)
+    stream.prime(15)
+    for index, kind in enumerate(kinds):
+        data = samples[index]
+        if kind in "kK":
+            data = steer_spectrum(data, tracker, clip_level, clipped=burst_count + (kind == "K"))
+        if kind in "eE":
+            data = steer_spectrum(data, tracker, clip_level, mean=burst_mean + (kind == "E"))
+        stream.spectrum(data, gaps={0: 1 + index % 4})
+
     block, _ = write_case(root, "burst", config, stream, [("kinds", kinds)])
 
     by_mean = [abs(r.mean) > burst_mean for r in block.spectrum_results]
@@ -359,6 +460,14 @@ def case_burst(root, rng):
     require(any(c and not m for m, c in zip(by_mean, by_count)), "burst by count only")
     require(any(m and c for m, c in zip(by_mean, by_count)), "burst by both")
     require(any(not m and not c for m, c in zip(by_mean, by_count)), "spectrum without burst")
+    require(block.spectrum_results[kinds.index("d")].mean < 0, "negative mean on the dropout")
+    for kind, result in zip(kinds, block.spectrum_results):
+        if kind in "kK":
+            require(result.clipped == burst_count + (kind == "K") and abs(result.mean) <= burst_mean,
+                    f"{result.clipped} clipped channels and mean {result.mean} in spectrum {kind}")
+        if kind in "eE":
+            require(result.mean == burst_mean + (kind == "E") and result.clipped <= burst_count,
+                    f"mean {result.mean} and {result.clipped} clipped channels in spectrum {kind}")
 
 
 def narrow_channels(rng, spectra):
@@ -386,15 +495,20 @@ def case_narrow(root, rng):
     real = 12
     epochs = 4
     samples = quiet_beyond(rng, narrow_channels(rng, real * epochs), real)
+    config = config_writes(epoch_length=EPOCH, output_gain=16)
+
+    # Narrow channels keep d = 0 while e falls by two an epoch, so the clip
+    # limit samples meet the normalizer's limits exactly at e = 11, 9 and 7.
+    clip_level = model.REGISTER_RESET[model.ADDR_CLIP_LEVEL]
     stream = Stream(rng)
+    tracker = Tracker(stream, config)
     stream.prime(12)
     for epoch in range(epochs):
         for index in range(real):
-            stream.spectrum(samples[epoch * real + index])
+            stream.spectrum(with_boundaries(samples[epoch * real + index], tracker, clip_level))
         if epoch < epochs - 1:
             stream.skip_spectra(EPOCH - real)
 
-    config = config_writes(epoch_length=EPOCH, output_gain=16)
     block, _ = write_case(root, "narrow", config, stream,
                           [("real_spectra_per_epoch", real), ("epochs", epochs)])
 
@@ -424,15 +538,18 @@ def case_lost(root, rng):
     epochs = 4
     spectra = real * epochs
     channel = np.arange(model.CHANNELS)
-    kind = channel % 8
     beat = channel // model.SLOTS
 
+    # Y is two kinds on from X, so that in every lane some channels lose the
+    # window in one polarization only, in both orders
+    kind = np.stack([channel % 8, (channel + 2) % 8], axis=1)
+
     # Each channel steps in the spectrum after its first refresh
-    before = np.array([LOST_KINDS[k][0] for k in kind], dtype=float)
-    after = np.array([LOST_KINDS[k][1] for k in kind], dtype=float)
-    index = np.arange(spectra)[:, None]
-    level = np.where(index > beat[None, :], after[None, :], before[None, :])
-    levels = np.stack([level, level * 0.98], axis=2)
+    before = np.vectorize(lambda k: LOST_KINDS[k][0])(kind).astype(float)
+    after = np.vectorize(lambda k: LOST_KINDS[k][1])(kind).astype(float)
+    index = np.arange(spectra)[:, None, None]
+    levels = np.where(index > beat[None, :, None], after[None, :, :], before[None, :, :])
+    levels[:, :, 1] *= 0.98
     noise = rng.chisquare(4000, size=levels.shape) / 4000
     samples = quiet_beyond(rng, to_samples(levels * noise), real)
 
@@ -448,9 +565,112 @@ def case_lost(root, rng):
     block, _ = write_case(root, "lost", config, stream, [("real_spectra_per_epoch", real), ("epochs", epochs)])
 
     for event in block.refresh_events:
-        expected = "lost" if event.epoch == 1 and LOST_KINDS[event.channel % 8][2] else "update"
+        lost = LOST_KINDS[int(kind[event.channel, event.polarization])][2]
+        expected = "lost" if event.epoch == 1 and lost else "update"
         require(event.result.outcome == expected,
                 f"channel {event.channel} epoch {event.epoch} refresh {event.result.outcome}, expected {expected}")
+
+
+def case_long(root, rng):
+    spectra = 262
+    follow = (5, 6)
+    levels = bandpass_levels(rng, 1800)
+    power = chi_square_power(rng, levels, spectra + sum(follow))
+    samples = to_samples(power)
+
+    # The first four lane channels of every lane hold one bin for a whole
+    # epoch, so that their next refresh reads a count above 256. Each starts
+    # at the centre of a reset-window bin and moves, after its first refresh,
+    # to bin 10 to 17 of the new window, which covers all eight fields of a
+    # word. The last four spectra of the epoch go three bins lower, enough to
+    # move the median if the big count were lost. Y is spread over the whole
+    # new window instead, so the next refresh widens it and the lower bins
+    # rejoin the new bin of the median bin.
+    index = np.arange(spectra + sum(follow))
+    for beat in range(4):
+        for k in range(model.SLOTS):
+            channel = model.SLOTS * beat + k
+            centre = 2048 * (5 + channel % 8) + 1024
+            origin = centre - 16 * 512
+            target = origin + 512 * (10 + channel % 8) + 256
+            level = np.where(index <= beat, centre, target)
+            level = np.where((index >= spectra - 4) & (index < spectra), target - 3 * 512, level)
+            samples[:, channel, 0] = level + rng.integers(-100, 101, size=index.size)
+            centre_y = 2048 * (6 + channel % 4) + 1024
+            spread = centre_y - 16 * 512 + rng.integers(0, 32 * 512, size=index.size)
+            samples[:, channel, 1] = np.where(index <= beat, centre_y + rng.integers(-100, 101, size=index.size), spread)
+
+    # Y of the next four lane channels is spread over the whole range, so
+    # their first refresh, still in the reset window, asks for a width above 11
+    wide = np.arange(4 * model.SLOTS, 8 * model.SLOTS)
+    samples[:, wide, 1] = rng.integers(0, 65536, size=(index.size, wide.size))
+
+    # X of lane channel 4 has its second refresh on a level P with 136 of 264
+    # counts, 100 above the new window and 28 below, which the rebinning
+    # clamps into bins 31 and 0. The five samples before the third refresh
+    # also lie above, so that refresh needs d = 15 to reach bin 31, and
+    # d = 14 would do if the clamped counts had gone to bin 30. The last
+    # sample sits 10,000 above the median, where the scale shows in z.
+    between = np.repeat([0, 9000, -9000], [134, 100, 28])
+    for k in range(model.SLOTS):
+        channel = 4 * model.SLOTS + k
+        level = np.full(index.size, 30000)
+        level[5:spectra + follow[0]] += rng.permutation(between)
+        level[spectra + follow[0]:spectra + follow[0] + 5] += 9000
+        level[-1] += 10000
+        samples[:, channel, 0] = level + rng.integers(-50, 51, size=index.size)
+
+    # A dropout once every channel has its first state gives a mean of -33,
+    # which BURST_MEAN is set to, so the magnitude must come out exactly 33.
+    # The channels above are left as they are.
+    dropout = spectra - 3
+    samples[dropout, 5 * model.SLOTS:, :] = 0
+
+    stream = Stream(rng)
+    stream.prime(12)
+    for number in range(spectra):
+        stream.spectrum(samples[number])
+    stream.skip_spectra(EPOCH - spectra)
+    for number in range(spectra, spectra + follow[0]):
+        stream.spectrum(samples[number])
+
+    # A third refresh reads the counts that the second one rebinned
+    stream.skip_spectra(EPOCH - follow[0])
+    for number in range(spectra + follow[0], spectra + sum(follow)):
+        stream.spectrum(samples[number])
+
+    # Between them, the clip levels of the cases set every bit of K, and
+    # this one the top four, which only samples still on the reset state
+    # can reach
+    config = config_writes(epoch_length=EPOCH, output_gain=16, clip_level=1925, burst_mean=33)
+    block, _ = write_case(root, "long", config, stream, [("epochs", 3)])
+    raw = np.concatenate([r.lane_out for r in block.spectrum_results]).ravel()
+    require(np.any(raw == 1925), "samples clipped at K = 1925")
+    low = block.spectrum_results[dropout]
+    require(low.mean == -33 and low.clipped <= 256 and not low.burst,
+            f"mean {low.mean} and {low.clipped} clipped channels on the dropout")
+
+    second = [e for e in block.refresh_events if e.epoch == 1 and e.channel < 4 * model.SLOTS]
+    require(len(second) == 4 * model.SLOTS * 2, "second refreshes of the first four lane channels")
+    for event in second:
+        result = event.result
+        if event.polarization == 0:
+            require(result.median_bin == 10 + event.channel % 8 and result.distance == 0,
+                    f"channel {event.channel} X keeps its median in bin {result.median_bin}")
+            require(result.total >= 256 + 4, f"channel {event.channel} X holds {result.total} counts")
+        else:
+            require(result.outcome == "update" and result.state[1] > 9,
+                    f"channel {event.channel} Y window widens")
+    third = [e for e in block.refresh_events if e.epoch == 2 and e.channel < 4 * model.SLOTS]
+    require(len(third) == 4 * model.SLOTS * 2, "third refreshes of the first four lane channels")
+    clamped = [e for e in block.refresh_events if e.polarization == 0 and e.channel // model.SLOTS == 4]
+    require([e.result.distance for e in clamped] == [0] * 8 + [15] * 4,
+            f"distances of lane channel 4 X: {[e.result.distance for e in clamped]}")
+    last = block.spectrum_results[-1].lane_out[4 * model.SLOTS:5 * model.SLOTS, 0]
+    require(np.all(last > 60), f"lane channel 4 X after its third refresh: {last}")
+    first = [e for e in block.refresh_events if e.epoch == 0 and e.polarization == 1 and e.channel in wide]
+    require(any(e.result.outcome == "update" and e.result.distance >= 4 for e in first),
+            "a first refresh that would widen past the reset window")
 
 
 def case_gaps(root, rng, phase):
@@ -549,17 +769,19 @@ def main():
     def generator(stream_number):
         return np.random.default_rng([arguments.seed, stream_number])
 
-    # clip and zero share their input data
+    # clip, zero and clip_level_zero share their input data
     os.makedirs(root, exist_ok=True)
     case_workload(root, generator(0))
     case_clip(root, generator(1), zero_mode=False)
     case_clip(root, generator(1), zero_mode=True)
+    case_clip(root, generator(1), zero_mode=False, clip_level=0)
     case_burst(root, generator(2))
     case_narrow(root, generator(3))
     for phase in range(4):
         case_gaps(root, generator(4 + phase), phase)
     case_align(root, generator(8))
     case_lost(root, generator(9))
+    case_long(root, generator(10))
 
 
 if __name__ == "__main__":

@@ -80,6 +80,12 @@ from = ["scan_en"]
 modes = ["shift"]
 reason = "scan_en, timed on clk, also reaches the ring chain and its clock gate, and the tester changes it only while both clocks are held between shift and capture"
 
+# coverage exclusions
+[[coverage.exclude]]
+module = "hist_search"
+text = ["default: begin"]
+reason = "no input leads to one of the four unused state codes, so the default arm that returns to IDLE is never taken"
+
 # IR drop: the die is fed at bump sites, one per rail every 40 um, on the M9
 # mesh. The M9 straps of each rail repeat every 20 um (VSS from x = 5, VDD from
 # x = 15), and the two rails' bumps are staggered by 10 um in x and 20 um in y.

@@ -59,6 +59,12 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the lane has no reset synchronizer to bypass, and the port stays so that all lanes and the top share one test interface"
 
+# coverage exclusions
+[[coverage.exclude]]
+module = "hist_search"
+text = ["default: begin"]
+reason = "no input leads to one of the four unused state codes, so the default arm that returns to IDLE is never taken"
+
 # IR drop: the lane is fed only where the top's M8 straps cross its M7 straps.
 # In u_lane2 (R0, 195.16 um up the die) the top's VSS straps fall at y = 9.8 +
 # 20k and its VDD straps at y = 19.8 + 20k. The lane's M7 straps of each rail
