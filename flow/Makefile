@@ -6,7 +6,7 @@ BUILD := $(ROOT)/build
 KIT := $(BUILD)/kit
 NUM_CORES := 8
 
-.PHONY: kit lane-synth lane-floorplan lane-place
+.PHONY: kit lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views
 
 # technology set-up
 kit: $(KIT)/kit.mk
@@ -43,41 +43,79 @@ lane-place: kit
 	  openroad -no_splash -no_init -exit common/layout_boxes.tcl > $(LANE_WORK)/lane_place.log 2>&1
 	python3 common/layout_picture.py $(LANE_WORK)/lane_place.boxes $(LANE_WORK)/lane_place.png
 
+lane-cts: kit
+	$(LANE_ORFS) clean_cts
+	$(LANE_ORFS) cts
+
+lane-grt: kit
+	$(LANE_ORFS) clean_route
+	$(LANE_ORFS) grt
+
+lane-route: kit
+	$(LANE_ORFS) route
+
+lane-final: kit
+	$(LANE_ORFS) clean_finish
+	$(LANE_ORFS) finish
+	LAYOUT_DB=$(LANE_RESULTS)/6_final.odb LAYOUT_BOXES=$(LANE_WORK)/lane_final.boxes \
+	  openroad -no_splash -no_init -exit common/layout_boxes.tcl > $(LANE_WORK)/lane_final.log 2>&1
+	python3 common/layout_picture.py $(LANE_WORK)/lane_final.boxes $(LANE_WORK)/lane_final.png
+
+# views that the top reads
+LANE_VIEWS ?= $(BUILD)/lane_views
+
+lane-views: kit
+	NUM_CORES=$(NUM_CORES) rfib_lane/views.sh $(LANE_RESULTS) $(LANE_VIEWS) $(KIT)
+
 # top, with the lanes as hardened blocks
 
-.PHONY: lane-abstract top-synth top-floorplan top-place top-floorplan-check
+.PHONY: lane-abstract top-synth top-floorplan top-place top-floorplan-check top-cts top-grt top-route \
+	top-final
 
 TOP_WORK ?= $(BUILD)/top/main
+TOP_THREADS = 4
 TOP_SDC ?= $(ROOT)/constraints/rfib_flow.sdc
 LANE_ABSTRACT ?= $(BUILD)/top/lane_abstract
 LANE_ABSTRACT_STAGE ?= 3_place
+
+# The top reads the routed lane's views once they exist, and until then an
+# abstract of the placed lane. Its own copy opens the port edge of the LEF
+# for pin access (rfib/lane_edge.py).
+TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/rfib_lane.lef),$(LANE_VIEWS),$(LANE_ABSTRACT))
+TOP_LANE = $(BUILD)/top/lane_top/$(notdir $(TOP_LANE_VIEWS))
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/rfib/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	RFIB_KIT=$(KIT) \
 	TOP_SDC=$(TOP_SDC) \
-	LANE_LEF=$(LANE_ABSTRACT)/rfib_lane.lef \
-	LANE_LIB=$(LANE_ABSTRACT)/rfib_lane_slow.lib \
-	NUM_CORES=$(NUM_CORES) \
+	LANE_LEF=$(TOP_LANE)/rfib_lane.lef \
+	LANE_LIB=$(TOP_LANE)/rfib_lane_slow.lib \
+	LANE_GDS=$(LANE_RESULTS)/6_final.gds \
+	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)"
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rfib/base
 
-# lane views for the top, slow and fast, from the placed (later the routed) lane
+# abstract of the placed lane, for the top until the routed views exist
 lane-abstract: $(LANE_ABSTRACT)/rfib_lane.lef
 
 $(LANE_ABSTRACT)/rfib_lane.lef: $(LANE_RESULTS)/$(LANE_ABSTRACT_STAGE).odb $(KIT)/kit.mk
-	NUM_CORES=$(NUM_CORES) rfib/lane_abstract.sh $(LANE_RESULTS) $(LANE_ABSTRACT_STAGE) $(LANE_ABSTRACT) $(KIT)
+	NUM_CORES=$(TOP_THREADS) rfib/lane_abstract.sh $(LANE_RESULTS) $(LANE_ABSTRACT_STAGE) $(LANE_ABSTRACT) $(KIT)
 
-top-synth: kit lane-abstract
+$(TOP_LANE)/rfib_lane.lef: $(TOP_LANE_VIEWS)/rfib_lane.lef rfib/lane_edge.py
+	mkdir -p $(TOP_LANE)
+	cp -p $(addprefix $(TOP_LANE_VIEWS)/rfib_lane_,slow.lib typical.lib fast.lib) $(TOP_LANE)/
+	python3 rfib/lane_edge.py $< $@
+
+top-synth: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
-top-floorplan: kit lane-abstract
+top-floorplan: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) floorplan
 
-top-place: kit lane-abstract
+top-place: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) place
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb RECTS=$(TOP_WORK)/3_place.rects \
@@ -87,3 +125,21 @@ top-place: kit lane-abstract
 
 top-floorplan-check:
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -no_splash -exit $(ROOT)/scripts/top_floorplan_check.tcl
+
+top-cts: kit $(TOP_LANE)/rfib_lane.lef
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) cts
+
+top-grt: kit $(TOP_LANE)/rfib_lane.lef
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) grt
+
+top-route: kit $(TOP_LANE)/rfib_lane.lef
+	$(TOP_ORFS) route
+
+top-final: kit $(TOP_LANE)/rfib_lane.lef
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) finish
+	TOP_ODB=$(TOP_RESULTS)/6_final.odb RECTS=$(TOP_WORK)/6_final.rects \
+	  openroad -no_init -no_splash -exit rfib/layout_picture.tcl > $(TOP_WORK)/layout_picture.log 2>&1
+	klayout -b -r rfib/layout_picture.py -rd rects=$(TOP_WORK)/6_final.rects -rd png=$(TOP_WORK)/top_final.png

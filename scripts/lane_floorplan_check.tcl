@@ -56,10 +56,10 @@ proc macro_row { block master_name } {
   return [lsort -real -index 0 $row]
 }
 
-proc check_pairs { row label } {
+proc check_pairs { row label left right } {
   set orients [lmap macro $row { lindex $macro 4 }]
-  set expected [lrepeat [expr { [llength $row] / 2 }] MY R0]
-  check [expr { $orients == [concat {*}$expected] }] "$label orientations $orients (facing pairs MY R0)"
+  set expected [lrepeat [expr { [llength $row] / 2 }] $left $right]
+  check [expr { $orients == [concat {*}$expected] }] "$label orientations $orients (facing pairs $left $right)"
   set channels {}
   set backs {}
   for { set i 0 } { $i + 1 < [llength $row] } { incr i } {
@@ -91,7 +91,7 @@ check [expr { [llength $banks] == 8 }] "[llength $banks] histogram macros (8)"
 set tops [lsort -unique [lmap macro $banks { format %.3f [lindex $macro 3] }]]
 check [expr { [llength $tops] == 1 && abs([lindex $tops 0] - $core_top) < 0.6 }] \
   "histogram macros in one row at the north edge, top at $tops (core top [format %.3f $core_top])"
-check_pairs $banks "histogram"
+check_pairs $banks "histogram" R180 MX
 
 set states [macro_row $block fakeregfile_128x64]
 check [expr { [llength $states] == 4 }] "[llength $states] state macros (4)"
@@ -101,7 +101,7 @@ check [expr { [llength $bottoms] == 1 && abs([lindex $bottoms 0] - $core_bottom)
 set state_east [lindex $states end 2]
 check [expr { $state_east < ($core_left + $core_right) / 2 }] \
   [format "state macros at the west end, east edge at %.1f um" $state_east]
-check_pairs $states "state"
+check_pairs $states "state" MY R0
 
 # Short rows beside a macro get no taps
 set short_rows {}

@@ -27,6 +27,15 @@ export GDS_ALLOW_EMPTY = fake.*
 export MIN_ROUTING_LAYER = $(KIT_MIN_LAYER_rfib_lane)
 export MAX_ROUTING_LAYER = $(KIT_MAX_LAYER_rfib_lane)
 
+# Slow corner for setup, slow and fast for hold. The macros have typical
+# views only and are read at both. Abstracts are written one corner a session
+# (CORNER and ABSTRACT_SOURCE on make's command line), so they get no list.
+ifeq ($(ABSTRACT_SOURCE),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+
 # synthesis
 export CORNER = WC
 export SYNTH_HIERARCHICAL = 1
@@ -56,3 +65,37 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/detail_place.tcl
+
+# Setup margin of each repair, in ps, from the slack each stage lost to
+# sign-off on the worst endpoints. Hold keeps 8 ps, because a lane's hold
+# reads 4 to 6 ps worse in flat timing at the top.
+export LANE_PLACE_SETUP_MARGIN = 40
+export LANE_CTS_SETUP_MARGIN = 20
+export LANE_ROUTE_SETUP_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
+
+# clock tree
+export LANE_SDC_FILE = $(LANE_SDC)
+export PRE_CTS_TCL = $(RFIB_FLOW)/rfib_lane/cts_pre.tcl
+
+# The stock flags, plus level balancing, which keeps the branches behind the
+# refresh engine's 35 clock gates as deep as the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -root_buf $(CTS_ROOT_BUF) -buf_list {$(CTS_BUF_LIST)}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RFIB_FLOW)/rfib_lane/cts_post.tcl
+
+# routing
+# The floorplan stores the platform's layer adjustments, so ours are set again
+# right before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(RFIB_FLOW)/rfib_lane/fastroute.tcl
+
+# Nets of the worst 10% slack go first through the congestion iterations, so
+# that the detours fall on nets that can afford them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -critical_nets_percentage 10 -verbose
+# The stock repair after global routing would fix hold with any buffer, so it
+# is skipped and done in the hook with the hold-cell list.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(RFIB_FLOW)/rfib_lane/global_route.tcl
+export POST_FINAL_REPORT_TCL = $(RFIB_FLOW)/rfib_lane/final_post.tcl

@@ -6,9 +6,13 @@ estimate_parasitics -placement
 
 # Legalization moved cells far enough to break about 150 slew limits
 repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) $::env(LANE_PLACE_SETUP_MARGIN)
 repair_timing_helper -setup
 detailed_placement
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
+
+# Repair buffers come without supply connections
+global_connect
 estimate_parasitics -placement
 
 report_tns

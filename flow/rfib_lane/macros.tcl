@@ -33,7 +33,11 @@ set bank_channel 8.0
 
 # Histogram banks. Bank b (X) and bank b+4 (Y) hold the same lane channels, so
 # they form a pair with their pins facing across an 8 um bank channel. The
-# left macro of a pair is mirrored (MY) to bring its pins to its east edge.
+# left macro of a pair is turned by 180 degrees (R180) to bring its pins to its
+# east edge, and the right one is mirrored about x (MX). Both are upside down
+# because the clock, address and enables sit at the top of the pin edge: this
+# brings them next to the logic band, where a clock buffer can stand within a
+# few microns of the clock pin. The read data then comes out at the top.
 # The pairs stand back to back at the east end of the row, which leaves the
 # spare width at the west end, above the ports, as one block of rows.
 set banks [lane_macros $block fakeram_256x128]
@@ -51,9 +55,9 @@ set row_y [on_grid [expr { $core_top - $bank_height }] $core_bottom $row_height]
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set left_x [expr { $row_x + $pair * $pair_width }]
   set right_x [expr { $left_x + $bank_width + $channel_width }]
-  place_macro -macro_name [lindex $banks $pair] -location [list $left_x $row_y] -orientation MY
+  place_macro -macro_name [lindex $banks $pair] -location [list $left_x $row_y] -orientation R180
   place_macro -macro_name [lindex $banks [expr { $pair + 4 }]] -location [list $right_x $row_y] \
-    -orientation R0
+    -orientation MX
 }
 
 # State macros, in two facing pairs on the south edge. They start 20 um in from
