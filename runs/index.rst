@@ -53,3 +53,14 @@ stage did not produce the figure.
      - 
      - 1,734
      - :doc:`top_place_trial`
+   * - lane main
+     - rfib_lane
+     - RTL fa4176e, flow 4962f74
+     - detailed route, 6 violations left
+     - +10.5 (global route)
+     - 0
+     - +8.0 (global route)
+     - 0
+     - 6
+     - 4,180
+     - :doc:`lane_main`
