@@ -5,6 +5,12 @@ Design review
 The plan was reviewed against the requirements before design work, by
 readers who had no part in writing it. Each finding came with a failing case
 worked through the plan. A second reading of the plan added cases S1 to S4.
+Three later changes (histogram banks turned R180 and MX with an early clock
+for each pair, the lane outline derived from the cell area and the 4:3 die,
+and ``SEARCH_BINS`` = 4) were reviewed the same way, which gave C1 to C4.
+The review found the change to ``SEARCH_BINS`` sound: the refresh ends 214
+cycles after its beat and the channel's next sample is at least 256 cycles
+later.
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -141,3 +147,43 @@ has been done on the current design.
      - bench run ``reset_core``, with the reset started in each cycle of a
        status transfer
      - passes (bench, commit fa4176e)
+   * - C1
+     - The memories' clock leads the median register by about 100 ps at SS
+       but only about 42 ps at FF, while their 50 ps hold does not scale. A
+       register at the earliest insertion (257 ps at SS) driving a memory
+       input directly misses hold by about 48 ps at FF, and padding the
+       merge output for it costs about twice that in setup at SS.
+     - medium
+     - Keep each bank's read, holding and frame registers on branches no
+       earlier than the median register, and adopt the early memory clock
+       only once FF hold and SS setup pass at the macro pins.
+     - lane sign-off timing at SS and FF. At global route the flow's repair,
+       with both corners loaded, left +10.5 ps setup and +8.0 ps hold.
+     - open: sign-off timing not run yet
+   * - C2
+     - At 51.3% the lane is below the 52% utilization target.
+     - medium
+     - Derive the outline at 52% from the instance area after repair, not
+       from the synthesized cell area plus an allowance.
+     - lane floorplan check on the final layout
+     - open
+   * - C3
+     - The lane stack is 46 + 2 x 143.4 + 12 = 344.8 um against a 344.7 um
+       die, so the northern lanes overhang by 0.1 um. The lane size and
+       origins are not snapped to the row and site grid before the die is
+       derived.
+     - low
+     - Snap the lane outline and origins to the row and site grid first,
+       then derive the die from the snapped values.
+     - top floorplan check, macros check of the top
+     - open
+   * - C4
+     - The lane's IR check is fed at fixed lane positions. With the new
+       outline the top's M8 straps cross the northern and southern lanes at
+       positions 7.2 um apart unless their offset satisfies
+       y0 = 5.4 um modulo 10 um, so the lane's check covers only one row.
+     - low
+     - Set the M8 strap offset from the lane outline, and generate the
+       lane's feed points from the top's layout.
+     - lane and top ``ir`` checks
+     - open
