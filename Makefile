@@ -83,7 +83,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
 .PHONY: own-checks check-reset check-reset-rtl check-reset-netlist check-scan check-scan-lane \
 	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing
 
-own-checks: check-reset check-scan check-slvt check-flat-timing
+own-checks: check-reset check-scan check-slvt check-flat-timing check-wire-cap check-margins
 
 # four-state reset simulation in Icarus
 check-reset: check-reset-rtl check-reset-netlist
@@ -137,3 +137,20 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# RC fit, pre-route wire capacitance, stage margins and IR feed points
+.PHONY: rc-fit check-wire-cap check-margins ir-sources
+
+rc-fit:
+	scripts/rc_fit.py --db $(LANE_RESULTS)/6_final.odb --work build/rc/fit
+
+check-wire-cap:
+	scripts/wire_cap_check.py --routed $(LANE_RESULTS)/6_final.odb --work build/rc/wire_cap_lane
+	scripts/wire_cap_check.py --routed $(TOP_RESULTS)/6_final.odb --work build/rc/wire_cap_top
+
+check-margins:
+	scripts/stage_margins.py --design rfib_lane --flow-work $(LANE_WORK) --work build/rc/margins_lane
+	scripts/stage_margins.py --design rfib --flow-work $(TOP_WORK) --work build/rc/margins_top
+
+ir-sources:
+	scripts/ir_sources.py --lane-db $(LANE_RESULTS)/6_final.odb --top-db $(TOP_RESULTS)/6_final.odb --out-dir signoff

@@ -64,3 +64,14 @@ stage did not produce the figure.
      - 6
      - 4,180
      - :doc:`lane_main`
+   * - lane rc copy
+     - rfib_lane
+     - RTL fa4176e, flow 4962f74
+     - detailed route, extracted
+     - -195.7 (extracted, SS)
+     - 
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 
+     - :doc:`rc_correlation_lane`

@@ -40,6 +40,13 @@ set keepout_y2 [expr { $die_y1 + $keepout_size }]
 puts [format "die %.3f x %.3f um, keep-out x %.3f to %.3f, y %.3f to %.3f" \
   [expr { $die_x2 - $die_x1 }] [expr { $die_y2 - $die_y1 }] $keepout_x1 $keepout_x2 $keepout_y1 $keepout_y2]
 
+# Rectangle, 4:3 wide
+set aspect [expr { ($die_x2 - $die_x1) / ($die_y2 - $die_y1) }]
+puts [format "aspect %.4f" $aspect]
+if { abs($aspect / (4.0 / 3.0) - 1.0) > 0.01 } {
+  fail [format "die aspect is %.4f, expected 4:3 within 1%%" $aspect]
+}
+
 proc overlaps_keepout { x1 y1 x2 y2 } {
   global keepout_x1 keepout_x2 keepout_y1 keepout_y2
   return [expr { $x1 < $keepout_x2 && $x2 > $keepout_x1 && $y1 < $keepout_y2 && $y2 > $keepout_y1 }]
@@ -268,6 +275,114 @@ foreach bterm [$block getBTerms] {
   }
   if { !$ok } {
     fail [format "port %s at (%.3f, %.3f), expected on the %s" $name $x1 $y1 $where]
+  }
+}
+
+# Top scan chains, traced back from each scan_out through scan flops and
+# repair buffers. Each must reach its scan_in, and end at the chain's flop
+# nearest the scan_out pin. Together they
+# hold every scan flop of the top.
+proc net_has_port { net name } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] == $name } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Chains are stitched after global placement, and legalization then moves
+# flops by up to a few microns.
+set chain_end_slack 5.0
+
+if { !$floorplan_only } {
+  set chained 0
+  foreach index {16 17 18} {
+    set out_pin [$block findBTerm "scan_out\[$index\]"]
+    set out_box [$out_pin getBBox]
+    set port_x [expr { ([$out_box xMin] + [$out_box xMax]) / 2 }]
+    set port_y [expr { ([$out_box yMin] + [$out_box yMax]) / 2 }]
+    set net [$out_pin getNet]
+    set members {}
+    while { $net != "NULL" } {
+      if { [net_has_port $net "scan_in\[$index\]"] } {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|HB)} $master] } {
+        set net [[$inst findITerm A] getNet]
+        continue
+      }
+      if { ![string match SDFH* $master] } {
+        break
+      }
+      if { [llength $members] > 100000 } {
+        break
+      }
+      lappend members $inst
+      set net [[$inst findITerm SI] getNet]
+    }
+    if { $net == "NULL" || ![net_has_port $net "scan_in\[$index\]"] } {
+      fail "chain $index does not run from scan_in\[$index\] to scan_out\[$index\] through scan flops"
+      continue
+    }
+    incr chained [llength $members]
+    set nearest {}
+    set nearest_distance {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+      if { $nearest_distance == {} || $distance < $nearest_distance } {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    lassign [[lindex $members 0] getLocation] x y
+    set last_distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+    puts [format "chain %d: %d flops, last %.1f um from scan_out, nearest %.1f um" $index [llength $members] \
+      [um $last_distance] [um $nearest_distance]]
+    if { [um $last_distance] > [um $nearest_distance] + $chain_end_slack } {
+      fail [format "chain %d ends %.1f um from scan_out\[%d\], but one of its flops is %.1f um from it" \
+        $index [um $last_distance] $index [um $nearest_distance]]
+    }
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      incr scan_flops
+    }
+  }
+  if { $chained != $scan_flops } {
+    fail "chains 16 to 18 hold $chained flops, but the top has $scan_flops scan flops"
+  }
+}
+
+# Ring node just inside the north mouth of the vertical channel
+if { !$floorplan_only } {
+  set ring_x 0.0
+  set ring_y 0.0
+  set ring_cells 0
+  foreach inst [$block getInsts] {
+    if { [string match u_ring_node/* [$inst getName]] } {
+      set box [$inst getBBox]
+      set ring_x [expr { $ring_x + [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] }]
+      set ring_y [expr { $ring_y + [um [expr { ([$box yMin] + [$box yMax]) / 2 }]] }]
+      incr ring_cells
+    }
+  }
+  if { $ring_cells > 0 } {
+    set ring_x [expr { $ring_x / $ring_cells }]
+    set ring_y [expr { $ring_y / $ring_cells }]
+    puts [format "ring node: %d cells, centre (%.1f, %.1f)" $ring_cells $ring_x $ring_y]
+    if { $ring_x < [lindex $vertical_channel 0] || $ring_x > [lindex $vertical_channel 1] \
+      || $ring_y < [lindex $horizontal_channel 1] + ($die_y2 - [lindex $horizontal_channel 1]) / 2 } {
+      fail [format "ring node centre (%.1f, %.1f) is not in the north half of the vertical channel" $ring_x $ring_y]
+    }
   }
 }
 

@@ -1,5 +1,5 @@
 # Quillwort-RFIB top level, with the four lanes as hardened blocks
-include = "signoff/rfib.limits.toml"
+include = ["signoff/rfib.limits.toml", "signoff/rfib.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -86,31 +86,7 @@ module = "hist_search"
 text = ["default: begin"]
 reason = "no input leads to one of the four unused state codes, so the default arm that returns to IDLE is never taken"
 
-# IR drop: the die is fed at bump sites, one per rail every 40 um, on the M9
-# mesh. The M9 straps of each rail repeat every 20 um (VSS from x = 5, VDD from
-# x = 15), and the two rails' bumps are staggered by 10 um in x and 20 um in y.
-[power]
-sources.VDD = [
-    ["M9", 15.0, 10.0], ["M9", 55.0, 10.0], ["M9", 95.0, 10.0], ["M9", 135.0, 10.0], ["M9", 175.0, 10.0], ["M9", 215.0, 10.0], ["M9", 255.0, 10.0], ["M9", 295.0, 10.0], ["M9", 335.0, 10.0], ["M9", 375.0, 10.0], ["M9", 415.0, 10.0], ["M9", 455.0, 10.0],
-    ["M9", 15.0, 50.0], ["M9", 55.0, 50.0], ["M9", 95.0, 50.0], ["M9", 135.0, 50.0], ["M9", 175.0, 50.0], ["M9", 215.0, 50.0], ["M9", 255.0, 50.0], ["M9", 295.0, 50.0], ["M9", 335.0, 50.0], ["M9", 375.0, 50.0], ["M9", 415.0, 50.0], ["M9", 455.0, 50.0],
-    ["M9", 15.0, 90.0], ["M9", 55.0, 90.0], ["M9", 95.0, 90.0], ["M9", 135.0, 90.0], ["M9", 175.0, 90.0], ["M9", 215.0, 90.0], ["M9", 255.0, 90.0], ["M9", 295.0, 90.0], ["M9", 335.0, 90.0], ["M9", 375.0, 90.0], ["M9", 415.0, 90.0], ["M9", 455.0, 90.0],
-    ["M9", 15.0, 130.0], ["M9", 55.0, 130.0], ["M9", 95.0, 130.0], ["M9", 135.0, 130.0], ["M9", 175.0, 130.0], ["M9", 215.0, 130.0], ["M9", 255.0, 130.0], ["M9", 295.0, 130.0], ["M9", 335.0, 130.0], ["M9", 375.0, 130.0], ["M9", 415.0, 130.0], ["M9", 455.0, 130.0],
-    ["M9", 15.0, 170.0], ["M9", 55.0, 170.0], ["M9", 95.0, 170.0], ["M9", 135.0, 170.0], ["M9", 175.0, 170.0], ["M9", 215.0, 170.0], ["M9", 255.0, 170.0], ["M9", 295.0, 170.0], ["M9", 335.0, 170.0], ["M9", 375.0, 170.0], ["M9", 415.0, 170.0], ["M9", 455.0, 170.0],
-    ["M9", 15.0, 210.0], ["M9", 55.0, 210.0], ["M9", 95.0, 210.0], ["M9", 135.0, 210.0], ["M9", 175.0, 210.0], ["M9", 215.0, 210.0], ["M9", 255.0, 210.0], ["M9", 295.0, 210.0], ["M9", 335.0, 210.0], ["M9", 375.0, 210.0], ["M9", 415.0, 210.0], ["M9", 455.0, 210.0],
-    ["M9", 15.0, 250.0], ["M9", 55.0, 250.0], ["M9", 95.0, 250.0], ["M9", 135.0, 250.0], ["M9", 175.0, 250.0], ["M9", 215.0, 250.0], ["M9", 255.0, 250.0], ["M9", 295.0, 250.0], ["M9", 335.0, 250.0], ["M9", 375.0, 250.0], ["M9", 415.0, 250.0], ["M9", 455.0, 250.0],
-    ["M9", 15.0, 290.0], ["M9", 55.0, 290.0], ["M9", 95.0, 290.0], ["M9", 135.0, 290.0], ["M9", 175.0, 290.0], ["M9", 215.0, 290.0], ["M9", 255.0, 290.0], ["M9", 295.0, 290.0], ["M9", 335.0, 290.0], ["M9", 375.0, 290.0], ["M9", 415.0, 290.0], ["M9", 455.0, 290.0],
-    ["M9", 15.0, 330.0], ["M9", 55.0, 330.0], ["M9", 95.0, 330.0], ["M9", 135.0, 330.0], ["M9", 175.0, 330.0], ["M9", 215.0, 330.0], ["M9", 255.0, 330.0], ["M9", 295.0, 330.0], ["M9", 335.0, 330.0], ["M9", 375.0, 330.0], ["M9", 415.0, 330.0], ["M9", 455.0, 330.0],
-]
-sources.VSS = [
-    ["M9", 25.0, 30.0], ["M9", 65.0, 30.0], ["M9", 105.0, 30.0], ["M9", 145.0, 30.0], ["M9", 185.0, 30.0], ["M9", 225.0, 30.0], ["M9", 265.0, 30.0], ["M9", 305.0, 30.0], ["M9", 345.0, 30.0], ["M9", 385.0, 30.0], ["M9", 425.0, 30.0], ["M9", 465.0, 30.0],
-    ["M9", 25.0, 70.0], ["M9", 65.0, 70.0], ["M9", 105.0, 70.0], ["M9", 145.0, 70.0], ["M9", 185.0, 70.0], ["M9", 225.0, 70.0], ["M9", 265.0, 70.0], ["M9", 305.0, 70.0], ["M9", 345.0, 70.0], ["M9", 385.0, 70.0], ["M9", 425.0, 70.0], ["M9", 465.0, 70.0],
-    ["M9", 25.0, 110.0], ["M9", 65.0, 110.0], ["M9", 105.0, 110.0], ["M9", 145.0, 110.0], ["M9", 185.0, 110.0], ["M9", 225.0, 110.0], ["M9", 265.0, 110.0], ["M9", 305.0, 110.0], ["M9", 345.0, 110.0], ["M9", 385.0, 110.0], ["M9", 425.0, 110.0], ["M9", 465.0, 110.0],
-    ["M9", 25.0, 150.0], ["M9", 65.0, 150.0], ["M9", 105.0, 150.0], ["M9", 145.0, 150.0], ["M9", 185.0, 150.0], ["M9", 225.0, 150.0], ["M9", 265.0, 150.0], ["M9", 305.0, 150.0], ["M9", 345.0, 150.0], ["M9", 385.0, 150.0], ["M9", 425.0, 150.0], ["M9", 465.0, 150.0],
-    ["M9", 25.0, 190.0], ["M9", 65.0, 190.0], ["M9", 105.0, 190.0], ["M9", 145.0, 190.0], ["M9", 185.0, 190.0], ["M9", 225.0, 190.0], ["M9", 265.0, 190.0], ["M9", 305.0, 190.0], ["M9", 345.0, 190.0], ["M9", 385.0, 190.0], ["M9", 425.0, 190.0], ["M9", 465.0, 190.0],
-    ["M9", 25.0, 230.0], ["M9", 65.0, 230.0], ["M9", 105.0, 230.0], ["M9", 145.0, 230.0], ["M9", 185.0, 230.0], ["M9", 225.0, 230.0], ["M9", 265.0, 230.0], ["M9", 305.0, 230.0], ["M9", 345.0, 230.0], ["M9", 385.0, 230.0], ["M9", 425.0, 230.0], ["M9", 465.0, 230.0],
-    ["M9", 25.0, 270.0], ["M9", 65.0, 270.0], ["M9", 105.0, 270.0], ["M9", 145.0, 270.0], ["M9", 185.0, 270.0], ["M9", 225.0, 270.0], ["M9", 265.0, 270.0], ["M9", 305.0, 270.0], ["M9", 345.0, 270.0], ["M9", 385.0, 270.0], ["M9", 425.0, 270.0], ["M9", 465.0, 270.0],
-    ["M9", 25.0, 310.0], ["M9", 65.0, 310.0], ["M9", 105.0, 310.0], ["M9", 145.0, 310.0], ["M9", 185.0, 310.0], ["M9", 225.0, 310.0], ["M9", 265.0, 310.0], ["M9", 305.0, 310.0], ["M9", 345.0, 310.0], ["M9", 385.0, 310.0], ["M9", 425.0, 310.0], ["M9", 465.0, 310.0],
-]
+# IR feed points are generated from the layouts by scripts/ir_sources.py
 
 [routing]
 top_supply_layer = "M9"

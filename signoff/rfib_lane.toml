@@ -1,5 +1,5 @@
 # Quillwort-RFIB lane partition, hardened once and placed four times at the top
-include = "signoff/rfib_lane.limits.toml"
+include = ["signoff/rfib_lane.limits.toml", "signoff/rfib_lane.power.toml"]
 design = "designs/rfib_lane.json"
 
 # Flow work folder and database, as flow/Makefile sets them. CI gives -D
@@ -65,43 +65,7 @@ module = "hist_search"
 text = ["default: begin"]
 reason = "no input leads to one of the four unused state codes, so the default arm that returns to IDLE is never taken"
 
-# IR drop: the lane is fed only where the top's M8 straps cross its M7 straps.
-# In u_lane2 (R0, 195.16 um up the die) the top's VSS straps fall at y = 9.8 +
-# 20k and its VDD straps at y = 19.8 + 20k. The lane's M7 straps of each rail
-# repeat every 10.8 um (VSS from x = 2.54, VDD from x = 7.94). We feed those up
-# to x = 224 um, which every outline so far has reached, and the list must
-# grow with the outline once that is frozen.
-[power]
-sources.VDD = [
-    ["M7", 7.94, 19.8], ["M7", 18.74, 19.8], ["M7", 29.54, 19.8], ["M7", 40.34, 19.8], ["M7", 51.14, 19.8], ["M7", 61.94, 19.8], ["M7", 72.74, 19.8], ["M7", 83.54, 19.8], ["M7", 94.34, 19.8], ["M7", 105.14, 19.8], ["M7", 115.94, 19.8],
-    ["M7", 126.74, 19.8], ["M7", 137.54, 19.8], ["M7", 148.34, 19.8], ["M7", 159.14, 19.8], ["M7", 169.94, 19.8], ["M7", 180.74, 19.8], ["M7", 191.54, 19.8], ["M7", 202.34, 19.8], ["M7", 213.14, 19.8], ["M7", 223.94, 19.8],
-    ["M7", 7.94, 39.8], ["M7", 18.74, 39.8], ["M7", 29.54, 39.8], ["M7", 40.34, 39.8], ["M7", 51.14, 39.8], ["M7", 61.94, 39.8], ["M7", 72.74, 39.8], ["M7", 83.54, 39.8], ["M7", 94.34, 39.8], ["M7", 105.14, 39.8], ["M7", 115.94, 39.8],
-    ["M7", 126.74, 39.8], ["M7", 137.54, 39.8], ["M7", 148.34, 39.8], ["M7", 159.14, 39.8], ["M7", 169.94, 39.8], ["M7", 180.74, 39.8], ["M7", 191.54, 39.8], ["M7", 202.34, 39.8], ["M7", 213.14, 39.8], ["M7", 223.94, 39.8],
-    ["M7", 7.94, 59.8], ["M7", 18.74, 59.8], ["M7", 29.54, 59.8], ["M7", 40.34, 59.8], ["M7", 51.14, 59.8], ["M7", 61.94, 59.8], ["M7", 72.74, 59.8], ["M7", 83.54, 59.8], ["M7", 94.34, 59.8], ["M7", 105.14, 59.8], ["M7", 115.94, 59.8],
-    ["M7", 126.74, 59.8], ["M7", 137.54, 59.8], ["M7", 148.34, 59.8], ["M7", 159.14, 59.8], ["M7", 169.94, 59.8], ["M7", 180.74, 59.8], ["M7", 191.54, 59.8], ["M7", 202.34, 59.8], ["M7", 213.14, 59.8], ["M7", 223.94, 59.8],
-    ["M7", 7.94, 79.8], ["M7", 18.74, 79.8], ["M7", 29.54, 79.8], ["M7", 40.34, 79.8], ["M7", 51.14, 79.8], ["M7", 61.94, 79.8], ["M7", 72.74, 79.8], ["M7", 83.54, 79.8], ["M7", 94.34, 79.8], ["M7", 105.14, 79.8], ["M7", 115.94, 79.8],
-    ["M7", 126.74, 79.8], ["M7", 137.54, 79.8], ["M7", 148.34, 79.8], ["M7", 159.14, 79.8], ["M7", 169.94, 79.8], ["M7", 180.74, 79.8], ["M7", 191.54, 79.8], ["M7", 202.34, 79.8], ["M7", 213.14, 79.8], ["M7", 223.94, 79.8],
-    ["M7", 7.94, 99.8], ["M7", 18.74, 99.8], ["M7", 29.54, 99.8], ["M7", 40.34, 99.8], ["M7", 51.14, 99.8], ["M7", 61.94, 99.8], ["M7", 72.74, 99.8], ["M7", 83.54, 99.8], ["M7", 94.34, 99.8], ["M7", 105.14, 99.8], ["M7", 115.94, 99.8],
-    ["M7", 126.74, 99.8], ["M7", 137.54, 99.8], ["M7", 148.34, 99.8], ["M7", 159.14, 99.8], ["M7", 169.94, 99.8], ["M7", 180.74, 99.8], ["M7", 191.54, 99.8], ["M7", 202.34, 99.8], ["M7", 213.14, 99.8], ["M7", 223.94, 99.8],
-    ["M7", 7.94, 119.8], ["M7", 18.74, 119.8], ["M7", 29.54, 119.8], ["M7", 40.34, 119.8], ["M7", 51.14, 119.8], ["M7", 61.94, 119.8], ["M7", 72.74, 119.8], ["M7", 83.54, 119.8], ["M7", 94.34, 119.8], ["M7", 105.14, 119.8], ["M7", 115.94, 119.8],
-    ["M7", 126.74, 119.8], ["M7", 137.54, 119.8], ["M7", 148.34, 119.8], ["M7", 159.14, 119.8], ["M7", 169.94, 119.8], ["M7", 180.74, 119.8], ["M7", 191.54, 119.8], ["M7", 202.34, 119.8], ["M7", 213.14, 119.8], ["M7", 223.94, 119.8],
-]
-sources.VSS = [
-    ["M7", 2.54, 9.8], ["M7", 13.34, 9.8], ["M7", 24.14, 9.8], ["M7", 34.94, 9.8], ["M7", 45.74, 9.8], ["M7", 56.54, 9.8], ["M7", 67.34, 9.8], ["M7", 78.14, 9.8], ["M7", 88.94, 9.8], ["M7", 99.74, 9.8], ["M7", 110.54, 9.8],
-    ["M7", 121.34, 9.8], ["M7", 132.14, 9.8], ["M7", 142.94, 9.8], ["M7", 153.74, 9.8], ["M7", 164.54, 9.8], ["M7", 175.34, 9.8], ["M7", 186.14, 9.8], ["M7", 196.94, 9.8], ["M7", 207.74, 9.8], ["M7", 218.54, 9.8],
-    ["M7", 2.54, 29.8], ["M7", 13.34, 29.8], ["M7", 24.14, 29.8], ["M7", 34.94, 29.8], ["M7", 45.74, 29.8], ["M7", 56.54, 29.8], ["M7", 67.34, 29.8], ["M7", 78.14, 29.8], ["M7", 88.94, 29.8], ["M7", 99.74, 29.8], ["M7", 110.54, 29.8],
-    ["M7", 121.34, 29.8], ["M7", 132.14, 29.8], ["M7", 142.94, 29.8], ["M7", 153.74, 29.8], ["M7", 164.54, 29.8], ["M7", 175.34, 29.8], ["M7", 186.14, 29.8], ["M7", 196.94, 29.8], ["M7", 207.74, 29.8], ["M7", 218.54, 29.8],
-    ["M7", 2.54, 49.8], ["M7", 13.34, 49.8], ["M7", 24.14, 49.8], ["M7", 34.94, 49.8], ["M7", 45.74, 49.8], ["M7", 56.54, 49.8], ["M7", 67.34, 49.8], ["M7", 78.14, 49.8], ["M7", 88.94, 49.8], ["M7", 99.74, 49.8], ["M7", 110.54, 49.8],
-    ["M7", 121.34, 49.8], ["M7", 132.14, 49.8], ["M7", 142.94, 49.8], ["M7", 153.74, 49.8], ["M7", 164.54, 49.8], ["M7", 175.34, 49.8], ["M7", 186.14, 49.8], ["M7", 196.94, 49.8], ["M7", 207.74, 49.8], ["M7", 218.54, 49.8],
-    ["M7", 2.54, 69.8], ["M7", 13.34, 69.8], ["M7", 24.14, 69.8], ["M7", 34.94, 69.8], ["M7", 45.74, 69.8], ["M7", 56.54, 69.8], ["M7", 67.34, 69.8], ["M7", 78.14, 69.8], ["M7", 88.94, 69.8], ["M7", 99.74, 69.8], ["M7", 110.54, 69.8],
-    ["M7", 121.34, 69.8], ["M7", 132.14, 69.8], ["M7", 142.94, 69.8], ["M7", 153.74, 69.8], ["M7", 164.54, 69.8], ["M7", 175.34, 69.8], ["M7", 186.14, 69.8], ["M7", 196.94, 69.8], ["M7", 207.74, 69.8], ["M7", 218.54, 69.8],
-    ["M7", 2.54, 89.8], ["M7", 13.34, 89.8], ["M7", 24.14, 89.8], ["M7", 34.94, 89.8], ["M7", 45.74, 89.8], ["M7", 56.54, 89.8], ["M7", 67.34, 89.8], ["M7", 78.14, 89.8], ["M7", 88.94, 89.8], ["M7", 99.74, 89.8], ["M7", 110.54, 89.8],
-    ["M7", 121.34, 89.8], ["M7", 132.14, 89.8], ["M7", 142.94, 89.8], ["M7", 153.74, 89.8], ["M7", 164.54, 89.8], ["M7", 175.34, 89.8], ["M7", 186.14, 89.8], ["M7", 196.94, 89.8], ["M7", 207.74, 89.8], ["M7", 218.54, 89.8],
-    ["M7", 2.54, 109.8], ["M7", 13.34, 109.8], ["M7", 24.14, 109.8], ["M7", 34.94, 109.8], ["M7", 45.74, 109.8], ["M7", 56.54, 109.8], ["M7", 67.34, 109.8], ["M7", 78.14, 109.8], ["M7", 88.94, 109.8], ["M7", 99.74, 109.8], ["M7", 110.54, 109.8],
-    ["M7", 121.34, 109.8], ["M7", 132.14, 109.8], ["M7", 142.94, 109.8], ["M7", 153.74, 109.8], ["M7", 164.54, 109.8], ["M7", 175.34, 109.8], ["M7", 186.14, 109.8], ["M7", 196.94, 109.8], ["M7", 207.74, 109.8], ["M7", 218.54, 109.8],
-    ["M7", 2.54, 129.8], ["M7", 13.34, 129.8], ["M7", 24.14, 129.8], ["M7", 34.94, 129.8], ["M7", 45.74, 129.8], ["M7", 56.54, 129.8], ["M7", 67.34, 129.8], ["M7", 78.14, 129.8], ["M7", 88.94, 129.8], ["M7", 99.74, 129.8], ["M7", 110.54, 129.8],
-    ["M7", 121.34, 129.8], ["M7", 132.14, 129.8], ["M7", 142.94, 129.8], ["M7", 153.74, 129.8], ["M7", 164.54, 129.8], ["M7", 175.34, 129.8], ["M7", 186.14, 129.8], ["M7", 196.94, 129.8], ["M7", 207.74, 129.8], ["M7", 218.54, 129.8],
-]
+# IR feed points are generated from the layouts by scripts/ir_sources.py
 
 [routing]
 top_supply_layer = "M7"

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Pre-route wire capacitance against extraction, on every net over 20 um of routed wire.
+
+The estimate is the flow's own at global route (estimate_parasitics
+-global_routing with the fitted table), read from the 5_1_grt database of the
+same run, whose netlist the routed database keeps. It passes when 90% of the
+nets lie within 10% of the extracted capacitance.
+"""
+
+import argparse
+import pathlib
+import sys
+
+import numpy
+
+from rc_fit import ROOT, read_nets, read_spef, kit_liberty, run_openroad
+
+MIN_LENGTH = 20.0
+TOLERANCE = 0.10
+REQUIRED = 0.90
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--routed", required=True, help="routed database (6_final.odb)")
+    parser.add_argument("--grt", help="global-routed database of the same run, default: 5_1_grt.odb beside it")
+    parser.add_argument("--table", default=str(ROOT / "flow/kit/rc_table.tcl"))
+    parser.add_argument("--liberty", nargs="*", default=[], help="views of hardened blocks, for the top")
+    parser.add_argument("--work", required=True, help="scratch folder")
+    args = parser.parse_args()
+
+    routed = pathlib.Path(args.routed).resolve()
+    grt = pathlib.Path(args.grt).resolve() if args.grt else routed.with_name("5_1_grt.odb")
+    table = pathlib.Path(args.table).resolve()
+    for path in (routed, grt, table):
+        if not path.is_file():
+            print(f"FAIL wire_cap_check: no {path}")
+            sys.exit(1)
+    work = pathlib.Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # extraction of the routed wires, and the estimates on the global routes
+    run_openroad(ROOT / "scripts/rc_fit_nets.py", routed, work / "nets.tsv", work / "extracted.spef",
+                 log=work / "extract.log")
+    run_openroad(ROOT / "scripts/wire_cap_check.tcl", log=work / "estimate.log", environment={
+        "GRT_DB": str(grt), "RC_TABLE": str(table), "OUT_DIR": str(work.resolve()),
+        "LIBERTY": kit_liberty("SS", args.liberty)})
+
+    nets = read_nets(work / "nets.tsv")
+    extracted = read_spef(work / "extracted.spef")
+    estimates = {name: read_spef(work / f"{name}.spef") for name in ("fit_grt", "kit_grt", "fit_place")}
+
+    names = [name for name, net in nets.items()
+             if net["length"] > MIN_LENGTH and name in extracted and extracted[name][0] > 0]
+    missing = [name for name in names if name not in estimates["fit_grt"]]
+    if len(names) < 50 or len(missing) > 0.01 * len(names):
+        print(f"FAIL wire_cap_check: {len(names)} nets over {MIN_LENGTH:.0f} um, "
+              f"{len(missing)} of them without an estimate")
+        sys.exit(1)
+    names = [name for name in names if name not in missing]
+    actual = numpy.array([extracted[name][0] for name in names])
+
+    rows = []
+    for label, estimate in estimates.items():
+        ratio = numpy.array([estimate[name][0] if name in estimate else 0.0 for name in names]) / actual - 1
+        within = (numpy.abs(ratio) <= TOLERANCE).mean()
+        rows.append((label, within, numpy.percentile(ratio, [10, 50, 90])))
+        with open(work / f"{label}.tsv", "w") as out:
+            out.write("net\tlength_um\textracted_ff\testimate_ff\terror\n")
+            for name, value in zip(names, ratio):
+                out.write(f"{name}\t{nets[name]['length']:.1f}\t{extracted[name][0]:.3f}\t"
+                          f"{estimate.get(name, (0.0,))[0]:.3f}\t{value:+.3f}\n")
+
+    print(f"{len(names)} nets over {MIN_LENGTH:.0f} um in {routed}")
+    print("estimate    within 10%   error p10   p50     p90")
+    for label, within, spread in rows:
+        print(f"{label:10}  {100 * within:6.1f}%     {spread[0]:+.3f}  {spread[1]:+.3f}  {spread[2]:+.3f}")
+
+    judged = rows[0][1]
+    verdict = "PASS" if judged >= REQUIRED else "FAIL"
+    print(f"{verdict} wire_cap_check: {100 * judged:.1f}% of {len(names)} nets within 10% "
+          f"of extraction at global route (at least {100 * REQUIRED:.0f}%)")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
