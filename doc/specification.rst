@@ -593,7 +593,11 @@ as the cell count moves.
 
 In a lane (R0 view) the eight histogram macros stand in one row along the
 outer (north) edge as four facing pairs, pins facing across an 8 um bank
-channel. The shared logic and the four state macros fill the band along the
+channel. The macros are placed R180 and MX, so that their clock, enable and
+address pins, which sit at one end of the pin edge, face the logic band.
+Each pair has its own clock buffer beside those pins, fed from the level of
+the tree that arrives about 100 ps ahead of the registers, because the
+macros need 50 ps of hold on every input and have setup to spare. The shared logic and the four state macros fill the band along the
 inner (south) edge, with the state macros and normalizers at the pin end.
 Every lane port is on the west edge, near the south-west corner, so that in
 every orientation it faces the vertical channel next to the crossing. No
