@@ -19,9 +19,18 @@ export SDC_FILE = $(TOP_SDC)
 # lane abstract and spectrum buffers, typical views only for the buffers
 LANE_LEF ?= $(RFIB_ROOT)/build/top/lane_abstract/rfib_lane.lef
 LANE_LIB ?= $(RFIB_ROOT)/build/top/lane_abstract/rfib_lane_slow.lib
+LANE_GDS ?= $(RFIB_ROOT)/build/lane/main/results/asap7/rfib_lane/base/6_final.gds
+BUFFER_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(LANE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(LANE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(LANE_LIB) $(BUFFER_LIB)
+export ADDITIONAL_GDS = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# Setup is repaired at SS, hold at SS and FF, each corner with the lane's own
+# view of it
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(dir $(LANE_LEF))rfib_lane_slow.lib $(BUFFER_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(dir $(LANE_LEF))rfib_lane_fast.lib $(BUFFER_LIB)
 
 # routing layers
 export MIN_ROUTING_LAYER = $(KIT_MIN_LAYER_rfib)
@@ -37,9 +46,11 @@ export ADDER_MAP_FILE :=
 # floorplan
 # The die is two lanes wide and two high, with 12 um channels between them
 # and the 46 um south band for the keep-out and the buffers. It is rounded
-# up to whole sites (0.054 um) and rows (0.27 um), and the remainder is left
-# along the east and north edges. The core starts two rows above the south
-# edge, because pdngen drops every via of a rail that lies on the die edge.
+# up to whole sites (0.054 um) and rows (0.27 um). The core ends at the
+# lanes' outer edges, so that the top row's rail and the M5 and M9 straps
+# stay inside the die (GRT-0041 with core and die alike), and starts two
+# rows above the south edge, because pdngen drops every via of a rail that
+# lies on the die edge.
 export RFIB_CHANNEL = 12
 export RFIB_SOUTH_BAND = 46
 ifeq ($(wildcard $(LANE_LEF)),)
@@ -48,8 +59,10 @@ endif
 LANE_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
 DIE_WIDTH := $(shell echo $(LANE_SIZE) | awk '{ n = (2 * $$1 + $(RFIB_CHANNEL)) / 0.054; printf "%.3f", (n == int(n) ? n : int(n) + 1) * 0.054 }')
 DIE_HEIGHT := $(shell echo $(LANE_SIZE) | awk '{ n = ($(RFIB_SOUTH_BAND) + 2 * $$2 + $(RFIB_CHANNEL)) / 0.27; printf "%.3f", (n == int(n) ? n : int(n) + 1) * 0.27 }')
+CORE_WIDTH := $(shell echo $(LANE_SIZE) | awk '{ printf "%.3f", 2 * $$1 + $(RFIB_CHANNEL) }')
+CORE_HEIGHT := $(shell echo $(LANE_SIZE) | awk '{ printf "%.3f", $(RFIB_SOUTH_BAND) + 2 * $$2 + $(RFIB_CHANNEL) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA = 0 0.54 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0.54 $(CORE_WIDTH) $(CORE_HEIGHT)
 
 export PRE_FLOORPLAN_TCL = $(RFIB_FLOW)/rfib/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RFIB_FLOW)/rfib/floorplan.tcl
@@ -72,4 +85,35 @@ export PLACE_PINS_ARGS = $(RFIB_PIN_ARGS)
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib/detail_place.tcl
+
+# Setup and hold margin of each stage's repair, in ps
+export RFIB_PLACE_SETUP_MARGIN = 50
+export RFIB_CTS_SETUP_MARGIN = 30
+export RFIB_CTS_HOLD_MARGIN = 15
+export RFIB_ROUTE_SETUP_MARGIN = 10
+export RFIB_ROUTE_HOLD_MARGIN = 10
+
+# clock tree
+# The stock repair after the tree would still time the ports against an
+# ideal clock. cts_post.tcl reads the SDC again once the tree is built and
+# repairs from there.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# With the stock clusters, the last level of the register tree drove about
+# 20 leaf buffers over up to 150 um of the south band, and their flops came
+# 130 ps after the mean. Clusters of 30 sinks within 60 um halve the leaves
+# and took the latest flop from 543 to 512 ps.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(RFIB_FLOW)/rfib/cts_pre.tcl
+export POST_CTS_TCL = $(RFIB_FLOW)/rfib/cts_post.tcl
+export RFIB_TOP_SDC = $(TOP_SDC)
+
+# routing
+# The stock repair after global routing would fix hold with any buffer, so it
+# is skipped and done in the hook with the hold-cell list.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(RFIB_FLOW)/rfib/global_route.tcl
+export POST_FINAL_REPORT_TCL = $(RFIB_FLOW)/rfib/final_post.tcl

@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMin] / double($dbu)}]
-set core_y2 [expr {[$core yMax] / double($dbu)}]
+set die [$block getDieArea]
+set die_x2 [expr {[$die xMax] / double($dbu)}]
+set die_y2 [expr {[$die yMax] / double($dbu)}]
 set channel $::env(RFIB_CHANNEL)
 set band $::env(RFIB_SOUTH_BAND)
 
@@ -28,15 +29,16 @@ set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set east_x [expr {$lane_width + $channel}]
 set north_y [expr {$band + $lane_height + $channel}]
-set spare_x [expr {$core_x2 - $east_x - $lane_width}]
-set spare_y [expr {$core_y2 - $north_y - $lane_height}]
+set spare_x [expr {$die_x2 - $east_x - $lane_width}]
+set spare_y [expr {$die_y2 - $north_y - $lane_height}]
 if { $spare_x < 0 || $spare_x > 0.3 || $spare_y < 0 || $spare_y > 0.3 } {
-  utl::error FLW 702 "Core up to ($core_x2, $core_y2) does not match lanes of $lane_width x $lane_height"
+  utl::error FLW 702 "Die up to ($die_x2, $die_y2) does not match lanes of $lane_width x $lane_height"
 }
 
 # Each lane is mirrored so that its west-edge pins end up at the channel
-# crossing. Exact placement keeps the channels at 12 um, since snapping to
-# tracks could widen them by a pitch.
+# crossing. The lanes are placed through the database, because the rows stop
+# a few nanometres short of the outer lane edges (12 um is no whole number of
+# sites) and place_macro refuses a macro outside the core (MPL-0034).
 set lane_places [dict create \
   u_lane1 [list 0 $band R180] \
   u_lane3 [list $east_x $band MX] \
@@ -44,13 +46,15 @@ set lane_places [dict create \
   u_lane2 [list $east_x $north_y R0]]
 dict for {name place} $lane_places {
   lassign $place x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  [dict get $lanes $name] setPlacementStatus FIRM
+  set inst [dict get $lanes $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
 }
 
 # Keep-out for the process monitor, centred on the south edge
 set keepout_size 40.0
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set die_width [expr {[$die dx] / double($dbu)}]
 set keepout_x1 [expr {($die_width - $keepout_size) / 2}]
 set keepout_x2 [expr {$keepout_x1 + $keepout_size}]
 set keepout_y2 $keepout_size

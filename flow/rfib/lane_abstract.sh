@@ -36,15 +36,19 @@ for corner in slow typical fast; do
 
   # Before the lane has a clock tree, its clock pin drives one unbuffered
   # net, and write_timing_model would give that net's delay (about 2 ns)
-  # as insertion delay. The clock tree arcs are then dropped, so that the
-  # top sees the lane's clock as ideal, as the lane's own placement does.
+  # as insertion delay and its 1.8 pF as the pin load. The top's tree builder
+  # then delays every other sink by as much (1,505 delay buffers in one
+  # trial). So the clock tree arcs are dropped, and the pin gets the input
+  # load of the BUFx12 that will drive the lane's tree.
   case $stage in
     2_*|3_*)
       python3 - "$results/rfib_lane_typ.lib" "$out/rfib_lane_$corner.lib" <<'END'
 import re, sys
 text = open(sys.argv[1]).read()
 group = re.compile(r"\n\s*timing\(\) \{[^{}]*_clock_tree_path;(?:[^{}]*\{[^{}]*\})*[^{}]*\}")
-open(sys.argv[2], "w").write(group.sub("", text))
+text = group.sub("", text)
+text = re.sub(r'(pin\("clk"\) \{[^{}]*?capacitance : )[0-9.]+;', r"\g<1>1.1617;", text)
+open(sys.argv[2], "w").write(text)
 END
       ;;
     *)

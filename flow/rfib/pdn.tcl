@@ -39,8 +39,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Lanes bring their supplies out as M7 straps
-define_pdn_grid -name lane -voltage_domains CORE -macro -cells rfib_lane -halo {0 0 0 0}
+# Lanes bring their supplies out as M7 straps. The 1 um halo matches the row
+# halo, and also takes in the sliver between the east lanes and the die edge,
+# which pdngen cannot fill with M6 straps (PDN-0179).
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells rfib_lane -halo {1 1 1 1}
 add_pdn_connect -grid lane -layers {M7 M8} -cut_pitch {0.114 0.114}
 
 # Spectrum buffers have M4 supply pins under the top's M5 straps

@@ -1,0 +1,15 @@
+# Top timing on the extracted parasitics, read for each corner
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 5
+  report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew -include_internal_latency
+report_clock_latency -include_internal_latency -clocks clk
+report_check_types -max_slew -max_capacitance -max_fanout
