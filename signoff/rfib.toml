@@ -8,7 +8,7 @@ patience = 3
 [vars]
 work = "build/top/main"
 lane = "build/lane/main"
-views = "build/lane_views"
+views = "build/top/lane_top/lane_views"
 stage = "6_final"
 
 [files]
