@@ -75,3 +75,14 @@ stage did not produce the figure.
      - 0
      - 
      - :doc:`rc_correlation_lane`
+   * - top run5
+     - rfib
+     - RTL fa4176e, flow 72436b4
+     - detailed route, stopped at 532 violations
+     - +18.0 (global route)
+     - 0
+     - +2.4 (global route)
+     - 0
+     - 532 (stopped)
+     - about 2,000
+     - :doc:`top_run5`
