@@ -10,32 +10,54 @@ removes each spectrum's mean (zero-DM), flags broadband bursts and sends four
 hardened lane partitions (`rfib_lane`) and a top (`rfib`), with 51 SRAM
 macros.
 
-<img src="runs/img/top_place_trial.png" width="420" alt="placed top: four lanes, channels, south band">
+<img src="runs/img/top_place_run5.png" width="420" alt="placed top: four lanes, 12 um channels, south band with keep-out and buffers">
 
-The picture is the placed top of the trial run (runs/top_place_trial.rst).
+The picture is the placed top of run5 (runs/top_run5.rst): four lanes, the
+12 um channels with the top's logic, and the south band with the keep-out
+(red) and the three spectrum buffers.
 
-**Status: not signed off.** Both levels have been placed. Clock trees,
-routing and the whole sign-off run are open, and so is everything listed in
-`signoff/pending`.
+**Status: not signed off.** RTL, model and testbench are complete at full
+size and pass at both levels with mutants and coverage. Both levels are
+placed within the 50 ps goal and have been taken through clock tree and
+global route with timing met there. Neither level has a final routed
+database yet, so the layout, timing, power and deck checks of the sign-off
+command have not run, and the figures that need extraction are open.
+`signoff/pending` lists what is open, and doc/design_review.rst the state of
+every review case. RTL freeze has not been declared, because the lane's
+timing at extraction still calls for an RTL change.
 
 ## Targets
 
+Slack figures are at SS with 5% OCV and the 30 ps uncertainty. A figure
+marked "global route" is the flow's own, not sign-off's.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 8 samples a cycle, no stalls | 8.000 | bench `workload`, fa4176e |
-| input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs, fa4176e |
-| core clock, setup at SS | 1.0 GHz | lane -0.4 ps placed, top -198 ps placed | lane run9, top rtl6 (runs/index.rst) |
-| hold at SS and FF | 10 ps uncertainty | not measured after a clock tree | |
-| SLVT share | at most 25% a level | 0% lane, 0% top (placed trials) | scripts/slvt_share.tcl on lane run8, top final |
-| lane utilization | 52% | 51.3% | lane run9 |
-| die | 4:3 rectangle | 484.7 x 332.4 um, 1.46:1 (missed) | top rtl6 |
-| channels between lanes | at most 12 um | 12 um both ways | top floorplan check, rtl6 |
-| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, rtl6 |
+| throughput | 8 samples a cycle, no stalls | 8.000 | bench `workload`, 4f6bf62 |
+| input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs, 4f6bf62 |
+| mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20, 30/30 and 17/20 | runs/bench_mutants.rst, 4f6bf62 |
+| coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | runs/bench_mutants.rst, 4f6bf62 |
+| core clock, lane | 1.0 GHz | +59 ps placed, +10.5 ps at global route; -195.7 ps on an extracted copy | lane main, lane rc copy (runs/index.rst), 4962f74 |
+| core clock, top | 1.0 GHz | +63.4 ps placed, +18.0 ps at global route | top run5, 72436b4 |
+| hold at SS and FF | 10 ps uncertainty | lane +8.0 ps and top +2.4 ps at global route; lane +1.1 ps at FF on the extracted copy | lane main, top run5, lane rc copy |
+| SLVT share | at most 25% a level | 0% at both levels (placed trials) | scripts/slvt_share.tcl, lane run8, top final |
+| lane utilization | 52% | 51.3% | lane main, 4962f74 |
+| die | 4:3 rectangle | 459.3 x 344.8 um, 1.332 | top run5, 72436b4 |
+| channels between lanes | at most 12 um | 12 um both ways | top floorplan check, run5 |
+| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, run5 |
 | static IR drop | 1% lane, 2% top (3% in all) | not run | |
-| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | not run | |
-| global-route setup slack | within 30 ps of sign-off | not run | |
-| stage margins | each at most 80 ps | not measured | |
-| cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,589 at SEARCH_BINS 8, top 7,481 before scan | lane run9 synthesis, top synthesis |
+| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | 47.8% at global route (missed) | runs/rc_correlation_lane.rst, 4b2c727 |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | 134 ps on the lane (missed) | runs/rc_correlation_lane.rst |
+| stage margins | each at most 80 ps | lane losses 463, 342 and 134 ps (missed) | runs/rc_correlation_lane.rst |
+| cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,428 (plan 22,000), top 13,250 after repair | lane main, top run5 |
+
+The extracted figures come from a copy of the lane routed from an earlier
+global route of the same run (21:29), so they are the first measure of how
+far the flow's estimates are from extraction, not the final layout's. The
+long paths that lose most are the lane's read-return bus into the refresh
+engine and the write-data broadcast to the eight banks, which the RTL is to
+register next to the banks. SRAM views are typical only, so every figure
+that depends on them is an estimate.
 
 ## Layout of the repository
 
