@@ -56,12 +56,12 @@ stage did not produce the figure.
    * - lane main
      - rfib_lane
      - RTL fa4176e, flow 4962f74
-     - detailed route, 6 violations left
-     - +10.5 (global route)
+     - GDS, 18 router markers
+     - +22.1 (flow's final report)
      - 0
-     - +8.0 (global route)
+     - met (flow's final report)
      - 0
-     - 6
+     - 18
      - 4,180
      - :doc:`lane_main`
    * - lane rc copy

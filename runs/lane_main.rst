@@ -84,11 +84,41 @@ and 89 at global route.
 Detailed route
 ==============
 
-Detailed routing went from 12,825 violations to 6 in 41 iterations and then
-stayed there. The six are "Rect Only" errors on M6 at three west-edge port
-pins (``in_y[11]``, ``cfg_clip_level[5]``, ``scan_out[3]``). The likely fix
-is to put those ports on M4. Fill, the final database, the GDS and the
-lane's views for the top were not reached in this run, so neither level's
-layout or timing sign-off has run. The function and project groups of the
-lane's sign-off pass on this RTL (``--only
+The first detailed route went from 12,825 violations to 6 in 41 iterations
+and then stayed there, until the run was lost at 22:45. It was restarted
+from the same global route with the iterations capped at 20, and ended with
+18 markers, all of one kind::
+
+   violation type: Rect Only
+     srcs: net:cfg_clip_level[9]
+     bbox = (0.0640, 17.1440) - (0.0960, 17.1840) on Layer M6
+
+They sit at six west-edge port pins on M6 (``cfg_clip_level[9]``,
+``cfg_zero_mode``, ``in_y[11]`` and three more), three markers a pin, where
+the router's wire meets the pin shape at the die edge. The likely fix is to
+put the lane's ports on M4 only, or to let them start one track inside the
+edge. Fill, the final database, the GDS and the views for the top (one
+corner a session, from ``constraints/rfib_lane_views.sdc``) were then
+written.
+
+The flow's own final report, with extracted parasitics and both corners
+loaded, reads::
+
+   tns max 0.00
+   wns max 0.00
+   worst slack max 22.14
+   max slew violation count 156
+   setup violation count 0
+   hold violation count 0
+
+.. image:: img/lane_final_main.png
+   :width: 600
+
+The picture shows the final lane with fill (orange), the histogram banks
+along the north edge, the state macros at the pin end and the refresh
+engine's logic in the west column.
+
+The 156 slew violations, the 18 router markers and the sign-off command's
+own timing are what the next run has to close. The function and project
+groups of the lane's sign-off pass on this RTL (``--only
 lock,design,bench,coverage,mutants,size``, 26,499 synthesized cells).

@@ -19,9 +19,10 @@ The picture is the placed top of run5 (runs/top_run5.rst): four lanes, the
 **Status: not signed off.** RTL, model and testbench are complete at full
 size and pass at both levels with mutants and coverage. Both levels are
 placed within the 50 ps goal and have been taken through clock tree and
-global route with timing met there. Neither level has a final routed
-database yet, so the layout, timing, power and deck checks of the sign-off
-command have not run, and the figures that need extraction are open.
+global route with timing met there. The lane is routed to GDS with 18
+router markers left at six port pins. The top has not been routed with the
+routed lane's views, and the sign-off command has not made a whole run at
+either level.
 `signoff/pending` lists what is open, and doc/design_review.rst the state of
 every review case. RTL freeze has not been declared, because the lane's
 timing at extraction still calls for an RTL change.
@@ -37,7 +38,7 @@ marked "global route" is the flow's own, not sign-off's.
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs, 4f6bf62 |
 | mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20, 30/30 and 17/20 | runs/bench_mutants.rst, 4f6bf62 |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | runs/bench_mutants.rst, 4f6bf62 |
-| core clock, lane | 1.0 GHz | +59 ps placed, +10.5 ps at global route; -195.7 ps on an extracted copy | lane main, lane rc copy (runs/index.rst), 4962f74 |
+| core clock, lane | 1.0 GHz | +59 ps placed, +10.5 ps at global route, +22.1 ps in the flow's final report (extracted); -195.7 ps on a copy routed from an earlier global route | lane main, lane rc copy (runs/index.rst), 4962f74 |
 | core clock, top | 1.0 GHz | +63.4 ps placed, +18.0 ps at global route | top run5, 72436b4 |
 | hold at SS and FF | 10 ps uncertainty | lane +8.0 ps and top +2.4 ps at global route; lane +1.1 ps at FF on the extracted copy | lane main, top run5, lane rc copy |
 | SLVT share | at most 25% a level | 0% at both levels (placed trials) | scripts/slvt_share.tcl, lane run8, top final |
