@@ -86,3 +86,14 @@ stage did not produce the figure.
      - 532 (stopped)
      - about 2,000
      - :doc:`top_run5`
+   * - lane main, sign-off timing and routing
+     - rfib_lane
+     - RTL fa4176e, flow 4962f74
+     - sign-off, two groups
+     - +22.1
+     - 0
+     - +0.7
+     - 
+     - 18
+     - 
+     - :doc:`lane_signoff_first`

@@ -1,0 +1,45 @@
+=================================
+First sign-off groups on the lane
+=================================
+
+The routed lane of the main run (GDS of 23:38, RTL fa4176e, flow 4962f74)
+was given to the sign-off command for its timing and routing groups::
+
+   signoff run signoff/rfib_lane.toml --only timing,routing -j 12
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack (setup and hold, func and shift, SS and FF)
+     - pass, setup +22.1 ps, hold +0.7 ps
+   * - clocks, corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - electrical
+     - fail: 156 pins over the slew limit
+   * - routing
+     - fail: 18 markers of one rule
+
+The tool's own lines::
+
+   fail slew/func/SS: 156 pins over; worst _1762_/B 0.4627 ns (at most 0.32), _1894_/A2 0.4525 ns (at most 0.32)
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2]
+   fail rules/Rect_Only/M6: 18 in .../routing/violations.txt: _0276_ at 0.080 19.468 um, ...
+   figures: setup_slack_ns=0.02214 hold_slack_ns=0.00072 timed_endpoints=23853
+
+Timing at extraction meets at both corners in both modes, so the lane's
+flow margins (40, 20 and 10 ps of setup at placement, clock tree and global
+route, 8 ps of hold) were enough for this run, although the copy routed from
+an earlier global route had missed by 196 ps. The hold figure has 0.7 ps to
+spare, against the 4 to 6 ps that the closing notes expect to lose in flat
+timing at the top, so the hold margin has to grow.
+
+The slew misses are repair-buffer chains that the flow's own final report
+also counts (156). The three scan outputs need a buffer between the last
+flop of each chain and the port, which the stitcher is to add. The router
+markers are the six M6 port pins of the previous record.
+
+The layout, logic and deck groups were started after this run, each with its
+own output folder. Whatever they found by the time this session ended is in
+``signoff/pending``; a group that had not finished is not claimed here.
