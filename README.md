@@ -19,8 +19,9 @@ The picture is the placed top of run5 (runs/top_run5.rst): four lanes, the
 **Status: not signed off.** RTL, model and testbench are complete at full
 size and pass at both levels with mutants and coverage. Both levels are
 placed within the 50 ps goal and have been taken through clock tree and
-global route with timing met there. The lane is routed to GDS with 18
-router markers left at six port pins. The top has not been routed with the
+global route with timing met there. The lane is routed to GDS, and the
+sign-off command's timing groups pass on it; its routing check fails on 18
+markers at six port pins and its electrical check on 156 slew pins. The top has not been routed with the
 routed lane's views, and the sign-off command has not made a whole run at
 either level.
 `signoff/pending` lists what is open, and doc/design_review.rst the state of
@@ -38,9 +39,9 @@ marked "global route" is the flow's own, not sign-off's.
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs, 4f6bf62 |
 | mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20, 30/30 and 17/20 | runs/bench_mutants.rst, 4f6bf62 |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | runs/bench_mutants.rst, 4f6bf62 |
-| core clock, lane | 1.0 GHz | +59 ps placed, +10.5 ps at global route, +22.1 ps in the flow's final report (extracted); -195.7 ps on a copy routed from an earlier global route | lane main, lane rc copy (runs/index.rst), 4962f74 |
+| core clock, lane | 1.0 GHz | +22.1 ps setup at sign-off (SS, func and shift) | lane main, runs/lane_signoff_first.rst, 4962f74 |
 | core clock, top | 1.0 GHz | +63.4 ps placed, +18.0 ps at global route | top run5, 72436b4 |
-| hold at SS and FF | 10 ps uncertainty | lane +8.0 ps and top +2.4 ps at global route; lane +1.1 ps at FF on the extracted copy | lane main, top run5, lane rc copy |
+| hold at SS and FF | 10 ps uncertainty | lane +0.7 ps at sign-off; top +2.4 ps at global route | lane main, top run5 |
 | SLVT share | at most 25% a level | 0% at both levels (placed trials) | scripts/slvt_share.tcl, lane run8, top final |
 | lane utilization | 52% | 51.3% | lane main, 4962f74 |
 | die | 4:3 rectangle | 459.3 x 344.8 um, 1.332 | top run5, 72436b4 |
