@@ -165,8 +165,9 @@ has been done on the current design.
      - medium
      - Derive the outline at 52% from the instance area after repair, not
        from the synthesized cell area plus an allowance.
-     - lane floorplan check on the final layout
-     - open
+     - utilization figure of the sign-off placement group on the final lane
+     - 52.2% on the routed lane of the main run, after repair and the clock
+       tree; the derivation itself is unchanged
    * - C3
      - The lane stack is 46 + 2 x 143.4 + 12 = 344.8 um against a 344.7 um
        die, so the northern lanes overhang by 0.1 um. The lane size and

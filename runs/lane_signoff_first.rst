@@ -41,5 +41,8 @@ flop of each chain and the port, which the stitcher is to add. The router
 markers are the six M6 port pins of the previous record.
 
 The layout, logic and deck groups were started after this run, each with its
-own output folder. Whatever they found by the time this session ended is in
-``signoff/pending``; a group that had not finished is not claimed here.
+own output folder. These finished: placement, grid and macros pass
+(utilization 52.2%, cell area 4,113 um2), antenna is not applicable on this
+kit, structure, crossings and size pass, and lvs passes. Power, IR drop and
+drc had not finished when this record was written, and gatesim, equiv and
+rtl were not started.

@@ -43,7 +43,7 @@ marked "global route" is the flow's own, not sign-off's.
 | core clock, top | 1.0 GHz | +63.4 ps placed, +18.0 ps at global route | top run5, 72436b4 |
 | hold at SS and FF | 10 ps uncertainty | lane +0.7 ps at sign-off; top +2.4 ps at global route | lane main, top run5 |
 | SLVT share | at most 25% a level | 0% at both levels (placed trials) | scripts/slvt_share.tcl, lane run8, top final |
-| lane utilization | 52% | 51.3% | lane main, 4962f74 |
+| lane utilization | 52% | 52.2% on the routed lane (51.3% at placement) | sign-off placement group, lane main, 4962f74 |
 | die | 4:3 rectangle | 459.3 x 344.8 um, 1.332 | top run5, 72436b4 |
 | channels between lanes | at most 12 um | 12 um both ways | top floorplan check, run5 |
 | keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, run5 |
