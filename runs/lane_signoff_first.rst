@@ -43,6 +43,14 @@ markers are the six M6 port pins of the previous record.
 The layout, logic and deck groups were started after this run, each with its
 own output folder. These finished: placement, grid and macros pass
 (utilization 52.2%, cell area 4,113 um2), antenna is not applicable on this
-kit, structure, crossings and size pass, and lvs passes. Power, IR drop and
-drc had not finished when this record was written, and gatesim, equiv and
-rtl were not started.
+kit, structure, crossings and size pass, and lvs passes. Power passes (82.6 mW at SS on the workload's activity), and
+IR drop fails::
+
+   fail drop/VSS: 2.5714 % (at most 1), 16.2 mV at u_state/g_macro[2].u_sram/u_macro (49.486, 17.136)
+   fail drop/VDD: 2.5719 % (at most 1), 16.2 mV at u_state/g_macro[2].u_sram/u_macro (49.486, 17.52)
+
+The worst point is a state macro in the south-west of the logic band, which
+the grid feeds only through the lane's M7 straps from the top's M8
+crossings. The lane's M5 and M6 straps over the band have to be denser or
+wider, and the M7 pitch closer. drc had not finished when this record was
+written, and gatesim, equiv and rtl were not started.

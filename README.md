@@ -20,8 +20,9 @@ The picture is the placed top of run5 (runs/top_run5.rst): four lanes, the
 size and pass at both levels with mutants and coverage. Both levels are
 placed within the 50 ps goal and have been taken through clock tree and
 global route with timing met there. The lane is routed to GDS, and the
-sign-off command's timing groups pass on it; its routing check fails on 18
-markers at six port pins and its electrical check on 156 slew pins. The top has not been routed with the
+sign-off command's timing, placement, grid, macro, logic and lvs checks pass
+on it. Its routing check fails on 18 markers at six port pins, its
+electrical check on 156 slew pins, and its IR drop is 2.57% against 1%. The top has not been routed with the
 routed lane's views, and the sign-off command has not made a whole run at
 either level.
 `signoff/pending` lists what is open, and doc/design_review.rst the state of
@@ -47,7 +48,7 @@ marked "global route" is the flow's own, not sign-off's.
 | die | 4:3 rectangle | 459.3 x 344.8 um, 1.332 | top run5, 72436b4 |
 | channels between lanes | at most 12 um | 12 um both ways | top floorplan check, run5 |
 | keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, run5 |
-| static IR drop | 1% lane, 2% top (3% in all) | not run | |
+| static IR drop | 1% lane, 2% top (3% in all) | lane 2.57% (missed), top not run | sign-off ir group, lane main, 4962f74 |
 | pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | 47.8% at global route (missed) | runs/rc_correlation_lane.rst, 4b2c727 |
 | global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | 134 ps on the lane (missed) | runs/rc_correlation_lane.rst |
 | stage margins | each at most 80 ps | lane losses 463, 342 and 134 ps (missed) | runs/rc_correlation_lane.rst |
