@@ -221,8 +221,8 @@ with that parity, at address j[7:1], so each macro is read every other beat.
      - zero
      - 0
 
-The reset word gives z = 16·x / 16, so a sample passes unscaled (a MAD of 16)
-until its channel's first refresh. Every beat reads its channel's word, and a
+With the reset word (R = 32,768, e = 5) the normalizer gives z = x, as if the
+MAD were 16, so a sample passes unscaled until its channel's first refresh. Every beat reads its channel's word, and a
 refresh writes it. By the schedule a state read and the write of the same word
 never fall in one cycle, and an increment and a refresh never touch one
 histogram word in one frame. Assertions in ``hist_bank`` and ``state_store``
