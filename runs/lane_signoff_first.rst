@@ -52,5 +52,16 @@ IR drop fails::
 The worst point is a state macro in the south-west of the logic band, which
 the grid feeds only through the lane's M7 straps from the top's M8
 crossings. The lane's M5 and M6 straps over the band have to be denser or
-wider, and the M7 pitch closer. drc had not finished when this record was
-written, and gatesim, equiv and rtl were not started.
+wider, and the M7 pitch closer.
+
+drc fails on two rules that stock blocks do not break, both at the west-edge
+port pins::
+
+   fail rule/M4.W.3: 90 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (0.00, 17.34) ...
+   fail rule/M6.AUX.3: 10 of 'M6 may not bend' at (0.10, 14.46) ...
+
+With the router's Rect Only markers they point to one cause, the shape of
+the lane's port pins at the die edge and the wires that join them. The pin
+script is to place the ports one track inside the edge with minimum-width
+shapes. The deck ran on 69 of the die's 345 windows. gatesim, equiv and rtl
+were not started in this session.
