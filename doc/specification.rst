@@ -608,12 +608,17 @@ which runs vertically.
 Power
 =====
 
-Lanes have M1 and M2 rails and M5 and M6 straps, over the macros too, and
-bring their supplies out as M7 straps. The top adds an M8 and M9 mesh over
-the whole die, with M8 straps every 20 um per rail, which land on the lanes'
-M7. The static IR-drop limit of 3% is shared out as 1% in a lane and 2% at
-the top. The lane's check is fed only where the top's M8 straps cross its
-M7 straps, so the M7 run between landings counts in the lane's 1%. The top
-is fed at bump sites, one per rail every 40 um on M9. Macro power at SS is
-2.5 mW a histogram macro, 1.2 mW a state macro and 2.0 mW a buffer macro,
-and the top's check takes each lane's power from the lane's own run.
+Lanes have M1 and M2 rails and M5 and M6 straps every 2.7 um per rail, and
+bring their supplies out as M7 straps, also every 2.7 um per rail. Each
+macro has its own M5 straps every 1.08 um per rail on its M4 supply pins,
+because the twelve macros draw most of a lane's power and a state macro is
+only 8.4 um wide. The top adds an M8 and M9 mesh over the whole die, with M8
+straps every 10 um per rail, which land on the lanes' M7, and M9 straps
+every 20 um per rail. The M8 straps are placed so that all four lanes, two
+of them mirrored in y, see the same landing points. The static IR-drop limit
+of 3% is shared out as 1% in a lane and 2% at the top. The lane's check is
+fed only where the top's M8 straps cross its M7 straps, so the M7 run
+between landings counts in the lane's 1%. The top
+is fed at bump sites, one per rail every 40 um on M9, and its check takes
+each lane's power from the lane's own run. In the lane sign-off of the main
+run, the twelve macros drew 71.7 mW of the lane's 82.6 mW at SS.

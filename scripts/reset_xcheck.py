@@ -42,9 +42,17 @@ def run(command, log, timeout):
     return result
 
 
-def rtl_sources(patch, work):
+def rtl_sources(patch, work, replaced=()):
     design = json.loads((ROOT / "design.json").read_text())
     sources = [ROOT / name for name in design["files"]]
+
+    # Files that define a module of a given netlist give way to it
+    for module in replaced:
+        defining = [source for source in sources
+                    if re.search(rf"^\s*module\s+{module}\b", source.read_text(), re.M)]
+        if len(defining) != 1:
+            fail(f"{len(defining)} RTL files define {module}, expected one")
+        sources.remove(defining[0])
     if patch is None:
         return sources
 
@@ -67,6 +75,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", nargs="+", type=Path,
                         help="top netlist and the lane netlist, in place of the RTL")
+    parser.add_argument("--lane-netlist", type=Path,
+                        help="the lane's netlist in the top's RTL, while the top has no netlist yet")
     parser.add_argument("--patch", type=Path, help="patch applied to a copy of the RTL first")
     parser.add_argument("--work", type=Path, default=ROOT / "build/own/reset_xcheck")
     parser.add_argument("--cycles", type=int, default=4000)
@@ -75,16 +85,22 @@ def main():
     args.work = args.work.resolve()
     if args.netlist:
         args.netlist = [path.resolve() for path in args.netlist]
+    if args.lane_netlist:
+        args.lane_netlist = args.lane_netlist.resolve()
 
     if shutil.which("iverilog") is None or shutil.which("vvp") is None:
         fail("iverilog or vvp is not on PATH")
-    for path in [BENCH, *MACRO_MODELS, *(args.netlist or [])]:
+    for path in [BENCH, *MACRO_MODELS, *(args.netlist or []), *([args.lane_netlist] if args.lane_netlist else [])]:
         if not path.is_file():
             fail(f"missing {path}")
-    if args.patch and args.netlist:
+    if args.patch and (args.netlist or args.lane_netlist):
         fail("--patch applies to the RTL only")
+    if args.netlist and args.lane_netlist:
+        fail("--netlist already holds the lane's netlist")
+    if args.lane_netlist and not re.search(r"^module\s+rfib_lane\b", args.lane_netlist.read_text(), re.M):
+        fail(f"{args.lane_netlist} defines no module rfib_lane")
 
-    level = "netlist" if args.netlist else "rtl"
+    level = "netlist" if args.netlist else "lane_netlist" if args.lane_netlist else "rtl"
     work = args.work / level
     work.mkdir(parents=True, exist_ok=True)
 
@@ -95,6 +111,8 @@ def main():
         fail(str(error))
     if args.netlist:
         sources = [*args.netlist]
+    elif args.lane_netlist:
+        sources = [*rtl_sources(None, work, replaced=["rfib_lane"]), args.lane_netlist]
     else:
         sources = rtl_sources(args.patch, work)
     sources = [*MACRO_MODELS, *sources, cells, BENCH]

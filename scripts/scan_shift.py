@@ -16,6 +16,8 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/scan_shift_tb.sv"
 MACRO_MODELS = sorted((ROOT / "tb/macros").glob("*.sv"))
 CHAIN_LINE = re.compile(r"chain\s+(\d+)\s+clock\s+(\S+)\s+flops\s+(\d+)\s")
+MODULE = re.compile(r"^module\s+(\w+)\b(.*?)^endmodule", re.M | re.S)
+SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s", re.M)
 LANE_CHAINS = 4
 TOP_CHAINS = {16: "clk", 17: "clk", 18: "ring_clk"}
 
@@ -58,6 +60,19 @@ def chain_lengths(level, lane_report, top_report):
     return lengths + [top[index][1] for index in sorted(TOP_CHAINS)]
 
 
+def scan_flops(netlists, level):
+    """Scan flops in the netlists, with the lane counted once for each instance at the top."""
+    counts = {}
+    for netlist in netlists:
+        for match in MODULE.finditer(netlist.read_text()):
+            counts[match.group(1)] = len(SCAN_FLOP.findall(match.group(2)))
+    if "rfib_lane" not in counts or (level == "top" and "rfib" not in counts):
+        fail(f"the netlists define {sorted(counts) or 'no module'}, not the {level}")
+    if level == "lane":
+        return counts["rfib_lane"]
+    return counts["rfib"] + LANE_CHAINS * counts["rfib_lane"]
+
+
 def run(command, log, timeout):
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
@@ -88,6 +103,11 @@ def main():
             fail(f"missing {path}")
     lengths = chain_lengths(args.level, args.lane_chains, args.top_chains)
 
+    # A flop that the report leaves out would never be shifted
+    flops = scan_flops(netlists, args.level)
+    if flops != sum(lengths):
+        fail(f"{args.level}, the chain reports hold {sum(lengths)} flops, the netlists {flops} scan flops")
+
     work = args.work.resolve() / args.level
     work.mkdir(parents=True, exist_ok=True)
     try:
@@ -115,7 +135,6 @@ def main():
         print(f"  {line}")
     if result.returncode != 0 or len(verdict) != 1:
         fail(f"{args.level}, no verdict from the simulation (exit {result.returncode}), see {log}")
-    flops = sum(lengths)
     if not verdict[0].startswith("SCAN_SHIFT PASS"):
         fail(f"{args.level}, {verdict[0].removeprefix('SCAN_SHIFT FAIL ')}, see {log}")
     print(f"PASS scan_shift: {args.level}, {len(lengths)} chains, {flops} flops shifted through")

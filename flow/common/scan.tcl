@@ -61,6 +61,27 @@ proc rfib_scan_swap { exclude_patterns } {
   puts "Scan swap: $swapped flops swapped, $kept excluded, $others without a scan twin"
 }
 
+# Drive a scan output port through a buffer next to its pin, so that the last
+# flop of the chain meets no port directly (sign-off's port_buffers).
+proc rfib_scan_out_buffer { block scan_out chain_net } {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set name "[string map {[ _ ] _} [$scan_out getName]]buf"
+  set buffer [odb::dbInst_create $block $master $name]
+  set port_net [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+
+  # Put it at the pin, inside the core; detailed placement legalizes it
+  set core [$block getCoreArea]
+  set box [$scan_out getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin])) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc rfib_name_matches { patterns name } {
   foreach pattern $patterns {
     if { [string match $pattern $name] } {
@@ -174,7 +195,7 @@ proc rfib_scan_stitch { chains } {
           odb::dbNet_destroy $tie_net
         }
       }
-      $scan_out connect $previous_net
+      rfib_scan_out_buffer $block $scan_out $previous_net
 
       set microns [expr { $length / double([$block getDbUnitsPerMicron]) }]
       puts $report [format "chain %2d  clock %-8s  flops %5d  first %s  last %s  length %.0f um" \

@@ -26,8 +26,37 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# Mesh, each rail every 20 um on M8 and M9
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+# Mesh: each rail every 10 um on M8, which feeds the lanes' M7 straps at
+# every crossing, and every 20 um on M9, which takes the bumps. The top routes
+# no signal above M7, so M8 is free for the grid.
+#
+# The lanes are fed where the M8 straps cross them, and the lane's own IR
+# check is fed at the crossings of one lane (u_lane2). The southern lanes are
+# mirrored in y (R180, MX), so all four see the same feed points only if the
+# strap centres c satisfy 2c = Y0 + Y1 + H (mod 10) for the lane origins Y0
+# (north) and Y1 (south) and the lane height H (design review C4). With both
+# rails every 10 um, 5 um apart, c = (Y0 + Y1 + H) / 2 (mod 5) lines up VDD
+# with VDD in every lane.
+set lane_height {}
+set lane_ys {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "rfib_lane" } {
+    set lane_height [expr { [[$inst getMaster] getHeight] / double([$block getDbUnitsPerMicron]) }]
+    lappend lane_ys [expr { [lindex [$inst getLocation] 1] / double([$block getDbUnitsPerMicron]) }]
+  }
+}
+set lane_ys [lsort -unique -real $lane_ys]
+if { [llength $lane_ys] != 2 } {
+  utl::error FLW 710 "Expected lanes at two heights, found $lane_ys"
+}
+set core_y1 [expr { [[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron]) }]
+set m8_width 1.6
+set m8_centre [expr { fmod(([lindex $lane_ys 0] + [lindex $lane_ys 1] + $lane_height) / 2.0, 5.0) }]
+set m8_offset [expr { fmod($m8_centre - $core_y1 - $m8_width / 2.0 + 20.0, 5.0) }]
+puts [format "Top grid: M8 straps every 5 um from %.3f um (centre %.3f mod 5), lanes at y %s, height %.3f" \
+  [expr { $core_y1 + $m8_offset }] $m8_centre $lane_ys $lane_height]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr { 5.0 - $m8_width }] -pitch 10.0 \
+  -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 2.4 -spacing 7.6 -pitch 20.0 -offset 5.0
 
 # Cuts above M6 are spread out, because pdngen's default via arrays break

@@ -1,4 +1,5 @@
 # Top scan chains: 16 and 17 on clk, 18 on ring_clk
+source $::env(RFIB_FLOW)/common/scan.tcl
 
 # All scan ports sit at the north mouth of the vertical channel, while the
 # top's flops spread over both channels and the south band. We walk the flops
@@ -160,7 +161,7 @@ proc rfib_top_stitch { chains } {
           odb::dbNet_destroy $tie_net
         }
       }
-      $scan_out connect $previous_net
+      rfib_scan_out_buffer $block $scan_out $previous_net
 
       puts $report [format "chain %2d  clock %-8s  flops %5d  first %s  last %s  length %.0f um  last to port %.1f um" \
         $index $clock [llength $order] [[lindex $order 0 2] getName] [[lindex $order end 2] getName] \

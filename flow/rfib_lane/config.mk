@@ -67,12 +67,18 @@ export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/detail_place.tcl
 
 # Setup margin of each repair, in ps, from the slack each stage lost to
-# sign-off on the worst endpoints. Hold keeps 8 ps, because a lane's hold
-# reads 4 to 6 ps worse in flat timing at the top.
+# sign-off on the worst endpoints. Hold keeps 20 ps: the main run kept 8 ps
+# in the flow and ended at +0.7 ps in sign-off, and a lane's hold reads 4 to
+# 6 ps worse again in flat timing at the top.
 export LANE_PLACE_SETUP_MARGIN = 40
 export LANE_CTS_SETUP_MARGIN = 20
 export LANE_ROUTE_SETUP_MARGIN = 10
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 20
+
+# Slew repair aims 20% under the Liberty limit (320 ps), since the main run's
+# routed lane had 156 pins over it at SS on repair-buffer chains.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # clock tree
 export LANE_SDC_FILE = $(LANE_SDC)

@@ -20,6 +20,10 @@ estimate_parasitics -global_routing
 set ::env(SETUP_SLACK_MARGIN) $::env(LANE_ROUTE_SETUP_MARGIN)
 repair_timing_helper -setup
 rfib_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Timing repair strings buffers that the first slew repair never saw
+estimate_parasitics -global_routing
+repair_design_helper
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -20,16 +20,18 @@ if { [llength $ports] != [llength [$block getBTerms]] } {
   error "Lane pins: [llength [$block getBTerms]] ports but [llength $ports] in the groups"
 }
 
-# Alternate M4 and M6 so that neighbours on one layer are 0.384 um apart
+# Every port on M4, four tracks apart (0.192 um), with a pin of the layer's
+# minimum width. The first run alternated M4 and M6 with 0.048 um tall pins:
+# the deck rejects an M4 width of twice the minimum (M4.W.3), and the router
+# left Rect Only markers and bends on the M6 pins.
 set start 2.0
 set pitch 0.192
 set position 0
 foreach name $ports {
-  set layer [expr { $position % 2 ? "M6" : "M4" }]
   set y [expr { $start + $position * $pitch }]
-  place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size {0.096 0.048} \
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.096 0.024} \
     -force_to_die_boundary
   incr position
 }
-puts [format "Lane pins: %d ports on the west edge, y %.2f to %.2f um" \
+puts [format "Lane pins: %d ports on the west edge on M4, y %.2f to %.2f um" \
   [llength $ports] $start [expr { $start + ($position - 1) * $pitch }]]
