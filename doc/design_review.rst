@@ -186,5 +186,8 @@ has been done on the current design.
      - low
      - Set the M8 strap offset from the lane outline, and generate the
        lane's feed points from the top's layout.
-     - lane and top ``ir`` checks
-     - open
+     - ``scripts/ir_sources.py`` fails unless all four lanes land the M8
+       straps at the same heights (it failed on run5's top, 13.83 against
+       14.17 um), and the lane and top ``ir`` checks
+     - fixed in the top grid (strap centres at (Y0 + Y1 + H) / 2 modulo
+       5 um); the landing check passes on the r6 floorplan

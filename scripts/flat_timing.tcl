@@ -69,7 +69,8 @@ if { $with_parasitics } {
     } else {
       set net [get_nets -quiet $name]
     }
-    if { $net == "" } {
+    # An unconnected output (a dummy clock load) gives a NULL net
+    if { $net == "" || $net == "NULL" } {
       continue
     }
     set loads 0

@@ -93,6 +93,36 @@ def lane_sources(lane, top, instance_name):
     return sources
 
 
+def landing_rows(lane, top, instance):
+    """Heights, in the lane's own coordinates, where each rail's M8 straps cross the lane."""
+    scale = top.getDbUnitsPerMicron()
+    origin_y = instance.getLocation()[1] / scale
+    height = lane.getDieArea().yMax() / lane.getDbUnitsPerMicron()
+    flipped = instance.getOrient() in ("MX", "R180")
+    rows = {}
+    for rail in RAILS:
+        heights = []
+        for row in horizontal(straps(top, rail, "M8")):
+            y = (row[1] + row[3]) / 2 - origin_y
+            if 0 < y < height:
+                heights.append(round(height - y if flipped else y, 3))
+        rows[rail] = sorted(heights)
+    return rows
+
+
+def check_landings(lane, top, instance_name):
+    """Every lane must see the feed points of the lane's own IR check."""
+    reference = landing_rows(lane, top, top.findInst(instance_name))
+    for instance in top.getInsts():
+        if instance.getMaster().getName() != lane.getName():
+            continue
+        rows = landing_rows(lane, top, instance)
+        if rows != reference:
+            fail(f"{instance.getName()} ({instance.getOrient()}) lands M8 at {rows['VDD'][:3]}... on VDD, "
+                 f"{instance_name} at {reference['VDD'][:3]}...")
+    print(f"ir_sources: every {lane.getName()} instance lands the M8 straps at the same heights")
+
+
 def top_sources(top):
     die = top.getDieArea()
     scale = top.getDbUnitsPerMicron()
@@ -152,6 +182,7 @@ def main():
     top = load(args.top_db)
     out = pathlib.Path(args.out_dir)
 
+    check_landings(lane, top, args.instance)
     write(out / "rfib_lane.power.toml", [("lane", args.lane_db), ("top", args.top_db)],
           f"Where the top's M8 straps cross the lane's M7 straps, in {args.instance} (R0).",
           lane_sources(lane, top, args.instance))

@@ -52,12 +52,19 @@ def fail(message):
 def read_slacks(path):
     slacks = {}
     for line in pathlib.Path(path).read_text().splitlines():
-        name, slack = line.rsplit("\t", 1)
+        name, _, slack = line.rpartition("\t")
         try:
             slacks[name] = float(slack)
         except ValueError:
             continue
     return slacks
+
+
+def read_netlist(log):
+    match = re.search(r"^NETLIST cells (\d+) nets (\d+)$", pathlib.Path(log).read_text(), re.MULTILINE)
+    if not match:
+        fail(f"no netlist size in {log}")
+    return int(match.group(1)), int(match.group(2))
 
 
 def flow_margins(design):
@@ -100,8 +107,10 @@ def main():
                        "RC_FILES": " ".join(str(pathlib.Path(path).resolve()) for path in args.rc),
                        "LIBERTY": kit_liberty(CHECKS[check]["corner"], args.liberty), **extra}
         run_openroad(ROOT / "scripts/stage_margins.tcl", log=work / f"{check}_{stage}.log", environment=environment)
+        netlists[stage] = read_netlist(work / f"{check}_{stage}.log")
         return read_slacks(work / f"{check}_{stage}.tsv")
 
+    netlists = {}
     configured = flow_margins(args.design)
     failures = []
     lines = []
@@ -137,6 +146,11 @@ def main():
                 failures.append(f"{check} {stage} margin {margin:.1f} ps over {MAX_MARGIN_PS:.0f}")
             if check == "setup" and stage == "grt" and gap > MAX_GRT_GAP_PS:
                 failures.append(f"global-route setup {gap:.1f} ps from sign-off, over {MAX_GRT_GAP_PS:.0f}")
+
+            # The global-route correlation holds only on the netlist that is signed off
+            if check == "setup" and stage == "grt" and netlists["grt"] != netlists["final"]:
+                failures.append(f"global route has {netlists['grt'][0]} cells and {netlists['grt'][1]} nets, "
+                                f"sign-off {netlists['final'][0]} and {netlists['final'][1]}")
             if flow is not None and flow < margin:
                 lines.append(f"note: the flow's {variable} = {flow:.0f} does not cover it")
         lines.append("")

@@ -7,6 +7,18 @@ foreach lib $::env(LIBERTY) {
 }
 read_db $::env(MARGIN_DB)
 
+# Netlist size without fill, taps and decaps, so that stages can be compared
+set block [ord::get_db_block]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+    continue
+  }
+  incr cells
+}
+puts "NETLIST cells $cells nets [llength [$block getNets]]"
+
 # parasitics of the stage
 if { $stage != "place" } {
   set ::clock_tree_built 1

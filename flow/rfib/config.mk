@@ -81,6 +81,10 @@ export IO_PLACER_H = $(RFIB_PIN_LAYERS_H)
 export IO_PLACER_V = $(RFIB_PIN_LAYERS_V)
 export PLACE_PINS_ARGS = $(RFIB_PIN_ARGS)
 
+# Slew repair aims 20% under the Liberty limit (320 ps), as in the lane
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # placement
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
@@ -88,10 +92,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib/detail_place.tcl
 
-# Setup and hold margin of each stage's repair, in ps
+# Setup and hold margin of each stage's repair, in ps. In run5 hold fell by
+# 76 ps from the tree to global route on stream_out's gated branches, and the
+# 387 hold buffers at global route took 29 minutes of incremental routing, so
+# the tree's hold margin is 50 ps and most of that repair happens on
+# placement parasitics.
 export RFIB_PLACE_SETUP_MARGIN = 50
 export RFIB_CTS_SETUP_MARGIN = 30
-export RFIB_CTS_HOLD_MARGIN = 15
+export RFIB_CTS_HOLD_MARGIN = 50
 export RFIB_ROUTE_SETUP_MARGIN = 10
 export RFIB_ROUTE_HOLD_MARGIN = 10
 

@@ -14,6 +14,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(RFIB_ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
 rfib_repair_hold -hold_margin $::env(RFIB_ROUTE_HOLD_MARGIN) -verbose
+
+# Timing repair strings buffers that the first slew repair never saw
+estimate_parasitics -global_routing
+repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

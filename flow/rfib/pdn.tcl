@@ -52,9 +52,9 @@ if { [llength $lane_ys] != 2 } {
 set core_y1 [expr { [[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron]) }]
 set m8_width 1.6
 set m8_centre [expr { fmod(([lindex $lane_ys 0] + [lindex $lane_ys 1] + $lane_height) / 2.0, 5.0) }]
-set m8_offset [expr { fmod($m8_centre - $core_y1 - $m8_width / 2.0 + 20.0, 5.0) }]
-puts [format "Top grid: M8 straps every 5 um from %.3f um (centre %.3f mod 5), lanes at y %s, height %.3f" \
-  [expr { $core_y1 + $m8_offset }] $m8_centre $lane_ys $lane_height]
+set m8_offset [expr { fmod($m8_centre - $core_y1 + 20.0, 5.0) }]
+puts [format "Top grid: M8 strap centres every 5 um from %.3f um, lanes at y %s, height %.3f" \
+  [expr { $core_y1 + $m8_offset }] $lane_ys $lane_height]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr { 5.0 - $m8_width }] -pitch 10.0 \
   -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 2.4 -spacing 7.6 -pitch 20.0 -offset 5.0
