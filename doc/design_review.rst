@@ -177,7 +177,10 @@ has been done on the current design.
      - Snap the lane outline and origins to the row and site grid first,
        then derive the die from the snapped values.
      - top floorplan check, macros check of the top
-     - open
+     - fixed: the die is rounded up to whole rows and sites from the lane
+       outline (lane 223.614 x 143.370 um, die 459.270 x 344.790 um against
+       a lane stack of 344.740 um), and the top floorplan check of run r6
+       passes with every channel at 12.000 um
    * - C4
      - The lane's IR check is fed at fixed lane positions. With the new
        outline the top's M8 straps cross the northern and southern lanes at

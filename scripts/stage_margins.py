@@ -33,6 +33,11 @@ CHECKS = {
 }
 DATABASES = {"place": "3_place", "cts": "4_cts", "grt": "5_1_grt", "final": "6_final"}
 
+# The top times its lanes by their views, one for each corner, from the
+# folder that the top's flow and sign-off read
+LANE_VIEWS = ROOT / "build/top/lane_top/lane_views"
+VIEW_CORNERS = {"SS": "slow", "FF": "fast"}
+
 # the flow's own margin variables, by level, check and stage
 FLOW_MARGINS = {
     "rfib_lane": {("setup", "place"): "LANE_PLACE_SETUP_MARGIN", ("setup", "cts"): "LANE_CTS_SETUP_MARGIN",
@@ -85,7 +90,7 @@ def main():
     parser.add_argument("--rc", nargs="+", default=[str(ROOT / "build/kit/set_rc.tcl"),
                                                     str(ROOT / "flow/kit/rc_table.tcl")],
                         help="RC files that the flow sources, in order")
-    parser.add_argument("--liberty", nargs="*", default=[], help="views of hardened blocks, for the top")
+    parser.add_argument("--views", help=f"the lane's views, for the top, default: {LANE_VIEWS.relative_to(ROOT)}")
     parser.add_argument("--count", type=int, default=500)
     parser.add_argument("--work", required=True, help="scratch folder")
     args = parser.parse_args()
@@ -94,7 +99,11 @@ def main():
     spef = pathlib.Path(args.spef) if args.spef else results / "6_final.spef"
     sdc = pathlib.Path(args.sdc) if args.sdc else ROOT / f"constraints/{args.design}_func.sdc"
     databases = {stage: results / f"{name}.odb" for stage, name in DATABASES.items()}
-    for path in [spef, sdc, *map(pathlib.Path, args.rc), *databases.values()]:
+    views = {corner: [] for corner in VIEW_CORNERS}
+    if args.design == "rfib":
+        folder = pathlib.Path(args.views) if args.views else LANE_VIEWS
+        views = {corner: [folder / f"rfib_lane_{view}.lib"] for corner, view in VIEW_CORNERS.items()}
+    for path in [spef, sdc, *map(pathlib.Path, args.rc), *databases.values(), *views["SS"], *views["FF"]]:
         if not path.is_file():
             fail(f"no {path}")
     work = pathlib.Path(args.work).resolve()
@@ -105,7 +114,7 @@ def main():
                        "MARGIN_DB": str(databases[stage]), "MARGIN_SDC": str(sdc.resolve()),
                        "MARGIN_OUT": str(work / f"{check}_{stage}.tsv"), "MARGIN_COUNT": str(args.count),
                        "RC_FILES": " ".join(str(pathlib.Path(path).resolve()) for path in args.rc),
-                       "LIBERTY": kit_liberty(CHECKS[check]["corner"], args.liberty), **extra}
+                       "LIBERTY": kit_liberty(CHECKS[check]["corner"], views[CHECKS[check]["corner"]]), **extra}
         run_openroad(ROOT / "scripts/stage_margins.tcl", log=work / f"{check}_{stage}.log", environment=environment)
         netlists[stage] = read_netlist(work / f"{check}_{stage}.log")
         return read_slacks(work / f"{check}_{stage}.tsv")
