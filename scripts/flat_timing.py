@@ -74,6 +74,10 @@ def main():
 
             lines = result.stdout.splitlines()
             errors = [line for line in lines if line.startswith(("Error", "FAIL"))]
+
+            # A SPEF or SDC name that matches nothing leaves a net bare or a constraint out
+            errors += [line for line in (result.stdout + result.stderr).splitlines() if line.endswith("not found.")]
+
             found = [RESULT.match(line) for line in lines if line.startswith("FLAT ")]
             if result.returncode != 0 or errors or len(found) != 1 or found[0] is None:
                 first = errors[0] if errors else f"exit {result.returncode}"

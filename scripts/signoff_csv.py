@@ -28,7 +28,10 @@ GROUPS = {
     "constrained": "timing", "exceptions": "timing", "rebuilt": "project", "levels": "project",
     "goals": "project", "faults": "project", "record": "project",
 }
-STATUSES = {"pass": "pass", "fail": "fail", "n/a": "n.a."}
+# An item that could not be judged (error) has failed. A check is open when
+# all that failed under it is on the pending list.
+STATUSES = {"pass": "pass", "fail": "fail", "error": "fail", "open": "pending", "n/a": "n.a."}
+ITEM_STATUSES = {"pass", "fail", "error"}
 COLUMNS = ["level", "group", "check", "item", "status", "figure", "limit", "run"]
 
 # An item's text gives its figure and, in parentheses, its bound, as in
@@ -89,7 +92,7 @@ def read_run(folder):
                 rows.append([level, GROUPS[check], check, "", STATUSES[result["status"]], "", "", run, notes])
                 continue
             for item in items:
-                if item["status"] not in STATUSES:
+                if item["status"] not in ITEM_STATUSES:
                     raise ValueError(f"item {check}:{item['name']} has status {item['status']!r}")
                 status = "pending" if "pending" in item else STATUSES[item["status"]]
                 figure, limit = figure_and_limit(item["text"])
@@ -98,11 +101,12 @@ def read_run(folder):
             if check not in GROUPS:
                 raise ValueError(f"unknown check {check} among those not run")
             rows.append([level, GROUPS[check], check, "", "not run", "", "", run, ""])
+        verdict = report["verdict"]
     except KeyError as error:
         fail(f"cannot parse {path}: no key {error}")
     except (TypeError, ValueError) as error:
         fail(f"cannot parse {path}: {error}")
-    return report["verdict"], len(not_run), rows
+    return verdict, len(not_run), rows
 
 
 def main():
