@@ -73,7 +73,7 @@ signoff:
 	signoff run signoff/rfib_lane.toml -D work=$(LANE_WORK)
 	$(MAKE) -C flow top-final LANE_WORK=$(abspath $(LANE_WORK)) TOP_WORK=$(abspath $(TOP_WORK))
 	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_WORK)
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
 
 # Own checks that signoff does not make, on the final layouts of both levels.
 
@@ -144,13 +144,20 @@ ci:
 rc-fit:
 	scripts/rc_fit.py --db $(LANE_RESULTS)/6_final.odb --work build/rc/fit
 
+# Both levels run even when the first fails
 check-wire-cap:
-	scripts/wire_cap_check.py --routed $(LANE_RESULTS)/6_final.odb --work build/rc/wire_cap_lane
-	scripts/wire_cap_check.py --routed $(TOP_RESULTS)/6_final.odb --work build/rc/wire_cap_top
+	scripts/wire_cap_check.py --routed $(LANE_RESULTS)/6_final.odb --work build/rc/wire_cap_lane; \
+	lane=$$?; \
+	scripts/wire_cap_check.py --routed $(TOP_RESULTS)/6_final.odb --work build/rc/wire_cap_top; \
+	top=$$?; \
+	test $$lane -eq 0 -a $$top -eq 0
 
 check-margins:
-	scripts/stage_margins.py --design rfib_lane --flow-work $(LANE_WORK) --work build/rc/margins_lane
-	scripts/stage_margins.py --design rfib --flow-work $(TOP_WORK) --work build/rc/margins_top
+	scripts/stage_margins.py --design rfib_lane --flow-work $(LANE_WORK) --work build/rc/margins_lane; \
+	lane=$$?; \
+	scripts/stage_margins.py --design rfib --flow-work $(TOP_WORK) --work build/rc/margins_top; \
+	top=$$?; \
+	test $$lane -eq 0 -a $$top -eq 0
 
 ir-sources:
 	scripts/ir_sources.py --lane-db $(LANE_RESULTS)/6_final.odb --top-db $(TOP_RESULTS)/6_final.odb --out-dir signoff

@@ -608,8 +608,9 @@ which runs vertically.
 Power
 =====
 
-Lanes have M1 and M2 rails and M5 and M6 straps every 2.7 um per rail, and
-bring their supplies out as M7 straps, also every 2.7 um per rail. Each
+Lanes have M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
+2.7 um per rail, and bring their supplies out as M7 straps, also every
+2.7 um per rail. Each
 macro has its own M5 straps every 1.08 um per rail on its M4 supply pins,
 because the twelve macros draw most of a lane's power and a state macro is
 only 8.4 um wide. The top adds an M8 and M9 mesh over the whole die, with M8

@@ -3,12 +3,12 @@
 # The main run's grid (M5 and M6 at 5.4 um, M7 at 10.8 um) dropped 2.57% in
 # sign-off against 1%. Twelve memories draw 87% of the lane's power, and an
 # 8.4 um wide state memory sat under one or two M5 straps and one M7 strap of
-# each rail. The pitches below were chosen with scripts/ir_estimate.tcl on the
-# main run's routed lane (grid rebuilt, fed at the top's M8 crossings, the
-# sign-off power scaled to its IR total): 2.12% / 3.13% (VDD / VSS) as built,
-# 0.60% / 0.86% with this grid, and 0.44% / 0.39% once the top's M8 straps
-# repeat every 10 um per rail (runs/lane_r2.rst).
-
+# each rail. scripts/ir_estimate.tcl on the main run's routed lane, with the
+# grid rebuilt and fed at the top's M8 crossings, gave 2.12% / 3.13% (VDD /
+# VSS) as built and 0.68% / 0.60% with this grid and the top's M8 every
+# 10 um per rail. Core M5 straps at 2.7 um as well gave 0.40% / 0.36%, but
+# global route of run r2 then overflowed below the banks, where the bank
+# buses come down to the band (runs/lane_r2.rst).
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -19,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M7
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
 # The top's M8 straps land on these. Each rail repeats every 2.7 um, the
@@ -35,10 +35,18 @@ add_pdn_connect -grid lane -layers {M5 M6}
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Memories: their own M5 straps every 1.08 um per rail on the M4 supply pins,
-# tied to the M6 straps. With a 2 um halo the core straps stopped short of the
-# row above the state memories, which then dropped more than the memories.
-define_pdn_grid -name lane_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
-  -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_stripe -grid lane_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid lane_macros -layers {M4 M5}
-add_pdn_connect -grid lane_macros -layers {M5 M6}
+# tied to the M6 straps. Around the state memories the core straps come within
+# 1 um, since with 2 um they stopped short of the row above them, which then
+# dropped more than the memories. The banks keep 2 um, which leaves the bank
+# channels their vertical tracks.
+define_pdn_grid -name lane_banks -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid lane_banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid lane_banks -layers {M4 M5}
+add_pdn_connect -grid lane_banks -layers {M5 M6}
+
+define_pdn_grid -name lane_state -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid lane_state -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid lane_state -layers {M4 M5}
+add_pdn_connect -grid lane_state -layers {M5 M6}
