@@ -81,9 +81,9 @@ LANE_REPORTS = $(LANE_WORK)/reports/asap7/rfib_lane/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
 
 .PHONY: own-checks check-reset check-reset-rtl check-reset-netlist check-scan check-scan-lane \
-	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing
+	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing check-clock-tree
 
-own-checks: check-reset check-scan check-slvt check-flat-timing check-wire-cap check-margins
+own-checks: check-reset check-scan check-slvt check-flat-timing check-clock-tree check-wire-cap check-margins
 
 # four-state reset simulation in Icarus
 check-reset: check-reset-rtl check-reset-netlist
@@ -118,6 +118,27 @@ check-slvt-top:
 check-flat-timing:
 	scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v \
 	  --top-spef $(TOP_RESULTS)/6_final.spef --lane-spef $(LANE_RESULTS)/6_final.spef
+
+# clock insertion delay and skew of each level at every corner, the top flat
+CLOCK_CORNERS = SS TT FF
+
+check-clock-tree:
+	@mkdir -p build/own/clock_tree; status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_SDC=constraints/rfib_lane_func.sdc \
+	    CLOCK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CLOCK_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    CLOCK_TOP_NETLIST= CLOCK_TOP_SPEF= \
+	    timeout 1200 sta -no_splash -exit scripts/clock_tree.tcl > build/own/clock_tree/lane_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(CLOCK|PASS|FAIL)' build/own/clock_tree/lane_$$corner.log; \
+	  CLOCK_CORNER=$$corner CLOCK_SDC=constraints/rfib_func.sdc \
+	    CLOCK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CLOCK_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    CLOCK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CLOCK_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    timeout 1200 sta -no_splash -exit scripts/clock_tree.tcl > build/own/clock_tree/top_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(CLOCK|PASS|FAIL)' build/own/clock_tree/top_$$corner.log; \
+	done; \
+	test $$status -eq 0
 
 # What CI runs after .ci/run has installed the tools. Every step runs even
 # after a failure, and the last line counts them.

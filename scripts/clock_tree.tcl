@@ -1,0 +1,97 @@
+# Clock insertion delay and skew of a final netlist, one corner a session
+# env: CLOCK_CORNER (SS, TT, FF), CLOCK_SDC, CLOCK_LANE_NETLIST, CLOCK_LANE_SPEF,
+#      and for the top CLOCK_TOP_NETLIST, CLOCK_TOP_SPEF (empty for the lane alone)
+
+proc fail { message } {
+  puts "FAIL clock_tree: $message"
+  exit 1
+}
+
+set corner $::env(CLOCK_CORNER)
+set top_netlist $::env(CLOCK_TOP_NETLIST)
+
+# Kit cells of the corner, and the memories' typical views
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+set libraries {}
+foreach flavor {RVT LVT SLVT} {
+  dict for {group release} $releases {
+    lappend libraries $library_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release
+  }
+}
+foreach memory {fakeram_256x128 fakeregfile_128x64 fakeram_256x64} {
+  lappend libraries $library_dir/$memory.lib
+}
+foreach file [list {*}$libraries $::env(CLOCK_LANE_NETLIST) $::env(CLOCK_LANE_SPEF) $::env(CLOCK_SDC)] {
+  if { ![file readable $file] } {
+    fail "missing $file"
+  }
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# Netlists and parasitics
+read_verilog $::env(CLOCK_LANE_NETLIST)
+if { $top_netlist != "" } {
+  foreach file [list $top_netlist $::env(CLOCK_TOP_SPEF)] {
+    if { ![file readable $file] } {
+      fail "missing $file"
+    }
+  }
+  read_verilog $top_netlist
+  link_design rfib
+  read_spef $::env(CLOCK_TOP_SPEF)
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    read_spef -path $lane $::env(CLOCK_LANE_SPEF)
+  }
+  set level rfib
+} else {
+  link_design rfib_lane
+  read_spef $::env(CLOCK_LANE_SPEF)
+  set level rfib_lane
+}
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Latest rising arrival at every register and memory clock pin
+set unclocked {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flops {}
+  set memories {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival == "" || $arrival > 1e20 } {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    if { [string match fake* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend memories $arrival
+    } else {
+      lappend flops $arrival
+    }
+  }
+  if { [llength $flops] == 0 } {
+    fail "no register on clock $name"
+  }
+  set flops [lsort -real $flops]
+  set line [format "CLOCK %s %s %s flops %d insertion %.1f to %.1f skew %.1f" $level $corner $name \
+    [llength $flops] [lindex $flops 0] [lindex $flops end] [expr { [lindex $flops end] - [lindex $flops 0] }]]
+  if { [llength $memories] > 0 } {
+    set memories [lsort -real $memories]
+    append line [format " memories %d at %.1f to %.1f" [llength $memories] [lindex $memories 0] [lindex $memories end]]
+  }
+  puts $line
+}
+
+# Every register must have its clock
+set registers [llength [all_registers -clock_pins]]
+set clocked 0
+foreach clock [all_clocks] {
+  incr clocked [llength [all_registers -clock [get_name $clock] -clock_pins]]
+}
+if { $clocked < $registers || [llength $unclocked] > 0 } {
+  fail "[expr { $registers - $clocked + [llength $unclocked] }] register clock pins without a clock arrival, such as [lindex $unclocked 0]"
+}
+puts "PASS clock_tree: $level $corner, $registers register clock pins clocked"
