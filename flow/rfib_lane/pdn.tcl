@@ -5,10 +5,9 @@
 # 8.4 um wide state memory sat under one or two M5 straps and one M7 strap of
 # each rail. scripts/ir_estimate.tcl on the main run's routed lane, with the
 # grid rebuilt and fed at the top's M8 crossings, gave 2.12% / 3.13% (VDD /
-# VSS) as built and 0.68% / 0.60% with this grid and the top's M8 every
-# 10 um per rail. Core M5 straps at 2.7 um as well gave 0.40% / 0.36%, but
-# global route of run r2 then overflowed below the banks, where the bank
-# buses come down to the band (runs/lane_r2.rst).
+# VSS) as built and 0.68% / 0.59% with this grid and the top's M8 every
+# 10 um per rail. Denser M5 (runs r2 and r3) left global route congested
+# along the bottom of the banks (runs/lane_r2.rst).
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -34,19 +33,19 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # Default V6 arrays put cuts 34 nm apart against a 45 nm rule (V6.S.1-2-3)
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Memories: their own M5 straps every 1.08 um per rail on the M4 supply pins,
-# tied to the M6 straps. Around the state memories the core straps come within
-# 1 um, since with 2 um they stopped short of the row above them, which then
-# dropped more than the memories. The banks keep 2 um, which leaves the bank
-# channels their vertical tracks.
-define_pdn_grid -name lane_banks -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid lane_banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid lane_banks -layers {M4 M5}
-add_pdn_connect -grid lane_banks -layers {M5 M6}
-
+# State memories: their own M5 straps every 1.08 um per rail on the M4
+# supply pins, tied to the M6 straps, and core straps up to 1 um from them.
+# With 2 um the core straps stopped short of the row above them, which then
+# dropped more than the memories.
 define_pdn_grid -name lane_state -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid lane_state -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid lane_state -layers {M4 M5}
 add_pdn_connect -grid lane_state -layers {M5 M6}
+
+# Banks take the core M5 straps on their M4 supply pins. Own straps every
+# 1.08 um took a third of M5 over the banks, the only vertical layer that the
+# bank buses have there, and changed the estimated drop by 0.01%.
+define_pdn_grid -name lane_banks -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid lane_banks -layers {M4 M5}
