@@ -1,10 +1,11 @@
-=============================================
-Lane r2: power grid and port pins, no routing
-=============================================
+=======================================================
+Lanes r2 and r3: power grid and port pins, no routing
+=======================================================
 
-Run r2 took the lane of the main run (RTL fa4176e unchanged) through the
-fixes that its first sign-off groups called for, with the flow of commit
-85b4103. It stopped in global route, and run r3 replaced it.
+Runs r2 and r3 took the lane of the main run (RTL fa4176e unchanged)
+through the fixes that its first sign-off groups called for, with the flow
+of commits 85b4103 and 3bb7731. Both stopped in global route, congested
+along the bottom of the banks, and run r4 replaced them.
 
 Fixes that went in
 ------------------
@@ -56,6 +57,8 @@ where sign-off read 2.57% on both, so its figures serve to rank grids.
      - 0.40 / 0.36
    * - core M5 back to 5.4 um, banks' halo 2 um (run r3), M8 every 10 um
      - 0.68 / 0.60
+   * - as r3, banks without their own M5 straps (run r4)
+     - 0.68 / 0.59
 
 The 1 um halo mattered because with 2 um the core straps stopped short of
 the row above the state macros, whose cells then dropped more than the
@@ -76,8 +79,14 @@ With core M5 straps every 2.7 um, the M5 capacity fell from 725,686 to
 
 The congested gcells lay in a strip 55 to 65 um up, along the bottom of the
 banks, where the bank buses come down the channels into the band. The run
-was stopped at the thirtieth extra iteration. Run r3 keeps the core M5 straps
-at 5.4 um, as in the main run, and gives the banks their 2 um halo back,
-while the state macros keep 1 um.
+was stopped at the thirtieth extra iteration.
 
-Nothing was routed, so no sign-off group ran on r2.
+Run r3 put the core M5 straps back at 5.4 um, as in the main run, and gave
+the banks their 2 um halo back. It converged no better (1,134 congested
+gcells after 10 extra iterations, 310 after 15), and 62 of the gcells had
+no vertical capacity at all. They lay inside the lower part of the banks,
+where the banks' own M5 straps every 1.08 um took a third of M5, the only
+vertical layer over a bank. The IR estimate barely moves without those
+straps, since the drop sits at the state macros, so run r4 keeps them only
+on the state macros. Nothing was routed, so no sign-off group ran on r2 or
+r3.
