@@ -97,3 +97,25 @@ stage did not produce the figure.
      - 18
      - 
      - :doc:`lane_signoff_first`
+   * - lane r2
+     - rfib_lane
+     - RTL fa4176e, flow 85b4103
+     - global route, stopped congested (274 gcells)
+     - 
+     - 
+     - +19.8 (clock tree)
+     - 274 (extra iteration 25)
+     - 
+     - 
+     - :doc:`lane_r2`
+   * - lane r3
+     - rfib_lane
+     - RTL fa4176e, flow 3bb7731
+     - global route, stopped congested (310 gcells)
+     - 
+     - 
+     - +19.8 (clock tree)
+     - 310 (extra iteration 15)
+     - 
+     - 
+     - :doc:`lane_r2`
