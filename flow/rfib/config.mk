@@ -92,14 +92,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib/detail_place.tcl
 
-# Setup and hold margin of each stage's repair, in ps. In run5 hold fell by
-# 76 ps from the tree to global route on stream_out's gated branches, and the
-# 387 hold buffers at global route took 29 minutes of incremental routing, so
-# the tree's hold margin is 50 ps and most of that repair happens on
-# placement parasitics.
+# Setup and hold margin of each stage's repair, in ps. A 50 ps hold margin
+# at the tree (run r6) made 3,125 endpoints violate and ran out of buffers
+# (RSZ-0060) on scan hops between stream_out's gated branches, which setup
+# leaves no room to pad that far, so the tree keeps 15 ps.
 export RFIB_PLACE_SETUP_MARGIN = 50
 export RFIB_CTS_SETUP_MARGIN = 30
-export RFIB_CTS_HOLD_MARGIN = 50
+export RFIB_CTS_HOLD_MARGIN = 15
 export RFIB_ROUTE_SETUP_MARGIN = 10
 export RFIB_ROUTE_HOLD_MARGIN = 10
 

@@ -66,6 +66,8 @@ set ::clock_tree_built 1
 source $::env(RFIB_TOP_SDC)
 estimate_parasitics -placement
 
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 puts "Clock tree before repair"
 report_clock_latency -include_internal_latency -clocks clk
 report_clock_skew -include_internal_latency
