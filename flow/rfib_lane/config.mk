@@ -67,18 +67,25 @@ export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/detail_place.tcl
 
 # Setup margin of each repair, in ps, from the slack each stage lost to
-# sign-off on the worst endpoints. Hold keeps 20 ps: the main run kept 8 ps
-# in the flow and ended at +0.7 ps in sign-off, and a lane's hold reads 4 to
-# 6 ps worse again in flat timing at the top.
+# sign-off on the worst endpoints. Run r4 kept 10 ps at global route and
+# missed by 43 ps at extraction on the read-return bus into the refresh
+# engine, whose global route lost 127 ps to sign-off in the main run. Hold
+# keeps 20 ps: the main run kept 8 ps in the flow and ended at +0.7 ps in
+# sign-off, and a lane's hold reads 4 to 6 ps worse again in flat timing at
+# the top.
 export LANE_PLACE_SETUP_MARGIN = 40
 export LANE_CTS_SETUP_MARGIN = 20
-export LANE_ROUTE_SETUP_MARGIN = 10
+export LANE_ROUTE_SETUP_MARGIN = 60
 export HOLD_SLACK_MARGIN = 20
 
 # Slew repair aims 20% under the Liberty limit (320 ps), since the main run's
-# routed lane had 156 pins over it at SS on repair-buffer chains.
+# routed lane had 156 pins over it at SS on repair-buffer chains. Run r4 still
+# had 44 pins over (worst 404 ps) where global route had seen at most 256 ps,
+# so the repairs at global route aim 40% under it.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
+export LANE_ROUTE_SLEW_MARGIN = 40
+export LANE_ROUTE_CAP_MARGIN = 20
 
 # clock tree
 export LANE_SDC_FILE = $(LANE_SDC)
@@ -105,3 +112,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(RFIB_FLOW)/rfib_lane/global_route.tcl
 export POST_FINAL_REPORT_TCL = $(RFIB_FLOW)/rfib_lane/final_post.tcl
+
