@@ -103,7 +103,7 @@ has been done on the current design.
        current only where its M8 lands, so the M7 run between landings was in
        neither check.
      - medium
-     - Top M8 straps every 20 um per rail, and the lane's IR check is fed
+     - Top M8 straps every 10 um per rail, and the lane's IR check is fed
        only at those crossings.
      - lane ``ir`` check with those sources, top ``ir`` with bump sites
      - open: no routed layout yet
