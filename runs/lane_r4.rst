@@ -1,6 +1,6 @@
-=====================================
-Lane r4: routed, whole sign-off run
-=====================================
+==================================================
+Lanes r4 to r6: routed, whole sign-off runs
+==================================================
 
 Run r4 is the lane of RTL fa4176e with the flow of commit e6c35a6: M4 port
 pins of minimum width, buffered scan outputs, 20 ps of hold margin, slew
@@ -78,3 +78,40 @@ stopped with broken connectivity on 6,063 nets, most of them untouched,
 and the hook was taken out of the flow. Run r5 instead starts again from
 r4's clock tree database, with 60 ps of setup margin and slew repair 40%
 under the limit at global route.
+
+Run r5
+------
+
+Run r5 started from r4's clock tree database with the flow of commit
+ad4ee58: 60 ps of setup margin at global route and slew repair 40% under
+the limit there. Global route inserted 640 buffers on 277 nets for slew,
+57 for setup and 206 for hold, and the flow's last estimate met setup with
+60 ps to spare. Extraction still put the same endpoint at -44.9 ps::
+
+   u_search/load_word[65]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1210.73 1255.64  -44.91 (VIOLATED)
+   u_search/load_word[33]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1212.29 1244.70  -32.42 (VIOLATED)
+
+so global route misjudges this path by more than 100 ps. The path runs
+from ``return_bank[7]`` through an INVx8 and four BUFx16f that broadcast
+the bank select to the read-return multiplexer (fanouts of 20 to 43), then
+an AO22x1 and an OR4x1 that each drive about 17 fF of wire across the band
+into the refresh engine (122 and 141 ps). The slew misses were gone: the
+flow's own final report put the worst slew at 292 ps.
+
+Run r6
+------
+
+Run r6 is r5 with its fill step run again, where a hook
+(``flow/rfib_lane/vt_swap.tcl``) extracts the routed lane, swaps RVT cells
+on failing setup paths for the LVT cell of the same size and footprint,
+and undoes every swap if hold then fails. No wire changes::
+
+   Vt swap round 1: setup -44.9 ps, hold 10.7 ps
+   Vt swap round 2: setup 28.0 ps, hold 10.7 ps
+   Vt swap: 14 cells to LVT, setup 28.0 ps, hold 10.7 ps
+
+The lane's own checks on r6: scan shift passes through 4 chains of 4,180
+flops, and the SLVT share is 0.0%.
+
+.. image:: img/lane_final_r6.png
+   :width: 600
