@@ -83,7 +83,7 @@ Run r5
 ------
 
 Run r5 started from r4's clock tree database with the flow of commit
-ad4ee58: 60 ps of setup margin at global route and slew repair 40% under
+0f0f9bb: 60 ps of setup margin at global route and slew repair 40% under
 the limit there. Global route inserted 640 buffers on 277 nets for slew,
 57 for setup and 206 for hold, and the flow's last estimate met setup with
 60 ps to spare. Extraction still put the same endpoint at -44.9 ps::
@@ -101,7 +101,7 @@ flow's own final report put the worst slew at 292 ps.
 Run r6
 ------
 
-Run r6 is r5 with its fill step run again, where a hook
+Run r6 (flow of commit 4fafb9e) is r5 with its fill step run again, where a hook
 (``flow/rfib_lane/vt_swap.tcl``) extracts the routed lane, swaps RVT cells
 on failing setup paths for the LVT cell of the same size and footprint,
 and undoes every swap if hold then fails. No wire changes::
