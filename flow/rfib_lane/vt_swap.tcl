@@ -58,4 +58,14 @@ if { $hold < 0 } {
 }
 puts [format "Vt swap: %d cells to LVT, setup %.1f ps, hold %.1f ps" [llength $swapped] \
   [worst_slack -max] [worst_slack -min]]
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Extraction reorders the wires in the database, and the GDS writer then
+# drops short segments of them, so the swaps go onto a fresh copy of the
+# routed database in a session of its own.
+set list [open $::env(RESULTS_DIR)/6_1_vt_swap.txt w]
+foreach entry $swapped {
+  lassign $entry name master
+  puts $list "$name [get_property [get_cells $name] ref_name]"
+}
+close $list
+exec openroad -no_init -no_splash -exit $::env(RFIB_FLOW)/rfib_lane/vt_swap_apply.tcl >@ stdout 2>@ stderr
