@@ -119,3 +119,58 @@ stage did not produce the figure.
      - 
      - 
      - :doc:`lane_r2`
+   * - lane r4
+     - rfib_lane
+     - RTL fa4176e, flow e6c35a6
+     - GDS, whole sign-off (FAIL: slack, electrical)
+     - -43.4 (sign-off)
+     - -229.7
+     - +11.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,370
+     - :doc:`lane_r4`
+   * - lane r5
+     - rfib_lane
+     - RTL fa4176e, flow 0f0f9bb
+     - GDS
+     - -44.9 (flow's final report)
+     - -200.6
+     - +10.8 (flow)
+     - 0
+     - 0
+     - 
+     - :doc:`lane_r4`
+   * - lane r6
+     - rfib_lane
+     - RTL fa4176e, flow b42b306
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +28.0 (sign-off)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 0
+     - 0
+     - 4,422
+     - :doc:`lane_r4`
+   * - top r6
+     - rfib
+     - RTL fa4176e, flow 6ec1dfd
+     - detailed route, stopped for r7
+     - +11.3 (global route)
+     - 0
+     - +9.9 (global route)
+     - 0
+     - 
+     - 
+     - :doc:`top_r7`
+   * - top r7
+     - rfib
+     - RTL fa4176e, flow 6ec1dfd
+     - GDS, whole sign-off (see record)
+     - +42.6 (flow's final report)
+     - 0
+     - -1.9 (sign-off, FF)
+     - 0
+     - 5 router markers
+     - 
+     - :doc:`top_r7`

@@ -2,13 +2,13 @@
 Top r7: routed with the routed lane views
 =========================================
 
-Run r7 builds the top of RTL fa4176e with the flow of commit «FLOW» from
+Run r7 builds the top of RTL fa4176e with the flow of commit 6ec1dfd from
 the placement of run r6, whose floorplan put the M8 straps every 10 um per
 rail at the offset that lands them alike on all four lanes (design review
 C4), and whose placement used an abstract of lane r2's placement (the same
 pins, M7 straps and outline as the final lane). From the clock tree on, the
 lanes are timed by the views of routed lane r4, written one corner a
-session, and the final GDS merges lane «LANE».
+session, and the final GDS merges routed lane r6.
 
 Run r6 first took the clock tree with the main run's lane views, since r4
 was not yet routed. With a 50 ps hold margin at the tree, 3,125 endpoints
@@ -64,3 +64,56 @@ The tree itself is poor. Before repair its register latencies ran from
 at SS, so most of the hold buffers pad paths between the early and late
 branches. A tree balanced across the gated branches, or the stream_out
 gates moved to the root, is the next change to the top's clock tree.
+
+Detailed route ended its 64 iterations with 5 violations, all at the west
+edge, where ``s_axis_tdata`` pins on M6 meet the M6 supply straps of the
+horizontal channel (y 190 to 196 um). The flow's final report on r4's views
+put setup at +42.6 ps and hold at +3.2 ps.
+
+.. image:: img/top_final_r7.png
+   :width: 600
+
+Fillers are drawn in the top's colour, so the picture shows the channels
+and the south band filled. The placement of r6, which r7 kept, shows the
+top's logic itself:
+
+.. image:: img/top_place_r6.png
+   :width: 600
+
+Own checks on r7 with four r6 lanes
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``scripts/flat_timing.py``, both netlists and SPEFs)
+     - pass: setup +19.2 ps (func SS), hold +2.9 ps (func and shift FF)
+   * - scan shift through all 19 chains
+     - pass: 18,505 flops
+   * - four-state reset, top and lane netlists
+     - pass: 0 unknown control outputs in 2 scenarios
+   * - clock tree (``scripts/clock_tree.tcl``), SS / TT / FF
+     - top clk flops 699.5 to 903.0 ps (skew 203.5), 546.8 to 693.7 (146.9),
+       445.2 to 589.7 (144.5); ring_clk skew 29.8, 28.6, 28.5 ps; lane clk
+       skew 58.6, 56.0, 53.8 ps
+   * - SLVT share
+     - pass: 0.0% (10,568 RVT, 3,665 LVT)
+   * - wire capacitance at global route
+     - fail: 26.6% of 1,663 nets within 10% of extraction (target 90%)
+   * - stage margins
+     - fail: setup losses 374.4, 178.9 and 52.6 ps at placement, tree and
+       global route, global route 70.2 ps from sign-off (targets 80 and 30)
+
+Flat timing agrees with the sign-off run below within a few picoseconds on
+hold (+2.9 ps flat against -1.9 ps on the port path that sign-off adds).
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/rfib.toml -D work=build/top/r7 -D
+lane=build/lane/r6 -D views=build/top/lane_top/lane_views_r6 -j 7
+--record``) read the lane views of r6::
+
+TOPSIGNOFF

@@ -10,29 +10,21 @@ removes each spectrum's mean (zero-DM), flags broadband bursts and sends four
 hardened lane partitions (`rfib_lane`) and a top (`rfib`), with 51 SRAM
 macros.
 
-<img src="runs/img/top_place_run5.png" width="420" alt="placed top: four lanes, 12 um channels, south band with keep-out and buffers">
+<img src="runs/img/top_final_r7.png" width="420" alt="routed top: four lanes, 12 um channels, south band with keep-out and buffers">
 
-The picture is the placed top of run5 (runs/top_run5.rst): four lanes, the
+The picture is the routed top of run r7 (runs/top_r7.rst): four lanes, the
 12 um channels with the top's logic, and the south band with the keep-out
 (red) and the three spectrum buffers.
 
-**Status: not signed off.** RTL, model and testbench are complete at full
-size and pass at both levels with mutants and coverage. Both levels are
-placed within the 50 ps goal and have been taken through clock tree and
-global route with timing met there. The lane is routed to GDS, and the
-sign-off command's timing, placement, grid, macro, logic and lvs checks pass
-on it. Its routing check fails on 18 markers at six port pins, its
-electrical check on 156 slew pins, and its IR drop is 2.57% against 1%. The top has not been routed with the
-routed lane's views, and the sign-off command has not made a whole run at
-either level.
-`signoff/pending` lists what is open, and doc/design_review.rst the state of
-every review case. RTL freeze has not been declared, because the lane's
-timing at extraction still calls for an RTL change.
+**Status: not signed off.** Both levels are routed to GDS and each has had a
+whole sign-off run. RTL freeze is declared (runs/rtl_freeze.rst). The lane
+TOPSTATUS_LANE The top TOPSTATUS_TOP `signoff/pending` lists every open item
+with its figure, and doc/design_review.rst the state of every review case.
 
 ## Targets
 
-Slack figures are at SS with 5% OCV and the 30 ps uncertainty. A figure
-marked "global route" is the flow's own, not sign-off's.
+Slack figures are at SS with 5% OCV and the 30 ps uncertainty, hold at FF.
+A figure marked "flow" is the flow's own report, not sign-off's.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -40,27 +32,30 @@ marked "global route" is the flow's own, not sign-off's.
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs, 4f6bf62 |
 | mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20, 30/30 and 17/20 | runs/bench_mutants.rst, 4f6bf62 |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | runs/bench_mutants.rst, 4f6bf62 |
-| core clock, lane | 1.0 GHz | +22.1 ps setup at sign-off (SS, func and shift) | lane main, runs/lane_signoff_first.rst, 4962f74 |
-| core clock, top | 1.0 GHz | +63.4 ps placed, +18.0 ps at global route | top run5, 72436b4 |
-| hold at SS and FF | 10 ps uncertainty | lane +0.7 ps at sign-off; top +2.4 ps at global route | lane main, top run5 |
-| SLVT share | at most 25% a level | 0% at both levels (placed trials) | scripts/slvt_share.tcl, lane run8, top final |
-| lane utilization | 52% | 52.2% on the routed lane (51.3% at placement) | sign-off placement group, lane main, 4962f74 |
-| die | 4:3 rectangle | 459.3 x 344.8 um, 1.332 | top run5, 72436b4 |
-| channels between lanes | at most 12 um | 12 um both ways | top floorplan check, run5 |
-| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, run5 |
-| static IR drop | 1% lane, 2% top (3% in all) | lane 2.57% (missed), top not run | sign-off ir group, lane main, 4962f74 |
-| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | 47.8% at global route (missed) | runs/rc_correlation_lane.rst, 4b2c727 |
-| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | 134 ps on the lane (missed) | runs/rc_correlation_lane.rst |
-| stage margins | each at most 80 ps | lane losses 463, 342 and 134 ps (missed) | runs/rc_correlation_lane.rst |
-| cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,428 (plan 22,000), top 13,250 after repair | lane main, top run5 |
+| core clock, lane | 1.0 GHz | LANESETUP | lane r6, runs/lane_r4.rst, RUNCOMMIT |
+| core clock, top | 1.0 GHz | TOPSETUP | top r7, runs/top_r7.rst, RUNCOMMIT |
+| hold at FF | 10 ps uncertainty | LANEHOLD; TOPHOLD | lane r6, top r7 |
+| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | FLATTIMING | scripts/flat_timing.py on r7 and r6 |
+| SLVT share | at most 25% a level | lane 0.0%, top SLVTTOP | scripts/slvt_share.tcl on r6 and r7 |
+| lane utilization | 52% | 52.8% of the core (cell area 4,370 um2 and macros 12,359 um2 in 31,664 um2) | sign-off figures, lane r4 |
+| lane outline | at 52% | 223.614 x 143.370 um, 32,060 um2 | lane r4 to r6 |
+| die | 4:3 rectangle | 459.270 x 344.790 um, 158,352 um2, 1.332 | top r6 and r7 |
+| channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check, r6 |
+| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, r6 |
+| static IR drop | 1% lane, 2% top (3% in all) | lane LANEIR; top TOPIR | sign-off ir group, lane r6, top r7 |
+| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 41.1% (missed); top WIRECAPTOP | scripts/wire_cap_check.py, lane r6, top r7 |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 106.8 ps (missed); top MARGINSTOP | scripts/stage_margins.py |
+| stage margins | each at most 80 ps | lane setup losses 306.9, 237.7 and 106.8 ps (missed), hold 23.1 and 11.6 ps | scripts/stage_margins.py, lane r6 |
+| cells | lane 44,000, top 20,000 (twice the estimates) | lane 24,571 synthesized (sign-off size), top TOPCELLS | lane r4, top r7 |
 
-The extracted figures come from a copy of the lane routed from an earlier
-global route of the same run (21:29), so they are the first measure of how
-far the flow's estimates are from extraction, not the final layout's. The
-long paths that lose most are the lane's read-return bus into the refresh
-engine and the write-data broadcast to the eight banks, which the RTL is to
-register next to the banks. SRAM views are typical only, so every figure
-that depends on them is an estimate.
+The lane's global route reads the read-return bus from the banks into the
+refresh engine about 100 ps better than extraction. The flow's repairs
+cannot see that, and the routed lane closes setup by swapping 14 cells of
+those paths from RVT to LVT (runs/lane_r4.rst). Registering that bus next
+to the banks, which shifts the engine's interface by a cycle, is the
+structural fix; with RTL frozen it waits for a report or review that calls
+for it. SRAM views are typical only, so every figure that depends on them
+is an estimate.
 
 ## Layout of the repository
 
