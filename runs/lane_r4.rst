@@ -115,3 +115,36 @@ flops, and the SLVT share is 0.0%.
 
 .. image:: img/lane_final_r6.png
    :width: 600
+
+Sign-off of r6
+--------------
+
+The first whole run on r6 failed only on the two pending rows for slack
+and slew, under which nothing failed any longer. With those rows removed,
+the second whole run (``signoff run signoff/rfib_lane.toml -D
+work=build/lane/r6 -j 5 --record``, 21 minutes) passed::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   figures: power_mw=83.003 period_ns=1 setup_slack_ns=0.028017 hold_slack_ns=0.010749
+            cell_area_um2=4421.5 core_area_um2=31664 die_area_um2=32060
+   SIGNOFF PASS rfib_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The first r6 layout had failed lvs (``gds/wires``: 142 wires missing from
+the GDS), because extraction inside the hook's session reordered the
+database's wires and the GDS writer dropped short segments of them. The
+hook now applies its swaps to a fresh copy of the routed database, and
+the GDS writer reports no joined paths.
+
+drc ran on 69 of the lane's 345 windows, as the command chooses; a
+``--seed`` run would draw others, and none was made.
+
+Own checks on r6 alone: wire capacitance 41.1% of 1,660 nets within 10% of
+extraction at global route (target 90%, fail), and stage losses of 306.9,
+237.7 and 106.8 ps at placement, tree and global route against sign-off on
+the worst 500 endpoints (targets 80 ps, and 30 ps at global route, fail).
+Hold lost 23.1 and 11.6 ps. The clock tree script put the lane's flops at
+307.0 to 365.6 ps at SS (skew 58.6 ps) and its memories at 238.4 to
+260.7 ps.
