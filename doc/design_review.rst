@@ -63,7 +63,8 @@ has been done on the current design.
      - Lanes abut with 12 um channels both ways, and a 46 um south band
        holds the keep-out, the buffers and the output path.
      - floorplan check of the placed top
-     - passes on the placed trial top, open on the final layout
+     - passes on the placed top of run r6, whose placement the routed top
+       r7 keeps (channels 12.000 um, keep-out free, lanes R180, MX, MY, R0)
    * - R5
      - A clip flag reaches the top about 262 cycles before its beat leaves,
        and the buffer word had no room for it.
@@ -81,7 +82,8 @@ has been done on the current design.
        minimum reset length counts the latch's cycle.
      - bench run ``reset_ring`` (reset values read back) and the four-state
        reset simulation
-     - bench passes; reset simulation passes on RTL and placed trial netlists
+     - bench passes; reset simulation passes on RTL and on the final
+       netlists of top r7 and lane r6
    * - R7
      - With wide bins the median bin alone can hold half the counts, so the
        MAD came out zero and the scale infinite. A constant channel does this
@@ -97,7 +99,8 @@ has been done on the current design.
      - medium
      - ``scan_en`` and ``scan_mode`` are plain nets at the lane boundary.
      - scan shift simulation through every chain of the final netlists
-     - passes on placed trial netlists, open on the final netlists
+     - passes on the final netlists: 19 chains, 18,505 flops (top r7 with
+       lane r6), and the lane's 4 chains of 4,180 flops
    * - R9
      - The lane's check fed its supplies over all its M7 pins and the top saw
        current only where its M8 lands, so the M7 run between landings was in
@@ -106,7 +109,8 @@ has been done on the current design.
      - Top M8 straps every 10 um per rail, and the lane's IR check is fed
        only at those crossings.
      - lane ``ir`` check with those sources, top ``ir`` with bump sites
-     - open: no routed layout yet
+     - passes: lane r6 0.37% / 0.38% (VDD / VSS) against 1%, top r7 ``ir``
+       passes
    * - S1
      - After reset a channel refreshed from one RFI sample narrows its window
        far from the true level. Later samples fall outside it, and the window
@@ -136,7 +140,7 @@ has been done on the current design.
        command's default for a hardened block. The top's configuration must
        not override it.
      - top ``power`` and ``ir`` checks
-     - open: no routed layout yet
+     - passes on top r7, with the lanes' power from lane r6's run
    * - S4
      - A core reset during a status capture by the ring changed the held bank
        under the capture.
@@ -159,15 +163,16 @@ has been done on the current design.
        only once FF hold and SS setup pass at the macro pins.
      - lane sign-off timing at SS and FF. At global route the flow's repair,
        with both corners loaded, left +10.5 ps setup and +8.0 ps hold.
-     - open: sign-off timing not run yet
+     - passes: lane r6 sign-off, setup +28.0 ps at SS, hold +10.7 ps at FF,
+       with the banks' registers on the register tree
    * - C2
      - At 51.3% the lane is below the 52% utilization target.
      - medium
      - Derive the outline at 52% from the instance area after repair, not
        from the synthesized cell area plus an allowance.
      - utilization figure of the sign-off placement group on the final lane
-     - 52.2% on the routed lane of the main run, after repair and the clock
-       tree; the derivation itself is unchanged
+     - 52.8% on routed lane r6 (cells 4,422 um2 and macros 12,359 um2 in a
+       31,664 um2 core); the derivation itself is unchanged
    * - C3
      - The lane stack is 46 + 2 x 143.4 + 12 = 344.8 um against a 344.7 um
        die, so the northern lanes overhang by 0.1 um. The lane size and
