@@ -109,7 +109,7 @@ has been done on the current design.
      - Top M8 straps every 10 um per rail, and the lane's IR check is fed
        only at those crossings.
      - lane ``ir`` check with those sources, top ``ir`` with bump sites
-     - passes: lane r6 0.37% / 0.38% (VDD / VSS) against 1%, top r7 ``ir``
+     - passes: lane r6 0.38% / 0.36% (VDD / VSS) against 1%, top r7 ``ir``
        passes
    * - S1
      - After reset a channel refreshed from one RFI sample narrows its window
@@ -171,7 +171,7 @@ has been done on the current design.
      - Derive the outline at 52% from the instance area after repair, not
        from the synthesized cell area plus an allowance.
      - utilization figure of the sign-off placement group on the final lane
-     - 52.8% on routed lane r6 (cells 4,422 um2 and macros 12,359 um2 in a
+     - 53.0% on routed lane r6 (cells 4,422 um2 and macros 12,359 um2 in a
        31,664 um2 core); the derivation itself is unchanged
    * - C3
      - The lane stack is 46 + 2 x 143.4 + 12 = 344.8 um against a 344.7 um

@@ -6,7 +6,7 @@ The RTL is frozen at commit fa4176e, the last commit that changed
 ``rtl/``, with the testbench of commit 4f6bf62. The runs of this pass
 called for no further RTL change: both levels were routed from it, the
 bench passes on RTL and on the synthesized and final lane netlists
-(sign-off groups bench, gatesim, equiv and rtl on lane r4), and coverage is
+(sign-off groups bench, gatesim, equiv and rtl pass on lane r6 and top r7), and coverage is
 100% of lines and 98.8% of branches in the lane and 100% and 99.0% at the
 top.
 
@@ -18,13 +18,13 @@ top.
      - source
    * - lane die
      - 223.614 x 143.370 um, 32,060 um2
-     - ``flow/rfib_lane/outline.tcl`` at 52% of the core, runs r4 to r6
+     - ``flow/rfib_lane/outline.tcl`` at 52% of the synthesized core, runs r4 to r6
    * - lane core
      - 222.534 x 142.290 um, 31,664 um2
-     - sign-off figure ``core_area_um2``, lane r4
+     - sign-off figure ``core_area_um2``, lane r6
    * - lane utilization
-     - 52.8% (4,370 um2 of cells and 12,359 um2 of macros)
-     - sign-off figures ``cell_area_um2`` and ``core_area_um2``, lane r4
+     - 53.0% (4,422 um2 of cells and 12,359 um2 of macros)
+     - sign-off figures ``cell_area_um2`` and ``core_area_um2``, lane r6
    * - top die
      - 459.270 x 344.790 um, 158,352 um2, aspect 1.332
      - two lanes and a 12 um channel wide, two lanes, the channel and the

@@ -116,4 +116,46 @@ The whole run (``signoff run signoff/rfib.toml -D work=build/top/r7 -D
 lane=build/lane/r6 -D views=build/top/lane_top/lane_views_r6 -j 7
 --record``) read the lane views of r6::
 
-TOPSIGNOFF
+   PASS  bench, gatesim, equiv, rtl, coverage, mutants, power, ir, placement, grid, corners, ...
+   PASS  ir     drop/VDD: 1.3537 % (at most 2), 8.53 mV at u_spectrum_buffer/g_buffer[2].u_sram/u_macro
+                drop/VSS: 1.9963 % (at most 2), 12.6 mV at u_spectrum_buffer/g_buffer[1].u_sram/u_macro
+   FAIL  slack  hold/func/FF: -0.001864 ns (at least 0), scan_in[17] to u_stream_in/lane_data[78]$_DFF_P_/SI
+   FAIL  clocks port_skew/func/SS/clk: 0.092996 ns (at most 0.05), u_stream_out/out_user[4]$_SDFF_PN0_/CLK
+                slew/func/TT: 104.18 ps (at most 60), u_config_sync/bank[5]$_DFFE_PP_/CLK; 80 of 1799 pins over
+   FAIL  electrical slew/func/SS: 1 pins over; worst u_stream_out/_09958_/B 0.3201 ns (at most 0.32)
+   FAIL  macros lef/rfib_lane: 10 differences from the LEF that the layout was made with
+   FAIL  lvs    shorts: 13 shorts: VDD to s_axis_tdata[56], the inside of u_lane2 to u_ring_node/net2064 ...,
+                lane_x[38] to lane_x[39], lane_out_valid[2] to lane_x[24] ...
+   FAIL  routing rules/Metal_Spacing/M6: 4, rules/Short/M6: 1, at the west edge, y 190.3 to 196.0 um
+   FAIL  drc    342 markers in 11 rules (M5.S.1 198, M4.AUX.3 52, ...), on 322 of the die's 1,610 windows
+   FAIL  levels rfib_lane: no run of its own has judged this GDS
+   figures: setup_slack_ns=0.049152 hold_slack_ns=-0.001864 power_mw=18.949 die_area_um2=1.5835e+05
+   SIGNOFF FAIL rfib (not signed off): 21 passed; failed: macros, routing, drc, lvs, slack, clocks,
+   electrical, levels
+
+The levels check ran while the lane's second whole run was rewriting its
+report; run again on its own (``--only levels``) it passes, since the lane's
+run passed on this GDS and RTL. The whole top run was not repeated.
+
+Causes and fixes for the next pass:
+
+* The top's copy of the lane LEF (``flow/rfib/lane_edge.py``) leaves M4 to
+  M6 free 0.2 um deep along each lane's port edge, so that the router can
+  reach the lane pins. The routed lane has its own wires in that strip, so
+  the top's wires there short to them (lvs) and break spacing (drc, most
+  markers at x 223.5 and 235.7 um near the crossing). The lane should keep
+  a routing blockage along its port edge outside the pins, and the top's
+  copy should open only the pins' own access.
+* The top's input pins on M6 at the west edge meet the M6 supply straps of
+  the horizontal channel; the pins there belong on M4, as in the lane.
+* The top was placed with the abstract of lane r2's placement; its pins,
+  size and M7 straps equal the routed lane's, but its obstruction layers do
+  not (macros lef/rfib_lane).
+* The clock tree leaves stream_out's output registers about 93 ps after
+  the mean of the port registers, and the ring's configuration bank behind
+  its gate without a buffer (clock slew 104 ps at TT).
+* One scan input path (``scan_in[17]`` into the first flop of chain 17)
+  misses hold by 1.9 ps at FF, and one pin is 0.1 ps over the slew limit.
+
+drc ran on 322 of the die's 1,610 windows; a ``--seed`` run would draw
+others, and none was made.

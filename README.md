@@ -17,9 +17,22 @@ The picture is the routed top of run r7 (runs/top_r7.rst): four lanes, the
 (red) and the three spectrum buffers.
 
 **Status: not signed off.** Both levels are routed to GDS and each has had a
-whole sign-off run. RTL freeze is declared (runs/rtl_freeze.rst). The lane
-TOPSTATUS_LANE The top TOPSTATUS_TOP `signoff/pending` lists every open item
-with its figure, and doc/design_review.rst the state of every review case.
+whole sign-off run, and RTL freeze is declared (runs/rtl_freeze.rst). The
+lane (run r6) passes: SIGNOFF PASS with 27 checks passed
+(runs/lane_r4.rst). The top (run r7, with four r6 lanes) ended its whole run
+in SIGNOFF FAIL. Its bench, gatesim, equiv, rtl, coverage, mutants, power,
+ir, placement and grid checks pass, and timing passes at every corner
+except one scan input path that misses hold by 1.9 ps at FF. Its lvs
+(13 shorts), drc (342 markers), routing (5 markers), clock port skew and
+clock slew, one slew pin and the lane LEF's obstructions fail. Most of the
+layout misses come from the open strip along each lane's port edge and the
+M6 input pins at the west edge (runs/top_r7.rst). Its levels check failed
+only because the lane's second run was still in progress, and passed when
+run again on its own. Flat timing of the top with its lanes, scan shift,
+the four-state reset simulation and the SLVT share pass on the final
+layouts, and the wire capacitance and stage margin targets are missed.
+`signoff/pending` lists every open item with its figure, and
+doc/design_review.rst the state of every review case.
 
 ## Targets
 
@@ -32,21 +45,21 @@ A figure marked "flow" is the flow's own report, not sign-off's.
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs, 4f6bf62 |
 | mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20, 30/30 and 17/20 | runs/bench_mutants.rst, 4f6bf62 |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | runs/bench_mutants.rst, 4f6bf62 |
-| core clock, lane | 1.0 GHz | LANESETUP | lane r6, runs/lane_r4.rst, RUNCOMMIT |
-| core clock, top | 1.0 GHz | TOPSETUP | top r7, runs/top_r7.rst, RUNCOMMIT |
-| hold at FF | 10 ps uncertainty | LANEHOLD; TOPHOLD | lane r6, top r7 |
-| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | FLATTIMING | scripts/flat_timing.py on r7 and r6 |
-| SLVT share | at most 25% a level | lane 0.0%, top SLVTTOP | scripts/slvt_share.tcl on r6 and r7 |
-| lane utilization | 52% | 52.8% of the core (cell area 4,370 um2 and macros 12,359 um2 in 31,664 um2) | sign-off figures, lane r4 |
+| core clock, lane | 1.0 GHz | +28.0 ps setup at sign-off (SS, func and shift) | lane r6, runs/lane_r4.rst, b42b306 |
+| core clock, top | 1.0 GHz | +49.2 ps setup at sign-off (SS) | top r7, runs/top_r7.rst, 6ec1dfd |
+| hold at FF | 10 ps uncertainty | lane +10.7 ps at sign-off; top -1.9 ps at sign-off on one scan input path (listed) | lane r6, top r7 |
+| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +19.2 ps, hold +2.9 ps (4 sessions with parasitics) | scripts/flat_timing.py on r7 and r6 |
+| SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl on r6 and r7 |
+| lane utilization | 52% | 53.0% of the core (cell area 4,422 um2 and macros 12,359 um2 in 31,664 um2) | sign-off figures, lane r6 |
 | lane outline | at 52% | 223.614 x 143.370 um, 32,060 um2 | lane r4 to r6 |
 | die | 4:3 rectangle | 459.270 x 344.790 um, 158,352 um2, 1.332 | top r6 and r7 |
 | channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check, r6 |
 | keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, r6 |
-| static IR drop | 1% lane, 2% top (3% in all) | lane LANEIR; top TOPIR | sign-off ir group, lane r6, top r7 |
-| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 41.1% (missed); top WIRECAPTOP | scripts/wire_cap_check.py, lane r6, top r7 |
-| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 106.8 ps (missed); top MARGINSTOP | scripts/stage_margins.py |
-| stage margins | each at most 80 ps | lane setup losses 306.9, 237.7 and 106.8 ps (missed), hold 23.1 and 11.6 ps | scripts/stage_margins.py, lane r6 |
-| cells | lane 44,000, top 20,000 (twice the estimates) | lane 24,571 synthesized (sign-off size), top TOPCELLS | lane r4, top r7 |
+| static IR drop | 1% lane, 2% top (3% in all) | lane 0.38% (VDD) and 0.36% (VSS); top 1.35% (VDD) and 2.00% (VSS, limit 2%) | sign-off ir group, lane r6, top r7 |
+| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 41.1%, top 26.6% (missed) | scripts/wire_cap_check.py, lane r6, top r7 |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 106.8 ps, top 70.2 ps (missed) | scripts/stage_margins.py |
+| stage margins | each at most 80 ps | setup losses at placement, tree and global route: lane 306.9, 237.7, 106.8 ps; top 374.4, 178.9, 52.6 ps (missed) | scripts/stage_margins.py, lane r6, top r7 |
+| cells | lane 44,000, top 20,000 (twice the estimates) | lane 24,571 synthesized, buffers and ties aside (sign-off size), top 10,331 synthesized (sign-off size) | lane r6, top r7 |
 
 The lane's global route reads the read-return bus from the banks into the
 refresh engine about 100 ps better than extraction. The flow's repairs
@@ -67,7 +80,7 @@ is an estimate.
 | `tb/` | top-level testbench and the SRAM simulation models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and our Tcl hooks: `kit/`, `common/`, `rfib_lane/`, `rfib/` |
-| `scripts/` | our own checks: floorplan, reset four-state simulation, scan shift, SLVT share, flat timing |
+| `scripts/` | our own checks: floorplan, reset four-state simulation, scan shift, SLVT share, flat timing, clock tree, wire capacitance, stage margins; the IR estimate and feed points |
 | `signoff/` | signoff configurations, the locked limits, and `pending` |
 | `runs/` | the run table, run records and layout pictures |
 
@@ -92,7 +105,10 @@ early checks at both levels, and the floorplan checks, and ends with a line
 
 Other targets: `make vectors` (regenerate `tests/cases/`), `make bench`,
 `make lane-synth lane-place`, `make top-synth top-place`, `make early`,
-`make check-floorplan`, `make own-checks`, and `make signoff`, which
-rebuilds both levels to GDS from a clean checkout, runs `signoff` at both
-levels and then our own checks. `build/` should be a link to a folder under
-`/var/cache`.
+`make check-floorplan`, `make own-checks` (four-state reset, scan shift,
+SLVT share, flat timing, clock tree, wire capacitance and stage margins on
+the final layouts), `make ir-sources` (the IR feed points in
+`signoff/*.power.toml`), and `make signoff`, which rebuilds both levels to
+GDS from a clean checkout, runs `signoff` at both levels and then our own
+checks, and fails where any fails. `build/` should be a link to a folder
+under `/var/cache`.
