@@ -159,3 +159,12 @@ Causes and fixes for the next pass:
 
 drc ran on 322 of the die's 1,610 windows; a ``--seed`` run would draw
 others, and none was made.
+
+Run r7 took its lane views from three runs: the placement from an
+abstract of lane r2, the clock tree and routing from lane r4's views, and
+the GDS and the sign-off views from lane r6. The lanes' pins, outline and
+M7 straps are equal in all three, and the clock insertion of r4 and r6
+differs by 2.4 ps at SS. ``make signoff`` from a clean checkout builds the
+lane first and gives the top the final lane's views from the start, so its
+top is not this run's to the cell; it has not been run end to end in this
+pass.
