@@ -10,18 +10,9 @@ proc fail { message } {
 set corner $::env(CLOCK_CORNER)
 set top_netlist $::env(CLOCK_TOP_NETLIST)
 
-# Kit cells of the corner, and the memories' typical views
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-set libraries {}
-foreach flavor {RVT LVT SLVT} {
-  dict for {group release} $releases {
-    lappend libraries $library_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release
-  }
-}
-foreach memory {fakeram_256x128 fakeregfile_128x64 fakeram_256x64} {
-  lappend libraries $library_dir/$memory.lib
-}
+# Kit cells and memories of the corner
+source [file join [file dirname [info script]] corner_libraries.tcl]
+set libraries [rfib_corner_libraries $corner]
 foreach file [list {*}$libraries $::env(CLOCK_LANE_NETLIST) $::env(CLOCK_LANE_SPEF) $::env(CLOCK_SDC)] {
   if { ![file readable $file] } {
     fail "missing $file"
