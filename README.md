@@ -55,7 +55,7 @@ A figure marked "flow" is the flow's own report, not sign-off's.
 | die | 4:3 rectangle | 459.270 x 344.790 um, 158,352 um2, 1.332 | top r6 and r7 |
 | channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check, r6 |
 | keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, r6 |
-| static IR drop | 1% lane, 2% top (3% in all) | lane 0.38% (VDD) and 0.36% (VSS); top 1.35% (VDD) and 2.00% (VSS, limit 2%) | sign-off ir group, lane r6, top r7 |
+| static IR drop | 1% lane, 2% top (3% in all) | lane 0.38% (VDD) and 0.36% (VSS); top 1.354% (VDD) and 1.996% (VSS) | sign-off ir group, lane r6, top r7 |
 | pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 41.1%, top 26.6% (missed) | scripts/wire_cap_check.py, lane r6, top r7 |
 | global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 106.8 ps, top 70.2 ps (missed) | scripts/stage_margins.py |
 | stage margins | each at most 80 ps | setup losses at placement, tree and global route: lane 306.9, 237.7, 106.8 ps; top 374.4, 178.9, 52.6 ps (missed) | scripts/stage_margins.py, lane r6, top r7 |
@@ -63,7 +63,7 @@ A figure marked "flow" is the flow's own report, not sign-off's.
 
 The lane's global route reads the read-return bus from the banks into the
 refresh engine about 100 ps better than extraction. The flow's repairs
-cannot see that, and the routed lane closes setup by swapping 14 cells of
+work on those estimates and do not see it, so the routed lane closes setup by swapping 14 cells of
 those paths from RVT to LVT (runs/lane_r4.rst). Registering that bus next
 to the banks, which shifts the engine's interface by a cycle, is the
 structural fix; with RTL frozen it waits for a report or review that calls
