@@ -48,7 +48,7 @@ early-lane:
 
 # The top reads the routed lane's views once they exist, else the abstract of
 # the placed lane, as the flow does.
-TOP_LANE_VIEWS = $(if $(wildcard build/lane_views/rfib_lane.lef),build/lane_views,build/top/lane_abstract)
+TOP_LANE_VIEWS = $(if $(wildcard build/handoff/rfib_lane/rfib_lane.lef),build/handoff/rfib_lane,build/top/lane_abstract)
 
 early-top:
 	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_WORK) -D views=$(TOP_LANE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/early/rfib

@@ -62,7 +62,7 @@ lane-final: kit
 	python3 common/layout_picture.py $(LANE_WORK)/lane_final.boxes $(LANE_WORK)/lane_final.png
 
 # views that the top reads
-LANE_VIEWS ?= $(BUILD)/lane_views
+LANE_VIEWS ?= $(BUILD)/handoff/rfib_lane
 
 lane-views: kit
 	NUM_CORES=$(NUM_CORES) rfib_lane/views.sh $(LANE_RESULTS) $(LANE_VIEWS) $(KIT)
@@ -78,11 +78,10 @@ TOP_SDC ?= $(ROOT)/constraints/rfib_flow.sdc
 LANE_ABSTRACT ?= $(BUILD)/top/lane_abstract
 LANE_ABSTRACT_STAGE ?= 3_place
 
-# The top reads the routed lane's views once they exist, and until then an
-# abstract of the placed lane. Its own copy opens the port edge of the LEF
-# for pin access (rfib/lane_edge.py).
+# The top reads the routed lane's views, unmodified, once they exist, and
+# until then (in CI) an abstract of the placed lane.
 TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/rfib_lane.lef),$(LANE_VIEWS),$(LANE_ABSTRACT))
-TOP_LANE = $(BUILD)/top/lane_top/$(notdir $(TOP_LANE_VIEWS))
+TOP_LANE = $(TOP_LANE_VIEWS)
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/rfib/config.mk \
@@ -101,11 +100,6 @@ lane-abstract: $(LANE_ABSTRACT)/rfib_lane.lef
 
 $(LANE_ABSTRACT)/rfib_lane.lef: $(LANE_RESULTS)/$(LANE_ABSTRACT_STAGE).odb $(KIT)/kit.mk
 	NUM_CORES=$(TOP_THREADS) rfib/lane_abstract.sh $(LANE_RESULTS) $(LANE_ABSTRACT_STAGE) $(LANE_ABSTRACT) $(KIT)
-
-$(TOP_LANE)/rfib_lane.lef: $(TOP_LANE_VIEWS)/rfib_lane.lef rfib/lane_edge.py
-	mkdir -p $(TOP_LANE)
-	cp -p $(addprefix $(TOP_LANE_VIEWS)/rfib_lane_,slow.lib typical.lib fast.lib) $(TOP_LANE)/
-	python3 rfib/lane_edge.py $< $@
 
 top-synth: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_synth

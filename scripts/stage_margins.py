@@ -35,7 +35,7 @@ DATABASES = {"place": "3_place", "cts": "4_cts", "grt": "5_1_grt", "final": "6_f
 
 # The top times its lanes by their views, one for each corner, from the
 # folder that the top's flow and sign-off read
-LANE_VIEWS = ROOT / "build/top/lane_top/lane_views"
+LANE_VIEWS = ROOT / "build/handoff/rfib_lane"
 VIEW_CORNERS = {"SS": "slow", "FF": "fast"}
 
 # the flow's own margin variables, by level, check and stage

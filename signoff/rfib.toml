@@ -8,7 +8,7 @@ patience = 3
 [vars]
 work = "build/top/main"
 lane = "build/lane/main"
-views = "build/top/lane_top/lane_views"
+views = "build/handoff/rfib_lane"
 stage = "6_final"
 
 [files]

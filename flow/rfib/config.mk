@@ -73,10 +73,14 @@ export POST_PDN_TCL = $(RFIB_FLOW)/rfib/pdn_post.tcl
 
 # Pins are placed by edge at the floorplan. The constraints stay in the
 # database, and ORFS places the pins again within them after placement.
+# Horizontal pins are on M4 only, as in the lane, because M6 pins at the west
+# mouth met the channel's M6 supply straps (run r7). The 130 input pins then
+# take every M4 track of the 11.6 um mouth, since pins two tracks apart
+# would leave room for only 120.
 export FOOTPRINT_TCL = $(RFIB_FLOW)/rfib/pins.tcl
-export RFIB_PIN_LAYERS_H = M4 M6
+export RFIB_PIN_LAYERS_H = M4
 export RFIB_PIN_LAYERS_V = M5 M7
-export RFIB_PIN_ARGS = -min_distance 2 -min_distance_in_tracks
+export RFIB_PIN_ARGS = -min_distance 1 -min_distance_in_tracks
 export IO_PLACER_H = $(RFIB_PIN_LAYERS_H)
 export IO_PLACER_V = $(RFIB_PIN_LAYERS_V)
 export PLACE_PINS_ARGS = $(RFIB_PIN_ARGS)

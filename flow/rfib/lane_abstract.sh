@@ -56,11 +56,11 @@ END
   esac
 done
 
-# The lane routes signals on M1 to M6 only, and its M7 holds nothing but the
-# supply straps, which stay as pins. write_abstract_lef -bloat_occupied_layers
-# still blocks the whole of M7, which leaves the top no layer over the lanes,
-# so that obstruction is dropped.
-awk '/^ *OBS/ { obstructions = 1 }
-     obstructions && /LAYER M7 ;/ { skip = 1; next }
-     skip && /RECT/ { next }
-     { skip = 0; print }' "$out/work_slow/results/asap7/rfib_lane/base/rfib_lane.lef" > "$out/rfib_lane.lef"
+# The same abstract as the routed lane's views, with each shape grown by one
+# track pitch.
+cat > "$out/abstract.tcl" <<END
+read_db $lane_results/$stage.odb
+write_abstract_lef -bloat_factor 1 $out/rfib_lane.lef
+END
+openroad -no_init -no_splash -exit "$out/abstract.tcl" > "$out/abstract.log" 2>&1 \
+  || { tail -20 "$out/abstract.log"; exit 1; }

@@ -1,15 +1,29 @@
-# Layout picture from the rectangles that layout_picture.tcl writes
-# klayout -b -r layout_picture.py -rd rects=RECTS -rd png=PNG
+# Layout picture of the top, logic coloured by module, from layout_picture.tcl
+# klayout -b -r layout_picture.py -rd rects=RECTS -rd png=PNG [-rd width=PIXELS]
 import pya
 
-colors = {
-    "die": 0x000000,
-    "macro": 0x4060c0,
-    "blockage": 0xe03030,
-    "tap": 0xb0b0b0,
-    "cell": 0x30a030,
-    "pin": 0xe0a000,
-}
+# module groups, in legend order
+groups = [
+    ("stream_in", 0x1f77b4, ["u_stream_in", "u_beat_delay", "lane"]),
+    ("zero_dm, burst_detect", 0xff7f0e, ["u_zero_dm", "u_burst_detect"]),
+    ("spectrum_buffer", 0x9467bd, ["u_spectrum_buffer"]),
+    ("stream_out", 0x2ca02c, ["u_stream_out"]),
+    ("ring, syncs, resets", 0xd62728,
+     ["u_ring_node", "u_config_sync", "u_status_sync", "u_core_status", "u_core_reset", "u_ring_reset"]),
+    ("clock tree", 0x17becf, ["clkbuf", "clkload", "delaybuf"]),
+    ("hold buffers", 0x8c564b, ["hold"]),
+    ("other flow buffers", 0x7f7f7f, []),
+]
+group_of = {name: label for label, _, names in groups for name in names}
+colors = {label: color for label, color, _ in groups}
+colors.update({"die": 0x000000, "lane": 0xe8e8e8, "macro": 0xc8d0e0, "keep-out": 0xe03030,
+               "pin": 0x000000, "text": 0x000000})
+
+try:
+    width
+except NameError:
+    width = "800"
+image_width = int(width)
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -17,28 +31,63 @@ top = layout.create_cell("top")
 layers = {kind: layout.layer(number, 0, kind) for number, kind in enumerate(colors)}
 
 with open(rects) as handle:
-    for line in handle:
-        kind, *corners = line.split()
-        x1, y1, x2, y2 = (int(value) for value in corners)
-        if kind == "pin":
-            # pins are a few tens of nanometres, so they are drawn 1 um wide
-            x1, y1, x2, y2 = x1 - 500, y1 - 500, x2 + 500, y2 + 500
-        top.shapes(layers[kind]).insert(pya.Box(x1, y1, x2, y2))
+    lines = [line.split() for line in handle]
+die = next([int(value) for value in corners] for kind, name, *corners in lines if kind == "die")
+
+for kind, name, *corners in lines:
+    x1, y1, x2, y2 = (int(value) for value in corners)
+    box = pya.Box(x1, y1, x2, y2)
+    if kind == "die":
+        top.shapes(layers["die"]).insert(box)
+    elif kind == "macro" and name.startswith("u_lane"):
+        top.shapes(layers["lane"]).insert(box)
+        label = pya.Text(name, pya.Trans(pya.Trans.R0, box.center().x, box.center().y))
+        label.size = 16000
+        label.halign = pya.Text.HAlignCenter
+        label.valign = pya.Text.VAlignCenter
+        top.shapes(layers["text"]).insert(label)
+    elif kind == "macro":
+        top.shapes(layers["macro"]).insert(box)
+    elif kind == "blockage":
+        top.shapes(layers["keep-out"]).insert(box)
+    elif kind == "pin":
+        # pins are a few tens of nanometres, so they are drawn 2 um wide
+        top.shapes(layers["pin"]).insert(box.enlarged(1000, 1000))
+    else:
+        top.shapes(layers[group_of.get(name, "other flow buffers")]).insert(box)
+
+# legend in two rows under the die
+columns = 4
+step_x = (die[2] - die[0]) // columns
+for index, (label, _, _) in enumerate(groups):
+    x = die[0] + (index % columns) * step_x
+    y = die[1] - 16000 - (index // columns) * 16000
+    top.shapes(layers[label]).insert(pya.Box(x, y, x + 9000, y + 9000))
+    text = pya.Text(label, pya.Trans(pya.Trans.R0, x + 13000, y + 4500))
+    text.size = 9000
+    text.valign = pya.Text.VAlignCenter
+    top.shapes(layers["text"]).insert(text)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-font", "0")
+view.set_config("apply-text-trans", "true")
+view.set_config("text-color", "#000000")
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current().dup()
     kind = node.source_name
     node.fill_color = colors[kind]
-    node.frame_color = colors[kind]
-    node.dither_pattern = 1 if kind in ("die", "macro", "blockage") else 0
-    node.width = 2 if kind in ("die", "macro") else 1
+    node.frame_color = 0x606060 if kind in ("lane", "macro") else colors[kind]
+    node.dither_pattern = 1 if kind in ("die", "keep-out") else 0
+    node.width = 1
     view.set_layer_properties(layer, node)
     layer.next()
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1600, 1100)
+bounds = top.bbox()
+image_height = int(image_width * bounds.height() / bounds.width() * 1.04)
+view.save_image(png, image_width, image_height)

@@ -1,33 +1,49 @@
-# Rectangles of a placed top for layout_picture.py: die, macros, cells, blockages, pins
+# Rectangles of the top for layout_picture.py, logic cells tagged by module
 # openroad -no_init -exit layout_picture.tcl, with TOP_ODB and RECTS set
 
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 set out [open $::env(RECTS) w]
-proc put { out kind box } {
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+
+proc put { out kind name box } {
+  puts $out "$kind $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
-put $out die [$block getDieArea]
+put $out die - [$block getDieArea]
+
+# Fillers, decaps, taps and end caps cover every free site of the routed top
+# and would hide the logic, so they are left out.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
   if { [$master isBlock] } {
-    put $out macro [$inst getBBox]
-  } elseif { [$master getType] == "CORE_WELLTAP" || [$master isEndCap] } {
-    put $out tap [$inst getBBox]
+    put $out macro $name [$inst getBBox]
+    continue
+  }
+  if { [$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isEndCap] } {
+    continue
+  }
+
+  # cells of an RTL module carry its instance name, the flow's own cells a prefix
+  if { [regexp {^(u_[a-z_]+)/} $name -> module] } {
+    put $out cell $module [$inst getBBox]
+  } elseif { [regexp {^[a-z]+} $name prefix] } {
+    put $out cell $prefix [$inst getBBox]
   } else {
-    put $out cell [$inst getBBox]
+    put $out cell other [$inst getBBox]
   }
 }
+
 foreach blockage [$block getBlockages] {
-  put $out blockage [$blockage getBBox]
+  put $out blockage - [$blockage getBBox]
 }
+
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
     continue
   }
   foreach pin [$bterm getBPins] {
-    put $out pin [$pin getBBox]
+    put $out pin [$bterm getName] [$pin getBBox]
   }
 }
 close $out

@@ -20,18 +20,30 @@ if { [llength $ports] != [llength [$block getBTerms]] } {
   error "Lane pins: [llength [$block getBTerms]] ports but [llength $ports] in the groups"
 }
 
-# Every port on M4, four tracks apart (0.192 um), with a pin of the layer's
-# minimum width. The first run alternated M4 and M6 with 0.048 um tall pins:
-# the deck rejects an M4 width of twice the minimum (M4.W.3), and the router
-# left Rect Only markers and bends on the M6 pins.
+# Every port on M4, four tracks apart (0.192 um). The first run alternated M4
+# and M6 with 0.048 um tall pins: the deck rejects an M4 width of twice the
+# minimum (M4.W.3), and the router left Rect Only markers and bends on the M6
+# pins. Each pin reaches 0.528 um into the lane, so that the top connects at
+# its outer end and the lane at its inner end.
 set start 2.0
 set pitch 0.192
+set pin_length 0.528
 set position 0
 foreach name $ports {
   set y [expr { $start + $position * $pitch }]
-  place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.096 0.024} \
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size [list $pin_length 0.024] \
     -force_to_die_boundary
   incr position
 }
 puts [format "Lane pins: %d ports on the west edge on M4, y %.2f to %.2f um" \
   [llength $ports] $start [expr { $start + ($position - 1) * $pitch }]]
+
+# Port band. The lane routes nothing in the outer 0.288 um of its west edge,
+# pins included, so the top's wires reach the pins there without meeting the
+# lane's own. final_pre.tcl takes the blockages off before the abstract is
+# written, since the abstract would otherwise show the band as blocked.
+set band [expr { round(0.288 * [$block getDbUnitsPerMicron]) }]
+set die_height [[$block getDieArea] yMax]
+foreach layer {M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 $band $die_height
+}

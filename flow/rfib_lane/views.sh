@@ -35,13 +35,15 @@ for corner in slow typical fast; do
     > "$out/rfib_lane_$corner.lib"
 done
 
-# The lane keeps its signals on M1 to M6, and its M7 holds only the supply
-# straps, which stay in the LEF as pins. The blanket M7 obstruction of
-# -bloat_occupied_layers is dropped, so that the top can route over the lane.
-awk '/^ *OBS/ { obstructions = 1 }
-     obstructions && /LAYER M7 ;/ { skip = 1; next }
-     skip && /RECT/ { next }
-     { skip = 0; print }' "$out/work_slow/results/asap7/rfib_lane/base/rfib_lane.lef" > "$out/rfib_lane.lef"
+# The abstract shows the lane's own shapes, each grown by one track pitch,
+# rather than whole layers, so that the top reaches the pins through the port
+# band and routes over the lane between its M7 straps.
+cat > "$out/abstract.tcl" <<END
+read_db $lane_results/6_final.odb
+write_abstract_lef -bloat_factor 1 $out/rfib_lane.lef
+END
+openroad -no_init -no_splash -exit "$out/abstract.tcl" > "$out/abstract.log" 2>&1 \
+  || { tail -20 "$out/abstract.log"; exit 1; }
 
 cp "$lane_results/6_final.gds" "$out/rfib_lane.gds"
 cp "$lane_results/6_final.v" "$out/rfib_lane.v"
