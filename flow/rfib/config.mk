@@ -99,12 +99,20 @@ export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib/detail_place.tcl
 # Setup and hold margin of each stage's repair, in ps. A 50 ps hold margin
 # at the tree (run r6) made 3,125 endpoints violate and ran out of buffers
 # (RSZ-0060) on scan hops between stream_out's gated branches, which setup
-# leaves no room to pad that far, so the tree keeps 15 ps.
+# leaves no room to pad that far, so the tree keeps 15 ps. Global route keeps
+# 20 ps of hold, since run r7 went from +8.9 ps there to -1.9 ps in sign-off
+# on a scan input.
 export RFIB_PLACE_SETUP_MARGIN = 50
 export RFIB_CTS_SETUP_MARGIN = 30
 export RFIB_CTS_HOLD_MARGIN = 15
 export RFIB_ROUTE_SETUP_MARGIN = 10
-export RFIB_ROUTE_HOLD_MARGIN = 10
+export RFIB_ROUTE_HOLD_MARGIN = 20
+
+# Run r7 ended with one pin 0.1 ps over the 320 ps slew limit after the
+# route-stage repair had aimed 20% under it. As in the lane, the repairs at
+# global route aim 40% under it.
+export RFIB_ROUTE_SLEW_MARGIN = 40
+export RFIB_ROUTE_CAP_MARGIN = 20
 
 # clock tree
 # The stock repair after the tree would still time the ports against an
@@ -112,12 +120,11 @@ export RFIB_ROUTE_HOLD_MARGIN = 10
 # repairs from there.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# With the stock clusters, the last level of the register tree drove about
-# 20 leaf buffers over up to 150 um of the south band, and their flops came
-# 130 ps after the mean. Clusters of 30 sinks within 60 um halve the leaves
-# and took the latest flop from 543 to 512 ps.
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+# The tree is planned in clock_tree.tcl. The tree builder gets the stock
+# flags with the kit's clock cells.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -root_buf $(CTS_ROOT_BUF) -buf_list {$(CTS_BUF_LIST)}
+export RFIB_LANE_LIB = $(LANE_LIB)
 export PRE_CTS_TCL = $(RFIB_FLOW)/rfib/cts_pre.tcl
 export POST_CTS_TCL = $(RFIB_FLOW)/rfib/cts_post.tcl
 export RFIB_TOP_SDC = $(TOP_SDC)

@@ -18,7 +18,7 @@ set channel_y2 [expr {$band + $lane_height + $channel - $inset}]
 set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:$channel_y1-$channel_y2
 
 # Output stream, east end of the south band
-set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:0-$band
+set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:$inset-[expr {$band - $inset}]
 
 # Clock, resets, ring and scan, north mouth of the vertical channel
 set channel_x1 [expr {$lane_width + $inset}]

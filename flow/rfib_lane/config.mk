@@ -111,6 +111,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # is skipped and done in the hook with the hold-cell list.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(RFIB_FLOW)/rfib_lane/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(RFIB_FLOW)/rfib_lane/route_band.tcl
 export PRE_FINAL_REPORT_TCL = $(RFIB_FLOW)/rfib_lane/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(RFIB_FLOW)/rfib_lane/final_post.tcl
 export POST_DENSITY_FILL_TCL = $(RFIB_FLOW)/rfib_lane/vt_swap.tcl

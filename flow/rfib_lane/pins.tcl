@@ -38,12 +38,3 @@ foreach name $ports {
 puts [format "Lane pins: %d ports on the west edge on M4, y %.2f to %.2f um" \
   [llength $ports] $start [expr { $start + ($position - 1) * $pitch }]]
 
-# Port band. The lane routes nothing in the outer 0.288 um of its west edge,
-# pins included, so the top's wires reach the pins there without meeting the
-# lane's own. final_pre.tcl takes the blockages off before the abstract is
-# written, since the abstract would otherwise show the band as blocked.
-set band [expr { round(0.288 * [$block getDbUnitsPerMicron]) }]
-set die_height [[$block getDieArea] yMax]
-foreach layer {M2 M3 M4 M5 M6} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 $band $die_height
-}
