@@ -153,6 +153,32 @@ later. The modify step is one cycle: the read word is registered, the selected
 16-bit field is incremented with saturation and merged into the word, and the
 result is the write data in phase 2. An idle increment slot writes nothing.
 
+Maintenance accesses go through the same read register, so the buses that the
+refresh engine shares with all eight banks end at a register in each bank.
+
+.. list-table:: Maintenance timing in a bank
+   :header-rows: 1
+
+   * - phase
+     - maintenance read
+     - maintenance write
+   * - 1
+     - the macro is read, and the bank notes that it was read
+     - nothing
+   * - 2
+     - the read register takes the word at the end of the cycle
+     - the read register takes the write data at the end of the cycle
+   * - 3
+     - the bank drives the word to the engine, and the other banks drive zero
+     - the macro writes the read register unchanged, with no field selected
+
+A bank loads the write data in every frame without a maintenance read of its
+own, and only the write in phase 3 makes it count. Because a read keeps the
+read register, the refresh must never read and write one bank in the same
+frame. The refresh schedule gives this, and an assertion in ``hist_bank``
+checks it. The initialization sweep loads zeros at the end of phases 1 and 2
+and writes them in phases 2 and 3.
+
 Refresh
 -------
 

@@ -3,6 +3,8 @@
 // at any phase, so it waits in a holding register for the next increment-read
 // slot. The word read there is registered, one 16-bit field is incremented
 // with saturation, and the merged word is written back in the same frame.
+// Maintenance data passes through the same read register in both directions,
+// so the lane's broadcast buses end at a register of this bank.
 
 module hist_bank (
   input  logic         clk,
@@ -17,7 +19,7 @@ module hist_bank (
   input  logic         maint_write,
   input  logic [7:0]   maint_addr,
   input  logic [127:0] maint_wdata,
-  output logic [127:0] read_word
+  output logic [127:0] return_word
 );
 
   // Frame slots
@@ -77,17 +79,51 @@ module hist_bank (
   always_ff @(posedge clk) begin
     if (slot_inc_read) begin
       active_addr <= sweep ? {sweep_frame, 1'b0} : frame_addr;
-      active_select <= frame_select;
     end
   end
 
-  // Read register. The increment word is captured after phase 1 and the
-  // maintenance word after phase 2, so no load enable is needed.
-  logic [127:0] macro_rdata;
+  // The select is cleared after the increment write, so the maintenance write
+  // passes the read register through the modify step unchanged. The sweep
+  // writes zeros in both write slots and never selects a field.
+  always_ff @(posedge clk) begin
+    if (slot_inc_read) begin
+      active_select <= sweep ? 8'd0 : frame_select;
+    end else if (slot_inc_write) begin
+      active_select <= 8'd0;
+    end
+  end
+
+  // Maintenance selects, decoded a cycle early into registers of this bank.
+  // Each drives 128 data bits, and the lane's request decode then has a whole
+  // cycle to arrive from the refresh engine.
+  logic maint_return;
+  logic maint_load;
 
   always_ff @(posedge clk) begin
-    read_word <= macro_rdata;
+    if (!rst_n) begin
+      maint_return <= 1'b0;
+    end else if (slot_maint_read) begin
+      maint_return <= maint_read;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    maint_load <= (slot_inc_read && sweep) || (slot_maint_read && !maint_read);
+  end
+
+  // Read register. The increment word is captured after phase 1 and the
+  // maintenance word after phase 2. A bank with no maintenance read in the
+  // frame takes the maintenance write data after phase 2 instead, and the
+  // sweep's zeros after phase 1 as well.
+  logic [127:0] macro_rdata;
+  logic [127:0] read_word;
+
+  always_ff @(posedge clk) begin
+    read_word <= maint_load ? maint_wdata : macro_rdata;
+  end
+
+  // Read return, held through phase 3
+  assign return_word = read_word & {128{maint_return}};
 
   // Modify step
   logic [127:0] modified_word;
@@ -118,19 +154,7 @@ module hist_bank (
 
   assign we = slot_inc_write | slot_maint_write;
   assign addr = frame_phase[0] ? maint_addr : (slot_inc_read ? frame_addr : active_addr);
-
-  // The write-data select is decoded a cycle early into a register of this
-  // bank. Taken straight from the shared frame counter it fanned out to all
-  // 1,024 data bits of the lane and cost about 550 ps of buffering. While
-  // sweeping, the increment-write slot clears the even word of the frame
-  // with the sweep's zero maintenance data.
-  logic write_modified;
-
-  always_ff @(posedge clk) begin
-    write_modified <= slot_maint_read && !sweep;
-  end
-
-  assign wdata = write_modified ? modified_word : maint_wdata;
+  assign wdata = modified_word;
 
   sram_hist u_sram (
     .clk   (clk),
@@ -154,6 +178,14 @@ module hist_bank (
     if (rst_n) begin
       maint_read_apart: assert (!(slot_maint_read && maint_read && active_valid && maint_addr == active_addr));
       maint_write_apart: assert (!(slot_maint_write && maint_write && active_valid && maint_addr == active_addr));
+    end
+  end
+
+  // A maintenance read keeps the read register, so a write to the same bank
+  // in that frame would store the word just read
+  always @(posedge clk) begin
+    if (rst_n) begin
+      maint_read_write_apart: assert (!(slot_maint_write && maint_write && maint_return));
     end
   end
 

@@ -271,7 +271,7 @@ module rfib_lane #(
   assign maint_wdata = sweep ? 128'd0 : search_maint_wdata;
 
   // Histogram banks, X in 0 to 3 and Y in 4 to 7
-  logic [127:0] read_word [8];
+  logic [127:0] return_word [8];
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     localparam bit POL_Y = bank >= 4;
@@ -289,26 +289,16 @@ module rfib_lane #(
       .maint_write (maint_write[bank]),
       .maint_addr  (maint_addr),
       .maint_wdata (maint_wdata),
-      .read_word   (read_word[bank])
+      .return_word (return_word[bank])
     );
   end
 
-  // Read return. The bank is noted in the maintenance-read slot, and its read
-  // register holds the word through the maintenance-write slot of the frame.
-  logic [7:0] return_bank;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_bank <= 8'd0;
-    end else if (frame_phase == 2'd1) begin
-      return_bank <= maint_read;
-    end
-  end
-
+  // Read return. Only the bank that was read drives its word, from its read
+  // register in phase 3.
   always_comb begin
     search_maint_rdata = '0;
     for (int bank = 0; bank < 8; bank++) begin
-      search_maint_rdata = search_maint_rdata | (read_word[bank] & {128{return_bank[bank]}});
+      search_maint_rdata = search_maint_rdata | return_word[bank];
     end
   end
 
