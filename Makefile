@@ -73,7 +73,54 @@ signoff:
 	signoff run signoff/rfib_lane.toml -D work=$(LANE_WORK)
 	$(MAKE) -C flow top-final LANE_WORK=$(abspath $(LANE_WORK)) TOP_WORK=$(abspath $(TOP_WORK))
 	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_WORK)
+	$(MAKE) views
 	$(MAKE) -k own-checks
+
+# Hand-off views of both levels. The lane's LEF and Liberty are the files that
+# the top's flow reads, so they are written once, by the flow's lane-views.
+HANDOFF ?= build/handoff
+LANE_HANDOFF = $(abspath $(HANDOFF))/rfib_lane
+TOP_HANDOFF = $(abspath $(HANDOFF))/rfib
+VIEW_CORNERS = slow typical fast
+VIEW_CORES = 4
+
+LANE_VIEWS_MAKE = $(MAKE) -C flow lane-views NUM_CORES=$(VIEW_CORES) \
+	LANE_WORK=$(abspath $(LANE_WORK)) LANE_VIEWS=$(LANE_HANDOFF)
+LANE_SPEF_COPY = for corner in $(VIEW_CORNERS); do \
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_HANDOFF)/rfib_lane_$$corner.spef; done
+LANE_SDC_COPY = cp constraints/rfib_lane_func.sdc constraints/rfib_lane_shift.sdc $(LANE_HANDOFF)/
+
+TOP_VIEWS_MAKE = $(MAKE) -C flow top-views TOP_WORK=$(abspath $(TOP_WORK)) \
+	LANE_VIEWS=$(LANE_HANDOFF) TOP_VIEWS=$(TOP_HANDOFF)
+TOP_GDS_COPY = cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/rfib.gds
+TOP_NETLIST_COPY = cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/rfib.v
+TOP_SPEF_COPY = for corner in $(VIEW_CORNERS); do \
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/rfib_$$corner.spef; done
+TOP_SDC_COPY = cp constraints/rfib_func.sdc constraints/rfib_shift.sdc $(TOP_HANDOFF)/
+
+.PHONY: views views-lane views-top
+
+views: views-lane views-top
+
+views-lane:
+	$(LANE_VIEWS_MAKE)
+	$(LANE_SPEF_COPY)
+	$(LANE_SDC_COPY)
+	scripts/handoff_manifest.py rfib_lane $(LANE_HANDOFF) --run $(LANE_WORK) \
+	  --command 'views=$(LANE_VIEWS_MAKE)' --command 'spef=$(LANE_SPEF_COPY)' \
+	  --command 'sdc=$(LANE_SDC_COPY)'
+
+# The top's Liberty takes the lane's cells from the lane's hand-off views
+views-top: views-lane
+	$(TOP_VIEWS_MAKE)
+	$(TOP_GDS_COPY)
+	$(TOP_NETLIST_COPY)
+	$(TOP_SPEF_COPY)
+	$(TOP_SDC_COPY)
+	scripts/handoff_manifest.py rfib $(TOP_HANDOFF) --run $(TOP_WORK) \
+	  --command 'views=$(TOP_VIEWS_MAKE)' --command 'gds=$(TOP_GDS_COPY)' \
+	  --command 'netlist=$(TOP_NETLIST_COPY)' --command 'spef=$(TOP_SPEF_COPY)' \
+	  --command 'sdc=$(TOP_SDC_COPY)'
 
 # Own checks that signoff does not make, on the final layouts of both levels.
 

@@ -85,3 +85,16 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks 
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Until the tree is built, the lanes' clock pins lead the top's registers by
+# the lanes' own insertion delay from the slow view, as the tree will place
+# them, so that ideal-clock timing sees the paths into and out of the lanes
+# as they will be. An abstract of the placed lane has no tree and no such arc.
+if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
+  set lane_view [open $::env(RFIB_LANE_LIB)]
+  set lane_text [read $lane_view]
+  close $lane_view
+  if { [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lane_text -> lane_insertion] } {
+    set_clock_latency -$lane_insertion [get_pins u_lane*/clk]
+  }
+}

@@ -73,7 +73,7 @@ lane-views: kit
 	top-final
 
 TOP_WORK ?= $(BUILD)/top/main
-TOP_THREADS = 4
+TOP_THREADS = 8
 TOP_SDC ?= $(ROOT)/constraints/rfib_flow.sdc
 LANE_ABSTRACT ?= $(BUILD)/top/lane_abstract
 LANE_ABSTRACT_STAGE ?= 3_place
@@ -137,3 +137,11 @@ top-final: kit $(TOP_LANE)/rfib_lane.lef
 	TOP_ODB=$(TOP_RESULTS)/6_final.odb RECTS=$(TOP_WORK)/6_final.rects \
 	  openroad -no_init -no_splash -exit rfib/layout_picture.tcl > $(TOP_WORK)/layout_picture.log 2>&1
 	klayout -b -r rfib/layout_picture.py -rd rects=$(TOP_WORK)/6_final.rects -rd png=$(TOP_WORK)/top_final.png
+
+# views of the top for chip integration, with the lane's views at each corner
+TOP_VIEWS ?= $(BUILD)/handoff/rfib
+
+.PHONY: top-views
+
+top-views: kit
+	NUM_CORES=$(TOP_THREADS) rfib/views.sh $(TOP_RESULTS) $(LANE_VIEWS) $(TOP_VIEWS) $(KIT)

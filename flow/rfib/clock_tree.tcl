@@ -212,7 +212,9 @@ dict for {name inst} $leaf_drivers {
 }
 utl::info FLW 738 "Clock tree: $moved leaf buffers moved beside their registers"
 
-# Timing of the tree as built, with the port budgets from its arrivals
+# Timing of the tree as built, with the port budgets from its arrivals. The
+# lanes' ideal latency from placement goes, since the tree now sets it.
+unset_clock_latency [get_pins u_lane*/clk]
 set ::clock_tree_built 1
 source $::env(RFIB_TOP_SDC)
 estimate_parasitics -placement

@@ -91,6 +91,11 @@ export LANE_ROUTE_CAP_MARGIN = 20
 export LANE_SDC_FILE = $(LANE_SDC)
 export PRE_CTS_TCL = $(RFIB_FLOW)/rfib_lane/cts_pre.tcl
 
+# The tree clocks the memories this far ahead of the median register at SS
+# (run r5: 348.4 ps against 255.9 to 264.0 ps), and the flow SDC shows the
+# same lead to ideal-clock timing before the tree.
+export LANE_MEMORY_CLOCK_LEAD = 90
+
 # The stock flags, plus level balancing, which keeps the branches behind the
 # refresh engine's 35 clock gates as deep as the free ones.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \

@@ -3,7 +3,9 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Port budgets follow the built tree
+# Port budgets follow the built tree, and the memories' ideal lead from
+# placement goes
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock == 1"]
 set ::clock_tree_built 1
 source $::env(LANE_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
