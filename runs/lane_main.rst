@@ -1,6 +1,6 @@
-========================================
+==========================================
 Lane main run: clock tree and global route
-========================================
+==========================================
 
 This run took the lane with ``SEARCH_BINS`` = 4 and the per-bank write
 select (RTL of commit fa4176e) from synthesis through global route, with

@@ -1,6 +1,6 @@
-==================================
+===================================
 Lane placement trial (run1 to run9)
-==================================
+===================================
 
 The first lane runs took the full RTL through synthesis, floorplan and
 placement at SS, with scan flops, 5% OCV, 10% on the macros and 30 ps of

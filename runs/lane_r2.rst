@@ -36,7 +36,7 @@ land on its M7 straps, loads the instance powers of the sign-off power group
 and runs OpenROAD's ``analyze_power_grid``. Sheet and via resistances come
 from the platform's RC table, and the powers were scaled by 1.43 to the
 82.6 mW total. As built, the estimate read 2.12% on VDD and 3.13% on VSS,
-where sign-off read 2.57% on both, so its figures serve to rank grids.
+where sign-off read 2.57% on both. Its figures therefore serve to rank grids.
 
 .. list-table:: Estimated drop, VDD / VSS, M8 every 20 um per rail unless noted
    :header-rows: 1
@@ -63,7 +63,7 @@ where sign-off read 2.57% on both, so its figures serve to rank grids.
 The 1 um halo mattered because with 2 um the core straps stopped short of
 the row above the state macros, whose cells then dropped more than the
 macros. Wider M6 straps (0.544 um) gained 0.2% and would have taken half of
-M6, so they were not used. The top routes no signal above M7, so its M8
+M6, and they were not used. The top routes no signal above M7, and its M8
 straps now repeat every 10 um per rail, placed so that all four lanes land
 them at the same heights (design review C4).
 
@@ -87,6 +87,6 @@ gcells after 10 extra iterations, 310 after 15), and 62 of the gcells had
 no vertical capacity at all. They lay inside the lower part of the banks,
 where the banks' own M5 straps every 1.08 um took a third of M5, the only
 vertical layer over a bank. The IR estimate barely moves without those
-straps, since the drop sits at the state macros, so run r4 keeps them only
-on the state macros. Nothing was routed, so no sign-off group ran on r2 or
+straps, since the drop sits at the state macros, and run r4 keeps them only
+on the state macros. Nothing was routed, and no sign-off group ran on r2 or
 r3.

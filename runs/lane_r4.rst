@@ -95,7 +95,7 @@ so global route misjudges this path by more than 100 ps. The path runs
 from ``return_bank[7]`` through an INVx8 and four BUFx16f that broadcast
 the bank select to the read-return multiplexer (fanouts of 20 to 43), then
 an AO22x1 and an OR4x1 that each drive about 17 fF of wire across the band
-into the refresh engine (122 and 141 ps). The slew misses were gone: the
+into the refresh engine (122 and 141 ps). The slew misses were gone, and the
 flow's own final report put the worst slew at 292 ps.
 
 Run r6
@@ -138,7 +138,7 @@ database's wires and the GDS writer dropped short segments of them. The
 hook now applies its swaps to a fresh copy of the routed database, and
 the GDS writer reports no joined paths.
 
-drc ran on 69 of the lane's 345 windows, as the command chooses; a
+drc ran on 69 of the lane's 345 windows, as the command chooses. A
 ``--seed`` run would draw others, and none was made.
 
 Own checks on r6 alone: wire capacitance 41.1% of 1,660 nets within 10% of

@@ -32,8 +32,8 @@ Timing at extraction meets at both corners in both modes, so the lane's
 flow margins (40, 20 and 10 ps of setup at placement, clock tree and global
 route, 8 ps of hold) were enough for this run, although the copy routed from
 an earlier global route had missed by 196 ps. The hold figure has 0.7 ps to
-spare, against the 4 to 6 ps that the closing notes expect to lose in flat
-timing at the top, so the hold margin has to grow.
+spare, against the 4 to 6 ps that a lane's hold is expected to lose in flat
+timing at the top, and the hold margin has to grow.
 
 The slew misses are repair-buffer chains that the flow's own final report
 also counts (156). The three scan outputs need a buffer between the last
@@ -41,7 +41,7 @@ flop of each chain and the port, which the stitcher is to add. The router
 markers are the six M6 port pins of the previous record.
 
 The layout, logic and deck groups were started after this run, each with its
-own output folder. These finished: placement, grid and macros pass
+own output folder. Of those that finished, placement, grid and macros pass
 (utilization 52.2%, cell area 4,113 um2), antenna is not applicable on this
 kit, structure, crossings and size pass, and lvs passes. Power passes (82.6 mW at SS on the workload's activity), and
 IR drop fails::
@@ -64,4 +64,4 @@ With the router's Rect Only markers they point to one cause, the shape of
 the lane's port pins at the die edge and the wires that join them. The pin
 script is to place the ports one track inside the edge with minimum-width
 shapes. The deck ran on 69 of the die's 345 windows. gatesim, equiv and rtl
-were not started in this session.
+were not run on this layout.

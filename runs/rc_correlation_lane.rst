@@ -189,4 +189,4 @@ The layout is our own route of a database that the lane flow has since
 replaced, and the figures must be repeated on the final lane. The feed points
 in ``signoff/rfib_lane.power.toml`` and ``signoff/rfib.power.toml`` were
 generated from this lane and from the top's run5 global route, and were read
-by ``signoff validate`` only: no IR-drop run used them yet.
+by ``signoff validate`` only, and no IR-drop run had used them then.

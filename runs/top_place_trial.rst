@@ -14,7 +14,7 @@ placement::
    [CRITICAL RSZ-2008] buffering pin input151/Y: wire step options empty
 
 Abstracts now come from the placed lane. A pre-CTS lane view reported
-1,993 ps of clock latency, so its clock-tree arcs are dropped until the lane
+1,993 ps of clock latency, and its clock-tree arcs are dropped until the lane
 has a tree.
 
 The placed top missed by 198 ps on ``m_axis_tvalid``, which the RTL gated

@@ -61,7 +61,7 @@ lanes' later clocks.
 
 The tree itself is poor. Before repair its register latencies ran from
 411 ps (``u_stream_in``) to about 930 ps (``u_stream_out`` behind its gates)
-at SS, so most of the hold buffers pad paths between the early and late
+at SS, and most of the hold buffers pad paths between the early and late
 branches. A tree balanced across the gated branches, or the stream_out
 gates moved to the root, is the next change to the top's clock tree.
 
@@ -134,7 +134,7 @@ lane=build/lane/r6 -D views=build/top/lane_top/lane_views_r6 -j 7
    electrical, levels
 
 The levels check ran while the lane's second whole run was rewriting its
-report; run again on its own (``--only levels``) it passes, since the lane's
+report. Run again on its own (``--only levels``) it passes, since the lane's
 run passed on this GDS and RTL. The whole top run was not repeated.
 
 Causes and fixes for the next pass:
@@ -147,8 +147,8 @@ Causes and fixes for the next pass:
   a routing blockage along its port edge outside the pins, and the top's
   copy should open only the pins' own access.
 * The top's input pins on M6 at the west edge meet the M6 supply straps of
-  the horizontal channel; the pins there belong on M4, as in the lane.
-* The top was placed with the abstract of lane r2's placement; its pins,
+  the horizontal channel. The pins there belong on M4, as in the lane.
+* The top was placed with the abstract of lane r2's placement. Its pins,
   size and M7 straps equal the routed lane's, but its obstruction layers do
   not (macros lef/rfib_lane).
 * The clock tree leaves stream_out's output registers about 93 ps after
@@ -157,7 +157,7 @@ Causes and fixes for the next pass:
 * One scan input path (``scan_in[17]`` into the first flop of chain 17)
   misses hold by 1.9 ps at FF, and one pin is 0.1 ps over the slew limit.
 
-drc ran on 322 of the die's 1,610 windows; a ``--seed`` run would draw
+drc ran on 322 of the die's 1,610 windows. A ``--seed`` run would draw
 others, and none was made.
 
 Run r7 took its lane views from three runs: the placement from an
@@ -165,6 +165,6 @@ abstract of lane r2, the clock tree and routing from lane r4's views, and
 the GDS and the sign-off views from lane r6. The lanes' pins, outline and
 M7 straps are equal in all three, and the clock insertion of r4 and r6
 differs by 2.4 ps at SS. ``make signoff`` from a clean checkout builds the
-lane first and gives the top the final lane's views from the start, so its
-top is not this run's to the cell; it has not been run end to end in this
-pass.
+lane first and gives the top the final lane's views from the start, and
+its top will differ from this run's in detail. It has not been run end to
+end in this pass.

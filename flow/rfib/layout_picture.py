@@ -16,7 +16,7 @@ groups = [
 ]
 group_of = {name: label for label, _, names in groups for name in names}
 colors = {label: color for label, color, _ in groups}
-colors.update({"die": 0x000000, "lane": 0xe8e8e8, "macro": 0xc8d0e0, "keep-out": 0xe03030,
+colors.update({"die": 0x000000, "lanes": 0xe8e8e8, "macro": 0xc8d0e0, "keep-out": 0xe03030,
                "pin": 0x000000, "text": 0x000000})
 
 try:
@@ -40,9 +40,8 @@ for kind, name, *corners in lines:
     if kind == "die":
         top.shapes(layers["die"]).insert(box)
     elif kind == "macro" and name.startswith("u_lane"):
-        top.shapes(layers["lane"]).insert(box)
+        top.shapes(layers["lanes"]).insert(box)
         label = pya.Text(name, pya.Trans(pya.Trans.R0, box.center().x, box.center().y))
-        label.size = 16000
         label.halign = pya.Text.HAlignCenter
         label.valign = pya.Text.VAlignCenter
         top.shapes(layers["text"]).insert(label)
@@ -56,15 +55,14 @@ for kind, name, *corners in lines:
     else:
         top.shapes(layers[group_of.get(name, "other flow buffers")]).insert(box)
 
-# legend in two rows under the die
-columns = 4
+# legend under the die
+columns = 3
 step_x = (die[2] - die[0]) // columns
 for index, (label, _, _) in enumerate(groups):
     x = die[0] + (index % columns) * step_x
     y = die[1] - 16000 - (index // columns) * 16000
     top.shapes(layers[label]).insert(pya.Box(x, y, x + 9000, y + 9000))
     text = pya.Text(label, pya.Trans(pya.Trans.R0, x + 13000, y + 4500))
-    text.size = 9000
     text.valign = pya.Text.VAlignCenter
     top.shapes(layers["text"]).insert(text)
 
@@ -73,21 +71,23 @@ view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "true")
-view.set_config("text-font", "0")
-view.set_config("apply-text-trans", "true")
 view.set_config("text-color", "#000000")
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current().dup()
     kind = node.source_name
     node.fill_color = colors[kind]
-    node.frame_color = 0x606060 if kind in ("lane", "macro") else colors[kind]
+    node.frame_color = 0x606060 if kind in ("lanes", "macro") else colors[kind]
     node.dither_pattern = 1 if kind in ("die", "keep-out") else 0
     node.width = 1
+    if kind == "text":
+        # the frame colour would mark each text origin with a dot
+        node.frame_color = 0xffffff
     view.set_layer_properties(layer, node)
     layer.next()
 view.max_hier()
 view.zoom_fit()
+# zoom_fit leaves a border of a few percent, which the height allows for
 bounds = top.bbox()
 image_height = int(image_width * bounds.height() / bounds.width() * 1.04)
 view.save_image(png, image_width, image_height)

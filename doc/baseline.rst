@@ -1,0 +1,333 @@
+========================
+Baseline for next blocks
+========================
+
+The next blocks on ASAP7 start from three parts of this block's flow: the kit
+set-up, which decides what the tools may use, the wire RC that the tools
+estimate with before routing, and the setup and hold margin that each stage's
+repair keeps. All three are scripts and lists in the repository. The set-up
+is written from the installed kit at run time, and no kit file is copied.
+This page gives each one with its reason and with the figures measured on the
+final runs of this block, lane r6 and top r7 (see ``runs/index.rst``).
+
+Kit set-up
+==========
+
+``make kit`` runs ``flow/kit/setup.py`` on ``$FLOW_HOME/platforms/asap7``. It
+reads the five lists in ``flow/kit/``, in which each entry must carry a
+reason, or the script stops. It also stops when a don't-use pattern matches
+no cell of the loaded flavours, when a clock or hold cell is missing from the
+kit, or when a clock or hold cell is also on the don't-use list. A list that
+has gone stale against a new kit release is caught that way at once. The
+script writes three files into ``build/kit/``:
+
+* ``kit.mk``, which both levels' ``config.mk`` include: flavours, don't-use
+  patterns, clock and hold cells, signal layers by level, and the RC file
+* ``set_rc.tcl``, which sources the kit's ``setRC.tcl`` and then
+  ``flow/kit/rc_fit.tcl``
+* ``cells.rpt``, the cells that the don't-use list removes
+
+With the kit installed here, 422 cells are loaded and 172 of them removed
+(``build/kit/cells.rpt``, from the lists that lane r6 and top r7 used).
+
+Threshold flavours
+------------------
+
+.. list-table:: ``flavors.txt``
+   :header-rows: 1
+
+   * - flavour
+     - reason
+   * - LVT
+     - named first, so it gives the flops, tie cells and clock buffers
+   * - RVT
+     - default for logic off the critical paths
+
+SLVT is not loaded at all, and its share is 0.0% at both levels (12,529 LVT
+and 20,443 RVT cells in lane r6, 3,665 and 10,568 in top r7), well inside
+the limit of 25%. A block that needs SLVT adds it here and
+then has ``scripts/slvt_share.tcl`` to hold the share.
+
+Signal layers
+-------------
+
+.. list-table:: ``signal_layers.txt``
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - reason
+   * - ``rfib_lane``
+     - M2 to M6
+     - M7 carries the lane's supply pins and the top's vertical signals
+       above the lane
+   * - ``rfib``
+     - M2 to M7
+     - M8 and M9 are kept for the power mesh
+
+M1 holds only the cell pins and rails, and clock nets route from M4
+up, both as in the platform's defaults. The lane adjusts
+global-route capacity in a hook (``flow/rfib_lane/fastroute.tcl``, 25% on M2
+and M3 and 10% on M4 to M6), because with the platform's 25% on all layers
+the bank buses detoured by up to 250 um around the bank channels.
+
+Don't-use cells
+---------------
+
+.. list-table:: ``dont_use.txt``, cells removed in LVT and RVT
+   :header-rows: 1
+
+   * - pattern
+     - cells
+     - reason
+   * - ``*x1p*_ASAP7*``
+     - 4
+     - fractional drive strengths have crowded pins and slow the router (the
+       kit's own default)
+   * - ``*xp*_ASAP7*``
+     - 122
+     - sub-unit drive strengths are too weak for 1 GHz at SS and crowd the
+       pins (the kit's own default)
+   * - ``SDF*``
+     - 16
+     - scan flops enter only through the flop swap, which keeps the mapped
+       drive strength
+   * - ``ICG*``
+     - 20
+     - clock gates enter only through the ``clock_gate`` wrapper, never by
+       mapping or sizing
+   * - ``DFFHQx4_ASAP7*``
+     - 2
+     - has no scan twin, so synthesis must map every flop to ``DFFHQN``
+       instead
+   * - ``DFFLQ*``
+     - 8
+     - negative-edge flops would need chains of their own, and the design
+       has none
+
+The first four patterns are the platform's list. The last two follow from
+full scan, since each flop needs a scan flop of the same footprint for the
+swap after the floorplan.
+
+Clock cells
+-----------
+
+.. list-table:: ``clock_cells.txt``
+   :header-rows: 1
+
+   * - cell
+     - reason
+   * - ``BUFx4_ASAP7_75t_L``
+     - leaf buffer for small clusters at the gates and macros
+   * - ``BUFx8_ASAP7_75t_L``
+     - branch buffer
+   * - ``BUFx12_ASAP7_75t_L``
+     - trunk buffer, with the clock wire estimated on M5, and the root buffer
+
+The last cell of the list becomes the root buffer. All clock pins of the
+lane meet the 60 ps slew limit at TT with these cells (25.5 ps worst, lane
+r6). At the top the ring configuration bank behind its gate reached 104 ps
+(top r7), a fault of that tree and not of the list.
+
+Hold cells
+----------
+
+.. list-table:: ``hold_cells.txt``
+   :header-rows: 1
+
+   * - cell
+     - reason
+   * - ``BUFx2_ASAP7_75t_R``
+     - smallest legal buffer, RVT for the longer delay per area
+   * - ``BUFx3_ASAP7_75t_R``
+     - for hold fixes that also see a large load
+
+Hold repair at both levels goes through ``rfib_repair_hold`` in
+``flow/common/repair.tcl``, which bars all other buffers for the call and
+frees them again afterwards, and setup repair keeps the full set. The stock
+repair after global route would fix hold with any buffer, and both levels
+skip it and repair in a hook instead. Top r7 took 1,585 hold buffers at the
+tree and 860 at global route.
+
+Wire RC
+=======
+
+The flow estimates wires before routing with the kit's layer table
+(``setRC.tcl``, fitted by the platform on other designs) and the changes in
+``flow/kit/rc_fit.tcl``:
+
+* M8 and M9 get the extraction rules' resistance (8.4 and 8.9 ohm/um),
+  because the kit gives them none, which stops the power-grid analysis
+  (PSM-0021).
+* Clock wires are estimated with the values of M5, since they run on the
+  upper layers, in place of the kit's clock average of 51 ohm/um.
+
+Fitted table
+------------
+
+``scripts/rc_fit.py`` (``make rc-fit``) extracts a routed database with
+OpenRCX and the platform's rules, as sign-off does, measures each net's
+routed length on each layer (``scripts/rc_fit_nets.py``), and fits a
+resistance and a capacitance per um for each layer by least squares on the
+relative error over all nets longer than 20 um. A layer that carries less
+than 1% of the wire keeps the kit's value. The result is
+``flow/kit/rc_table.tcl``, which says that it is generated and by what.
+
+The table in the repository was fitted to the lane's main run, routed again
+with the stock detailed router (lane rc copy, 1,629 nets, 67 of them clock
+nets). Its figures and the comparison with the kit are in
+``runs/rc_correlation_lane.rst``. In short, the kit's M2 was 35% too
+resistive, the fitted resistance is within 10% of extraction on all nets,
+and capacitance could not be fitted per layer, because coupling to the
+neighbours makes up 45 to 71% of a net's capacitance.
+
+The flow keeps the kit's table and does not source the fitted one. On the
+same layout the kit's table read global-route setup better (a loss of
+108.6 ps at the 100th percentile, against 133.9 ps with the fitted table),
+since the kit's excess M2 resistance happened to make up for detailed routes
+being longer and lower than their global routes. ``scripts/wire_cap_check.py``
+and ``scripts/stage_margins.py`` do read the fitted table by default, and
+their figures are for that table and not for the estimate the flow repairs
+with.
+
+Correlation
+-----------
+
+The target is a pre-route wire capacitance within 10% of extraction on 90% of
+the nets over 20 um. ``scripts/wire_cap_check.py`` (``make check-wire-cap``)
+compares the global-route and placement estimates of a run with the
+extraction of its routed database.
+
+.. list-table:: Nets over 20 um within 10% of extraction
+   :header-rows: 1
+
+   * - estimate
+     - lane rc copy
+     - lane r6
+     - top r7
+   * - nets
+     - 1,629
+     - 1,660
+     - 1,663
+   * - global route, kit table
+     - 39.0%
+     - 31.7%
+     - 31.1%
+   * - global route, fitted table
+     - 47.8%
+     - 41.1%
+     - 26.6%
+   * - placement, fitted table
+     - 32.9%
+     - 27.0%
+     - 41.9%
+   * - routed wires, fitted table
+     - 57.6%
+     - not measured
+     - not measured
+
+The target is missed at both levels and stands in ``signoff/pending``. A
+search that maximized the count layer by layer reached 63.5% on the routed
+wires and 53.0% at global route of the lane rc copy. No per-layer table can
+therefore meet it, and an estimate that knows each net's neighbours is
+needed.
+With the fitted table the median error at global route is -3.9% in lane r6
+and +10.0% in top r7, and the spread comes from nets that detailed routing
+takes on a longer or lower path than the global route. A next block should
+fit a table of its own on its first routed run with ``make rc-fit`` and
+compare both tables with ``make check-wire-cap`` before choosing one.
+
+Stage margins
+=============
+
+Placement, clock tree and global route each repair setup and hold with a
+margin, which must cover the slack that the stage still loses before
+sign-off. The target is a margin that covers each stage's loss on the
+level's 500 worst sign-off endpoints, none above 80 ps (8% of the period),
+and a global-route setup slack within 30 ps of sign-off on those endpoints.
+
+``scripts/stage_margins.py`` (``make check-margins``) times the databases of
+each stage (``3_place``, ``4_cts``, ``5_1_grt``) with the estimate of the kit
+set-up and the fitted table, and the final database with its extracted
+SPEF. All are timed with the functional SDC that sign-off reads, setup at SS
+and hold at FF. The loss of an endpoint is its slack at the stage less its
+slack at sign-off, and a stage's margin is the largest loss (100th
+percentile), since a margin that leaves even one of the 500 uncovered lets
+repair stop short on a path that then fails.
+
+.. list-table:: Margins in the flow and measured losses (ps)
+   :header-rows: 1
+
+   * - check, stage
+     - lane margin
+     - lane loss p90 / p100
+     - top margin
+     - top loss p90 / p100
+   * - setup, placement
+     - 40
+     - 256.7 / 306.9
+     - 50
+     - 176.7 / 374.4
+   * - setup, clock tree
+     - 20
+     - 181.6 / 237.7
+     - 30
+     - 33.0 / 178.9
+   * - setup, global route
+     - 60
+     - 65.3 / 106.8
+     - 10
+     - 0.7 / 52.6
+   * - hold, clock tree
+     - 20
+     - 2.2 / 23.1
+     - 15
+     - 4.3 / 16.9
+   * - hold, global route
+     - 20
+     - 2.8 / 11.6
+     - 10
+     - 3.7 / 17.7
+   * - global-route setup against sign-off, largest gap either way
+     -
+     - 106.8
+     -
+     - 70.2
+
+The losses are those of lane r6 and top r7, the margins those of the flow
+that built them (``LANE_*_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
+``flow/rfib_lane/config.mk``, ``RFIB_*_MARGIN`` in ``flow/rfib/config.mk``).
+No setup margin covers its loss, and the losses at placement and at the tree
+exceed the 80 ps cap at both levels. The target is missed and stands in
+``signoff/pending``.
+
+What the losses cover
+---------------------
+
+A placement margin has to cover everything that happens to a path after
+placement: the clock tree replacing the ideal clock, the wires of the tree
+and of routing replacing the placement estimate, and the cells that later
+repairs add. A tree margin covers routing and extraction, and a global-route
+margin only the difference between global and detailed routes and the
+extraction.
+
+In the lane, the large losses sit on the broadcast nets between the refresh
+engine and the eight banks: the ``return_bank`` select into ``load_word``
+and the maintenance write data into the macros' ``wd_in``. Of the 500
+endpoints of the lane rc copy, 122 lost over 30 ps after global route, 82 of
+them write-data pins and 40 ``load_word`` registers, all behind buffered nets
+of 35 to 45 fF that detailed routing makes up to 27% more resistive and 20%
+more capacitive than their global routes. Lane r4 missed setup at sign-off
+by 43.4 ps on that path after keeping 10 ps at global route, and lane r5 by
+44.9 ps after keeping 60 ps, which is why lane r6 closes it with a swap of
+14 cells to LVT after routing (``runs/lane_r4.rst``).
+
+At the top, placement times the registers against an ideal clock, and the
+tree of top r7 then spread them from 699.5 to 903.0 ps at SS, a skew of the
+same order as the placement loss. Hold losses stay below 25 ps at both
+levels.
+
+The split of each loss into its clock part and its wire part has not been
+measured. A next block should take this table as the expected size of the
+losses in this flow, not as margins to copy, and measure them again with
+``make check-margins`` on its first routed run.
