@@ -241,8 +241,8 @@ proc rfib_clock_groups { clock } {
 }
 
 # Registers to one mean arrival, gates and register tree alike. A chain of
-# delay buffers goes in front of each early branch: at the register tree's
-# root buffer, or at a gate's clock pin. Each buffer adds about 21 ps at SS.
+# delay buffers goes in front of each early branch: at the buffer that drives
+# the tree builder's register net (CLOCK_regs), or at a gate's clock pin. Each buffer adds about 21 ps at SS.
 foreach clock {clk ring_clk} {
   for { set round 0 } { $round < 3 } { incr round } {
     set groups [rfib_clock_groups $clock]
@@ -260,11 +260,11 @@ foreach clock {clk ring_clk} {
         continue
       }
       if { $root == $clock } {
-        set load [$block findInst clkbuf_regs_0_$clock]
-        if { $load == "NULL" } {
-          error "Clock tree: no register tree root clkbuf_regs_0_$clock"
+        set register_net [$block findNet ${clock}_regs]
+        if { $register_net == "NULL" || [$register_net getFirstOutput] == "NULL" } {
+          error "Clock tree: no register tree net ${clock}_regs with a driver"
         }
-        set load_pin "[$load getName]/A"
+        set load_pin "[[[$register_net getFirstOutput] getInst] getName]/A"
       } else {
         set gate [[[$block findNet $root] getFirstOutput] getInst]
         set load_pin "[$gate getName]/CLK"
