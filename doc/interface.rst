@@ -1,6 +1,6 @@
-================
+=================
 Interface of rfib
-================
+=================
 
 This is what the dedisperser, the filterbank and the register ring see of
 the block: its ports, the streams on them, the ring frames and registers, the
@@ -123,9 +123,9 @@ Input and output streams
 
 Both streams are AXI4-Stream without TREADY. The block takes a beat in every
 cycle in which ``s_axis_tvalid`` is high, and the dedisperser must take a
-beat in every cycle in which ``m_axis_tvalid`` is high. ``m_axis_tdata``,
-``m_axis_tuser`` and ``m_axis_tlast`` are only meaningful while
-``m_axis_tvalid`` is high.
+beat in every cycle in which ``m_axis_tvalid`` is high. The other output
+fields must be qualified by ``m_axis_tvalid``, and what they carry between
+beats is given in `Outputs while valid is low`_.
 
 A spectrum is 256 beats, with ``s_axis_tlast`` on beat 255. Gaps are allowed
 anywhere. Output beats come in input order, and the 256 output beats of a
@@ -241,6 +241,41 @@ last byte entering ``ring_in`` and takes effect at the next beat 0, so the
 first spectrum that starts 100 ns or more after the write uses it.
 ``EPOCH_LENGTH`` is read when a spectrum ends. The status registers follow
 the core with a lag of at most 100 ns.
+
+Outputs while valid is low
+==========================
+
+Every valid-qualified output carries a defined value while its valid is low,
+and the testbench checks it in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - valid
+     - while the valid is low
+     - in and after a reset
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``
+     - ``m_axis_tvalid``
+     - the values of the last beat sent, held
+     - zero from the second ``clk`` edge after ``rst_n`` falls until the
+       first beat after the release
+   * - ``ring_out_data``
+     - ``ring_out_valid``
+     - ``ring_in_data`` of four ``ring_clk`` cycles earlier, unchanged
+     - zero from the first ``ring_clk`` edge after ``ring_rst_n`` falls up
+       to and including the fifth edge after the release
+
+The output register of ``m_axis`` is loaded only for a beat. A spectrum
+leaves in 256 consecutive beats, so between spectra the port holds beat 255
+of the last one, with ``m_axis_tlast`` high and the clip and burst flags as
+they were sent. For example, after a spectrum with the burst flag the
+dedisperser sees ``m_axis_tuser[4]`` high until the next spectrum starts.
+
+The ring node shifts every byte through its four stages whatever
+``ring_in_valid`` is, and it replaces bytes only inside a frame that it
+executes. So an idle byte from the previous node leaves unchanged, and the
+next node must ignore ``ring_out_data`` while ``ring_out_valid`` is low.
 
 Resets
 ======

@@ -51,5 +51,66 @@ Survivors that remain, and why no test catches them:
 Uncovered branches left: saturation at 65,535 in ``hist_bank`` and in the
 rebinning, reachable only in long runs, one rebinning branch believed
 unreachable but not proved, and the ``scan_mode`` arm of ``reset_sync``,
-which the functional bench never drives. Outputs while their valid is low
-(``m_axis_tdata``, ``ring_out_data``) are not specified and not checked.
+which the functional bench never drives.
+
+Spectrum buffer and idle outputs
+================================
+
+The second draw (``--seed 2``) left two survivors in ``spectrum_buffer``.
+Mutant 94 holds the write enable of buffer 2 on, so buffer 2 is also written,
+at the readout address, while another buffer takes the spectrum. Buffer 2 is
+read out while the next spectrum goes to buffer 0, and in those cycles the
+mutant turns every read of buffer 2 into a write. Our model of
+``fakeram_256x64`` returned the old word in a write cycle, so the readout
+still came out right. Nothing in the design may use the read port in a write
+cycle, so the model now returns an unknown word after every write, as the
+``fakeram_256x128`` model already did. With that the bench catches the
+mutant.
+
+Mutant 11 counts the rotation 0, 1, 0 instead of 0, 1, 2, so only two
+buffers are used. No test can catch it, because in this RTL the third buffer
+never holds a spectrum that is still needed. Beat 255 of spectrum n, written
+in cycle t, starts its readout at once, in cycles t+1 to t+256. The next beat
+255 needs 256 more accepted beats, so spectrum n+2 writes its first word in
+cycle t+257 at the earliest, one cycle after the readout of n has ended.
+Gaps and dropped spectra only delay that write, and a core reset restarts
+the rotation. The mutant stays a survivor and the design is not changed. A
+readout that started later than the last write, for example to wait for the
+mean, would need the third buffer.
+
+The interface now specifies what ``m_axis`` and ``ring_out_data`` carry
+while their valid is low, and the bench checks it in every cycle of every
+run. ``m_axis`` holds the last beat, and ``ring_out_data`` passes the idle
+bytes of ``ring_in_data`` through, which the bench now changes in every idle
+ring cycle. Both checks failed on a copy of the RTL that zeroes the output
+while the valid is low, once for ``stream_out`` and once for ``ring_node``,
+with every one of the twelve runs reporting the changed output. The twelve
+runs now take 12.2 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top mutants, all / control
+     - before
+     - after
+   * - default draw
+     - 30/30, 17/20
+     - 30/30, 17/20
+   * - ``--seed 2``
+     - 28/30, 18/20
+     - 28/30, 19/20
+
+Survivors of the default draw, before and after: 101 (``hist_search``, an
+early read whose data nothing uses), 108 and 109 (``config_sync`` reloading
+its bank more often than needed). Survivors of ``--seed 2`` before: 2 (a
+lost reset of ``drain_pending`` in ``hist_search``), 11 and 94 (above) and 95
+(``hist_search``, ``state == MEDIAN_DONE`` stuck at 0). After: 2, 11 and
+95, with 94 caught by the ``align`` run.
+
+Commands, each run on the RTL of commit cfd802d, with the bench before and
+after the change::
+
+   signoff run signoff/rfib.toml --only mutants -j 4
+   signoff run signoff/rfib.toml --only mutants -j 4 --seed 2
+
+The lane's mutants were not run again.

@@ -15,6 +15,7 @@ from kit_cells import write_cell_models
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/reset_xcheck_tb.sv"
+BENCH_INCLUDE = ROOT / "tb/rfib_dut.svh"
 MACRO_MODELS = sorted((ROOT / "tb/macros").glob("*.sv"))
 
 # Both resets fall together as the clocks start, then with the clocks
@@ -90,7 +91,7 @@ def main():
 
     if shutil.which("iverilog") is None or shutil.which("vvp") is None:
         fail("iverilog or vvp is not on PATH")
-    for path in [BENCH, *MACRO_MODELS, *(args.netlist or []), *([args.lane_netlist] if args.lane_netlist else [])]:
+    for path in [BENCH, BENCH_INCLUDE, *MACRO_MODELS, *(args.netlist or []), *([args.lane_netlist] if args.lane_netlist else [])]:
         if not path.is_file():
             fail(f"missing {path}")
     if args.patch and (args.netlist or args.lane_netlist):
@@ -120,6 +121,7 @@ def main():
     image = work / "reset_xcheck.vvp"
     compile_log = work / "compile.log"
     result = run(["iverilog", "-g2012", "-o", str(image), "-s", "reset_xcheck_tb",
+                  "-I", str(BENCH_INCLUDE.parent),
                   *map(str, sources)], compile_log, args.timeout)
     if result.returncode != 0 or not image.is_file():
         errors = [line for line in compile_log.read_text().splitlines() if "error" in line.lower()]
