@@ -268,11 +268,11 @@ For each sample x with state {med, R, e}:
 so z = 16·(x - med)/MAD, rounded half up. With the clip level K
 (``CLIP_LEVEL``, units of MAD/16):
 
-* |z| ≤ K: the output is z, flag low.
-* |z| > K: the flag is high, and the output is sign(z)·K (clip mode) or 0
+* :math:`|z| \le K`: the output is z, flag low.
+* :math:`|z| > K`: the flag is high, and the output is sign(z)·K (clip mode) or 0
   (zero mode, ``CONTROL.ZERO_MODE``).
 
-The lane output is 12-bit two's complement. Since |output| ≤ K ≤ 2,047 it
+The lane output is 12-bit two's complement. Since :math:`|\text{output}| \le K \le 2047` it
 never overflows.
 
 Lane ports
@@ -346,6 +346,12 @@ The result of the beat presented at ``in_*`` in cycle t is at ``out_*`` in
 cycle t+7 (parameter ``LATENCY``). ``in_valid`` is low and ``in_refresh`` is
 ignored until ``out_ready`` is high. Every data port is registered inside the
 lane.
+
+While ``out_valid`` is low, ``out_x``, ``out_y``, ``out_x_flag`` and
+``out_y_flag`` are not defined and must be ignored. The normalizers run in
+every cycle on whatever ``in_x`` and ``in_y`` carried seven cycles earlier,
+but the state macros are read only for a valid beat, so in other cycles the
+state word is not defined (the macro model returns an unknown word).
 
 Top
 ===

@@ -114,3 +114,83 @@ after the change::
    signoff run signoff/rfib.toml --only mutants -j 4 --seed 2
 
 The lane's mutants were not run again.
+
+Lane mutant 15
+==============
+
+Mutant 15 of the lane draw inverts ``active_valid`` in ``g_bank[4].u_bank``.
+It was proved harmless before the change of the maintenance buses
+(:doc:`rtl_freeze`), and on the new RTL the proof stops without a verdict::
+
+   No output failed in 7 frames.  Time =     0.14 sec
+   Reached limit on the number of timeframes (8).
+
+The mutant is not a bank that loses its increments. Yosys reads the register
+as a flip-flop whose hold path is fed back from its own output, and the
+mutant inverts that output for every reader, the feedback included. So the
+stored bit is loaded in phase 0 and flips at every other edge. In phases 1
+and 3 it holds the complement, and in phase 2 it is right again. The only
+reader in the mutated netlist is the macro enable of the increment write, in
+phase 2 (the assertions that look at it in phases 1 and 3 are not part of
+it). A core reset sets the bit and ``frame_phase`` to 0 at the same edge,
+and the frame counter never stops, so no input sequence reaches a state in
+which the phase 2 enable differs. No bench can catch the mutant, and the
+bench may not look inside the lane. It stays a survivor, and the design is
+not changed.
+
+We checked this on copies of the tree with ``hist_bank`` changed by hand in
+bank 4 of every lane, and ran the lane bench on each
+(``signoff run signoff/rfib_lane.toml --only bench``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - bench
+   * - the mutant as Yosys applies it (output inverted, feedback included)
+     - PASS, 12 of 12 runs
+   * - the same, with an assertion against a copy of the true register in
+       every phase 2 cycle
+     - PASS, 12 of 12 runs, no difference in any phase 2 cycle
+   * - enable of the increment write inverted, the register as it is
+     - FAIL, 12 of 12 runs
+
+In the second copy the stored bit differs from the true one in two cycles of
+every frame (34,369 cycles over 17,184 frames in the ``workload`` run), so
+the mutant is active, but never in phase 2. The third copy is the bank that
+loses its increments and writes a stale word in idle frames. Every run fails
+on the first beat after the first refresh, for example::
+
+   BENCH FAIL workload beat 256 (input line 269): got last 0 user 10 data cac9c5c8, expected last 0 user 10 data cbc9c9cb (20 errors)
+
+So the bench already catches a bank that loses its increments, and no case
+or check was added for this mutant.
+
+The specification now also says that the lane's ``out_x``, ``out_y`` and
+their flags are not defined while ``out_valid`` is low, since the state
+macros are read only for a valid beat. The lane is judged at the top's
+ports, whose idle values the bench already checks.
+
+.. list-table:: Lane mutants, default draw, on the RTL and bench of commit
+   a0d96b5 (the bench did not change, so before and after are one run)
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - all / control
+     - 27/30, 18/20
+   * - survivors
+     - 10, 11 and 15 (all), 106 and 107 (control)
+   * - lane bench (``lock``, ``design``, ``bench``)
+     - PASS, 12 runs, 8 samples per cycle, latency 274 cycles
+   * - top bench (``lock``, ``design``, ``bench``)
+     - PASS, 12 runs, 8 samples per cycle, latency 274 cycles
+
+Commands, from the root of the checkout::
+
+   signoff run signoff/rfib_lane.toml --only mutants -j 4
+   signoff run signoff/rfib_lane.toml --only lock,design,bench -j 4
+   signoff run signoff/rfib.toml --only lock,design,bench -j 4
+
+Not run: coverage, gate-level simulation, other draws of the lane mutants and
+the top's mutants, none of which this change touches.

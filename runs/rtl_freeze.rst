@@ -142,10 +142,10 @@ changed RTL files put in, so the testbench is that of commit 4f6bf62.
 Coverage is as it was at the freeze, and so are the mutant survivors but
 one. Mutant 15 of the lane draw (``g_bank[4].u_bank.active_valid``
 inverted) is proved equivalent on commit cfd802d, and on the changed RTL
-its proof ends without a verdict, so it counts as a survivor. No bench run
-catches it on either, so the testbench needs a run that sees a bank that
-loses its increments. Every lane mutant run on the changed RTL gave the
-same result, and the bars still hold.
+its proof ends without a verdict, so it counts as a survivor. The mutant
+only changes the bit in the phases that do not read it, so no run can
+catch it (runs/bench_mutants.rst, "Lane mutant 15"). Every lane mutant run
+on the changed RTL gave the same result, and the bars still hold.
 
 The new assertion was seen to fail on a copy of the lane whose request
 decode also wrote, in phase 3, the bank read in phase 1. All 12 bench runs
