@@ -11,6 +11,11 @@ and ``SEARCH_BINS`` = 4) were reviewed the same way, which gave C1 to C4.
 The review found the change to ``SEARCH_BINS`` sound: the refresh ends 214
 cycles after its beat and the channel's next sample is at least 256 cycles
 later.
+A change after the RTL freeze (commit ea4a915), in which each histogram bank
+takes the maintenance write data into its read register and returns read data
+from that register, was reviewed against the specification and gave R10 to
+R17. The proofs and the trace comparison in those rows were run on copies of
+the RTL outside the repository and are not part of CI.
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -199,3 +204,151 @@ has been done on the current design.
        14.17 um), and the lane and top ``ir`` checks
      - fixed in the top grid (strap centres at (Y0 + Y1 + H) / 2 modulo
        5 um); the landing check passes on the r6 floorplan
+   * - R10
+     - A bank now returns a maintenance read from its read register in phase
+       3, and the macro writes that same register in phase 3. If the refresh
+       read and wrote one bank in one frame, the word just read would be
+       stored instead of the new counts, and a read during the sweep would
+       stop the sweep from clearing that word.
+     - high
+     - None needed. ``hist_search`` reads only in the fetch, the load lap, the
+       X search (word 0 of Y) and the X rebinning lap, and writes a
+       polarization only after its rebinning lap has drained. The Y lap waits
+       for the X write-back, and the engine goes idle only after the Y
+       write-back, so no frame holds both a read and a write. The assertion
+       ``maint_read_write_apart`` checks it. It is off while ``rst_n`` is low,
+       which is harmless because the sweep after every reset rewrites every
+       word.
+     - lane bench on a copy whose request decode also writes, in phase 3,
+       the bank read in phase 1: all 12 runs stop at
+       ``maint_read_write_apart`` in ``u_lane0.g_bank[0]`` (the workload run
+       at 1,830 ns). The unchanged copy passes.
+     - closed (commit ea4a915)
+   * - R11
+     - The bank now takes the engine's write data at the end of phase 2, a
+       cycle before the write request is seen in phase 3. Write data that
+       changed between phases 2 and 3 would be lost without any error.
+     - medium
+     - None needed for the current engine. The data come from the rebinning
+       count registers through ``writeback_select``, which change only at the
+       start of a lap, on a count write before ``drained``, and at the end of
+       a phase-3 write, so the word is steady through every write frame. The
+       specification's maintenance timing gives phase 2. No assertion checks
+       the hold, so a later change of the engine must keep it.
+     - bank proof of R12, which fails at step 516 once the hold is no longer
+       assumed, and the bench traces of R12
+     - closed (commit ea4a915)
+   * - R12
+     - The bank must still behave as specified in every phase: increments
+       while a maintenance read or write is pending, the sweep, reset, and
+       saturating increments, including back-to-back increments to one word,
+       now that ``active_select`` is cleared after the increment write.
+     - high
+     - None needed. The select is loaded at the end of phase 0, used in phase
+       2 and cleared at the end of phase 2, so only the phase-3 write sees
+       zero. ``maint_load`` is high in phase 1 only while sweeping, so the
+       increment word is never replaced by maintenance data. The next
+       increment of a bank reads in the next frame, after the phase-2 write,
+       and 65,535 still stays. ``hist_bank`` has no ``scan_en``, and shift can
+       write the macros as it could before. The sweep after the core reset
+       clears them.
+     - SymbiYosys proof (abc pdr, 8 s) of the new bank against the frozen
+       bank with the lane's old ``return_bank`` register. The macro is cut at
+       its pins with shared free read data, the frame and sweep come from
+       ``lane_control``, and reset is free after the first cycle. The macro
+       enable is equal in every cycle, the write enable, address and write
+       data wherever the macro is enabled, and the return word in phase 3,
+       assuming R10 and R11. Without the R10
+       assumption it fails at step 4. The whole bench on both versions, with
+       every macro access and ``load_word`` capture of the four lanes logged,
+       gives identical logs in all 12 runs (544,768 macro writes and 8,192
+       loads in the workload run). The same logs differ, and all 12 runs
+       fail, on a lane whose bank 4 loses the hold path of ``active_valid``.
+       ``scripts/reset_xcheck.py`` on the RTL passes.
+     - closed (commit ea4a915). Not run: scan shift simulation, which needs a
+       netlist of the changed lane with chains
+   * - R13
+     - The engine captures ``load_word`` only at the end of phase 3 after a
+       read, so the read word must be on the return bus in exactly that cycle.
+     - high
+     - None needed. The read request is registered at the end of phase 0, the
+       macro is read in phase 1 and its data are registered at the end of
+       phase 2 (``maint_load`` is low for the bank that was read), and
+       ``maint_return`` is set at the end of phase 1. The word is on the bus
+       for all of phase 3, the cycle that ``return_bank`` gave before. In
+       phase 2 the bank drives its increment word and in phases 0 and 1 stale
+       data, as before, and the engine does not sample them.
+     - the ``load_word`` logs of R12 (same cycles and data), and the lane
+       bench on commit ea4a915 (PASS, ``FIGURE latency_cycles`` 274 in all 12
+       runs, 8 samples per cycle)
+     - closed (commit ea4a915)
+   * - R14
+     - The correlation record puts 122 of the lane's 500 worst endpoints at the
+       end of the engine's broadcast buses (82 ``wd_in`` pins and 40
+       ``load_word`` registers). The change must cut these paths, and the
+       paths that remain must be registered at both ends.
+     - medium
+     - The cut is made. A Yosys cone of the flattened RTL to the nearest
+       flip-flops gives ``wd_in`` of bank 3 only that bank's ``read_word`` and
+       ``active_select``, where before it reached the 32 count registers,
+       ``writeback_select``, ``sweep`` and ``write_modified``. The
+       ``load_word`` cone holds the eight ``read_word`` and eight
+       ``maint_return`` registers instead of ``read_word`` and the lane's
+       ``return_bank``, so the select tree is gone. Three long paths remain.
+       The eight-to-one return OR into ``load_word`` and the write data into
+       the eight read registers are registered at both ends. The request
+       registers of ``hist_search`` still reach every macro's ``ce_in`` and
+       ``addr_in`` through the lane's decode, unchanged. Note also that the
+       macro's ``rd_out`` now passes a 2:1 mux before ``read_word``.
+     - lane synthesis, placement, route and sign-off timing of the changed
+       RTL, with the correlation figures repeated on the 500 worst endpoints
+     - open. No timing of the changed lane has been run, so the gain is not
+       measured
+   * - R15
+     - Lane mutant 15 (``g_bank[4].u_bank.active_valid`` inverted) is counted
+       as a survivor since the change, and the freeze record asks for a run
+       that sees a bank lose its increments. The mutant loses none. It
+       inverts the register's output for both its readers, the phase-2
+       macro enable and its own hold path. The register loads v at the end
+       of phase 0 and then takes the inverted value, so in phase 2 it holds
+       not-v and the enable sees v. Reset clears it, and phase 0 never reads
+       it.
+     - low
+     - None in the design or the testbench, because no test can catch an
+       equivalent mutant. The sign-off proof ends without a verdict
+       ("Reached limit on the number of timeframes (8)") because the relation
+       between the two registers alternates with the frame phase. The
+       survivor should be recorded as equivalent, with the proof in the next
+       column. The lane stays at 27 of 30, above the bar.
+     - bank proof (abc pdr, 6 s) of the mutant against the changed bank,
+       equal at every macro pin and the return word in every cycle. The
+       same inversion at the enable only, without the hold path, fails at
+       step 3. The whole bench with the mutant in bank 4 of every lane
+       passes, with macro and ``load_word`` logs identical to the changed
+       RTL in all 12 runs
+     - open until the mutant record says it is equivalent
+   * - R16
+     - Every bank without a maintenance read now loads the engine's write
+       data into its read register at the end of phase 2 and the macro's
+       output at the end of phase 3. Its 128 read-register bits, the modify
+       step and ``wd_in`` can therefore toggle twice in every frame in all
+       eight banks, even when no refresh is running, where they used to
+       follow the increment reads only.
+     - low
+     - None proposed, because the bank cannot know in phase 1 whether a write
+       will follow. The extra activity should be seen in the lane's power
+       figure.
+     - lane ``power`` and ``ir`` checks with the workload activity of the
+       changed RTL
+     - open, not measured
+   * - R17
+     - The change depends on a maintenance read and a maintenance write never
+       meeting on one bank in one frame, but the table of meeting requests
+       in the interface document does not list this pair.
+     - low
+     - Add a row for a histogram bank with a maintenance read and a
+       maintenance write in one frame. They cannot meet because a
+       polarization is written only after its reads, and the outcome if they
+       did is that the read word is stored.
+     - document review
+     - open
