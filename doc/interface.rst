@@ -324,7 +324,13 @@ Where requests meet
    * - a histogram bank
      - an increment and a maintenance access in one cycle
      - cannot meet. Increments use phases 0 and 2 of the bank frame, and the
-       refresh and the sweep use phases 1 and 3.
+       refresh uses phases 1 and 3. The sweep, which has no increments to
+       serve, clears a word in phase 2 as well as in phase 3.
+   * - a histogram bank
+     - a maintenance read and a maintenance write in one frame
+     - cannot meet. The refresh writes a polarization's banks only after its
+       reads of them have drained, and issues no read while it writes
+       (``maint_read_write_apart`` in ``hist_bank`` checks it).
    * - a state word
      - the read for beat j and the refresh write of channel j
      - cannot meet. The new state is written before beat j of the next
