@@ -1,8 +1,11 @@
-"""Simulation models of the ASAP7 cells in all three threshold flavors."""
+"""ASAP7 cell models in all three threshold flavors, and tool runs, for the Icarus checks."""
 
 import os
 import re
+import subprocess
 from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
 
 PRIMITIVE = re.compile(r"^primitive\s+(\w+).*?^endprimitive\s*$", re.M | re.S)
 SEQUENTIAL = re.compile(r"^module\s+((?:DFF|SDF|DHL|DLL|ICG)\w*_ASAP7_75t_R)\b.*?^endmodule\s*$", re.M | re.S)
@@ -76,3 +79,23 @@ def write_cell_models(path):
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(parts))
     return path
+
+
+def run(command, log, timeout):
+    """Run a tool in the checkout with its output in log. A missing tool or a time-out raises RuntimeError."""
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        raise RuntimeError(f"{command[0]} not found") from None
+    except subprocess.TimeoutExpired:
+        raise RuntimeError(f"{command[0]} ran past {timeout} s") from None
+    log.write_text(result.stdout + result.stderr)
+    return result
+
+
+def compile_bench(arguments, image, log, timeout):
+    """Compile with iverilog into image. A failed compile raises RuntimeError with its first error."""
+    result = run(["iverilog", "-g2012", "-o", str(image), *arguments], log, timeout)
+    if result.returncode != 0 or not image.is_file():
+        errors = [line for line in log.read_text().splitlines() if "error" in line.lower()]
+        raise RuntimeError(f"iverilog failed ({len(errors)} errors, first: {errors[0] if errors else 'none'}), see {log}")

@@ -11,7 +11,7 @@ from pathlib import Path
 
 # Keep the import below from leaving a cache folder in the checkout
 sys.dont_write_bytecode = True
-from kit_cells import write_cell_models
+from kit_cells import compile_bench, run, write_cell_models
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/reset_xcheck_tb.sv"
@@ -30,17 +30,6 @@ SCENARIOS = {
 def fail(message):
     print(f"FAIL reset_xcheck: {message}")
     sys.exit(1)
-
-
-def run(command, log, timeout):
-    try:
-        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
-    except FileNotFoundError:
-        fail(f"{command[0]} not found")
-    except subprocess.TimeoutExpired:
-        fail(f"{command[0]} ran past {timeout} s")
-    log.write_text(result.stdout + result.stderr)
-    return result
 
 
 def rtl_sources(patch, work, replaced=()):
@@ -106,10 +95,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # Sources, with cell models for the netlists and for the RTL's clock gate cell
-    try:
-        cells = write_cell_models(work / "asap7_cells.v")
-    except (RuntimeError, OSError) as error:
-        fail(str(error))
+    cells = write_cell_models(work / "asap7_cells.v")
     if args.netlist:
         sources = [*args.netlist]
     elif args.lane_netlist:
@@ -120,12 +106,8 @@ def main():
 
     image = work / "reset_xcheck.vvp"
     compile_log = work / "compile.log"
-    result = run(["iverilog", "-g2012", "-o", str(image), "-s", "reset_xcheck_tb",
-                  "-I", str(BENCH_INCLUDE.parent),
-                  *map(str, sources)], compile_log, args.timeout)
-    if result.returncode != 0 or not image.is_file():
-        errors = [line for line in compile_log.read_text().splitlines() if "error" in line.lower()]
-        fail(f"iverilog failed ({len(errors)} errors, first: {errors[0] if errors else 'none'}), see {compile_log}")
+    compile_bench(["-s", "reset_xcheck_tb", "-I", str(BENCH_INCLUDE.parent), *map(str, sources)],
+                  image, compile_log, args.timeout)
 
     # One simulation per reset scenario
     failures = 0
@@ -153,4 +135,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except (RuntimeError, OSError) as error:
+        fail(str(error))

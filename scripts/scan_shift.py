@@ -4,13 +4,12 @@
 import argparse
 import re
 import shutil
-import subprocess
 import sys
 from pathlib import Path
 
 # Keep the import below from leaving a cache folder in the checkout
 sys.dont_write_bytecode = True
-from kit_cells import write_cell_models
+from kit_cells import compile_bench, run, write_cell_models
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/scan_shift_tb.sv"
@@ -73,17 +72,6 @@ def scan_flops(netlists, level):
     return counts["rfib"] + LANE_CHAINS * counts["rfib_lane"]
 
 
-def run(command, log, timeout):
-    try:
-        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
-    except FileNotFoundError:
-        fail(f"{command[0]} not found")
-    except subprocess.TimeoutExpired:
-        fail(f"{command[0]} ran past {timeout} s")
-    log.write_text(result.stdout + result.stderr)
-    return result
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["lane", "top"], required=True)
@@ -110,20 +98,13 @@ def main():
 
     work = args.work.resolve() / args.level
     work.mkdir(parents=True, exist_ok=True)
-    try:
-        cells = write_cell_models(work / "asap7_cells.v")
-    except (RuntimeError, OSError) as error:
-        fail(str(error))
+    cells = write_cell_models(work / "asap7_cells.v")
 
     image = work / "scan_shift.vvp"
     compile_log = work / "compile.log"
     defines = ["-DLANE"] if args.level == "lane" else []
     sources = [*MACRO_MODELS, *netlists, cells, BENCH]
-    result = run(["iverilog", "-g2012", *defines, "-o", str(image), "-s", "scan_shift_tb",
-                  *map(str, sources)], compile_log, args.timeout)
-    if result.returncode != 0 or not image.is_file():
-        errors = [line for line in compile_log.read_text().splitlines() if "error" in line.lower()]
-        fail(f"iverilog failed ({len(errors)} errors, first: {errors[0] if errors else 'none'}), see {compile_log}")
+    compile_bench([*defines, "-s", "scan_shift_tb", *map(str, sources)], image, compile_log, args.timeout)
 
     log = work / "shift.log"
     plusargs = [f"+length{index}={length}" for index, length in enumerate(lengths)]
@@ -141,4 +122,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except (RuntimeError, OSError) as error:
+        fail(str(error))

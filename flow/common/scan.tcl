@@ -91,6 +91,78 @@ proc rfib_name_matches { patterns name } {
   return 0
 }
 
+# Chain indices of each clock, from a list of {port_index clock} pairs
+proc rfib_scan_clocks { chains } {
+  set clocks {}
+  foreach chain $chains {
+    lassign $chain index clock
+    dict lappend clocks $clock $index
+  }
+  return $clocks
+}
+
+# Scan flops of a clock as {x y inst} points
+proc rfib_scan_points { clock } {
+  set points {}
+  foreach cell [all_registers -cells -clock $clock] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      lappend points [list {*}[$inst getLocation] $inst]
+    }
+  }
+  return $points
+}
+
+proc rfib_port_center { block name } {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc rfib_distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+# Connect scan_in[index] through the flops of order, a list of {x y inst}
+# points, to a buffer at scan_out[index], and return the chain length in
+# database units
+proc rfib_scan_connect { block index order } {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set previous_net [$scan_in getNet]
+  if { $previous_net == "NULL" } {
+    set previous_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $previous_net
+  }
+
+  set length 0
+  set previous_point {}
+  foreach point $order {
+    set inst [lindex $point 2]
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    if { $previous_net == "NULL" } {
+      set previous_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $previous_net
+    }
+    if { $previous_point != {} } {
+      set length [expr { $length + [rfib_distance $previous_point $point] }]
+    }
+    set previous_point $point
+  }
+
+  # Take scan_out off its tie net, and drop the tie cell once nothing is left on it
+  set tie_net [$scan_out getNet]
+  if { $tie_net != "NULL" } {
+    $scan_out disconnect
+    if { [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
+      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  rfib_scan_out_buffer $block $scan_out $previous_net
+  return $length
+}
+
 # Stitch the scan flops of each clock into the chains given as a list of
 # {port_index clock} pairs. The flops of a clock are cut into bands parallel
 # to the edge that holds the scan ports, and each chain runs out along one
@@ -101,26 +173,11 @@ proc rfib_scan_stitch { chains } {
   set die [$block getDieArea]
   set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
-  set clocks {}
-  foreach chain $chains {
-    lassign $chain index clock
-    dict lappend clocks $clock $index
-  }
-
-  dict for {clock indices} $clocks {
-    set flops {}
-    foreach cell [all_registers -cells -clock $clock] {
-      set inst [sta::sta_to_db_inst $cell]
-      if { [string match SDFH* [[$inst getMaster] getName]] } {
-        lappend flops $inst
-      }
-    }
+  dict for {clock indices} [rfib_scan_clocks $chains] {
+    set points [rfib_scan_points $clock]
 
     # Band direction from the side of the first scan input
-    set port [$block findBTerm "scan_in\[[lindex $indices 0]\]"]
-    set box [$port getBBox]
-    set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lassign [rfib_port_center $block "scan_in\[[lindex $indices 0]\]"] port_x port_y
     set side_distance [dict create \
       west [expr { $port_x - [$die xMin] }] east [expr { [$die xMax] - $port_x }] \
       south [expr { $port_y - [$die yMin] }] north [expr { [$die yMax] - $port_y }]]
@@ -134,11 +191,6 @@ proc rfib_scan_stitch { chains } {
     }
     set outward [expr { $side == "west" || $side == "south" ? "-increasing" : "-decreasing" }]
     set inward [expr { $outward == "-increasing" ? "-decreasing" : "-increasing" }]
-
-    set points {}
-    foreach inst $flops {
-      lappend points [list {*}[$inst getLocation] $inst]
-    }
     set points [lsort -integer -index $across $points]
 
     # Ports in the same order as the bands
@@ -161,42 +213,7 @@ proc rfib_scan_stitch { chains } {
       set order [concat $out_leg $back_leg]
 
       set index [lindex $ordered_indices $band 0]
-      set scan_in [$block findBTerm "scan_in\[$index\]"]
-      set scan_out [$block findBTerm "scan_out\[$index\]"]
-      set previous_net [$scan_in getNet]
-      if { $previous_net == "NULL" } {
-        set previous_net [odb::dbNet_create $block "scan_in\[$index\]"]
-        $scan_in connect $previous_net
-      }
-
-      set length 0
-      set previous_point {}
-      foreach point $order {
-        lassign $point x y inst
-        [$inst findITerm SI] connect $previous_net
-        set previous_net [[$inst findITerm QN] getNet]
-        if { $previous_net == "NULL" } {
-          set previous_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-          [$inst findITerm QN] connect $previous_net
-        }
-        if { $previous_point != {} } {
-          set length [expr { $length + abs($x - [lindex $previous_point 0]) + abs($y - [lindex $previous_point 1]) }]
-        }
-        set previous_point [list $x $y]
-      }
-
-      # Take scan_out off its tie net, and drop the tie cell once nothing is left on it
-      set tie_net [$scan_out getNet]
-      if { $tie_net != "NULL" } {
-        $scan_out disconnect
-        if { [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
-          set tie [[lindex [$tie_net getITerms] 0] getInst]
-          odb::dbInst_destroy $tie
-          odb::dbNet_destroy $tie_net
-        }
-      }
-      rfib_scan_out_buffer $block $scan_out $previous_net
-
+      set length [rfib_scan_connect $block $index $order]
       set microns [expr { $length / double([$block getDbUnitsPerMicron]) }]
       puts $report [format "chain %2d  clock %-8s  flops %5d  first %s  last %s  length %.0f um" \
         $index $clock [llength $order] [[lindex $order 0 2] getName] [[lindex $order end 2] getName] $microns]
