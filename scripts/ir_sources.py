@@ -3,7 +3,9 @@
 
 The top is fed at bump sites, one per rail every 40 um in both directions, on
 its M9 straps. The two rails' sites are staggered by half a pitch in y, and
-each VSS column sits on the first VSS strap east of a VDD column. The lane is
+each VSS column sits on the first VSS strap east of a VDD column. A bump's
+16 um pad meets its strap over its whole length, so each site gives a feed
+point every 2 um along the strap under the pad rather than a single point. The lane is
 fed only where the top's M8 straps cross the lane's M7 straps of the same
 rail, given in the lane's own coordinates from the instance that is placed R0.
 """
@@ -22,6 +24,8 @@ except ImportError:
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RAILS = ("VDD", "VSS")
 BUMP_PITCH = 40.0
+PAD = 16.0
+PAD_STEP = 2.0
 RAIL_OFFSET_Y = {"VDD": 10.0, "VSS": 30.0}
 
 
@@ -129,9 +133,13 @@ def top_sources(top):
     bottom, ceiling = die.yMin() / scale, die.yMax() / scale
     columns = {rail: vertical(straps(top, rail, "M9")) for rail in RAILS}
 
-    # Every second VDD strap, and the next VSS strap east of each. At the east
-    # edge the VSS column takes the strap to the west instead.
-    chosen = {"VDD": columns["VDD"][::2], "VSS": []}
+    # VDD straps a bump pitch apart, and the next VSS strap east of each. At
+    # the east edge the VSS column takes the strap to the west instead.
+    chosen = {"VDD": [], "VSS": []}
+    for strap in columns["VDD"]:
+        centre = (strap[0] + strap[2]) / 2
+        if not chosen["VDD"] or centre >= (chosen["VDD"][-1][0] + chosen["VDD"][-1][2]) / 2 + BUMP_PITCH - 0.5:
+            chosen["VDD"].append(strap)
     for strap in chosen["VDD"]:
         east = [other for other in columns["VSS"] if other[0] > strap[2]]
         west = [other for other in columns["VSS"] if other[2] < strap[0] and other not in chosen["VSS"]]
@@ -147,8 +155,11 @@ def top_sources(top):
             x = (strap[0] + strap[2]) / 2
             y = bottom + RAIL_OFFSET_Y[rail]
             while y < ceiling:
-                if strap[1] <= y <= strap[3]:
-                    points.append(("M9", round(x, 3), round(y, 3)))
+                steps = int(PAD / PAD_STEP)
+                for step in range(steps + 1):
+                    point = y - PAD / 2 + step * PAD_STEP
+                    if strap[1] <= point <= strap[3]:
+                        points.append(("M9", round(x, 3), round(point, 3)))
                 y += BUMP_PITCH
         sources[rail] = points
     return sources
@@ -187,7 +198,8 @@ def main():
           f"Where the top's M8 straps cross the lane's M7 straps, in {args.instance} (R0).",
           lane_sources(lane, top, args.instance))
     write(out / "rfib.power.toml", [("top", args.top_db)],
-          f"Bump sites on the M9 straps, one per rail every {BUMP_PITCH:.0f} um.",
+          f"Bump sites on the M9 straps, one per rail every {BUMP_PITCH:.0f} um, each a {PAD:.0f} um pad "
+          f"fed every {PAD_STEP:.0f} um along its strap.",
           top_sources(top))
 
 

@@ -27,8 +27,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # Mesh: each rail every 10 um on M8, which feeds the lanes' M7 straps at
-# every crossing, and every 20 um on M9, which takes the bumps. The top routes
-# no signal above M7, so M8 is free for the grid.
+# every crossing, and on M9, which takes the bumps. The top routes no signal
+# above M7, so M8 and M9 are free for the grid. Both layers are 2 um wide, the
+# deck's maximum (M8.W.5, M9.W.5). With the lanes' 332 mW drawn through the
+# mesh, one M9 strap per rail every 20 um (2.4 um wide in run r7) left the
+# estimate (scripts/ir_estimate.tcl) near the top's 2% share.
 #
 # The lanes are fed where the M8 straps cross them, and the lane's own IR
 # check is fed at the crossings of one lane (u_lane2). The southern lanes are
@@ -50,14 +53,14 @@ if { [llength $lane_ys] != 2 } {
   utl::error FLW 710 "Expected lanes at two heights, found $lane_ys"
 }
 set core_y1 [expr { [[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron]) }]
-set m8_width 1.6
+set m8_width 2.0
 set m8_centre [expr { fmod(([lindex $lane_ys 0] + [lindex $lane_ys 1] + $lane_height) / 2.0, 5.0) }]
 set m8_offset [expr { fmod($m8_centre - $core_y1 + 20.0, 5.0) }]
 puts [format "Top grid: M8 strap centres every 5 um from %.3f um, lanes at y %s, height %.3f" \
   [expr { $core_y1 + $m8_offset }] $lane_ys $lane_height]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr { 5.0 - $m8_width }] -pitch 10.0 \
   -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width 2.4 -spacing 7.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
 
 # Cuts above M6 are spread out, because pdngen's default via arrays break
 # the kit's via spacing rules there.
