@@ -9,6 +9,11 @@ loss of an endpoint is its slack at the stage minus its slack at sign-off.
 We take the largest loss (100th percentile) as a stage's margin. The 500
 endpoints are already the worst at sign-off, so a margin that leaves even one
 of them uncovered lets repair stop short on a path that then fails there.
+
+Each loss is also split in two. The clock part is the change in clock skew
+between the launch and capture clock pins of the endpoint's sign-off path.
+The data part is the rest, which is mostly wire and cell delay on the data
+path, with pessimism removal and any change of worst path at the stage.
 """
 
 import argparse
@@ -55,14 +60,29 @@ def fail(message):
 
 
 def read_slacks(path):
+    """Slack of each endpoint, and its startpoint and clock arrivals ("-" where unknown)."""
     slacks = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        name, _, slack = line.rpartition("\t")
-        try:
-            slacks[name] = float(slack)
-        except ValueError:
-            continue
-    return slacks
+    clocks = {}
+    header = ["endpoint", "slack", "start", "launch", "capture", "data", "check", "signoff_launch"]
+    lines = pathlib.Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != header:
+        fail(f"no header in {path}")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            fail(f"unparsed line in {path}: {line}")
+        row = dict(zip(header, fields))
+        slacks[row["endpoint"]] = float(row["slack"])
+        clocks[row["endpoint"]] = row
+    return slacks, clocks
+
+
+def clock_part(check, launch, capture):
+    """What the launch and capture clock arrivals add to the slack."""
+    if "-" in (launch, capture):
+        return None
+    skew = float(capture) - float(launch)
+    return skew if check == "setup" else -skew
 
 
 def read_netlist(log):
@@ -127,19 +147,20 @@ def main():
     for check, setting in CHECKS.items():
 
         # worst endpoints at sign-off
-        final = time_stage(check, "final", MARGIN_SPEF=str(spef.resolve()))
+        final, final_clocks = time_stage(check, "final", MARGIN_SPEF=str(spef.resolve()))
         worst = sorted(final, key=final.get)[:args.count]
         if len(worst) < min(args.count, 50):
             fail(f"only {len(worst)} constrained {check} endpoints at sign-off")
         endpoints = work / f"{check}_endpoints.txt"
-        endpoints.write_text("\n".join(worst) + "\n")
+        endpoints.write_text("".join(f"{name}\t{final_clocks[name]['start']}\n" for name in worst))
         lines += [f"{check} at {setting['corner']}: {len(worst)} worst endpoints at sign-off, "
                   f"worst slack {final[worst[0]]:.1f} ps",
                   "stage   matched  loss p90  loss p100  margin  flow's  max |gap|"]
 
         # loss of each stage on those endpoints
+        split = []
         for stage in setting["stages"]:
-            slacks = time_stage(check, stage, MARGIN_ENDPOINTS=str(endpoints))
+            slacks, clocks = time_stage(check, stage, MARGIN_ENDPOINTS=str(endpoints))
             matched = [name for name in worst if name in slacks]
             if len(matched) < 0.9 * len(worst):
                 fail(f"{check} {stage}: only {len(matched)} of {len(worst)} endpoints found")
@@ -162,6 +183,29 @@ def main():
                                 f"sign-off {netlists['final'][0]} and {netlists['final'][1]}")
             if flow is not None and flow < margin:
                 lines.append(f"note: the flow's {variable} = {flow:.0f} does not cover it")
+
+            # Loss split into the part from the clock arrivals, taken at the
+            # launch and capture clock pins of the sign-off path, and the rest
+            # (data path, and a different worst path at the stage). Clock
+            # arrivals missing on over 1% of the endpoints fail.
+            split_loss = {}
+            for name in matched:
+                stage_clock = clock_part(check, clocks[name]["signoff_launch"], clocks[name]["capture"])
+                final_clock = clock_part(check, final_clocks[name]["launch"], final_clocks[name]["capture"])
+                if stage_clock is not None and final_clock is not None:
+                    split_loss[name] = stage_clock - final_clock
+            if len(split_loss) < 0.99 * len(matched):
+                failures.append(f"{check} {stage}: clock arrivals found on only {len(split_loss)} of {len(matched)} "
+                                "endpoints")
+            if not split_loss:
+                continue
+            clock_loss = numpy.array(list(split_loss.values()))
+            data_loss = numpy.array([slacks[name] - final[name] for name in split_loss]) - clock_loss
+            split.append(f"{stage:6}  {len(split_loss):5}  {numpy.percentile(clock_loss, 50):9.1f}  "
+                         f"{clock_loss.max():10.1f}  {numpy.percentile(data_loss, 50):8.1f}  {data_loss.max():9.1f}")
+        lines.append(f"{check} loss split into clock arrivals and data path")
+        lines.append("stage   split  clock p50  clock p100  data p50  data p100")
+        lines += split
         lines.append("")
 
     # Margins for the flow, rounded up to 5 ps. Where one variable serves

@@ -4,11 +4,13 @@
 The estimate is the flow's own at global route (estimate_parasitics
 -global_routing with the fitted table), read from the 5_1_grt database of the
 same run, whose netlist the routed database keeps. It passes when 90% of the
-nets lie within 10% of the extracted capacitance.
+nets lie within 10% of the extracted capacitance. With --reroute, that netlist
+is first routed again with other layer adjustments, to try them out.
 """
 
 import argparse
 import pathlib
+import re
 import sys
 
 import numpy
@@ -27,6 +29,9 @@ def main():
     parser.add_argument("--table", default=str(ROOT / "flow/kit/rc_table.tcl"))
     parser.add_argument("--liberty", nargs="*", default=[], help="views of hardened blocks, for the top")
     parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--reroute", nargs="+", metavar="LAYER=VALUE",
+                        help="route the global-routed netlist again with these layer adjustments, such as M2=0.38")
+    parser.add_argument("--layers", default="M2-M6", help="signal layers for --reroute (clock from M4)")
     args = parser.parse_args()
 
     routed = pathlib.Path(args.routed).resolve()
@@ -39,12 +44,31 @@ def main():
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
+    environment = {"GRT_DB": str(grt), "RC_TABLE": str(table), "OUT_DIR": str(work.resolve()),
+                   "LIBERTY": kit_liberty("SS", args.liberty)}
+    if args.reroute:
+        adjustments = [item.split("=") for item in args.reroute]
+        if any(len(pair) != 2 for pair in adjustments):
+            print(f"FAIL wire_cap_check: adjustments must read LAYER=VALUE, not {' '.join(args.reroute)}")
+            sys.exit(1)
+        sdc = grt.with_suffix(".sdc")
+        if not sdc.is_file():
+            print(f"FAIL wire_cap_check: no {sdc}")
+            sys.exit(1)
+        environment.update({"GRT_ADJUST": " ".join(" ".join(pair) for pair in adjustments), "GRT_SDC": str(sdc),
+                            "GRT_LAYERS": args.layers, "GRT_CLOCK_LAYERS": "M4-" + args.layers.split("-")[1]})
+
     # extraction of the routed wires, and the estimates on the global routes
     run_openroad(ROOT / "scripts/rc_fit_nets.py", routed, work / "nets.tsv", work / "extracted.spef",
                  log=work / "extract.log")
-    run_openroad(ROOT / "scripts/wire_cap_check.tcl", log=work / "estimate.log", environment={
-        "GRT_DB": str(grt), "RC_TABLE": str(table), "OUT_DIR": str(work.resolve()),
-        "LIBERTY": kit_liberty("SS", args.liberty)})
+    run_openroad(ROOT / "scripts/wire_cap_check.tcl", log=work / "estimate.log", environment=environment)
+    if args.reroute:
+        log = (work / "estimate.log").read_text()
+        overflow = re.findall(r"^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)", log, re.MULTILINE)
+        if not overflow:
+            print(f"FAIL wire_cap_check: no congestion report in {work / 'estimate.log'}")
+            sys.exit(1)
+        print(f"global routes again with {' '.join(args.reroute)}: overflow {overflow[-1]}")
 
     nets = read_nets(work / "nets.tsv")
     extracted = read_spef(work / "extracted.spef")
