@@ -119,5 +119,4 @@ export POST_GLOBAL_ROUTE_TCL = $(RFIB_FLOW)/rfib_lane/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(RFIB_FLOW)/rfib_lane/route_band.tcl
 export PRE_FINAL_REPORT_TCL = $(RFIB_FLOW)/rfib_lane/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(RFIB_FLOW)/rfib_lane/final_post.tcl
-export POST_DENSITY_FILL_TCL = $(RFIB_FLOW)/rfib_lane/vt_swap.tcl
 
