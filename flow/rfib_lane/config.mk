@@ -67,16 +67,17 @@ export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/detail_place.tcl
 
 # Setup margin of each repair, in ps, from the slack each stage lost to
-# sign-off on the worst endpoints. Run r4 kept 10 ps at global route and
-# missed by 43 ps at extraction on the read-return bus into the refresh
-# engine, whose global route lost 127 ps to sign-off in the main run. Hold
-# keeps 20 ps: the main run kept 8 ps in the flow and ended at +0.7 ps in
-# sign-off, and a lane's hold reads 4 to 6 ps worse again in flat timing at
-# the top.
+# sign-off on the worst endpoints. With the bank change, run r8 lost at most
+# 39.6 ps from global route to sign-off (106.8 ps in r6, on the read-return
+# bus), and at most 24.7 ps of hold from the clock tree, so global route keeps
+# 40 ps of setup and every stage 25 ps of hold. The losses at placement and
+# the tree (335.0 and 221.2 ps at their worst endpoint, 174.9 and 76.5 ps at
+# the tenth worst) are larger than any margin that repair can afford, and
+# those stages keep 40 and 20 ps.
 export LANE_PLACE_SETUP_MARGIN = 40
 export LANE_CTS_SETUP_MARGIN = 20
-export LANE_ROUTE_SETUP_MARGIN = 60
-export HOLD_SLACK_MARGIN = 20
+export LANE_ROUTE_SETUP_MARGIN = 40
+export HOLD_SLACK_MARGIN = 25
 
 # Slew repair aims 20% under the Liberty limit (320 ps), since the main run's
 # routed lane had 156 pins over it at SS on repair-buffer chains. Run r4 still
