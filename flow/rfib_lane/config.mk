@@ -72,7 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/detail_place.tcl
 # bus), and at most 24.7 ps of hold from the clock tree, so global route keeps
 # 40 ps of setup and every stage 25 ps of hold. The losses at placement and
 # the tree (335.0 and 221.2 ps at their worst endpoint, 174.9 and 76.5 ps at
-# the tenth worst) are larger than any margin that repair can afford, and
+# the 90th percentile) are larger than any margin that repair can afford, and
 # those stages keep 40 and 20 ps.
 export LANE_PLACE_SETUP_MARGIN = 40
 export LANE_CTS_SETUP_MARGIN = 20
