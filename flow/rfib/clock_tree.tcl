@@ -365,7 +365,7 @@ utl::info FLW 736 [format "Clock tree: lanes' pins at %.1f ps, their registers a
 # Clock pins within 50 ps at SS, which keeps them under the 60 ps limit at
 # TT. A driver whose loads see more is replaced by the next larger buffer.
 set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-for { set round 0 } { $round < 3 } { incr round } {
+for { set round 0 } { $round < 5 } { incr round } {
   set drivers {}
   set checked {}
   set pins [all_registers -clock_pins]

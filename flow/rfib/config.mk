@@ -74,13 +74,11 @@ export POST_PDN_TCL = $(RFIB_FLOW)/rfib/pdn_post.tcl
 # Pins are placed by edge at the floorplan. The constraints stay in the
 # database, and ORFS places the pins again within them after placement.
 # Horizontal pins are on M4 only, as in the lane, because M6 pins at the west
-# mouth met the channel's M6 supply straps (run r7). The 130 input pins then
-# take every M4 track of the 11.6 um mouth, since pins two tracks apart
-# would leave room for only 120.
+# mouth met the channel's M6 supply straps (run r7).
 export FOOTPRINT_TCL = $(RFIB_FLOW)/rfib/pins.tcl
 export RFIB_PIN_LAYERS_H = M4
 export RFIB_PIN_LAYERS_V = M5 M7
-export RFIB_PIN_ARGS = -min_distance 1 -min_distance_in_tracks
+export RFIB_PIN_ARGS = -min_distance 2 -min_distance_in_tracks
 export IO_PLACER_H = $(RFIB_PIN_LAYERS_H)
 export IO_PLACER_V = $(RFIB_PIN_LAYERS_V)
 export PLACE_PINS_ARGS = $(RFIB_PIN_ARGS)
@@ -100,13 +98,15 @@ export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib/detail_place.tcl
 # at the tree (run r6) made 3,125 endpoints violate and ran out of buffers
 # (RSZ-0060) on scan hops between stream_out's gated branches, which setup
 # leaves no room to pad that far, so the tree keeps 15 ps. Global route keeps
-# 20 ps of hold, since run r7 went from +8.9 ps there to -1.9 ps in sign-off
-# on a scan input.
+# 50 ps of setup and 30 ps of hold: run r7 lost up to 52.6 ps of setup and
+# 17.7 ps of hold from there to sign-off, and run r8, with 10 and 20 ps, ended
+# its own final report at +2.9 ps (a clock gate's enable in stream_out) and
+# +1.2 ps (an s_axis input).
 export RFIB_PLACE_SETUP_MARGIN = 50
 export RFIB_CTS_SETUP_MARGIN = 30
 export RFIB_CTS_HOLD_MARGIN = 15
-export RFIB_ROUTE_SETUP_MARGIN = 10
-export RFIB_ROUTE_HOLD_MARGIN = 20
+export RFIB_ROUTE_SETUP_MARGIN = 50
+export RFIB_ROUTE_HOLD_MARGIN = 30
 
 # Run r7 ended with one pin 0.1 ps over the 320 ps slew limit after the
 # route-stage repair had aimed 20% under it. As in the lane, the repairs at
