@@ -334,19 +334,24 @@ dict for {name pins} $leaves {
   }
   lappend late $name
 }
-foreach name $late {
-  set mean [rfib_mean_arrival [dict get $leaves $name]]
-  set steps [expr { int(($target - $mean) / 21.0 + 0.5) }]
-  utl::info FLW 739 [format "Clock tree: late leaf %s on its nearest gate's clock, at %.1f ps, target %.1f, %d delay buffers" \
-    $name $mean $target $steps]
-  if { $steps > 0 } {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    rfib_delay_chain "$name/A" $steps [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      "clkdelay_leaf_[incr ::rfib_chain_count]"
-  }
-}
+# One delay buffer at a time, since a buffer in front of a leaf that hangs
+# on a distant gate's net adds more than the 21 ps of the trunk
 estimate_parasitics -placement
+foreach name $late {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set steps 0
+  set mean [rfib_mean_arrival [dict get $leaves $name]]
+  while { $mean < $target - 15 && $steps < 6 } {
+    rfib_delay_chain "$name/A" 1 [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      "clkdelay_leaf_[incr ::rfib_chain_count]"
+    estimate_parasitics -placement
+    set mean [rfib_mean_arrival [dict get $leaves $name]]
+    incr steps
+  }
+  utl::info FLW 739 [format "Clock tree: late leaf %s on its nearest gate's clock, %d delay buffers, at %.1f ps, target %.1f" \
+    $name $steps $mean $target]
+}
 
 # Lanes ahead of the registers by their own insertion delay
 set register_mean [rfib_mean_arrival [concat {*}[dict values [rfib_clock_groups clk]]]]
@@ -365,7 +370,8 @@ utl::info FLW 736 [format "Clock tree: lanes' pins at %.1f ps, their registers a
 # Clock pins within 50 ps at SS, which keeps them under the 60 ps limit at
 # TT. A driver whose loads see more is replaced by the next larger buffer.
 set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-for { set round 0 } { $round < 5 } { incr round } {
+set split {}
+for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
   set checked {}
   set pins [all_registers -clock_pins]
@@ -391,12 +397,17 @@ for { set round 0 } { $round < 5 } { incr round } {
   dict for {name inst} $drivers {
     set position [lsearch -exact $sizes [[$inst getMaster] getName]]
     if { $position >= 0 && $position < [llength $sizes] - 1 } {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $position + 1 }]]]
+      replace_cell [get_cells [$inst getName]] [lindex $sizes [expr { $position + 1 }]]
       incr resized
       continue
     }
 
-    # At the largest size, the farther half of the loads gets a buffer of its own
+    # At the largest size, the farther half of the loads gets a buffer of its
+    # own, once, since each split adds a stage to those loads
+    if { [dict exists $split $name] } {
+      continue
+    }
+    dict set split $name 1
     lassign [$inst getLocation] x y
     set loads {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -422,6 +433,9 @@ for { set round 0 } { $round < 5 } { incr round } {
       lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set pins [get_pins $names]
+    # A resize earlier in the round leaves the estimate stale for insert_buffer
+    # (EST-0104, run r9's first attempt), so the parasitics are estimated again.
+    estimate_parasitics -placement
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [expr { $x_sum / [llength $far] / double($dbu) }] [expr { $y_sum / [llength $far] / double($dbu) }]] \
       -buffer_name "clkbuf_split_[incr ::rfib_chain_count]"
