@@ -174,3 +174,36 @@ stage did not produce the figure.
      - 5 router markers
      - 
      - :doc:`top_r7`
+   * - lane r7
+     - rfib_lane
+     - RTL fa4176e, flow bcbb37b, then 54bda3f
+     - global route (93 overflows), again: detailed route, stopped for r8
+     - -114.0 (global route, before repair)
+     - -569.8
+     - +10.5 (global route)
+     - 93, then 0
+     - 
+     - 
+     - :doc:`lane_r7`
+   * - lane r8
+     - rfib_lane
+     - RTL ea4a915, flow 6a6ffad
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +57.8 (sign-off)
+     - 0
+     - +13.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,364
+     - :doc:`lane_r8`
+   * - top r8
+     - rfib
+     - RTL ea4a915, flow 739eae7, lane r8
+     - GDS, whole sign-off without a record (see record)
+     - +2.9 (flow's final report)
+     - 0
+     - +1.2 (flow's final report)
+     - 0
+     - 1 router marker
+     - 
+     - :doc:`top_r8`

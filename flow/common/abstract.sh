@@ -43,16 +43,20 @@ rfib_timing_model() {
   timing_model=$results/${design}_typ.lib
 }
 
-# The abstract shows the block's own shapes, each grown by one track pitch.
-# The stock abstract blocks whole layers, pins included, so the parent could
-# neither reach the pins nor route over the block between its straps.
+# The abstract shows the block's own shapes, grown by four track pitches and
+# merged. The stock abstract blocks whole layers, pins included, so the parent
+# could neither reach the pins nor route over the block between its straps.
+# Grown by one pitch (run r8), the lane's abstract held 748,000 rectangles,
+# and the router's check of the top took 30 times as long as with four
+# (120,000 at three, 83,000 at four). At four the lane's port band stays open
+# up to 0.32 um from the edge on M2 to M6.
 # usage: rfib_abstract_lef DATABASE LEF
 rfib_abstract_lef() {
   local out
   out=$(dirname "$2")
   cat > "$out/abstract.tcl" <<END
 read_db $1
-write_abstract_lef -bloat_factor 1 $2
+write_abstract_lef -bloat_factor 4 $2
 END
   openroad -no_init -no_splash -exit -threads "${NUM_CORES:-4}" "$out/abstract.tcl" > "$out/abstract.log" 2>&1 \
     || { tail -20 "$out/abstract.log"; return 1; }
