@@ -8,8 +8,9 @@ its own read register (runs/rtl_freeze.rst, design review R10 to R17), with
 the flow of commit 6a6ffad. Against lane r6 the flow has three changes:
 
 * the port band of run r7, with its blockages only in detailed routing
-  (``flow/rfib_lane/route_band.tcl``) and the abstract written by
-  ``write_abstract_lef -bloat_factor 1``;
+  (``flow/rfib_lane/route_band.tcl``), and an abstract of the lane's own
+  shapes from ``write_abstract_lef`` (grown by one track pitch for top r8
+  and r9, by four for top r10, runs/top_r8.rst);
 * the memories' clock pins lead the registers by 90 ps in the flow's SDC
   until the tree is built, as the tree will place them
   (``LANE_MEMORY_CLOCK_LEAD``);
@@ -59,7 +60,7 @@ bank change costs hold buffers at the clock tree (924 more than r5), since
 the banks' read registers now take the engine's write data on short paths.
 
 Detailed routing ended with no violation. The abstract has no obstruction
-within 0.25 um of the west edge on M2 to M6, and each pin is 0.528 um long,
+within 0.32 um of the west edge on M2 to M6, and each pin is 0.528 um long,
 so the top reaches the outer half of every pin.
 
 Sign-off

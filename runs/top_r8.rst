@@ -1,11 +1,11 @@
 =========================================================
-Top r8 and r9: the lane's own abstract and a planned tree
+Top r8 to r10: the lane's own abstract and a planned tree
 =========================================================
 
-Runs r8 and r9 build the top from synthesis with routed lane r8 throughout:
+Runs r8 to r10 build the top from synthesis with routed lane r8 throughout:
 its abstract (``build/handoff/rfib_lane/rfib_lane.lef``, written by
-``write_abstract_lef -bloat_factor 1`` and read as it is), its Liberty at
-each corner, and its GDS. Against top r7 the flow has four changes, each
+``write_abstract_lef`` and read as it is), its Liberty at each corner, and
+its GDS. Against top r7 the flow has four changes, each
 aimed at a class of r7's sign-off failures.
 
 Lane abstract and pin access
@@ -144,13 +144,23 @@ pending row": r7's slew pin, hold miss, port skew, clock slew, shorts and
 LEF differences were gone. The ir check passed with each lane counted at
 the 83.58 mW of its own run.
 
-Run r9
-------
+Runs r9 and r10
+---------------
 
-Run r9 differs from r8 in the pins and the margins. The pin script places
+Run r9 differed from r8 in the pins and the margins. The pin script places
 the 130 s_axis pins itself, one on each M4 track of the west mouth, and the
 placer puts the rest two tracks apart again. Global route keeps 50 ps of
 setup and 30 ps of hold (r7 lost up to 52.6 ps and 17.7 ps from there to
 sign-off). A first attempt stopped in the tree with EST-0104, when a driver
 was split right after another was resized in the same round, and the
 estimate is now refreshed before each split.
+
+Meanwhile the routing check of r8's sign-off ran one strip of the die for
+over an hour, where r7's whole check took 503 s. The router's own check of
+a 30 um window over a lane took 61 s on r8's floorplan and 1 s on r7's. The
+cause is the abstract: grown by one track pitch, the lane's LEF holds
+748,000 rectangles in each of the four instances. Grown by four pitches it
+holds 83,000, the same window takes 2 s, and the port band stays open to
+0.32 um from the edge. Widths of the M8 and M9 straps made no difference
+(55 to 61 s from 1.6 to 2 um). Run r9 was stopped in detailed routing and
+r10 started from synthesis with the new abstract.
