@@ -164,3 +164,105 @@ holds 83,000, the same window takes 2 s, and the port band stays open to
 0.32 um from the edge. Widths of the M8 and M9 straps made no difference
 (55 to 61 s from 1.6 to 2 um). Run r9 was stopped in detailed routing and
 r10 started from synthesis with the new abstract.
+
+Run r10 went through without a stop. Global route had no overflow and
+detailed routing ended with no violation.
+
+.. list-table:: Timing through the flow, SS setup and FF hold in ps
+   :header-rows: 1
+
+   * - stage
+     - r7
+     - r8
+     - r10
+   * - clock tree, before repair
+     - -78.9 / -131.8
+     - -106.3 / -33.2
+     - -8.5 / -36.8
+   * - clock tree, after repair
+     - +33.2 / +12.6
+     - +39.5 / +15.0
+     - +37.3 / +14.0
+   * - hold buffers at the tree
+     - 1,585
+     - 1,023
+     - 852
+   * - global route, before repair
+     - -36.0 / -70.4
+     - +15.4 / +8.7
+     - -57.2 / -49.8
+   * - global route, after repair
+     - +24.5 / +8.9
+     - +15.4 / +15.5
+     - +31.4 / +20.3
+   * - hold buffers at global route
+     - 860
+     - 738
+     - 2,271
+   * - flow's final report
+     - +42.6 / +3.2
+     - +2.9 / +1.2
+     - +23.4 / +14.1
+
+The 30 ps hold margin at global route, against 20 ps in r8, costs 1,533
+more hold buffers there, and global route started from a worse hold than
+r8's (-49.8 against +8.7 ps).
+
+.. image:: img/top_final_r10.png
+   :width: 600
+
+Own checks on top r10 with four lane r8 instances (``make -k own-checks
+TOP_WORK=build/top/r10 LANE_WORK=build/lane/l2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset, RTL and both netlists
+     - pass: 0 unknown control outputs in 2 scenarios
+   * - scan shift
+     - pass: lane 4 chains, 4,180 flops; top 19 chains, 18,505 flops
+   * - SLVT share
+     - pass: 0.0% at both levels
+   * - flat timing, func and shift, SS and FF
+     - pass: setup +55.7 ps, hold +14.1 ps
+   * - clock tree, top ``clk`` registers, SS / TT / FF
+     - 468.3 to 550.6 ps (skew 82.4), 352.9 to 423.2 (70.3), 289.1 to 352.3
+       (63.1); ``ring_clk`` skew 20.5, 24.8 and 28.0 ps
+   * - wire capacitance at global route
+     - fail: lane r8 40.3% of 1,545 nets, top r10 30.6% of 1,708 nets
+       within 10% (target 90%)
+   * - stage margins
+     - fail: top setup losses 359.3, 262.5 and 101.1 ps at placement, tree
+       and global route; lane 335.0, 221.2 and 39.6 ps
+
+Sign-off of r10
+---------------
+
+``signoff run signoff/rfib.toml -D work=build/top/r10 -D lane=build/lane/l2
+-j 8 --record``, with the lane's own whole run of lane r8 in
+``build/signoff/rfib_lane``::
+
+   PASS  slack        setup/func/SS 0.073267 ns, u_core_reset/stable to u_stream_out/g_gate[0].u_gate/u_icg/ENA
+                      output_setup/func/SS 0.019193 ns, u_lane3/scan_out[3] to scan_out[15]
+                      hold/func/FF 0.01412 ns, u_stream_out/out_data[30] to u_stream_out/paired[3][1]/SI
+   PASS  clocks       port_skew/func/SS/clk 0.026989 ns (at most 0.05), 0 of 173 port registers over
+                      slew/func/TT 25.275 ps (at most 60), 0 of 1799 pins over
+   PASS  ir           drop/VDD 1.0448 %, drop/VSS 1.0822 % (at most 2), each lane at 83.58 mW
+   PASS  electrical, lvs, routing, drc, macros, levels, power (353.98 mW), mutants (30 of 30, control 17 of 20)
+   SIGNOFF PASS rfib: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against top r7, the classes of issue 8 now pass: lvs (13 shorts before),
+drc (342 markers), routing (5 markers), macros (10 LEF differences), clocks
+(port skew 93 to 99 ps and clock slew 104.2 ps before), slack (hold
+-1.9 ps before) and electrical (one pin 0.1 ps over). The top's IR drop is
+lower than r7's even with the lanes' 334 mW counted (1.045% and 1.082%
+against 1.354% and 1.996% without them).
+
+This is not yet the design's sign-off: lane r8 was built with the flow of
+6a6ffad and the top with that of 37fe9b0 (whose lane views were written
+again, with the abstract grown by four pitches, from lane r8's database),
+and neither came from one clean ``make signoff``. The lane's margins have
+since been set to its measured losses (394a6e8), so a clean run rebuilds a
+slightly different lane.
