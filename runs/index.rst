@@ -207,3 +207,25 @@ stage did not produce the figure.
      - 1 router marker
      - 
      - :doc:`top_r8`
+   * - top r9
+     - rfib
+     - RTL ea4a915, flow ec67fb1, lane r8
+     - detailed route, stopped for r10 (abstract too detailed for the checks)
+     - +51.6 (global route)
+     - 0
+     - +24.8 (global route)
+     - 0
+     - 
+     - 
+     - :doc:`top_r8`
+   * - top r10
+     - rfib
+     - RTL ea4a915, flow 37fe9b0, lane r8
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +19.2 (sign-off)
+     - 0
+     - +14.1 (sign-off, FF)
+     - 0
+     - 0
+     - 1,992
+     - :doc:`top_r8`

@@ -10,9 +10,9 @@ removes each spectrum's mean (zero-DM), flags broadband bursts and sends four
 hardened lane partitions (`rfib_lane`) and a top (`rfib`), with 51 SRAM
 macros.
 
-<img src="runs/img/top_final_r7_logic.png" width="480" alt="routed top of run r7: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
+<img src="runs/img/top_final_r10.png" width="480" alt="routed top of run r10: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
 
-Routed top of run r7 (runs/top_r7.rst), drawn from its final database by
+Routed top of run r10 (runs/top_r8.rst), drawn from its final database by
 flow/rfib/layout_picture.tcl and flow/rfib/layout_picture.py with fillers,
 decaps and taps left out. The lanes are grey, the top's logic sits in the
 12 um channels and the south band, coloured by module, and the keep-out is
@@ -28,49 +28,45 @@ A figure marked "flow" is the flow's own report, not sign-off's.
 |---|---|---|---|
 | throughput | 8 samples a cycle, no stalls | 8.000 | bench `workload`, 4f6bf62 |
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs, 4f6bf62 |
-| mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20, 30/30 and 17/20 | runs/bench_mutants.rst, 4f6bf62 |
+| mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20, 30/30 and 17/20 | sign-off of lane r8 and top r10 |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | runs/bench_mutants.rst, 4f6bf62 |
-| core clock, lane | 1.0 GHz | +28.0 ps setup at sign-off (SS, func and shift) | lane r6, runs/lane_r4.rst, b42b306 |
-| core clock, top | 1.0 GHz | +49.2 ps setup at sign-off (SS) | top r7, runs/top_r7.rst, 6ec1dfd |
-| hold at FF | 10 ps uncertainty | lane +10.7 ps at sign-off, top -1.9 ps at sign-off on one scan input path (listed) | lane r6, top r7 |
-| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +19.2 ps, hold +2.9 ps (4 sessions with parasitics) | scripts/flat_timing.py on r7 and r6 |
-| SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl on r6 and r7 |
-| lane utilization | 52% | 53.0% of the core (cell area 4,422 um2 and macros 12,359 um2 in 31,664 um2) | sign-off figures, lane r6 |
-| lane outline | at 52% | 223.614 x 143.370 um, 32,060 um2 | lane r4 to r6 |
-| die | 4:3 rectangle | 459.270 x 344.790 um, 158,352 um2, 1.332 | top r6 and r7 |
+| core clock, lane | 1.0 GHz | +57.8 ps setup at sign-off (SS, func and shift) | lane r8, runs/lane_r8.rst, RTL ea4a915, flow 6a6ffad |
+| core clock, top | 1.0 GHz | +19.2 ps setup at sign-off (SS, an output port), +73.3 ps between registers | top r10, runs/top_r8.rst, flow 37fe9b0 |
+| hold at FF | 10 ps uncertainty | lane +13.0 ps, top +14.1 ps at sign-off | lane r8, top r10 |
+| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +55.7 ps, hold +14.1 ps (4 sessions with parasitics) | scripts/flat_timing.py on top r10 and lane r8 |
+| SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl on lane r8 and top r10 |
+| lane utilization | 52% | 52.9% of the core (cell area 4,364 um2 and macros 12,359 um2 in 31,603 um2) | sign-off figures, lane r8 |
+| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane r8 |
+| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top r10 |
 | channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check, r6 |
 | keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, r6 |
-| static IR drop | 1% lane, 2% top (3% in all) | lane 0.38% (VDD) and 0.36% (VSS), top 1.354% (VDD) and 1.996% (VSS) | sign-off ir group, lane r6, top r7 |
-| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 41.1%, top 26.6% (missed) | scripts/wire_cap_check.py, lane r6, top r7 |
-| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 106.8 ps, top 70.2 ps (missed) | scripts/stage_margins.py |
-| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 306.9, 237.7 and 106.8 ps in the lane and 374.4, 178.9 and 52.6 ps at the top (missed) | scripts/stage_margins.py, lane r6, top r7 |
-| cells | lane 44,000, top 20,000 (twice the estimates) | lane 24,571 synthesized, buffers and ties aside (sign-off size), top 10,331 synthesized (sign-off size) | lane r6, top r7 |
+| static IR drop | 1% lane, 2% top (3% in all) | lane 0.367% (VDD) and 0.435% (VSS), top 1.045% and 1.082% with the lanes' 334 mW | sign-off ir group, lane r8, top r10 |
+| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 40.3%, top 30.6% (missed; best of three attempts 43.7% on lane r6) | scripts/wire_cap_check.py, lane r8, top r10 |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 39.6 ps, top 101.1 ps (missed) | scripts/stage_margins.py, lane r8, top r10 |
+| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 335.0, 221.2 and 39.6 ps in the lane and 359.3, 262.5 and 101.1 ps at the top (missed) | scripts/stage_margins.py, lane r8, top r10 |
+| cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,448 and top 11,352 synthesized (sign-off size) | lane r8, top r10 |
 
-The lane's global route reads the read-return bus from the banks into the
-refresh engine about 100 ps better than extraction. The flow's repairs work
-on those estimates and do not see the difference, and the routed lane closes
-setup by swapping 14 cells of those paths from RVT to LVT
-(runs/lane_r4.rst). Registering that bus next to the banks, which shifts the
-engine's interface by a cycle, is the structural fix. With RTL frozen it
-waits for a report or review that calls for it. SRAM views are typical only,
-and every figure that depends on them is an estimate.
+The lane's global route read the read-return bus from the banks into the
+refresh engine about 100 ps better than extraction (runs/rc_correlation_lane.rst).
+The banks now register their maintenance selects and data (runs/rtl_freeze.rst),
+and in lane r8 that gap is 39.6 ps and the bus no longer limits setup. SRAM
+views are typical only, and every figure that depends on them is an
+estimate.
 
 ## Status
 
-**Not signed off.** The lane of the current RTL (run r8, with the bank
-change of runs/rtl_freeze.rst) passes its whole sign-off: SIGNOFF PASS with
-28 checks passed (runs/lane_r8.rst), setup +57.8 ps, hold +13.0 ps, IR
-0.367% and 0.435%, without the threshold-swap stage that lane r6 needed. The
-top has been rebuilt with that lane's own abstract and a planned clock tree
-(runs/top_r8.rst). A whole sign-off of top r8 (not recorded) found nothing
-left of top r7's failures in electrical, slack, clocks, lvs and macros, and
-passed ir with the lanes' 83.58 mW each counted; it was stopped in its
-routing check, which the lane's detailed abstract made very slow. Top r10,
-with a coarser abstract and the pins and margins that r8 called for, is the
-run to be signed off. The wire capacitance and stage margin targets are
-missed (`signoff/pending`), and `make signoff` has not yet been run end to
-end from a clean checkout. doc/design_review.rst gives the state of every
-review case.
+**Not signed off yet.** Both levels of the current RTL have a whole
+sign-off run that ends in SIGNOFF PASS, but not from one clean
+`make signoff`, which is what signs the design off. Lane r8 (the bank
+change of runs/rtl_freeze.rst) passes with 28 checks (runs/lane_r8.rst),
+without the threshold-swap stage that lane r6 needed. Top r10, built with
+lane r8's own abstract and views and a planned clock tree, passes with
+29 checks, and every layout, clock and timing class that failed in top r7
+now passes (runs/top_r8.rst). Flat timing, scan shift, the four-state reset
+simulation, the SLVT share and the clock tree check pass on these layouts.
+The wire capacitance and stage margin targets are missed after three
+attempts each (`signoff/pending`). doc/design_review.rst gives the state of
+every review case.
 
 ## Layout of the repository
 
