@@ -8,7 +8,7 @@ estimate with before routing, and the setup and hold margin that each stage's
 repair keeps. All three are scripts and lists in the repository. The set-up
 is written from the installed kit at run time, and no kit file is copied.
 This page gives each one with its reason and with the figures measured on the
-final runs of this block, lane r6 and top r7 (see ``runs/index.rst``).
+final runs of this block, lane r8 and top r10 (see ``runs/index.rst``).
 
 Kit set-up
 ==========
@@ -28,7 +28,7 @@ script writes three files into ``build/kit/``:
 * ``cells.rpt``, the cells that the don't-use list removes
 
 With the kit installed here, 422 cells are loaded and 172 of them removed
-(``build/kit/cells.rpt``, from the lists that lane r6 and top r7 used).
+(``build/kit/cells.rpt``, from the lists that lane r8 and top r10 used).
 
 Threshold flavours
 ------------------
@@ -43,8 +43,8 @@ Threshold flavours
    * - RVT
      - default for logic off the critical paths
 
-SLVT is not loaded at all, and its share is 0.0% at both levels (12,529 LVT
-and 20,443 RVT cells in lane r6, 3,665 and 10,568 in top r7), well inside
+SLVT is not loaded at all, and its share is 0.0% at both levels (12,073 LVT
+and 20,766 RVT cells in lane r8, 3,938 and 11,376 in top r10), well inside
 the limit of 25%. A block that needs SLVT adds it here and
 then has ``scripts/slvt_share.tcl`` to hold the share.
 
@@ -124,10 +124,13 @@ Clock cells
    * - ``BUFx12_ASAP7_75t_L``
      - trunk buffer, with the clock wire estimated on M5, and the root buffer
 
-The last cell of the list becomes the root buffer. All clock pins of the
-lane meet the 60 ps slew limit at TT with these cells (25.5 ps worst, lane
-r6). At the top the ring configuration bank behind its gate reached 104 ps
-(top r7), a fault of that tree and not of the list.
+The last cell of the list becomes the root buffer. All clock pins meet the
+60 ps slew limit at TT, at worst 22.2 ps in the lane (lane r8) and 25.3 ps
+at the top (top r10). The top's own tree script (``flow/rfib/clock_tree.tcl``)
+goes one size beyond the list. It drives the lanes' branch with
+``BUFx16f_ASAP7_75t_L`` and sizes a driver up to that cell where its clock
+pins see more than 50 ps at SS. Top r10 has seven clock buffers of that
+size, the lanes' branch buffer among them.
 
 Hold cells
 ----------
@@ -146,8 +149,8 @@ Hold repair at both levels goes through ``rfib_repair_hold`` in
 ``flow/common/repair.tcl``, which bars all other buffers for the call and
 frees them again afterwards, and setup repair keeps the full set. The stock
 repair after global route would fix hold with any buffer, and both levels
-skip it and repair in a hook instead. Top r7 took 1,585 hold buffers at the
-tree and 860 at global route.
+skip it and repair in a hook instead. Lane r8 took 4,416 hold buffers at the
+tree and 157 at global route, and top r10 852 and 2,271.
 
 Wire RC
 =======
@@ -203,39 +206,46 @@ extraction of its routed database.
 
    * - estimate
      - lane rc copy
-     - lane r6
-     - top r7
+     - lane r8
+     - top r10
    * - nets
      - 1,629
-     - 1,660
-     - 1,663
+     - 1,545
+     - 1,708
    * - global route, kit table
      - 39.0%
-     - 31.7%
-     - 31.1%
+     - 31.2%
+     - 32.7%
    * - global route, fitted table
      - 47.8%
-     - 41.1%
-     - 26.6%
+     - 40.3%
+     - 30.6%
    * - placement, fitted table
      - 32.9%
-     - 27.0%
-     - 41.9%
+     - 28.3%
+     - 38.5%
    * - routed wires, fitted table
      - 57.6%
      - not measured
      - not measured
+   * - median error at global route, fitted table
+     - -0.4%
+     - -0.6%
+     - +10.4%
 
 The target is missed at both levels and stands in ``signoff/pending``. A
 search that maximized the count layer by layer reached 63.5% on the routed
-wires and 53.0% at global route of the lane rc copy. No per-layer table can
-therefore meet it, and an estimate that knows each net's neighbours is
-needed.
-With the fitted table the median error at global route is -3.9% in lane r6
-and +10.0% in top r7, and the spread comes from nets that detailed routing
-takes on a longer or lower path than the global route. A next block should
-fit a table of its own on its first routed run with ``make rc-fit`` and
-compare both tables with ``make check-wire-cap`` before choosing one.
+wires and 53.0% at global route of the lane rc copy, so no per-layer table
+can meet it. A third attempt set the global router's layer capacities from
+what detailed routing reaches, and its best figure was 43.7% on lane r6
+(``runs/rc_correlation_third.rst``). The global routes were not the cause.
+On lane r6, 92.8% of the nets already carry global wire within 10% of their
+detailed wire, and even with the detailed routes' own lengths the fitted
+table puts only 50.3% of the nets within 10%. The rest is coupling to the
+neighbours, which a per-layer table does not carry, so an estimate that
+knows each net's neighbours is needed. A next block should fit a table of
+its own on its first routed run with ``make rc-fit`` and compare both tables
+with ``make check-wire-cap`` before choosing one.
 
 Stage margins
 =============
@@ -265,41 +275,91 @@ repair stop short on a path that then fails.
      - top loss p90 / p100
    * - setup, placement
      - 40
-     - 256.7 / 306.9
+     - 174.9 / 335.0
      - 50
-     - 176.7 / 374.4
+     - 156.1 / 359.3
    * - setup, clock tree
      - 20
-     - 181.6 / 237.7
+     - 76.5 / 221.2
      - 30
-     - 33.0 / 178.9
+     - 52.6 / 262.5
    * - setup, global route
-     - 60
-     - 65.3 / 106.8
-     - 10
-     - 0.7 / 52.6
+     - 40
+     - 20.5 / 39.6
+     - 50
+     - 70.9 / 101.1
    * - hold, clock tree
-     - 20
-     - 2.2 / 23.1
+     - 25
+     - 1.8 / 24.7
      - 15
-     - 4.3 / 16.9
+     - 6.2 / 23.6
    * - hold, global route
-     - 20
-     - 2.8 / 11.6
-     - 10
-     - 3.7 / 17.7
+     - 25
+     - 2.6 / 8.4
+     - 30
+     - 6.0 / 48.0
    * - global-route setup against sign-off, largest gap either way
      -
-     - 106.8
+     - 39.6
      -
-     - 70.2
+     - 146.1
 
-The losses are those of lane r6 and top r7, the margins those of the flow
-that built them (``LANE_*_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
+The losses are those of lane r8 and top r10. The margins are those of the
+flow now (``LANE_*_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
 ``flow/rfib_lane/config.mk``, ``RFIB_*_MARGIN`` in ``flow/rfib/config.mk``).
-No setup margin covers its loss, and the losses at placement and at the tree
-exceed the 80 ps cap at both levels. The target is missed and stands in
-``signoff/pending``.
+Top r10 was built with these, and lane r8 with 60 ps of setup at global
+route and 20 ps of hold, from which the lane's present margins were set. In
+the lane the margins at global route now cover the losses, and so does the
+hold margin at the tree. At the top no setup margin covers its loss, and
+neither hold margin does. The setup losses at placement and at the tree
+exceed the 80 ps cap at both levels, and at the top so does the loss at
+global route. The target is missed and stands in ``signoff/pending``.
+
+Clock and data parts
+--------------------
+
+``scripts/stage_margins.py`` also splits each endpoint's loss. The clock part
+is the change in skew between the launching and capturing clock pins of the
+endpoint's sign-off path, and the data part is the rest (wires and cells,
+pessimism removal, and a different worst path at the stage). Each p100 can
+come from a different endpoint.
+
+.. list-table:: Losses split into clock and data parts, p50 / p100 (ps)
+   :header-rows: 1
+
+   * - check, stage
+     - lane clock
+     - lane data
+     - top clock
+     - top data
+   * - setup, placement
+     - 57.2 / 180.5
+     - -3.1 / 201.1
+     - 81.1 / 336.4
+     - -15.9 / 344.7
+   * - setup, clock tree
+     - -3.2 / 9.6
+     - 4.6 / 216.8
+     - -3.5 / 16.6
+     - 25.0 / 261.2
+   * - setup, global route
+     - -7.7 / 5.2
+     - -7.1 / 47.7
+     - 8.5 / 66.6
+     - -2.5 / 55.1
+   * - hold, clock tree
+     - -0.4 / 3.8
+     - 0.6 / 27.1
+     - -0.5 / 10.7
+     - -9.1 / 16.0
+   * - hold, global route
+     - -1.7 / 8.2
+     - 2.4 / 9.4
+     - -3.4 / 46.7
+     - 7.5 / 23.5
+
+The figures are those of lane r8 and top r10, from the same runs of the
+script as the table above.
 
 What the losses cover
 ---------------------
@@ -311,23 +371,30 @@ repairs add. A tree margin covers routing and extraction, and a global-route
 margin only the difference between global and detailed routes and the
 extraction.
 
-In the lane, the large losses sit on the broadcast nets between the refresh
-engine and the eight banks: the ``return_bank`` select into ``load_word``
-and the maintenance write data into the macros' ``wd_in``. Of the 500
-endpoints of the lane rc copy, 122 lost over 30 ps after global route, 82 of
-them write-data pins and 40 ``load_word`` registers, all behind buffered nets
-of 35 to 45 fF that detailed routing makes up to 27% more resistive and 20%
-more capacitive than their global routes. Lane r4 missed setup at sign-off
-by 43.4 ps on that path after keeping 10 ps at global route, and lane r5 by
-44.9 ps after keeping 60 ps, which is why lane r6 closes it with a swap of
-14 cells to LVT after routing (``runs/lane_r4.rst``).
+Placement is timed here with ideal clocks and the functional constraints,
+which set no latency, so its clock part is the skew that the tree builds
+later. The flow's own placement constraints lead the lane's memories by
+90 ps and the top's lane clock pins by the lanes' insertion delay, as the
+trees will place them, and this measure does not see that. Part of the
+placement loss, at the top in particular, is therefore skew that the flow
+already allows for.
 
-At the top, placement times the registers against an ideal clock, and the
-tree of top r7 then spread them from 699.5 to 903.0 ps at SS, a skew of the
-same order as the placement loss. Hold losses stay below 25 ps at both
-levels.
+From the tree on, the lane's clock part stays under 10 ps, so its setup
+loss is data delay, up to 216.8 ps at the tree and 47.7 ps at global route.
+Earlier lanes lost most on the broadcast nets between the refresh engine and
+the eight banks, which detailed routing made up to 27% more resistive and
+20% more capacitive than their global routes (lane rc copy), and lane r6
+needed a swap of 14 cells to LVT after routing. Each bank now registers its
+maintenance selects and takes the write data into its own read register
+(``runs/rtl_freeze.rst``). Lane r8's largest gap between global route and
+sign-off is 39.6 ps, against 106.8 ps in lane r6, and the swap stage is
+gone. A wide broadcast in a next block is best registered at its loads in
+the same way, rather than covered by a margin.
 
-The split of each loss into its clock part and its wire part has not been
-measured. A next block should take this table as the expected size of the
-losses in this flow, not as margins to copy, and measure them again with
-``make check-margins`` on its first routed run.
+At the top the clock part still reaches 66.6 ps for setup and 46.7 ps for
+hold between global route and sign-off, so the tree's arrivals move by that
+much from the global-route estimate to extraction. That is about the size of
+the top's worst hold loss at global route (48.0 ps). A next block should take
+these tables as the expected size of the losses in this flow, not as margins
+to copy, and measure them again with ``make check-margins`` on its first
+routed run.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The chip sees Quillwort-RFIB as one hard block, ``rfib``, of 459.270 x
+The chip sees Quillwort-RFIB as one hard block, ``rfib``, of 458.406 x
 344.790 um in ASAP7. Inside it are four placed copies of the hardened lane
 ``rfib_lane``, the three spectrum-buffer SRAMs, and the top's logic in the
 12 um channels between the lanes and in a 46 um band along the south edge.
@@ -11,23 +11,56 @@ the east, and the register ring, the clocks, the resets and scan enter from
 the north. What the ports carry is in :doc:`interface`, and the function
 behind them in :doc:`specification`.
 
-The figures here come from the final layouts of this pass, lane r6 and top
-r7 (see the run table in ``runs/index.rst``), and each table names its run.
-Top r7 was built with lane views from several lane runs. A clean
-``make signoff`` gives the top the final lane's views from the start, and
-the tables will be brought up to that run.
+The figures here come from the final layouts of this pass, lane r8 and top
+r10 (see the run table in ``runs/index.rst``), and each table names its run.
+Top r10 was built and signed off with the views of lane r8, and both runs
+end in SIGNOFF PASS. They were not made by one clean ``make signoff``, and
+the lane's repair margins have changed since lane r8, so a clean run will
+rebuild a slightly different lane.
 
 Views
 =====
 
 ``make views`` writes the views for the chip into ``build/handoff/rfib/``,
-and those of the lane into ``build/handoff/rfib_lane/``: GDS, abstract LEF,
-Liberty at SS, TT and FF (one corner a session, from an SDC without driving
-cells), the final netlist, SPEF for each corner and the SDC of each mode. A
-manifest beside them names each file's generator, run and commit. None of
-these files is kept in the repository. The figures on this page were read
-from the layouts and sign-off runs of lane r6 and top r7, not from views
-written this way.
+and those of the lane into ``build/handoff/rfib_lane/``. Each folder holds
+the GDS, an abstract LEF, Liberty at SS, TT and FF (one corner a session,
+from an SDC without driving cells), the final netlist, SPEF for each corner
+and the SDC of each mode. ``MANIFEST.tsv`` beside them names each file's
+generator, command, run and commit. None of these files is kept in the
+repository.
+
+.. list-table:: Hand-off views of the top (the lane's are named alike)
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rfib.gds``
+     - the top's final GDS with the lane GDS merged in
+   * - ``rfib.lef``
+     - abstract of the block's own shapes, grown by four track pitches
+   * - ``rfib.v``
+     - final netlist, with the lanes as ``rfib_lane`` cells, whose netlist
+       is ``rfib_lane.v``
+   * - ``rfib_slow.lib``, ``rfib_typical.lib``, ``rfib_fast.lib``
+     - timing model of each corner, built on the lane's view of the same
+       corner
+   * - ``rfib_slow.spef``, ``rfib_typical.spef``, ``rfib_fast.spef``
+     - one OpenRCX extraction, copied for each corner
+   * - ``rfib_func.sdc``, ``rfib_shift.sdc``
+     - copies of the constraints in ``constraints/``
+
+The lane's LEF and Liberty are written once, by the flow's ``lane-views``,
+and the top's flow and sign-off read those same files. The views of lane r8
+and top r10 were written by ``make views`` at commit 71d8626, and the
+lane's LEF and Liberty and the top's GDS match, byte for byte, the files
+that the sign-off of top r10 read.
+
+Two things need the chip's attention. The SRAM macros (``fakeram_256x128``,
+``fakeregfile_128x64`` and ``fakeram_256x64``) are empty cells in both GDS
+files, because the kit gives them LEF and Liberty only. Both SDC files also
+source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which sets the
+port budgets from the mean clock arrival (see Clocks), so the chip's timing
+set-up must provide that procedure or replace it by a fixed edge.
 
 Outline and pins
 ================
@@ -41,24 +74,24 @@ Coordinates are in um from the south-west corner of the die.
      - figure
      - run
    * - die
-     - 459.270 x 344.790, 158,352 um2 (4:3 within 0.1%)
-     - top r7
+     - 458.406 x 344.790, 158,054 um2, aspect 1.330
+     - top r10
    * - core
-     - 0 to 459.216 by 0.540 to 344.520
-     - top r7
-   * - lanes (223.614 x 143.370 each)
-     - ``u_lane1`` R180 at (0, 46.000), ``u_lane3`` MX at (235.614, 46.000),
-       ``u_lane0`` MY at (0, 201.370), ``u_lane2`` R0 at (235.614, 201.370)
-     - top r7, lane r6
+     - 0 to 458.352 by 0.540 to 344.520
+     - top r10
+   * - lanes (223.182 x 143.370 each)
+     - ``u_lane1`` R180 at (0, 46.000), ``u_lane3`` MX at (235.182, 46.000),
+       ``u_lane0`` MY at (0, 201.370), ``u_lane2`` R0 at (235.182, 201.370)
+     - top r10, lane r8
    * - channels
-     - x 223.614 to 235.614 and y 189.370 to 201.370, 12.000 wide
-     - top r7
+     - x 223.182 to 235.182 and y 189.370 to 201.370, 12.000 wide
+     - top r10
    * - spectrum buffers (16.72 x 42 each)
-     - at x 259.635, 286.355 and 313.075, y 0.576
-     - top r7
+     - at x 259.203, 285.923 and 312.643, y 0.576
+     - top r10
    * - keep-out
-     - x 209.635 to 249.635, y 0 to 40
-     - top r7
+     - x 209.203 to 249.203, y 0 to 40
+     - top r10
 
 The keep-out is the 40 um square for the chip's process monitor, centred on
 the south edge. It holds no cell, macro or signal wire, and the database
@@ -68,8 +101,11 @@ those layers free must say so before the next layout.
 
 The signal pins are on three edges, near the ends of the channels. The lane
 pins are on M4 along the lane edge that faces the vertical channel, between
-2.0 and 19.8 um from the lane's corner at the crossing (lane r6), and are
-reached only from the top.
+2.00 and 19.86 um from the lane's corner at the crossing, 0.192 um apart
+(lane r8). Each is 0.528 um long. The lane keeps its own wiring out of the
+outer 0.288 um of that edge, and its abstract is open up to 0.32 um from the
+edge on M2 to M6, so the top's wires reach the outer end of every pin. The
+lane pins are reached only from the top.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -81,31 +117,30 @@ reached only from the top.
      - run
    * - west
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` (130 pins)
-     - M4 (45 pins) and M6 (85)
-     - y 189.6 to 201.2, the mouth of the horizontal channel
-     - top r7
+     - M4, one pin on each track
+     - y 192.25 to 198.44, the mouth of the horizontal channel
+     - top r10
    * - east
      - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,
        ``m_axis_tlast`` (39 pins)
      - M4
-     - y 42.3 to 46.0, the east end of the south band
-     - top r7
+     - y 42.11 to 45.76, the east end of the south band
+     - top r10
    * - north
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*`` (18),
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (62 pins)
-     - M5, and 16 of the scan pins on M7
-     - x 223.8 to 235.4, the mouth of the vertical channel
-     - top r7
+     - M5 (22 pins) and M7 (40)
+     - x 223.44 to 234.97, the mouth of the vertical channel
+     - top r10
    * - south
      - none
      -
      -
      -
 
-The west pins on M6 met the horizontal channel's M6 supply straps in top r7
-(five router markers and one short, listed in ``signoff/pending``). The flow
-now puts horizontal pins on M4 only, and the next top run places all 130
-input pins on M4, one on each track of the channel mouth.
+Pin places are taken at the centre of each pin. The west pins fill the M4
+tracks of the channel mouth, and the north pins are two tracks apart, since
+the clock nets' non-default rule doubles their spacing.
 
 Power
 =====
@@ -140,6 +175,9 @@ bump pitch needs them generated again.
 The 3% static IR-drop budget is shared out as 1% in a lane and 2% at the
 top, since the drops add. Power is from the sign-off power check at SS on the
 activity of the testbench's ``workload`` run (68.9 us of sustained input).
+The top's power and IR checks count each lane at the 83.58 mW of the lane's
+own power check, so the top's drop is that of the whole block's current
+through the top's grid.
 
 .. list-table:: Power and IR drop at SS
    :header-rows: 1
@@ -151,44 +189,50 @@ activity of the testbench's ``workload`` run (68.9 us of sustained input).
      - drop VSS
      - run
    * - ``rfib_lane``, each of four
-     - 83.0, of which 71.8 in the twelve macros
+     - 83.58, of which 71.96 in the twelve macros
      - 1.0%
-     - 0.383%
-     - 0.358%
-     - lane r6
+     - 0.367%
+     - 0.435%
+     - lane r8
    * - ``rfib``, top cells and buffers
-     - 18.9, of which 14.5 in the three buffers
+     - 19.66, of which 14.46 in the three buffers
      - 2.0%
-     - 1.354%
-     - 1.996%
-     - top r7
+     - 1.045%
+     - 1.082%
+     - top r10
    * - whole block
-     - about 351 (the sum of the two rows above)
+     - 353.98 (the sum of the rows above)
      - 3%
-     - not measured
-     - not measured
-     -
+     - 1.412%
+     - 1.517%
+     - lane r8, top r10
 
-The top's power and IR checks of top r7 gave each lane instance no power at
-all (``u_lane0`` to ``u_lane3`` at 0 W in the sign-off command's instance
-table and IR script), and the top's drop covers only its 18.9 mW. The drop
-of the M8 and M9 mesh under the lanes' 332 mW has not been measured, and the
-worst case of the block against its 3% is therefore open. The worst points
-of the top are at the spectrum buffers (VSS at x 294.7, y 21.4), and those
-of the lane at the clock buffers beside the histogram macros.
+The whole block's drop was not measured in one flat analysis. Its row adds
+the worst drop of each level, which is the most that the two can give
+together. The worst points of the top are at the spectrum buffers (``VDD``
+at x 267.6, y 21.7 by the first buffer, ``VSS`` at x 321.0, y 21.4 by the
+third), and those of the lane beside histogram bank 3 (``VSS``) and in the
+state store (``VDD``).
 
 Clocks
 ======
 
 ``clk`` is the 1.0 GHz core clock, the 8.0 GS/s ADC clock divided by eight
-outside the block. It enters on M5 at x 233.8 on the north edge. The top's
-tree starts at the north mouth of the vertical channel and feeds the four
-lane clock pins near the crossing, the top's registers in the channels and
-in the south band, and the spectrum buffers. ``ring_clk`` is the 100 MHz
-register-ring clock, asynchronous to ``clk``, and enters on M5 at x 230.7.
-Its separate tree feeds the ring node and the ring side of the two
-synchronizers. The two clocks meet only in ``config_sync`` and
-``status_sync``.
+outside the block. It enters on M5 at x 233.4 on the north edge. The top's
+tree starts at the north mouth of the vertical channel and feeds the top's
+registers in the channels and in the south band, with the clock gates of
+``stream_out`` and the spectrum buffer beside their registers in the band.
+Each spectrum buffer hangs on the nearest leaf of the register tree with a
+buffer of its own. The four lane clock pins lie near the crossing, at most
+24 um from its centre, and get a branch of their own there: one buffer at
+the centre, fed straight from the port, drives one buffer beside each lane
+pin. Delay buffers in front of it make the lane pins lead the top's
+registers by the lanes' own insertion delay, read from the lane's slow view
+(302.4 ps for lane r8), so that the lanes' registers and the top's are
+clocked together. ``ring_clk`` is the 100 MHz register-ring clock,
+asynchronous to ``clk``, and enters on M7 at x 230.7. Its separate tree
+feeds the ring node and the ring side of the two synchronizers. The two
+clocks meet only in ``config_sync`` and ``status_sync``.
 
 Insertion delay is from the block's clock pin to the clock pins of its
 registers, measured on the final netlists with extracted parasitics by
@@ -204,54 +248,53 @@ its four lanes. Skew is the spread of those arrivals.
      - FF
      - run
    * - ``clk``, all 18,285 flops of the block
-     - 699.5 to 903.0 (203.5)
-     - 546.8 to 693.7 (146.9)
-     - 445.2 to 589.7 (144.5)
-     - top r7 with lane r6
+     - 468.3 to 550.6 (82.4)
+     - 352.9 to 423.2 (70.3)
+     - 289.1 to 352.3 (63.1)
+     - top r10 with lane r8
    * - ``clk``, all 51 SRAMs of the block
-     - 629.0 to 918.5
-     - 497.6 to 701.3
-     - 421.1 to 576.9
-     - top r7 with lane r6
+     - 424.3 to 529.3
+     - 320.8 to 413.7
+     - 263.7 to 348.9
+     - top r10 with lane r8
    * - ``clk``, mean over the top's registers
-     - 745.5
-     - 561.5
-     - 456.1
-     - top r7 sign-off
-   * - ``clk``, port skew of the top's port registers (limit 50)
-     - 93.0
-     - 98.0
-     - 99.5
-     - top r7 sign-off
+     - 455.0
+     - 349.6
+     - 291.3
+     - top r10 sign-off
+   * - ``clk``, port skew of the top's 173 port registers (limit 50)
+     - 27.0
+     - 17.4
+     - 18.9
+     - top r10 sign-off
    * - ``ring_clk``, 234 flops
-     - 207.4 to 237.3 (29.8)
-     - 152.6 to 181.2 (28.6)
-     - 122.6 to 151.2 (28.5)
-     - top r7
+     - 230.7 to 251.2 (20.5)
+     - 163.7 to 188.5 (24.8)
+     - 126.0 to 154.1 (28.0)
+     - top r10
    * - ``clk`` inside a lane, from its pin, 4,180 flops
-     - 307.0 to 365.6 (58.6)
-     - 221.9 to 277.9 (56.0)
-     - 175.8 to 229.5 (53.8)
-     - lane r6
+     - 300.9 to 355.6 (54.8)
+     - 225.8 to 269.5 (43.7)
+     - 178.3 to 222.0 (43.7)
+     - lane r8
    * - ``clk`` inside a lane, its 12 SRAMs
-     - 238.4 to 260.7
-     - 174.8 to 197.7
-     - 140.2 to 163.4
-     - lane r6
+     - 231.2 to 253.7
+     - 168.9 to 192.2
+     - 135.2 to 158.8
+     - lane r8
 
 The port budgets below count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin. They assume that the chip's tree
 brings ``clk`` to the filterbank's last register and the dedisperser's first
-one with the same latency as that mean (745.5 ps at SS in top r7), and any
+one with the same latency as that mean (455.0 ps at SS in top r10), and any
 skew between those registers and this block comes out of the budgets. The
-top's tree of r7 misses the port-skew limit, because ``stream_out``'s output
-registers sit on late gated branches (``signoff/pending``), and its clock
-slew reaches 104 ps at TT against 60 ps on the ring configuration bank.
+worst clock-pin slew is 25.3 ps at TT at the top (top r10) and 22.2 ps in a
+lane (lane r8), against a limit of 60 ps.
 
 Clock gating uses the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``.
-There are 35 gates in each lane's refresh engine (lane r6) and 8 at the top:
+There are 35 gates in each lane's refresh engine (lane r8) and 8 at the top:
 six on the output path, one on the ring register file and one in the
-spectrum buffer (top r7). The test enable of each gate is ``scan_en``, which
+spectrum buffer (top r10). The test enable of each gate is ``scan_en``, which
 opens the gates while the chains shift, and each gate ORs its domain's
 synchronized reset into its enable.
 
@@ -274,10 +317,11 @@ functional operation, since it bypasses both reset synchronizers.
 
 The bench resets each domain alone and both together, in mid-traffic and
 from each cycle of a configuration transfer, at the minimum lengths. The
-four-state reset simulation (``make check-reset``) runs the final netlists
-from power-up with both resets asserted, once released as the clocks start
-and once released in the same cycle with the clocks already running, and
-finds no unknown control output in 4,000 core cycles (top r7 with lane r6).
+four-state reset simulation (``make check-reset``) runs the RTL and the final
+netlists from power-up with both resets asserted, once released as the
+clocks start and once released in the same cycle with the clocks already
+running, and finds no unknown control output in 4,000 core cycles (top r10
+with lane r8).
 
 Scan
 ====
@@ -298,22 +342,22 @@ flops are left out of the chains.
      - [4k+3:4k]
      - ``clk``
      - 1,045 each
-     - lane r6
+     - lane r8
    * - top, core
      - 16 and 17
      - ``clk``
      - 780 and 779
-     - top r7
+     - top r10
    * - top, ring
      - 18
      - ``ring_clk``
      - 226
-     - top r7
+     - top r10
    * - all
      - [18:0]
      -
      - 18,505
-     - top r7 with lane r6
+     - top r10 with lane r8
 
 Both clocks shift at 100 MHz (``constraints/rfib_shift.sdc``), and one load
 of the longest chain takes 1,045 cycles, 10.45 us. ``scan_mode`` is held
@@ -322,10 +366,7 @@ drives each reset straight into its domain and holds it through the shift.
 ``scan_en`` is high while shifting and also opens the clock gates. Scan
 ports have 4.0 ns of input and output delay in shift mode. The scan shift
 simulation (``make check-scan``) shifted a pattern through all 19 chains of
-the final netlists with no wrong bit (top r7 with lane r6).
-
-In top r7 one hold path misses at FF by 1.9 ps, from ``scan_in[17]`` into
-the first flop of chain 17 (``signoff/pending``).
+the final netlists with no wrong bit (top r10 with lane r8).
 
 Port budgets and latency
 ========================
@@ -342,12 +383,35 @@ The budgets are those of the specification (Timing budgets), set in
   mode. Each reset is bounded to one period of its clock with hold cut,
   since its release passes a synchronizer.
 * The lane budgets (400 ps in, 500 ps out, and 4.5 ns on scan) are internal
-  to the block. Flat timing of the top with its four lanes passes
-  (setup +19.2 ps, hold +2.9 ps, func and shift, SS and FF, top r7 with
-  lane r6).
+  to the block.
+
+.. list-table:: Worst slack at the sign-off corners (ps)
+   :header-rows: 1
+
+   * - check
+     - setup at SS
+     - hold at FF
+     - run
+   * - ``rfib`` sign-off, func and shift
+     - +19.2, from ``u_lane3/scan_out[3]`` to the port ``scan_out[15]``
+       against its 500 ps output budget
+     - +14.1
+     - top r10
+   * - ``rfib`` sign-off, between registers
+     - +73.3
+     -
+     - top r10
+   * - flat timing of the top with its four lanes, func and shift
+     - +55.7
+     - +14.1
+     - top r10 with lane r8
+   * - ``rfib_lane`` sign-off, func and shift
+     - +57.8
+     - +13.0
+     - lane r8
 
 A beat of ``s_axis`` leaves ``m_axis`` 274 cycles after it entered when its
-spectrum is sent back to back (testbench, all runs, and the top r7 sign-off
+spectrum is sent back to back (testbench, all runs, and the top r10 sign-off
 figure ``bench_latency_cycles``). The dedisperser's time stamps assume at
 most 280. Gaps inside a spectrum add their length, as :doc:`interface`
 describes.

@@ -29,7 +29,7 @@ def hand_off(level):
         views = "flow/rfib_lane/views.sh"
         rows = [
             ("rfib_lane.gds", views, "views", "6_final.gds of the run", True),
-            ("rfib_lane.lef", views, "views", "write_abstract_lef -bloat_factor 1 on 6_final.odb", True),
+            ("rfib_lane.lef", views, "views", "write_abstract_lef -bloat_factor 4 on 6_final.odb (flow/common/abstract.sh)", True),
             ("rfib_lane.v", views, "views", "6_final.v of the run", True),
             ("rfib_lane.spef", views, "views", SPEF_NOTE, False),
         ]
@@ -38,7 +38,7 @@ def hand_off(level):
         views = "flow/rfib/views.sh"
         rows = [
             ("rfib.gds", "Makefile", "gds", "6_final.gds of the run, with the lane GDS merged", True),
-            ("rfib.lef", views, "views", "write_abstract_lef -bloat_factor 1 on 6_final.odb", True),
+            ("rfib.lef", views, "views", "write_abstract_lef -bloat_factor 4 on 6_final.odb (flow/common/abstract.sh)", True),
             ("rfib.v", "Makefile", "netlist", "6_final.v of the run, lanes as rfib_lane cells", True),
         ]
         library_source = "constraints/rfib_views.sdc, lanes from rfib_lane_CORNER.lib"

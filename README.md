@@ -38,11 +38,11 @@ A figure marked "flow" is the flow's own report, not sign-off's.
 | lane utilization | 52% | 52.9% of the core (cell area 4,364 um2 and macros 12,359 um2 in 31,603 um2) | sign-off figures, lane r8 |
 | lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane r8 |
 | die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top r10 |
-| channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check, r6 |
-| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, r6 |
+| channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check, r10 |
+| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, r10 |
 | static IR drop | 1% lane, 2% top (3% in all) | lane 0.367% (VDD) and 0.435% (VSS), top 1.045% and 1.082% with the lanes' 334 mW | sign-off ir group, lane r8, top r10 |
 | pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 40.3%, top 30.6% (missed; best of three attempts 43.7% on lane r6) | scripts/wire_cap_check.py, lane r8, top r10 |
-| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 39.6 ps, top 101.1 ps (missed) | scripts/stage_margins.py, lane r8, top r10 |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 39.6 ps, top 146.1 ps (missed) | scripts/stage_margins.py, lane r8, top r10 |
 | stage margins | each at most 80 ps | setup losses at placement, tree and global route of 335.0, 221.2 and 39.6 ps in the lane and 359.3, 262.5 and 101.1 ps at the top (missed) | scripts/stage_margins.py, lane r8, top r10 |
 | cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,448 and top 11,352 synthesized (sign-off size) | lane r8, top r10 |
 
