@@ -7,8 +7,9 @@ set-up, which decides what the tools may use, the wire RC that the tools
 estimate with before routing, and the setup and hold margin that each stage's
 repair keeps. All three are scripts and lists in the repository. The set-up
 is written from the installed kit at run time, and no kit file is copied.
-This page gives each one with its reason and with the figures measured on the
-final runs of this block, lane r8 and top r10 (see ``runs/index.rst``).
+This page gives each one with its reason and with the figures measured in the
+clean ``make signoff`` of the release, lane c2 and top c2
+(``runs/clean_run.rst``).
 
 Kit set-up
 ==========
@@ -28,7 +29,7 @@ script writes three files into ``build/kit/``:
 * ``cells.rpt``, the cells that the don't-use list removes
 
 With the kit installed here, 422 cells are loaded and 172 of them removed
-(``build/kit/cells.rpt``, from the lists that lane r8 and top r10 used).
+(``build/kit/cells.rpt``, from the lists that lane c2 and top c2 used).
 
 Threshold flavours
 ------------------
@@ -43,8 +44,8 @@ Threshold flavours
    * - RVT
      - default for logic off the critical paths
 
-SLVT is not loaded at all, and its share is 0.0% at both levels (12,073 LVT
-and 20,766 RVT cells in lane r8, 3,938 and 11,376 in top r10), well inside
+SLVT is not loaded at all, and its share is 0.0% at both levels (12,094 LVT
+and 22,394 RVT cells in lane c2, 3,956 and 11,252 in top c2), well inside
 the limit of 25%. A block that needs SLVT adds it here and
 then has ``scripts/slvt_share.tcl`` to hold the share.
 
@@ -125,11 +126,11 @@ Clock cells
      - trunk buffer, with the clock wire estimated on M5, and the root buffer
 
 The last cell of the list becomes the root buffer. All clock pins meet the
-60 ps slew limit at TT, at worst 22.2 ps in the lane (lane r8) and 25.3 ps
-at the top (top r10). The top's own tree script (``flow/rfib/clock_tree.tcl``)
+60 ps slew limit at TT, at worst 19.8 ps in the lane (lane c2) and 29.2 ps
+at the top (top c2). The top's own tree script (``flow/rfib/clock_tree.tcl``)
 goes one size beyond the list. It drives the lanes' branch with
 ``BUFx16f_ASAP7_75t_L`` and sizes a driver up to that cell where its clock
-pins see more than 50 ps at SS. Top r10 has seven clock buffers of that
+pins see more than 50 ps at SS. Top c2 has eight clock buffers of that
 size, the lanes' branch buffer among them.
 
 Hold cells
@@ -149,8 +150,8 @@ Hold repair at both levels goes through ``rfib_repair_hold`` in
 ``flow/common/repair.tcl``, which bars all other buffers for the call and
 frees them again afterwards, and setup repair keeps the full set. The stock
 repair after global route would fix hold with any buffer, and both levels
-skip it and repair in a hook instead. Lane r8 took 4,416 hold buffers at the
-tree and 157 at global route, and top r10 852 and 2,271.
+skip it and repair in a hook instead. Lane c2 took 4,812 hold buffers at the
+tree and 227 at global route, and top c2 838 and 2,177.
 
 Wire RC
 =======
@@ -206,32 +207,32 @@ extraction of its routed database.
 
    * - estimate
      - lane rc copy
-     - lane r8
-     - top r10
+     - lane c2
+     - top c2
    * - nets
      - 1,629
-     - 1,545
-     - 1,708
+     - 1,516
+     - 1,704
    * - global route, kit table
      - 39.0%
      - 31.2%
-     - 32.7%
+     - 32.2%
    * - global route, fitted table
      - 47.8%
-     - 40.3%
-     - 30.6%
+     - 40.6%
+     - 28.5%
    * - placement, fitted table
      - 32.9%
-     - 28.3%
-     - 38.5%
+     - 27.8%
+     - 40.1%
    * - routed wires, fitted table
      - 57.6%
      - not measured
      - not measured
    * - median error at global route, fitted table
      - -0.4%
-     - -0.6%
-     - +10.4%
+     - -1.0%
+     - +10.5%
 
 The target is missed at both levels and stands in ``signoff/pending``. A
 search that maximized the count layer by layer reached 63.5% on the routed
@@ -275,45 +276,46 @@ repair stop short on a path that then fails.
      - top loss p90 / p100
    * - setup, placement
      - 40
-     - 174.9 / 335.0
+     - 182.3 / 360.3
      - 50
-     - 156.1 / 359.3
+     - 114.0 / 213.6
    * - setup, clock tree
      - 20
-     - 76.5 / 221.2
+     - 91.3 / 276.3
      - 30
-     - 52.6 / 262.5
+     - 83.8 / 160.5
    * - setup, global route
      - 40
-     - 20.5 / 39.6
+     - 22.4 / 41.1
      - 50
-     - 70.9 / 101.1
+     - 84.6 / 112.6
    * - hold, clock tree
      - 25
-     - 1.8 / 24.7
+     - 2.8 / 23.2
      - 15
-     - 6.2 / 23.6
+     - 2.9 / 28.7
    * - hold, global route
      - 25
-     - 2.6 / 8.4
+     - 2.7 / 6.9
      - 30
-     - 6.0 / 48.0
+     - 6.5 / 47.5
    * - global-route setup against sign-off, largest gap either way
      -
-     - 39.6
+     - 47.4
      -
-     - 146.1
+     - 141.5
 
-The losses are those of lane r8 and top r10. The margins are those of the
-flow now (``LANE_*_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
+The losses are those of lane c2 and top c2, and both were built with the
+margins of the flow now (``LANE_*_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
 ``flow/rfib_lane/config.mk``, ``RFIB_*_MARGIN`` in ``flow/rfib/config.mk``).
-Top r10 was built with these, and lane r8 with 60 ps of setup at global
-route and 20 ps of hold, from which the lane's present margins were set. In
-the lane the margins at global route now cover the losses, and so does the
-hold margin at the tree. At the top no setup margin covers its loss, and
-neither hold margin does. The setup losses at placement and at the tree
-exceed the 80 ps cap at both levels, and at the top so does the loss at
-global route. The target is missed and stands in ``signoff/pending``.
+The lane's hold margin and its setup margin at global route were set from
+the losses of lane r8, an earlier run. In the lane both hold margins cover
+their losses, and no setup margin does, the one at global route falling
+1.1 ps short. At the top no setup margin covers its loss, and neither hold
+margin does. The setup losses at placement and at the tree exceed the 80 ps
+cap at both levels, and at the top so does the loss at global route. The
+global-route gap to sign-off is over 30 ps at both levels. The target is
+missed and stands in ``signoff/pending``.
 
 Clock and data parts
 --------------------
@@ -333,32 +335,32 @@ come from a different endpoint.
      - top clock
      - top data
    * - setup, placement
-     - 57.2 / 180.5
-     - -3.1 / 201.1
-     - 81.1 / 336.4
-     - -15.9 / 344.7
+     - 58.1 / 180.7
+     - 9.1 / 254.0
+     - 115.8 / 339.3
+     - -40.6 / 359.5
    * - setup, clock tree
-     - -3.2 / 9.6
-     - 4.6 / 216.8
-     - -3.5 / 16.6
-     - 25.0 / 261.2
+     - -2.4 / 7.9
+     - 14.5 / 268.4
+     - 4.9 / 23.2
+     - 23.8 / 154.8
    * - setup, global route
-     - -7.7 / 5.2
-     - -7.1 / 47.7
-     - 8.5 / 66.6
-     - -2.5 / 55.1
+     - -6.9 / 4.5
+     - -5.3 / 50.7
+     - 8.6 / 70.6
+     - 7.1 / 60.9
    * - hold, clock tree
-     - -0.4 / 3.8
-     - 0.6 / 27.1
-     - -0.5 / 10.7
-     - -9.1 / 16.0
+     - -0.3 / 5.8
+     - 0.7 / 22.4
+     - -1.1 / 10.9
+     - -8.6 / 30.6
    * - hold, global route
-     - -1.7 / 8.2
-     - 2.4 / 9.4
-     - -3.4 / 46.7
-     - 7.5 / 23.5
+     - -1.8 / 6.6
+     - 2.7 / 6.8
+     - -3.3 / 27.5
+     - 6.7 / 22.1
 
-The figures are those of lane r8 and top r10, from the same runs of the
+The figures are those of lane c2 and top c2, from the same runs of the
 script as the table above.
 
 What the losses cover
@@ -380,21 +382,21 @@ placement loss, at the top in particular, is therefore skew that the flow
 already allows for.
 
 From the tree on, the lane's clock part stays under 10 ps, so its setup
-loss is data delay, up to 216.8 ps at the tree and 47.7 ps at global route.
+loss is data delay, up to 268.4 ps at the tree and 50.7 ps at global route.
 Earlier lanes lost most on the broadcast nets between the refresh engine and
 the eight banks, which detailed routing made up to 27% more resistive and
 20% more capacitive than their global routes (lane rc copy), and lane r6
 needed a swap of 14 cells to LVT after routing. Each bank now registers its
 maintenance selects and takes the write data into its own read register
-(``runs/rtl_freeze.rst``). Lane r8's largest gap between global route and
-sign-off is 39.6 ps, against 106.8 ps in lane r6, and the swap stage is
+(``runs/rtl_freeze.rst``). Lane c2's largest gap between global route and
+sign-off is 47.4 ps, against 106.8 ps in lane r6, and the swap stage is
 gone. A wide broadcast in a next block is best registered at its loads in
 the same way, rather than covered by a margin.
 
-At the top the clock part still reaches 66.6 ps for setup and 46.7 ps for
+At the top the clock part still reaches 70.6 ps for setup and 27.5 ps for
 hold between global route and sign-off, so the tree's arrivals move by that
-much from the global-route estimate to extraction. That is about the size of
-the top's worst hold loss at global route (48.0 ps). A next block should take
+much from the global-route estimate to extraction. The top's worst hold loss
+at global route is 47.5 ps, for comparison. A next block should take
 these tables as the expected size of the losses in this flow, not as margins
 to copy, and measure them again with ``make check-margins`` on its first
 routed run.

@@ -11,12 +11,11 @@ the east, and the register ring, the clocks, the resets and scan enter from
 the north. What the ports carry is in :doc:`interface`, and the function
 behind them in :doc:`specification`.
 
-The figures here come from the final layouts of this pass, lane r8 and top
-r10 (see the run table in ``runs/index.rst``), and each table names its run.
-Top r10 was built and signed off with the views of lane r8, and both runs
-end in SIGNOFF PASS. They were not made by one clean ``make signoff``, and
-the lane's repair margins have changed since lane r8, so a clean run will
-rebuild a slightly different lane.
+The figures here come from the clean ``make signoff`` of the release, lane
+c2 and top c2 (``runs/clean_run.rst``), and each table names its run. Both
+levels end in SIGNOFF PASS. The block is not signed off, because our own
+checks of pre-route wire capacitance and stage margins fail and stand in
+``signoff/pending`` (see :doc:`baseline`).
 
 Views
 =====
@@ -50,10 +49,10 @@ repository.
      - copies of the constraints in ``constraints/``
 
 The lane's LEF and Liberty are written once, by the flow's ``lane-views``,
-and the top's flow and sign-off read those same files. The views of lane r8
-and top r10 were written by ``make views`` at commit 71d8626, and the
-lane's LEF and Liberty and the top's GDS match, byte for byte, the files
-that the sign-off of top r10 read.
+and the top's flow and sign-off read those same files. The views of lane c2
+and top c2 were written by that run's ``make views`` at commit 73f76a8, and
+the lane's LEF and Liberty and the top's GDS match, byte for byte, the files
+that the sign-off of top c2 read.
 
 Two things need the chip's attention. The SRAM macros (``fakeram_256x128``,
 ``fakeregfile_128x64`` and ``fakeram_256x64``) are empty cells in both GDS
@@ -75,23 +74,23 @@ Coordinates are in um from the south-west corner of the die.
      - run
    * - die
      - 458.406 x 344.790, 158,054 um2, aspect 1.330
-     - top r10
+     - top c2
    * - core
      - 0 to 458.352 by 0.540 to 344.520
-     - top r10
+     - top c2
    * - lanes (223.182 x 143.370 each)
      - ``u_lane1`` R180 at (0, 46.000), ``u_lane3`` MX at (235.182, 46.000),
        ``u_lane0`` MY at (0, 201.370), ``u_lane2`` R0 at (235.182, 201.370)
-     - top r10, lane r8
+     - top c2, lane c2
    * - channels
      - x 223.182 to 235.182 and y 189.370 to 201.370, 12.000 wide
-     - top r10
+     - top c2
    * - spectrum buffers (16.72 x 42 each)
      - at x 259.203, 285.923 and 312.643, y 0.576
-     - top r10
+     - top c2
    * - keep-out
      - x 209.203 to 249.203, y 0 to 40
-     - top r10
+     - top c2
 
 The keep-out is the 40 um square for the chip's process monitor, centred on
 the south edge. It holds no cell, macro or signal wire, and the database
@@ -102,7 +101,7 @@ those layers free must say so before the next layout.
 The signal pins are on three edges, near the ends of the channels. The lane
 pins are on M4 along the lane edge that faces the vertical channel, between
 2.00 and 19.86 um from the lane's corner at the crossing, 0.192 um apart
-(lane r8). Each is 0.528 um long. The lane keeps its own wiring out of the
+(lane c2). Each is 0.528 um long. The lane keeps its own wiring out of the
 outer 0.288 um of that edge, and its abstract is open up to 0.32 um from the
 edge on M2 to M6, so the top's wires reach the outer end of every pin. The
 lane pins are reached only from the top.
@@ -119,19 +118,19 @@ lane pins are reached only from the top.
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` (130 pins)
      - M4, one pin on each track
      - y 192.25 to 198.44, the mouth of the horizontal channel
-     - top r10
+     - top c2
    * - east
      - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,
        ``m_axis_tlast`` (39 pins)
      - M4
      - y 42.11 to 45.76, the east end of the south band
-     - top r10
+     - top c2
    * - north
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*`` (18),
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (62 pins)
      - M5 (22 pins) and M7 (40)
      - x 223.44 to 234.97, the mouth of the vertical channel
-     - top r10
+     - top c2
    * - south
      - none
      -
@@ -175,7 +174,7 @@ bump pitch needs them generated again.
 The 3% static IR-drop budget is shared out as 1% in a lane and 2% at the
 top, since the drops add. Power is from the sign-off power check at SS on the
 activity of the testbench's ``workload`` run (68.9 us of sustained input).
-The top's power and IR checks count each lane at the 83.58 mW of the lane's
+The top's power and IR checks count each lane at the 83.67 mW of the lane's
 own power check, so the top's drop is that of the whole block's current
 through the top's grid.
 
@@ -189,30 +188,30 @@ through the top's grid.
      - drop VSS
      - run
    * - ``rfib_lane``, each of four
-     - 83.58, of which 71.96 in the twelve macros
+     - 83.67, of which 71.93 in the twelve macros
      - 1.0%
-     - 0.367%
-     - 0.435%
-     - lane r8
+     - 0.378%
+     - 0.443%
+     - lane c2
    * - ``rfib``, top cells and buffers
-     - 19.66, of which 14.46 in the three buffers
+     - 19.61, of which 14.46 in the three buffers
      - 2.0%
-     - 1.045%
-     - 1.082%
-     - top r10
+     - 1.044%
+     - 1.083%
+     - top c2
    * - whole block
-     - 353.98 (the sum of the rows above)
+     - 354.28 (four lanes and the top)
      - 3%
-     - 1.412%
-     - 1.517%
-     - lane r8, top r10
+     - 1.422%
+     - 1.526%
+     - lane c2, top c2
 
 The whole block's drop was not measured in one flat analysis. Its row adds
 the worst drop of each level, which is the most that the two can give
 together. The worst points of the top are at the spectrum buffers (``VDD``
 at x 267.6, y 21.7 by the first buffer, ``VSS`` at x 321.0, y 21.4 by the
-third), and those of the lane beside histogram bank 3 (``VSS``) and in the
-state store (``VDD``).
+third), and those of the lane beside histogram bank 3 (``VSS``) and at a
+clock buffer of the memories by the south-east corner of bank 0 (``VDD``).
 
 Clocks
 ======
@@ -228,7 +227,7 @@ buffer of its own. The four lane clock pins lie near the crossing, at most
 the centre, fed straight from the port, drives one buffer beside each lane
 pin. Delay buffers in front of it make the lane pins lead the top's
 registers by the lanes' own insertion delay, read from the lane's slow view
-(302.4 ps for lane r8), so that the lanes' registers and the top's are
+(301.0 ps for lane c2), so that the lanes' registers and the top's are
 clocked together. ``ring_clk`` is the 100 MHz register-ring clock,
 asynchronous to ``clk``, and enters on M7 at x 230.7. Its separate tree
 feeds the ring node and the ring side of the two synchronizers. The two
@@ -248,53 +247,53 @@ its four lanes. Skew is the spread of those arrivals.
      - FF
      - run
    * - ``clk``, all 18,285 flops of the block
-     - 468.3 to 550.6 (82.4)
-     - 352.9 to 423.2 (70.3)
-     - 289.1 to 352.3 (63.1)
-     - top r10 with lane r8
+     - 451.0 to 548.0 (97.0)
+     - 347.7 to 419.9 (72.1)
+     - 286.5 to 349.3 (62.8)
+     - top c2 with lane c2
    * - ``clk``, all 51 SRAMs of the block
-     - 424.3 to 529.3
-     - 320.8 to 413.7
-     - 263.7 to 348.9
-     - top r10 with lane r8
+     - 423.5 to 510.3
+     - 320.5 to 394.4
+     - 263.6 to 329.4
+     - top c2 with lane c2
    * - ``clk``, mean over the top's registers
-     - 455.0
-     - 349.6
-     - 291.3
-     - top r10 sign-off
+     - 445.3
+     - 341.0
+     - 283.1
+     - top c2 sign-off
    * - ``clk``, port skew of the top's 173 port registers (limit 50)
-     - 27.0
-     - 17.4
-     - 18.9
-     - top r10 sign-off
+     - 33.7
+     - 21.4
+     - 15.0
+     - top c2 sign-off
    * - ``ring_clk``, 234 flops
-     - 230.7 to 251.2 (20.5)
-     - 163.7 to 188.5 (24.8)
-     - 126.0 to 154.1 (28.0)
-     - top r10
+     - 228.5 to 254.6 (26.1)
+     - 163.9 to 191.5 (27.6)
+     - 126.4 to 156.9 (30.4)
+     - top c2
    * - ``clk`` inside a lane, from its pin, 4,180 flops
-     - 300.9 to 355.6 (54.8)
-     - 225.8 to 269.5 (43.7)
-     - 178.3 to 222.0 (43.7)
-     - lane r8
+     - 301.1 to 353.8 (52.7)
+     - 225.9 to 267.8 (41.9)
+     - 178.7 to 220.6 (42.0)
+     - lane c2
    * - ``clk`` inside a lane, its 12 SRAMs
-     - 231.2 to 253.7
-     - 168.9 to 192.2
-     - 135.2 to 158.8
-     - lane r8
+     - 231.7 to 253.8
+     - 169.7 to 192.5
+     - 136.1 to 159.1
+     - lane c2
 
 The port budgets below count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin. They assume that the chip's tree
 brings ``clk`` to the filterbank's last register and the dedisperser's first
-one with the same latency as that mean (455.0 ps at SS in top r10), and any
+one with the same latency as that mean (445.3 ps at SS in top c2), and any
 skew between those registers and this block comes out of the budgets. The
-worst clock-pin slew is 25.3 ps at TT at the top (top r10) and 22.2 ps in a
-lane (lane r8), against a limit of 60 ps.
+worst clock-pin slew is 29.2 ps at TT at the top (top c2) and 19.8 ps in a
+lane (lane c2), against a limit of 60 ps.
 
 Clock gating uses the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``.
-There are 35 gates in each lane's refresh engine (lane r8) and 8 at the top:
+There are 35 gates in each lane's refresh engine (lane c2) and 8 at the top:
 six on the output path, one on the ring register file and one in the
-spectrum buffer (top r10). The test enable of each gate is ``scan_en``, which
+spectrum buffer (top c2). The test enable of each gate is ``scan_en``, which
 opens the gates while the chains shift, and each gate ORs its domain's
 synchronized reset into its enable.
 
@@ -320,8 +319,8 @@ from each cycle of a configuration transfer, at the minimum lengths. The
 four-state reset simulation (``make check-reset``) runs the RTL and the final
 netlists from power-up with both resets asserted, once released as the
 clocks start and once released in the same cycle with the clocks already
-running, and finds no unknown control output in 4,000 core cycles (top r10
-with lane r8).
+running, and finds no unknown control output in 4,000 core cycles (top c2
+with lane c2).
 
 Scan
 ====
@@ -342,22 +341,22 @@ flops are left out of the chains.
      - [4k+3:4k]
      - ``clk``
      - 1,045 each
-     - lane r8
+     - lane c2
    * - top, core
      - 16 and 17
      - ``clk``
      - 780 and 779
-     - top r10
+     - top c2
    * - top, ring
      - 18
      - ``ring_clk``
      - 226
-     - top r10
+     - top c2
    * - all
      - [18:0]
      -
      - 18,505
-     - top r10 with lane r8
+     - top c2 with lane c2
 
 Both clocks shift at 100 MHz (``constraints/rfib_shift.sdc``), and one load
 of the longest chain takes 1,045 cycles, 10.45 us. ``scan_mode`` is held
@@ -366,7 +365,7 @@ drives each reset straight into its domain and holds it through the shift.
 ``scan_en`` is high while shifting and also opens the clock gates. Scan
 ports have 4.0 ns of input and output delay in shift mode. The scan shift
 simulation (``make check-scan``) shifted a pattern through all 19 chains of
-the final netlists with no wrong bit (top r10 with lane r8).
+the final netlists with no wrong bit (top c2 with lane c2).
 
 Port budgets and latency
 ========================
@@ -393,25 +392,26 @@ The budgets are those of the specification (Timing budgets), set in
      - hold at FF
      - run
    * - ``rfib`` sign-off, func and shift
-     - +19.2, from ``u_lane3/scan_out[3]`` to the port ``scan_out[15]``
+     - +8.2, from the core's reset synchronizer (``u_core_reset/stable``)
+       to the enable of a clock gate in ``u_stream_out``
+     - +13.1
+     - top c2
+   * - ``rfib`` sign-off, to output ports
+     - +15.7, from ``u_lane2/scan_out[3]`` to the port ``scan_out[11]``
        against its 500 ps output budget
-     - +14.1
-     - top r10
-   * - ``rfib`` sign-off, between registers
-     - +73.3
      -
-     - top r10
+     - top c2
    * - flat timing of the top with its four lanes, func and shift
-     - +55.7
+     - +8.2
      - +14.1
-     - top r10 with lane r8
+     - top c2 with lane c2
    * - ``rfib_lane`` sign-off, func and shift
-     - +57.8
-     - +13.0
-     - lane r8
+     - +21.9
+     - +18.4
+     - lane c2
 
 A beat of ``s_axis`` leaves ``m_axis`` 274 cycles after it entered when its
-spectrum is sent back to back (testbench, all runs, and the top r10 sign-off
+spectrum is sent back to back (testbench, all runs, and the top c2 sign-off
 figure ``bench_latency_cycles``). The dedisperser's time stamps assume at
 most 280. Gaps inside a spectrum add their length, as :doc:`interface`
 describes.
