@@ -229,3 +229,47 @@ stage did not produce the figure.
      - 0
      - 1,992
      - :doc:`top_r8`
+   * - lane c1
+     - rfib_lane
+     - 05454ec (RTL ea4a915), make signoff
+     - GDS, whole sign-off: record failed on lane r8's figures, then SIGNOFF PASS with ``--record``
+     - +21.9 (sign-off)
+     - 0
+     - +18.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,485
+     - :doc:`clean_run`
+   * - top c1
+     - rfib
+     - 05454ec, lane c1, by hand after make stopped
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS
+     - +8.2 (sign-off)
+     - 0
+     - +13.1 (sign-off, FF)
+     - 0
+     - 0
+     - 1,984
+     - :doc:`clean_run`
+   * - lane c2
+     - rfib_lane
+     - 73f76a8, make signoff
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +21.9 (sign-off)
+     - 0
+     - +18.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,485
+     - :doc:`clean_run`
+   * - top c2
+     - rfib
+     - 73f76a8, lane c2, make signoff
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +8.2 (sign-off)
+     - 0
+     - +13.1 (sign-off, FF)
+     - 0
+     - 0
+     - 1,984
+     - :doc:`clean_run`

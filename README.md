@@ -10,63 +10,88 @@ removes each spectrum's mean (zero-DM), flags broadband bursts and sends four
 hardened lane partitions (`rfib_lane`) and a top (`rfib`), with 51 SRAM
 macros.
 
-<img src="runs/img/top_final_r10.png" width="480" alt="routed top of run r10: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
+<img src="runs/img/top_final_clean.png" width="480" alt="routed top of the clean run: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
 
-Routed top of run r10 (runs/top_r8.rst), drawn from its final database by
-flow/rfib/layout_picture.tcl and flow/rfib/layout_picture.py with fillers,
-decaps and taps left out. The lanes are grey, the top's logic sits in the
-12 um channels and the south band, coloured by module, and the keep-out is
-the red square on the south edge beside the three spectrum buffers.
-The design is not signed off yet (see Status below).
+Routed top of the clean run c2 (runs/clean_run.rst), drawn from its final
+database by flow/rfib/layout_picture.tcl and flow/rfib/layout_picture.py
+with fillers, decaps and taps left out. The lanes are grey, the top's logic
+sits in the 12 um channels and the south band, coloured by module, and the
+keep-out is the red square on the south edge beside the three spectrum
+buffers. Both levels end in SIGNOFF PASS, but the design is not signed off,
+because two of our own checks fail (see Status below).
 
 ## Targets
 
 Slack figures are at SS with 5% OCV and the 30 ps uncertainty, hold at FF.
-A figure marked "flow" is the flow's own report, not sign-off's.
+Every figure comes from the clean `make signoff` c2 at commit 73f76a8
+(runs/clean_run.rst) unless the row names another run.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| throughput | 8 samples a cycle, no stalls | 8.000 | bench `workload`, 4f6bf62 |
-| input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs, 4f6bf62 |
-| mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20, 30/30 and 17/20 | sign-off of lane r8 and top r10 |
-| coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | runs/bench_mutants.rst, 4f6bf62 |
-| core clock, lane | 1.0 GHz | +57.8 ps setup at sign-off (SS, func and shift) | lane r8, runs/lane_r8.rst, RTL ea4a915, flow 6a6ffad |
-| core clock, top | 1.0 GHz | +19.2 ps setup at sign-off (SS, an output port), +73.3 ps between registers | top r10, runs/top_r8.rst, flow 37fe9b0 |
-| hold at FF | 10 ps uncertainty | lane +13.0 ps, top +14.1 ps at sign-off | lane r8, top r10 |
-| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +55.7 ps, hold +14.1 ps (4 sessions with parasitics) | scripts/flat_timing.py on top r10 and lane r8 |
-| SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl on lane r8 and top r10 |
-| lane utilization | 52% | 52.9% of the core (cell area 4,364 um2 and macros 12,359 um2 in 31,603 um2) | sign-off figures, lane r8 |
-| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane r8 |
-| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top r10 |
-| channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check, r10 |
-| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check, r10 |
-| static IR drop | 1% lane, 2% top (3% in all) | lane 0.367% (VDD) and 0.435% (VSS), top 1.045% and 1.082% with the lanes' 334 mW | sign-off ir group, lane r8, top r10 |
-| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 40.3%, top 30.6% (missed; best of three attempts 43.7% on lane r6) | scripts/wire_cap_check.py, lane r8, top r10 |
-| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 39.6 ps, top 146.1 ps (missed) | scripts/stage_margins.py, lane r8, top r10 |
-| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 335.0, 221.2 and 39.6 ps in the lane and 359.3, 262.5 and 101.1 ps at the top (missed) | scripts/stage_margins.py, lane r8, top r10 |
-| cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,448 and top 11,352 synthesized (sign-off size) | lane r8, top r10 |
+| throughput | 8 samples a cycle, no stalls | 8.000 | bench `workload` in sign-off |
+| input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs |
+| mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20 (27/30 in the release run, see runs/clean_run.rst), 30/30 and 17/20 | sign-off |
+| coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | sign-off |
+| core clock, lane | 1.0 GHz | +21.9 ps setup at sign-off (SS, func and shift) | lane c2 |
+| core clock, top | 1.0 GHz | +8.2 ps setup at sign-off (SS, core reset to a stream_out clock gate) | top c2 |
+| hold at FF | 10 ps uncertainty | lane +18.4 ps, top +13.1 ps at sign-off | lane c2, top c2 |
+| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +8.2 ps, hold +14.1 ps (4 sessions with parasitics) | scripts/flat_timing.py |
+| SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl |
+| lane utilization | 52% | 53.5% of the core (cell area 4,485 um2 and macros 12,359 um2 in 31,603 um2) | sign-off figures, lane c2 |
+| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane c2 |
+| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top c2 |
+| channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check |
+| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check |
+| static IR drop | 1% lane, 2% top (3% in all) | lane 0.378% (VDD) and 0.443% (VSS), top 1.044% and 1.083% with the lanes' 335 mW | sign-off ir group |
+| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 40.6%, top 28.5% (missed; best of three attempts 43.7% on lane r6) | scripts/wire_cap_check.py |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 47.4 ps, top 141.5 ps (missed) | scripts/stage_margins.py |
+| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 360.3, 276.3 and 41.1 ps in the lane and 213.6, 160.5 and 112.6 ps at the top (missed) | scripts/stage_margins.py |
+| cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,448 and top 11,352 synthesized (sign-off size) | sign-off |
 
 The lane's global route read the read-return bus from the banks into the
 refresh engine about 100 ps better than extraction (runs/rc_correlation_lane.rst).
 The banks now register their maintenance selects and data (runs/rtl_freeze.rst),
-and in lane r8 that gap is 39.6 ps and the bus no longer limits setup. SRAM
-views are typical only, and every figure that depends on them is an
-estimate.
+and the bus no longer limits setup. SRAM views are typical only, and every
+figure that depends on them is an estimate.
 
 ## Status
 
-**Not signed off yet.** Both levels of the current RTL have a whole
-sign-off run that ends in SIGNOFF PASS, but not from one clean
-`make signoff`, which is what signs the design off. Lane r8 (the bank
-change of runs/rtl_freeze.rst) passes with 28 checks (runs/lane_r8.rst),
-without the threshold-swap stage that lane r6 needed. Top r10, built with
-lane r8's own abstract and views and a planned clock tree, passes with
-29 checks, and every layout, clock and timing class that failed in top r7
-now passes (runs/top_r8.rst). Flat timing, scan shift, the four-state reset
-simulation, the SLVT share and the clock tree check pass on these layouts.
-The wire capacitance and stage margin targets are missed after three
-attempts each (`signoff/pending`). doc/design_review.rst gives the state of
-every review case.
+**Not signed off.** One clean `make signoff` (c2, commit 73f76a8) gives
+SIGNOFF PASS at both levels, and flat timing, scan shift, the four-state
+reset simulation, the SLVT share and the clock tree check pass on its
+layouts. Our own checks of pre-route wire capacitance and of stage margins
+fail, each after three attempts, and stand in `signoff/pending` with their
+figures and causes. The design is signed off only when those pass as well.
+doc/design_review.rst gives the state of every review case.
+
+## Release 1.0
+
+The annotated tag `v1.0` marks commit 73f76a8, the commit of every figure
+in this README that names no other run. From a fresh clone of it with an
+empty `build/`, `make signoff` built both levels to GDS, ran their whole
+sign-off, `make views` and our own checks (run c2, runs/clean_run.rst).
+Then `signoff run --release` ran at both levels on that build.
+
+| level | sign-off in `make signoff` | `signoff run --release` |
+|---|---|---|
+| rfib_lane | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| rfib | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+
+The lane's release run started once `make signoff` had written the lane's
+sign-off and views, while the top was still being built. The top's started
+after `make views`. Both levels pass `signoff` with its release bars, and
+the hand-off views in `build/handoff/` come from this build
+(doc/integration.rst). The design as a whole is not signed off, because
+two of our own checks fail after three attempts each. They stand in
+`signoff/pending`:
+
+| check | figure | cause |
+|---|---|---|
+| `wire_cap_check` | 40.6% of lane nets and 28.5% of top nets over 20 um are within 10% of extraction at global route, target 90% | Coupling to neighbouring wires, which no per-layer table carries, limits the estimate to about 50% even on exact routes. Attempts: the kit's table, a table fitted to routed wires, and global-route layer capacities from what detailed routing reaches (best 43.7% on lane r6). |
+| `stage_margins` | setup losses at placement, tree and global route of 360.3, 276.3 and 41.1 ps in the lane and 213.6, 160.5 and 112.6 ps at the top, global route 47.4 and 141.5 ps from sign-off; at most 80 ps and 30 ps | The placement and tree losses are data-path losses that repair recovers, and a margin that size is over the 80 ps cap. Attempts: registered bank selects and data (the lane's global-route gap fell from 106.8 ps), the tree's clock latencies in the SDC from placement, and margins set from measured losses. |
+
+Commits after 73f76a8 change only documents, run records, this README and
+the wording of the project's own rows in `signoff/pending`.
 
 ## Layout of the repository
 
