@@ -67,10 +67,13 @@ doc/design_review.rst gives the state of every review case.
 ## Release 1.0
 
 The annotated tag `v1.0` marks commit 73f76a8, the commit of every figure
-in this README that names no other run. From a fresh clone of it with an
-empty `build/`, `make signoff` built both levels to GDS, ran their whole
+in this README that names no other run. In a fresh clone with an empty
+`build/`, `make signoff` built both levels to GDS, ran their whole
 sign-off, `make views` and our own checks (run c2, runs/clean_run.rst).
-Then `signoff run --release` ran at both levels on that build.
+The clone was taken at 5f29b89 and brought to 73f76a8 before any sign-off
+step, and the commit between them changes only the top's rows of
+`runs/signoff.csv`. Then `signoff run --release` ran at both levels on
+that build.
 
 | level | sign-off in `make signoff` | `signoff run --release` |
 |---|---|---|
