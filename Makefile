@@ -130,7 +130,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
 .PHONY: own-checks check-reset check-reset-rtl check-reset-netlist check-scan check-scan-lane \
 	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing check-clock-tree
 
-own-checks: check-reset check-scan check-slvt check-flat-timing check-clock-tree check-wire-cap check-margins
+own-checks: check-floorplan check-reset check-scan check-slvt check-flat-timing check-clock-tree check-wire-cap check-margins
 
 # four-state reset simulation in Icarus
 check-reset: check-reset-rtl check-reset-netlist

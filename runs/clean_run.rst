@@ -130,7 +130,7 @@ the same +8.19 ps, so the final extraction agrees with sign-off there.
 Own checks
 ----------
 
-On c1's layouts (``make -k own-checks``):
+On c1's layouts (``make -k own-checks``), with the same results on c2's:
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,10 @@ On c1's layouts (``make -k own-checks``):
    * - clock tree, top ``clk`` registers, SS / TT / FF
      - pass: 451.0 to 548.0 ps (skew 97.0), 347.7 to 419.9 (72.1),
        286.5 to 349.3 (62.8); lane 301.1 to 353.8 ps (52.7) at SS
+   * - floorplan, lane placement and top placement
+     - pass (lane utilization 51.3% at placement, channels 12.000 um, pins,
+       macro rows and orientations); run by hand on c2 with ``make
+       check-floorplan``, since the own-checks target of 73f76a8 left it out
    * - wire capacitance at global route
      - fail: lane 40.6% of 1,516 nets, top 28.5% of 1,704 nets within 10%
        (target 90%)

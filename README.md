@@ -57,9 +57,9 @@ figure that depends on them is an estimate.
 ## Status
 
 **Not signed off.** One clean `make signoff` (c2, commit 73f76a8) gives
-SIGNOFF PASS at both levels, and flat timing, scan shift, the four-state
-reset simulation, the SLVT share and the clock tree check pass on its
-layouts. Our own checks of pre-route wire capacitance and of stage margins
+SIGNOFF PASS at both levels, and the floorplan checks, flat timing, scan
+shift, the four-state reset simulation, the SLVT share and the clock tree
+check pass on its layouts. Our own checks of pre-route wire capacitance and of stage margins
 fail, each after three attempts, and stand in `signoff/pending` with their
 figures and causes. The design is signed off only when those pass as well.
 doc/design_review.rst gives the state of every review case.
@@ -93,8 +93,10 @@ two of our own checks fail after three attempts each. They stand in
 | `wire_cap_check` | 40.6% of lane nets and 28.5% of top nets over 20 um are within 10% of extraction at global route, target 90% | Coupling to neighbouring wires, which no per-layer table carries, limits the estimate to about 50% even on exact routes. Attempts: the kit's table, a table fitted to routed wires, and global-route layer capacities from what detailed routing reaches (best 43.7% on lane r6). |
 | `stage_margins` | setup losses at placement, tree and global route of 360.3, 276.3 and 41.1 ps in the lane and 213.6, 160.5 and 112.6 ps at the top, global route 47.4 and 141.5 ps from sign-off; at most 80 ps and 30 ps | The placement and tree losses are data-path losses that repair recovers, and a margin that size is over the 80 ps cap. Attempts: registered bank selects and data (the lane's global-route gap fell from 106.8 ps), the tree's clock latencies in the SDC from placement, and margins set from measured losses. |
 
-Commits after 73f76a8 change only documents, run records, this README and
-the wording of the project's own rows in `signoff/pending`.
+Commits after 73f76a8 change only documents, run records, this README,
+the wording of the project's own rows in `signoff/pending`, and the
+`own-checks` target, which now runs the floorplan checks too (run by hand
+on c2's placed databases, both pass).
 
 ## Layout of the repository
 
@@ -131,7 +133,7 @@ early checks at both levels, and the floorplan checks, and ends with a line
 
 Other targets: `make vectors` (regenerate `tests/cases/`), `make bench`,
 `make lane-synth lane-place`, `make top-synth top-place`, `make early`,
-`make check-floorplan`, `make own-checks` (four-state reset, scan shift,
+`make check-floorplan`, `make own-checks` (floorplan, four-state reset, scan shift,
 SLVT share, flat timing, clock tree, wire capacitance and stage margins on
 the final layouts), `make ir-sources` (the IR feed points in
 `signoff/*.power.toml`), and `make signoff`, which rebuilds both levels to
