@@ -8,7 +8,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/rfib/base
 .PHONY: vectors vectors-check model-test bench bench-lane bench-top \
 	kit lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place \
 	lane-gate early early-lane early-top check-floorplan check-floorplan-lane \
-	check-floorplan-top signoff ci
+	check-floorplan-top check-floorplan-final signoff ci
 
 # reference model and test vectors
 vectors:
@@ -53,18 +53,24 @@ TOP_LANE_VIEWS = $(if $(wildcard build/handoff/rfib_lane/rfib_lane.lef),build/ha
 early-top:
 	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_WORK) -D views=$(TOP_LANE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/early/rfib
 
-# placed design and flow settings against the floorplan and scan targets
+# Placed design and flow settings against the floorplan and scan targets.
+# CI reaches only the top's floorplan, which already fixes most of what the
+# top's check reads, and gives it TOP_CHECK_DB.
 check-floorplan: check-floorplan-lane check-floorplan-top
 
-check-floorplan-lane:
-	scripts/lane_floorplan_check.sh $(LANE_RESULTS)/3_place.odb
-
-# CI reaches only the top's floorplan, which already fixes what this check
-# reads. A whole run gives it the placed top.
+LANE_CHECK_DB ?= $(LANE_RESULTS)/3_place.odb
 TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
 
+check-floorplan-lane:
+	scripts/lane_floorplan_check.sh $(LANE_CHECK_DB)
+
 check-floorplan-top:
-	TOP_ODB=$(TOP_CHECK_DB) openroad -no_init -no_splash -exit scripts/top_floorplan_check.tcl
+	TOP_ODB=$(TOP_CHECK_DB) openroad -no_init -no_splash -threads 1 -exit scripts/top_floorplan_check.tcl
+
+# The same checks on the routed layouts, where the keep-out test sees wires
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan \
+	  LANE_CHECK_DB=$(LANE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb
 
 # Whole sign-off from a clean checkout: both levels to GDS, the lane before the
 # top since the top's levels check reads the lane's run, then our own checks.
@@ -130,7 +136,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
 .PHONY: own-checks check-reset check-reset-rtl check-reset-netlist check-scan check-scan-lane \
 	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing check-clock-tree
 
-own-checks: check-floorplan check-reset check-scan check-slvt check-flat-timing check-clock-tree check-wire-cap check-margins
+own-checks: check-floorplan-final check-reset check-scan check-slvt check-flat-timing check-clock-tree check-wire-cap check-margins
 
 # four-state reset simulation in Icarus
 check-reset: check-reset-rtl check-reset-netlist

@@ -55,6 +55,7 @@ def main():
     # One sta session for each mode and corner, so that no corner's clock
     # arrival or parasitics leak into another's
     results = []
+    references = []
     for mode in args.modes:
         for corner in args.corners:
             log = work / f"{mode}_{corner}.log"
@@ -83,6 +84,12 @@ def main():
                 first = errors[0] if errors else f"exit {result.returncode}"
                 fail(f"{mode} {corner} gave no result ({first}), see {log}")
             results.append(found[0].groups())
+            references += [f"{mode:6} {corner:6} {line.split()[1]:9} {line.split()[2]}"
+                           for line in lines if line.startswith("REFERENCE ")]
+
+    print(f"{'mode':6} {'corner':6} {'clock':9} port budget reference")
+    for line in references:
+        print(line)
 
     # Slack is in ps
     print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} {'hold TNS':>10}")

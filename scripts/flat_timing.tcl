@@ -87,7 +87,45 @@ if { $with_parasitics } {
 # the spectrum buffers among the memories, so the lanes' memories get their
 # own typical-view derate here, as in the lane's SDC.
 set ::clock_tree_built $with_parasitics
+
+# The port budgets count from the register nearest the clock's mean arrival
+# (at_mean_arrival, from /opt/signoff/sdc.tcl). Flat, that mean would take in
+# every lane flop as well, and give the ports another reference than the top's
+# sign-off, which sees the lanes as macros. So each time the SDC sources the
+# helper, its register list is cut down to the top's own cells.
+proc keep_top_registers { command code result operation } {
+  if { [file tail [lindex $command end]] != "sdc.tcl" || [info commands ::clock_arrival::latencies] == "" } {
+    return
+  }
+  if { [info commands ::clock_arrival::every_latency] != "" } {
+    rename ::clock_arrival::every_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies { {skip {}} } {
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        if { [[$pin instance] parent] == [sta::top_instance] } {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave keep_top_registers
+
 read_sdc $root/constraints/rfib_$mode.sdc
+trace remove execution source leave keep_top_registers
+if { $with_parasitics && [info commands ::clock_arrival::every_latency] == "" } {
+  puts "FAIL flat_timing: the SDC did not source the clock arrival helper, so its port budgets are not the top's"
+  exit 1
+}
+if { [array exists ::clock_arrival::chosen] } {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "REFERENCE [string map {, " "} $key]"
+  }
+}
 if { $with_parasitics } {
   set_propagated_clock [all_clocks]
 }

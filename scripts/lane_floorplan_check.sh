@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: lane_floorplan_check.sh DATABASE  (placed lane, e.g. 3_place.odb)
+# Usage: lane_floorplan_check.sh DATABASE  (the placed or routed lane, 3_place.odb or 6_final.odb)
 set -u
 database=${1:?usage: lane_floorplan_check.sh DATABASE}
 if [ ! -f "$database" ]; then
@@ -8,7 +8,7 @@ if [ ! -f "$database" ]; then
 fi
 here=$(cd "$(dirname "$0")" && pwd)
 log=$(mktemp)
-LANE_DB=$database timeout 600 openroad -no_splash -no_init -threads 8 -exit "$here/lane_floorplan_check.tcl" >"$log" 2>&1
+LANE_DB=$database timeout 600 openroad -no_splash -no_init -threads 1 -exit "$here/lane_floorplan_check.tcl" >"$log" 2>&1
 status=$?
 grep -E '^(ok|FAIL) |^lane floorplan check' "$log"
 if [ $status -ne 0 ] || ! grep -q '^lane floorplan check: PASS' "$log"; then

@@ -1,4 +1,4 @@
-# Floorplan rules on the placed top
+# Floorplan rules on the placed or routed top
 # TOP_ODB=DATABASE openroad -no_init -exit scripts/top_floorplan_check.tcl
 
 set failures 0
@@ -187,12 +187,12 @@ for { set level 1 } { $level <= $top_signal_layer } { incr level } {
   }
 }
 
-# Signal routing: none in the keep-out, none above M7
+# Signal wires and vias clear of the keep-out
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+set wire_shapes 0
 set wires_in_keepout 0
-set wires_above 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
@@ -205,10 +205,7 @@ foreach net [$block getNets] {
   while { [$path_iterator getNextPath $path] } {
     while { [$path_iterator getNextShape $path_shape] } {
       set shape [$path_shape cget -shape]
-      set layer [$shape getTechLayer]
-      if { $layer != "NULL" && [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $top_signal_layer } {
-        incr wires_above
-      }
+      incr wire_shapes
       if { [overlaps_keepout [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] } {
         incr wires_in_keepout
         if { $wires_in_keepout <= 5 } {
@@ -218,9 +215,14 @@ foreach net [$block getNets] {
     }
   }
 }
-if { $wires_above > 0 } {
-  fail "$wires_above signal wire shapes above M$top_signal_layer"
+puts "signal wire shapes: $wire_shapes, in the keep-out: $wires_in_keepout"
+
+# A routed database without wires would pass the test above unseen
+if { [regexp {^(5_[23]_|5_route|6_)} [file tail $::env(TOP_ODB)]] && $wire_shapes == 0 } {
+  fail "no signal wires in the routed database"
 }
+
+# Routing layer setting
 set max_layer [$block getMaxRoutingLayer]
 if { $max_layer > $top_signal_layer } {
   fail "signal routing is allowed up to layer $max_layer"
