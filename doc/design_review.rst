@@ -14,8 +14,10 @@ later.
 A change after the RTL freeze (commit ea4a915), in which each histogram bank
 takes the maintenance write data into its read register and returns read data
 from that register, was reviewed against the specification and gave R10 to
-R17. The proofs and the trace comparison in those rows were run on copies of
-the RTL outside the repository and are not part of CI.
+R17, all now closed. The bank proof of R12 and the trace comparisons were
+run on copies of the RTL outside the repository. The mutant proof of R15 is
+kept in ``tests/formal/mutant15`` with its run script. None of them is part
+of CI.
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -302,8 +304,15 @@ has been done on the current design.
        macro's ``rd_out`` now passes a 2:1 mux before ``read_word``.
      - lane synthesis, placement, route and sign-off timing of the changed
        RTL, with the correlation figures repeated on the 500 worst endpoints
-     - open. No timing of the changed lane has been run, so the gain is not
-       measured
+       (lane r8, clean runs c1 and c2)
+     - closed. The global-route gap to sign-off on the 500 worst endpoints
+       is 39.6 ps in lane r8 and 47.4 ps in c2, against 106.8 ps in lane r6.
+       The lane meets setup without the Vt swap that r6 needed for 14 cells
+       (+57.8 ps in r8, +21.9 ps in c2), and the read-return bus is no longer
+       among the worst paths (the worst starts at ``rst_n``). The cost is 924
+       more hold buffers at the tree than in r5. The gap is still over the
+       30 ps target and stays in ``signoff/pending`` (``stage_margins``). The
+       count of broadcast-bus endpoints among the 500 was not repeated.
    * - R15
      - Lane mutant 15 (``g_bank[4].u_bank.active_valid`` inverted) is counted
        as a survivor since the change, and the freeze record asks for a run
@@ -315,18 +324,21 @@ has been done on the current design.
        it.
      - low
      - None in the design or the testbench, because no test can catch an
-       equivalent mutant. The sign-off proof ends without a verdict
-       ("Reached limit on the number of timeframes (8)") because the relation
-       between the two registers alternates with the frame phase. The
-       survivor should be recorded as equivalent, with the proof in the next
-       column. The lane stays at 27 of 30, above the bar.
-     - bank proof (abc pdr, 6 s) of the mutant against the changed bank,
-       equal at every macro pin and the return word in every cycle. The
-       same inversion at the enable only, without the hold path, fails at
-       step 3. The whole bench with the mutant in bank 4 of every lane
-       passes, with macro and ``load_word`` logs identical to the changed
-       RTL in all 12 runs
-     - open until the mutant record says it is equivalent
+       equivalent mutant. The sign-off mutant check proved it equivalent in
+       lane r8 and c2, and stopped without a verdict ("Reached limit on the
+       number of timeframes (8)") in both lane runs of c1 and in the release
+       run, on the same netlist. The cause is not found. The lane scores 28
+       or 27 of 30 accordingly, above the bar of 26.
+     - ``tests/formal/mutant15/run.sh``: SymbiYosys proof (abc pdr, under
+       2 s) of the mutant, made by Yosys ``mutate`` at run time, against the
+       changed bank, with ``lane_control`` driving both, equal at every macro
+       pin and the return word in every cycle from the second clock edge on,
+       with reset in the first cycle. The same inversion at the enable only,
+       without the hold path, fails at step 3 on the macro enable. The whole
+       bench with the mutant in bank 4 of every lane passes, with macro and
+       ``load_word`` logs identical to the changed RTL in all 12 runs
+     - closed. The mutant is equivalent, and the mutant record ("Testbench,
+       mutants, coverage", section "Lane mutant 15") says so with the proof
    * - R16
      - Every bank without a maintenance read now loads the engine's write
        data into its read register at the end of phase 2 and the macro's
@@ -339,8 +351,14 @@ has been done on the current design.
        will follow. The extra activity should be seen in the lane's power
        figure.
      - lane ``power`` and ``ir`` checks with the workload activity of the
-       changed RTL
-     - open, not measured
+       changed RTL (lane r8, clean run c2)
+     - closed, measured. The lane takes 83.58 mW in r8 and 83.67 mW in c2,
+       against 83.00 mW in lane r6 before the change, so 0.58 and 0.66 mW
+       more (0.7% and 0.8% of the lane). The difference also contains the
+       layout differences between the runs (cell area 4,421.5, 4,363.8 and
+       4,485.1 um2 in r6, r8 and c2), so the extra activity is not separated
+       from them. IR drop in c2 is 0.378% (VDD) and 0.443% (VSS), within the
+       lane's 1% share.
    * - R17
      - The change depends on a maintenance read and a maintenance write never
        meeting on one bank in one frame, but the table of meeting requests
@@ -351,4 +369,8 @@ has been done on the current design.
        polarization is written only after its reads, and the outcome if they
        did is that the read word is stored.
      - document review
-     - open
+     - closed. The row "a maintenance read and a maintenance write in one
+       frame" is in the interface document ("Interface of rfib", section
+       "Where requests meet"). It gives "cannot meet", with the reason and
+       the assertion ``maint_read_write_apart``. The outcome if they did meet
+       (the read word is stored) is given in R10.

@@ -119,28 +119,103 @@ Lane mutant 15
 ==============
 
 Mutant 15 of the lane draw inverts ``active_valid`` in ``g_bank[4].u_bank``.
-It was proved harmless before the change of the maintenance buses
-(:doc:`rtl_freeze`), and on the new RTL the proof stops without a verdict::
+It is equivalent to the true bank, which ``tests/formal/mutant15`` proves
+(below). The sign-off mutant check decides it in some runs only. It proved
+the mutant harmless before the change of the maintenance buses
+(:doc:`rtl_freeze`), and on the new RTL it proved it equivalent in lane r8
+and in clean run c2. In both lane runs of c1 and in the lane's release run,
+on the same netlist, it stopped without a verdict, as in the first mutant
+run on the new RTL::
 
    No output failed in 7 frames.  Time =     0.14 sec
    Reached limit on the number of timeframes (8).
 
-The mutant is not a bank that loses its increments. Yosys reads the register
-as a flip-flop whose hold path is fed back from its own output, and the
-mutant inverts that output for every reader, the feedback included. So the
-stored bit is loaded in phase 0 and flips at every other edge. In phases 1
-and 3 it holds the complement, and in phase 2 it is right again. The only
-reader in the mutated netlist is the macro enable of the increment write, in
-phase 2 (the assertions that look at it in phases 1 and 3 are not part of
-it). A core reset sets the bit and ``frame_phase`` to 0 at the same edge,
-and the frame counter never stops, so no input sequence reaches a state in
-which the phase 2 enable differs. No bench can catch the mutant, and the
-bench may not look inside the lane. It stays a survivor, and the design is
-not changed.
+We have not found why. The lane scores 28 of 30 where the check decides and
+27 where it does not, against a bar of 26.
 
-We checked this on copies of the tree with ``hist_bank`` changed by hand in
-bank 4 of every lane, and ran the lane bench on each
-(``signoff run signoff/rfib_lane.toml --only bench``).
+The mutant is not a bank that loses its increments. Yosys reads the register
+as a flip-flop whose hold path is a mux fed from its own output, and the
+mutant inverts that output for every reader, the mux included. The
+flip-flop loads v at the end of phase 0 like the true one. Until the next
+load its hold path takes the inverted output, so the stored bit is v in
+phases 1 and 3 and not-v in phases 2 and 0, and every reader sees the
+inverse. The only reader in the mutated netlist is the macro enable of the
+increment write, in phase 2, and it sees v (the assertions that look at the
+bit in phases 1 and 3 are not part of the netlist). A core reset clears the
+bit and sets ``frame_phase`` to 0 at the same edge, phase 0 does not read
+the bit, and the frame counter never stops, so no input sequence reaches a
+state in which the phase 2 enable differs. No bench can catch the mutant,
+and the bench may not look inside the lane. The design is not changed.
+
+Proof
+-----
+
+``tests/formal/mutant15/mutant15.sby`` holds two copies of ``hist_bank``,
+the true one and the mutated one, on shared inputs. ``lane_control`` makes
+their frame phase, sweep and sweep frame from the shared ``rst_n``, as in
+the lane, and every other input is free in every cycle. The macro wrapper
+is read as an empty box, and ``expose -evert`` turns its pins into ports of
+the bank, so both copies see the same free read data. The bank's own
+assertions are removed, since free inputs break the rules that they check.
+
+The mutated copy is made by Yosys from ``rtl/lane/hist_bank.sv`` at run
+time. After ``proc`` the flip-flop that drives ``active_valid`` is named
+from that wire, and ``mutate -mode inv`` inverts its ``Q`` port, which is
+the command that ``mutate -list`` gives for this bit. Each copy starts from
+its own unknown state with ``rst_n`` low in the first cycle, and reset is
+free after that. From the second edge on, when the registers without reset
+have loaded from shared inputs, the miter asserts that the macro enable,
+write enable, address, write data and the return word are equal in every
+cycle. abc pdr proves it.
+
+The bad task runs ``opt_dff`` on the copy before the same mutation.
+``opt_dff`` folds the hold mux into the enable of the flip-flop, so the
+inverter then reaches only the phase 2 macro enable. That is the bank that
+loses its increments, like the third copy of the bench runs below. It fails
+at step 3. Reset is in step 0, the first sweep frame starts in step 1, and
+in its phase 2 the true bank enables the macro to clear the even word while
+the bad copy does not.
+
+.. list-table:: ``tests/formal/mutant15/run.sh`` with Yosys 0.69 and
+   SymbiYosys
+   :header-rows: 1
+
+   * - task
+     - copy
+     - verdict
+     - time
+   * - ``proof``
+     - the mutant as Yosys applies it (output inverted, hold path included)
+     - PASS, proved by abc pdr
+     - 0.9 to 1.5 s in pdr, 1 to 2 s in all, over five runs
+   * - ``bad``
+     - enable inverted, hold path as it is
+     - FAIL at step 3, ``same_ce``
+     - 1 s
+
+::
+
+   mutant15 proof: PASS after 2 s, summary: engine_0 (abc pdr) returned PASS
+   Property proved.  Time =     1.23 sec
+   PASS mutant15 proof: the mutated bank matches the true bank at every macro pin and return_word
+   mutant15 bad: FAIL after 1 s, summary: engine_0 (abc pdr) returned FAIL
+   PASS mutant15 bad copy fails as it must: failed assertion mutant15_miter.same_ce at mutant15_miter.sv:107.7-107.46 step 3
+
+The script exits non-zero unless the proof task gives PASS with the
+unbounded verdict of pdr and the bad task fails at ``same_ce``. It did so on
+two copies of the folder, one whose proof task also got the bad copy (proof
+FAIL, exit 1) and one with a bounded engine, whose PASS carries no unbounded
+verdict (exit 1). The proof is not part of CI. Command, from the root of the
+checkout, with an output folder outside it (a temporary one if it is left
+out)::
+
+   tests/formal/mutant15/run.sh /tmp/mutant15
+
+Bench runs
+----------
+
+The lane bench also ran on copies of the tree with ``hist_bank`` edited in
+bank 4 of every lane (``signoff run signoff/rfib_lane.toml --only bench``).
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +230,12 @@ bank 4 of every lane, and ran the lane bench on each
    * - enable of the increment write inverted, the register as it is
      - FAIL, 12 of 12 runs
 
-In the second copy the stored bit differs from the true one in two cycles of
-every frame (34,369 cycles over 17,184 frames in the ``workload`` run), so
-the mutant is active, but never in phase 2. The third copy is the bank that
-loses its increments and writes a stale word in idle frames. Every run fails
-on the first beat after the first refresh, for example::
+In the second copy the register's output, as its readers see it, differs
+from the true one in two cycles of every frame (34,369 cycles over 17,184
+frames in the ``workload`` run), so the mutant is active, but never in
+phase 2. The third copy is the bank that loses its increments and writes a
+stale word in idle frames. Every run fails on the first beat after the first
+refresh, for example::
 
    BENCH FAIL workload beat 256 (input line 269): got last 0 user 10 data cac9c5c8, expected last 0 user 10 data cbc9c9cb (20 errors)
 
