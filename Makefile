@@ -136,7 +136,12 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
 .PHONY: own-checks check-reset check-reset-rtl check-reset-netlist check-scan check-scan-lane \
 	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing check-clock-tree
 
-own-checks: check-floorplan-final check-reset check-scan check-slvt check-flat-timing check-clock-tree check-wire-cap check-margins
+own-checks: check-formal check-floorplan-final check-reset check-scan check-slvt check-flat-timing check-clock-tree check-wire-cap check-margins
+
+# Lane mutant 15 proved equal to the true bank, and its bad copy seen to fail
+.PHONY: check-formal
+check-formal:
+	tests/formal/mutant15/run.sh
 
 # four-state reset simulation in Icarus
 check-reset: check-reset-rtl check-reset-netlist
@@ -195,7 +200,7 @@ check-clock-tree:
 
 # What CI runs after .ci/run has installed the tools. Every step runs even
 # after a failure, and the last line counts them.
-CI_STEPS = model-test vectors-check bench-lane bench-top lane-synth lane-place lane-gate early-lane \
+CI_STEPS = model-test vectors-check check-formal bench-lane bench-top lane-synth lane-place lane-gate early-lane \
 	check-floorplan-lane lane-abstract top-synth early-top top-floorplan check-floorplan-top
 
 ci:
