@@ -240,3 +240,15 @@ check-margins:
 
 ir-sources:
 	scripts/ir_sources.py --lane-db $(LANE_RESULTS)/6_final.odb --top-db $(TOP_RESULTS)/6_final.odb --out-dir signoff
+
+# Clock groups of the flow SDCs, measured on the routed levels of run RUN
+.PHONY: clock-groups
+clock-groups:
+	test -n "$(RUN)"
+	GROUPS_LEVEL=rfib_lane GROUPS_NETLIST=$(LANE_RESULTS)/6_final.v GROUPS_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  GROUPS_SDC=constraints/rfib_lane_func.sdc GROUPS_OUT=constraints/rfib_lane_clock_groups.tcl GROUPS_RUN=$(RUN) \
+	  sta -no_splash -exit scripts/clock_groups.tcl
+	GROUPS_LEVEL=rfib GROUPS_NETLIST=$(TOP_RESULTS)/6_final.v GROUPS_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  GROUPS_SDC=constraints/rfib_func.sdc GROUPS_LANE_LIB=$(LANE_HANDOFF)/rfib_lane_slow.lib \
+	  GROUPS_OUT=constraints/rfib_clock_groups.tcl GROUPS_RUN=$(RUN) \
+	  sta -no_splash -exit scripts/clock_groups.tcl

@@ -86,15 +86,12 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Until the tree is built, the lanes' clock pins lead the top's registers by
-# the lanes' own insertion delay from the slow view, as the tree will place
-# them, so that ideal-clock timing sees the paths into and out of the lanes
-# as they will be. An abstract of the placed lane has no tree and no such arc.
+# Until the tree is built, each clock group (the lanes' clock pins, the
+# spectrum buffers, each clock gate and the registers behind it, the free
+# registers) gets the latency that the last routed run measured at SS, so that
+# ideal-clock timing sees the skew that the tree will build. The table is
+# written by scripts/clock_groups.tcl.
 if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
-  set lane_view [open $::env(RFIB_LANE_LIB)]
-  set lane_text [read $lane_view]
-  close $lane_view
-  if { [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lane_text -> lane_insertion] } {
-    set_clock_latency -$lane_insertion [get_pins u_lane*/clk]
-  }
+  source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
+  rfib_apply_clock_groups $::env(RFIB_CLOCK_GROUPS)
 }

@@ -36,10 +36,11 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
-# Until the tree is built, the memories' clock pins lead the registers as the
-# tree will place them (cts_post.tcl feeds them about 90 ps ahead at SS), so
-# that ideal-clock timing sees the memory paths as they will be.
+# Until the tree is built, each clock group (the memories, each clock gate
+# and the registers behind it, the free registers) gets the latency that the
+# last routed run measured at SS, so that ideal-clock timing sees the skew that
+# the tree will build. The table is written by scripts/clock_groups.tcl.
 if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
-  set memory_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock == 1"]
-  set_clock_latency -$::env(LANE_MEMORY_CLOCK_LEAD) $memory_clocks
+  source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
+  rfib_apply_clock_groups $::env(RFIB_CLOCK_GROUPS)
 }

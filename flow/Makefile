@@ -25,7 +25,7 @@ LANE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	RFIB_KIT=$(KIT) \
 	LANE_SDC=$(LANE_SDC) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)"
+	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS) $(KIT_HOLD_CELLS)"
 LANE_RESULTS = $(LANE_WORK)/results/asap7/rfib_lane/base
 
 lane-synth: kit
@@ -92,7 +92,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	LANE_LIB=$(TOP_LANE)/rfib_lane_slow.lib \
 	LANE_GDS=$(LANE_RESULTS)/6_final.gds \
 	NUM_CORES=$(TOP_THREADS) \
-	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)"
+	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS) $(KIT_HOLD_CELLS)"
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rfib/base
 
 # abstract of the placed lane, for the top until the routed views exist

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Fit per-layer wire RC to this block's extraction and write flow/kit/rc_table.tcl.
+"""Fit one level's layer RC so that the global-route estimate matches extraction, and write its table.
 
-We extract a routed database with OpenRCX and the platform's rcx rules, and
-measure each net's routed length on every layer. Each net's extracted
-capacitance is then matched to the sum of its layer lengths times a capacitance
-per um, in the least-squares sense on relative error, and likewise for
-resistance. Signal and clock nets also get one value each for set_wire_rc.
+The quantity fitted is the one the flow repairs with and the wire-capacitance
+target compares: estimate_parasitics -global_routing on the global-routed
+database, against OpenRCX with the platform's rcx rules on the routed
+database of the same run. rc_fit_nets.py measures how much wire the estimate
+puts on each layer of every net, which makes the estimate linear in the
+table. The capacitance per layer is then chosen to put the most nets over
+20 um within 10% of extraction, starting from a least-squares fit, and the
+resistance per layer by least squares on relative error. set_wire_rc, which
+only the placement estimate reads, is fitted on Steiner length, once for
+signal nets and once for clock nets.
 """
 
 import argparse
@@ -20,15 +25,34 @@ import numpy
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_TABLE = FLOW_HOME / "platforms/asap7/setRC.tcl"
+KIT_MAKE = ROOT / "build/kit/kit.mk"
+LEVELS = ("rfib_lane", "rfib")
 LAYERS = [f"M{level}" for level in range(1, 8)]
 CUTS = [f"V{level}" for level in range(1, 8)]
 MIN_LENGTH = 20.0
+TOLERANCE = 0.10
 
 # A layer that carries under 1% of the fitted wire keeps the kit's value,
 # because its coefficient is then set by a handful of nets.
 MIN_SHARE = 0.01
 
 UNIT_SCALE = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "OHM": 1e-3, "KOHM": 1.0}
+
+
+def level_rc_file(level, kit_make=KIT_MAKE):
+    """The RC file that kit.mk names for a level, which the flow sources."""
+    if level not in LEVELS:
+        sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: unknown level {level}")
+    kit_make = pathlib.Path(kit_make)
+    if not kit_make.is_file():
+        sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: no {kit_make}, run make -C flow kit")
+    found = re.findall(rf"^KIT_RC_FILE_{level}\s*=\s*(\S+)\s*$", kit_make.read_text(), re.MULTILINE)
+    if len(found) != 1:
+        sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: {kit_make} names KIT_RC_FILE_{level} {len(found)} times")
+    path = pathlib.Path(found[0])
+    if not path.is_file():
+        sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: {kit_make} names {path}, which does not exist")
+    return path
 
 
 def run_openroad(script, *args, log, environment=None):
@@ -67,23 +91,25 @@ def run_name(database):
     return str(work)
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def read_nets(path):
+    """Lengths of rc_fit_nets.py, by net name without escapes as read_spef gives them."""
     nets = {}
     lines = pathlib.Path(path).read_text().splitlines()
     header = lines[0].split("\t")
     for line in lines[1:]:
         row = dict(zip(header, line.split("\t")))
-        nets[row["net"]] = {
+        nets[unescape(row["net"])] = {
             "kind": row["kind"],
             "length": float(row["length"]),
             "layers": numpy.array([float(row[layer]) for layer in LAYERS]),
             "vias": numpy.array([float(row[cut]) for cut in CUTS]),
+            "steiner": float(row.get("steiner", 0.0)),
         }
     return nets
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
 
 
 def read_spef(path):
@@ -132,6 +158,10 @@ def read_kit():
     return layers, vias
 
 
+def within(error):
+    return 100.0 * (numpy.abs(error) <= TOLERANCE).mean()
+
+
 def fit_layers(lengths, target, kit, weights):
     """Least squares of lengths @ x = target with rows weighted, layers below MIN_SHARE held at kit."""
     share = lengths.sum(axis=0) / lengths.sum()
@@ -150,81 +180,158 @@ def fit_layers(lengths, target, kit, weights):
         free = [index for index, value in zip(free, solution) if value > 0]
 
 
+def most_within(lengths, target, values, free):
+    """Scale one free layer at a time, or all together, to put the most nets within tolerance.
+
+    The count is a step function, so a smooth window on the relative error
+    breaks ties and keeps the search moving.
+    """
+    def score(candidate):
+        error = (lengths @ candidate) / target - 1
+        return within(error), (1 / (1 + (error / TOLERANCE) ** 8)).mean()
+
+    values = numpy.array(values, dtype=float)
+    current = score(values)
+    factors = numpy.linspace(0.6, 1.6, 401)
+    for _ in range(50):
+        improved = False
+        for index in [*free, None]:
+            candidates = []
+            for factor in factors:
+                candidate = values.copy()
+                if index is None:
+                    candidate[free] *= factor
+                else:
+                    candidate[index] *= factor
+                candidates.append((score(candidate), factor, candidate))
+            result, _, candidate = max(candidates, key=lambda item: item[:2])
+            if result > current:
+                current, values, improved = result, candidate, True
+        if not improved:
+            break
+    return values
+
+
+def layer_medians(lengths, error):
+    """Median error of the nets that have more than half their wire on each layer."""
+    medians = {}
+    dominant = lengths.argmax(axis=1)
+    for index, layer in enumerate(LAYERS):
+        chosen = (dominant == index) & (lengths[:, index] > 0.5 * lengths.sum(axis=1))
+        if chosen.sum() >= 5:
+            medians[layer] = (int(chosen.sum()), 100 * numpy.median(error[chosen]))
+    return medians
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--db", required=True, help="routed database (6_final.odb)")
+    parser.add_argument("--routed", "--db", dest="routed", required=True, help="routed database (6_final.odb)")
+    parser.add_argument("--level", choices=LEVELS, help="default: the design folder of the routed database")
+    parser.add_argument("--grt", help="global-routed database of the same run, default: 5_1_grt.odb beside it")
+    parser.add_argument("--liberty", nargs="*", default=[], help="views of hardened blocks, for the top")
+    parser.add_argument("--extraction", help="folder with nets.tsv and extracted.spef of the routed database "
+                        "from rc_fit_nets.py (such as a wire_cap_check work folder), to skip extraction")
     parser.add_argument("--work", required=True, help="scratch folder")
-    parser.add_argument("--out", default=str(ROOT / "flow/kit/rc_table.tcl"))
+    parser.add_argument("--out", help="table to write, default: flow/kit/rc_LEVEL.tcl")
     parser.add_argument("--run", help="run name for the header, default: the database's work folder")
     args = parser.parse_args()
 
-    database = pathlib.Path(args.db).resolve()
-    if not database.is_file():
-        sys.exit(f"FAIL rc_fit: no routed database {database}")
+    routed = pathlib.Path(args.routed).resolve()
+    grt = pathlib.Path(args.grt).resolve() if args.grt else routed.with_name("5_1_grt.odb")
+    for path in (routed, grt):
+        if not path.is_file():
+            sys.exit(f"FAIL rc_fit: no database {path}")
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    run = args.run or run_name(database)
+    level = args.level or routed.parent.parent.name
+    if level not in LEVELS:
+        sys.exit(f"FAIL rc_fit: {routed} is not under a level's design folder, give --level")
+    out = pathlib.Path(args.out) if args.out else ROOT / f"flow/kit/rc_{level}.tcl"
+    run = args.run or run_name(routed)
 
-    # routed lengths and extraction
-    run_openroad(ROOT / "scripts/rc_fit_nets.py", database, work / "nets.tsv", work / "extracted.spef",
-                 log=work / "extract.log")
-    nets = read_nets(work / "nets.tsv")
-    extracted = read_spef(work / "extracted.spef")
+    # extraction of the routed wires
+    if args.extraction:
+        extraction = pathlib.Path(args.extraction)
+        for name in ("nets.tsv", "extracted.spef"):
+            if not (extraction / name).is_file():
+                sys.exit(f"FAIL rc_fit: no {extraction / name}")
+    else:
+        extraction = work
+        run_openroad(ROOT / "scripts/rc_fit_nets.py", routed, work / "nets.tsv", work / "extracted.spef",
+                     log=work / "extract.log")
+    nets = read_nets(extraction / "nets.tsv")
+    extracted = read_spef(extraction / "extracted.spef")
+
+    # what the estimates put on each layer
+    run_openroad(ROOT / "scripts/rc_fit_nets.py", "--global", grt, work / "global.tsv", log=work / "global.log",
+                 environment={"LIBERTY": kit_liberty("SS", args.liberty)})
+    estimated = read_nets(work / "global.tsv")
 
     names = [name for name, net in nets.items()
-             if net["length"] >= MIN_LENGTH and name in extracted and extracted[name][0] > 0]
-    if len(names) < 50:
-        sys.exit(f"FAIL rc_fit: only {len(names)} extracted nets over {MIN_LENGTH:.0f} um, too few to fit")
-    lengths = numpy.array([nets[name]["layers"] for name in names])
-    vias = numpy.array([nets[name]["vias"] for name in names])
+             if net["length"] > MIN_LENGTH and name in extracted and extracted[name][0] > 0]
+    missing = [name for name in names if name not in estimated]
+    if len(names) < 50 or len(missing) > 0.01 * len(names):
+        sys.exit(f"FAIL rc_fit: {len(names)} extracted nets over {MIN_LENGTH:.0f} um, "
+                 f"{len(missing)} of them without a global route")
+    names = [name for name in names if name not in missing]
+    lengths = numpy.array([estimated[name]["layers"] for name in names])
+    vias = numpy.array([estimated[name]["vias"] for name in names])
+    steiner = numpy.array([estimated[name]["steiner"] for name in names])
     cap = numpy.array([extracted[name][0] for name in names])
-    res = numpy.array([extracted[name][1] for name in names])
+    res = numpy.maximum(numpy.array([extracted[name][1] for name in names]), 1e-6)
     clock = numpy.array([nets[name]["kind"] == "clock" for name in names])
     kit_layers, kit_vias = read_kit()
 
-    # capacitance per layer, on relative error
+    # Capacitance per layer. The count has local maxima, so the search starts
+    # from both the least-squares fit and the kit's values.
     kit_cap = [kit_layers[layer][1] for layer in LAYERS]
-    layer_cap, cap_free, share = fit_layers(lengths, cap, kit_cap, 1.0 / cap)
+    start, cap_free, share = fit_layers(lengths, cap, kit_cap, 1.0 / cap)
+    ends = [most_within(lengths, cap, values, cap_free) for values in (start, kit_cap)]
+    layer_cap = max(ends, key=lambda values: within((lengths @ values - cap) / cap))
 
-    # Resistance per layer. Via resistance stays the kit's, so it is taken off
-    # the extracted total first.
+    # Resistance per layer. The estimate keeps the kit's via resistance, so
+    # that part of its total is taken off the extracted total first.
     kit_res = [kit_layers[layer][0] for layer in LAYERS]
     via_res = vias @ numpy.array([kit_vias[cut] for cut in CUTS])
     wire_res = numpy.maximum(res - via_res, 1e-6)
-    layer_res, res_free, _ = fit_layers(lengths, wire_res, kit_res, 1.0 / numpy.maximum(res, 1e-6))
+    layer_res, res_free, _ = fit_layers(lengths, wire_res, kit_res, 1.0 / res)
 
-    # what extraction itself gives a via, from wire and vias fitted together
-    joint = numpy.hstack([lengths, vias])
-    joint_fit, *_ = numpy.linalg.lstsq(joint / numpy.maximum(res, 1e-6)[:, None], numpy.ones(len(res)), rcond=None)
-    via_report = "  ".join(f"{cut} {value * 1e3:.1f}" for cut, value in zip(CUTS, joint_fit[len(LAYERS):])
-                           if vias[:, CUTS.index(cut)].sum() > 0)
-
-    # one value for each kind of net, per um of routed wire
-    total = lengths.sum(axis=1)
+    # Placement estimate, the median per um of Steiner tree, which keeps the
+    # timing before global route unbiased. Resistance is the routed wire's
+    # alone. The routed vias would add 20 to 40% to the sum of resistors,
+    # mostly in pin-access stacks that lie in series with one sink only.
+    routed_vias = numpy.array([nets[name]["vias"] for name in names])
+    routed_wire_res = numpy.maximum(res - routed_vias @ numpy.array([kit_vias[cut] for cut in CUTS]), 1e-6)
     kinds = {}
     for kind, chosen in (("signal", ~clock), ("clock", clock)):
-        if chosen.sum() < 10:
+        usable = chosen & (steiner > 0)
+        if usable.sum() < 10:
             kinds[kind] = None
             continue
-        ratio_cap = total[chosen] / cap[chosen]
-        ratio_res = total[chosen] / numpy.maximum(wire_res[chosen], 1e-6)
-        kinds[kind] = (ratio_res.sum() / (ratio_res ** 2).sum(), ratio_cap.sum() / (ratio_cap ** 2).sum(),
-                       int(chosen.sum()))
+        per_um_res = numpy.median(routed_wire_res[usable] / steiner[usable])
+        per_um_cap = numpy.median(cap[usable] / steiner[usable])
+        placement_error = steiner[usable] * per_um_cap / cap[usable] - 1
+        kinds[kind] = (per_um_res, per_um_cap, int(usable.sum()), within(placement_error))
 
     # fit quality on the same nets
-    cap_error = (lengths @ layer_cap - cap) / cap
-    res_error = (lengths @ layer_res + via_res - res) / numpy.maximum(res, 1e-6)
     kit_error = (lengths @ numpy.array(kit_cap) - cap) / cap
-    within = lambda error: 100.0 * (numpy.abs(error) <= 0.10).mean()
+    cap_error = (lengths @ layer_cap - cap) / cap
+    res_error = (lengths @ layer_res + via_res - res) / res
+    medians = layer_medians(lengths, cap_error)
+    kit_medians = layer_medians(lengths, kit_error)
+    clock_figure = (f"{within(cap_error[clock]):.1f}% of {int(clock.sum())} clock nets, "
+                    f"median {100 * numpy.median(cap_error[clock]):+.1f}%") if clock.any() else "no clock nets"
 
     lines = [
-        f"# Generated by scripts/rc_fit.py from {run} ({database.name}). Do not edit.",
-        f"# Fitted to OpenRCX with rcx_patterns.rules on {len(names)} nets over {MIN_LENGTH:.0f} um",
-        f"# ({int(clock.sum())} clock). Resistance in kohm/um, capacitance in fF/um.",
-        f"# Capacitance within 10%: {within(cap_error):.1f}% of nets (kit table {within(kit_error):.1f}%).",
+        f"# Generated by scripts/rc_fit.py from {run} ({grt.name} against {routed.name}). Do not edit.",
+        f"# Level {level}. Global-route estimate fitted to OpenRCX with rcx_patterns.rules on",
+        f"# {len(names)} nets over {MIN_LENGTH:.0f} um. Resistance in kohm/um, capacitance in fF/um.",
+        f"# Capacitance within 10%: {within(cap_error):.1f}% of nets (kit table {within(kit_error):.1f}%),",
+        f"# {clock_figure}.",
         f"# Resistance within 10%: {within(res_error):.1f}% of nets.",
     ]
-    report = ["layer  share  kit_r      fit_r      kit_c      fit_c"]
+    report = [f"{len(names)} nets over {MIN_LENGTH:.0f} um, {int(clock.sum())} clock",
+              "layer  share  kit_r      fit_r      kit_c      fit_c      nets  median_kit  median_fit"]
     for index, layer in enumerate(LAYERS):
         note = ""
         if index not in cap_free or index not in res_free:
@@ -232,20 +339,31 @@ def main():
             lines.append(f"# {layer}: {note}")
         lines.append(f"set_layer_rc -layer {layer} -resistance {layer_res[index]:.5e} "
                      f"-capacitance {layer_cap[index]:.5e}")
+        count, median = medians.get(layer, (0, float("nan")))
         report.append(f"{layer:5}  {100 * share[index]:5.1f}  {kit_res[index]:.3e}  {layer_res[index]:.3e}  "
-                      f"{kit_cap[index]:.3e}  {layer_cap[index]:.3e}  {note}")
+                      f"{kit_cap[index]:.3e}  {layer_cap[index]:.3e}  {count:4}  "
+                      f"{kit_medians.get(layer, (0, float('nan')))[1]:+9.1f}%  {median:+9.1f}%  {note}")
     for kind, values in kinds.items():
         if values is None:
-            lines.append(f"# too few {kind} nets to fit set_wire_rc -{kind}, the kit's stands")
+            fallback = "-layer M5" if kind == "clock" else "kit value"
+            lines.append(f"# too few {kind} nets to fit set_wire_rc -{kind}, {fallback} stands")
+            if kind == "clock":
+                lines.append("set_wire_rc -clock -layer M5")
             continue
         lines.append(f"set_wire_rc -{kind} -resistance {values[0]:.5e} -capacitance {values[1]:.5e}")
-        report.append(f"{kind:6} nets {values[2]:6}  r {values[0]:.3e}  c {values[1]:.3e}")
+        report.append(f"placement {kind:6} nets {values[2]:5}  r {values[0]:.3e}  c {values[1]:.3e}  "
+                      f"capacitance within 10%: {values[3]:.1f}%")
+    report.append(f"capacitance within 10%: {within(cap_error):.1f}% (kit {within(kit_error):.1f}%), "
+                  f"signal {within(cap_error[~clock]):.1f}%, {clock_figure}")
+    report.append(f"resistance within 10%: {within(res_error):.1f}%")
 
-    report.append(f"via resistance implied by extraction, ohm: {via_report} (the kit's stand)")
-
-    out = pathlib.Path(args.out)
     out.write_text("\n".join(lines) + "\n")
-    (work / "rc_fit.rpt").write_text("\n".join(report + lines) + "\n")
+    (work / "rc_fit.rpt").write_text("\n".join(report + [""] + lines) + "\n")
+    with open(work / "fit.tsv", "w") as table:
+        table.write("net\tkind\testimate_um\textracted_ff\tfit_ff\tkit_ff\n")
+        for index, name in enumerate(names):
+            table.write(f"{name}\t{nets[name]['kind']}\t{lengths[index].sum():.1f}\t{cap[index]:.3f}\t"
+                        f"{lengths[index] @ layer_cap:.3f}\t{lengths[index] @ numpy.array(kit_cap):.3f}\n")
     print("\n".join(report))
     print(f"wrote {out}")
 

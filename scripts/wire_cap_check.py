@@ -2,10 +2,11 @@
 """Pre-route wire capacitance against extraction, on every net over 20 um of routed wire.
 
 The estimate is the flow's own at global route (estimate_parasitics
--global_routing with the fitted table), read from the 5_1_grt database of the
-same run, whose netlist the routed database keeps. It passes when 90% of the
-nets lie within 10% of the extracted capacitance. With --reroute, that netlist
-is first routed again with other layer adjustments, to try them out.
+-global_routing after the RC file that build/kit/kit.mk names for the level),
+read from the 5_1_grt database of the same run, whose netlist the routed
+database keeps. It passes when 90% of the nets lie within 10% of the extracted
+capacitance. With --reroute, that netlist is first routed again with other
+layer adjustments, to try them out.
 """
 
 import argparse
@@ -15,7 +16,7 @@ import sys
 
 import numpy
 
-from rc_fit import ROOT, read_nets, read_spef, kit_liberty, run_openroad
+from rc_fit import FLOW_HOME, KIT_MAKE, LEVELS, ROOT, kit_liberty, level_rc_file, read_nets, read_spef, run_openroad
 
 MIN_LENGTH = 20.0
 TOLERANCE = 0.10
@@ -26,8 +27,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--routed", required=True, help="routed database (6_final.odb)")
     parser.add_argument("--grt", help="global-routed database of the same run, default: 5_1_grt.odb beside it")
-    parser.add_argument("--table", default=str(ROOT / "flow/kit/rc_table.tcl"))
+    parser.add_argument("--level", choices=LEVELS, help="default: the design folder of the routed database")
+    parser.add_argument("--kit", default=str(KIT_MAKE), help="kit.mk that names each level's RC file")
+    parser.add_argument("--rc", help="RC file to estimate with, which must be the one that kit.mk names")
     parser.add_argument("--liberty", nargs="*", default=[], help="views of hardened blocks, for the top")
+    parser.add_argument("--extraction", help="folder with nets.tsv and extracted.spef of the routed database "
+                        "from an earlier run of this check, to skip extraction")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--reroute", nargs="+", metavar="LAYER=VALUE",
                         help="route the global-routed netlist again with these layer adjustments, such as M2=0.38")
@@ -36,16 +41,25 @@ def main():
 
     routed = pathlib.Path(args.routed).resolve()
     grt = pathlib.Path(args.grt).resolve() if args.grt else routed.with_name("5_1_grt.odb")
-    table = pathlib.Path(args.table).resolve()
-    for path in (routed, grt, table):
+    for path in (routed, grt):
         if not path.is_file():
             print(f"FAIL wire_cap_check: no {path}")
             sys.exit(1)
+
+    # the level's RC file as the flow sources it, and no other
+    level = args.level or routed.parent.parent.name
+    if level not in LEVELS:
+        print(f"FAIL wire_cap_check: {routed} is not under a level's design folder, give --level")
+        sys.exit(1)
+    rc_file = level_rc_file(level, args.kit).resolve()
+    if args.rc and pathlib.Path(args.rc).resolve() != rc_file:
+        print(f"FAIL wire_cap_check: {args.rc} is not {rc_file}, which {args.kit} names for {level}")
+        sys.exit(1)
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    environment = {"GRT_DB": str(grt), "RC_TABLE": str(table), "OUT_DIR": str(work.resolve()),
-                   "LIBERTY": kit_liberty("SS", args.liberty)}
+    environment = {"GRT_DB": str(grt), "RC_FILE": str(rc_file), "OUT_DIR": str(work.resolve()),
+                   "LIBERTY": kit_liberty("SS", args.liberty), "FLOW_HOME": str(FLOW_HOME)}
     if args.reroute:
         adjustments = [item.split("=") for item in args.reroute]
         if any(len(pair) != 2 for pair in adjustments):
@@ -59,8 +73,16 @@ def main():
                             "GRT_LAYERS": args.layers, "GRT_CLOCK_LAYERS": "M4-" + args.layers.split("-")[1]})
 
     # extraction of the routed wires, and the estimates on the global routes
-    run_openroad(ROOT / "scripts/rc_fit_nets.py", routed, work / "nets.tsv", work / "extracted.spef",
-                 log=work / "extract.log")
+    if args.extraction:
+        extraction = pathlib.Path(args.extraction)
+        for name in ("nets.tsv", "extracted.spef"):
+            if not (extraction / name).is_file():
+                print(f"FAIL wire_cap_check: no {extraction / name}")
+                sys.exit(1)
+    else:
+        extraction = work
+        run_openroad(ROOT / "scripts/rc_fit_nets.py", routed, work / "nets.tsv", work / "extracted.spef",
+                     log=work / "extract.log")
     run_openroad(ROOT / "scripts/wire_cap_check.tcl", log=work / "estimate.log", environment=environment)
     if args.reroute:
         log = (work / "estimate.log").read_text()
@@ -70,13 +92,13 @@ def main():
             sys.exit(1)
         print(f"global routes again with {' '.join(args.reroute)}: overflow {overflow[-1]}")
 
-    nets = read_nets(work / "nets.tsv")
-    extracted = read_spef(work / "extracted.spef")
-    estimates = {name: read_spef(work / f"{name}.spef") for name in ("fit_grt", "kit_grt", "fit_place")}
+    nets = read_nets(extraction / "nets.tsv")
+    extracted = read_spef(extraction / "extracted.spef")
+    estimates = {name: read_spef(work / f"{name}.spef") for name in ("flow_grt", "kit_grt", "flow_place")}
 
     names = [name for name, net in nets.items()
              if net["length"] > MIN_LENGTH and name in extracted and extracted[name][0] > 0]
-    missing = [name for name in names if name not in estimates["fit_grt"]]
+    missing = [name for name in names if name not in estimates["flow_grt"]]
     if len(names) < 50 or len(missing) > 0.01 * len(names):
         print(f"FAIL wire_cap_check: {len(names)} nets over {MIN_LENGTH:.0f} um, "
               f"{len(missing)} of them without an estimate")
@@ -95,7 +117,7 @@ def main():
                 out.write(f"{name}\t{nets[name]['length']:.1f}\t{extracted[name][0]:.3f}\t"
                           f"{estimate.get(name, (0.0,))[0]:.3f}\t{value:+.3f}\n")
 
-    print(f"{len(names)} nets over {MIN_LENGTH:.0f} um in {routed}")
+    print(f"{len(names)} nets over {MIN_LENGTH:.0f} um in {routed}, estimated with {rc_file}")
     print("estimate    within 10%   error p10   p50     p90")
     for label, within, spread in rows:
         print(f"{label:10}  {100 * within:6.1f}%     {spread[0]:+.3f}  {spread[1]:+.3f}  {spread[2]:+.3f}")

@@ -1,6 +1,6 @@
 # Pre-route parasitic estimates of a global-routed database, written as SPEF
 
-foreach name {GRT_DB RC_TABLE LIBERTY OUT_DIR} {
+foreach name {GRT_DB RC_FILE LIBERTY OUT_DIR} {
   if { ![info exists ::env($name)] } {
     puts "ERROR: $name is not set"
     exit 1
@@ -30,10 +30,11 @@ if { [info exists ::env(GRT_ADJUST)] } {
     -congestion_report_file $::env(OUT_DIR)/congestion.rpt
 }
 
-# kit table first, so that vias and anything the fit left out keep its values
+# kit table alone, for comparison
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -global_routing -spef_file $::env(OUT_DIR)/kit_grt.spef
 
-source $::env(RC_TABLE)
-estimate_parasitics -global_routing -spef_file $::env(OUT_DIR)/fit_grt.spef
-estimate_parasitics -placement -spef_file $::env(OUT_DIR)/fit_place.spef
+# the flow's own estimates
+source $::env(RC_FILE)
+estimate_parasitics -global_routing -spef_file $::env(OUT_DIR)/flow_grt.spef
+estimate_parasitics -placement -spef_file $::env(OUT_DIR)/flow_place.spef

@@ -53,7 +53,13 @@ def main():
 
     # every entry must remove something that the kit really has
     dont_use = [entry[0] for entry in read_list("dont_use.txt", 1)]
-    clock_cells = [entry[0] for entry in read_list("clock_cells.txt", 1)]
+    clock_entries = read_list("clock_cells.txt", 2)
+    clock_cells = [name for name, _ in clock_entries]
+    uses = {use for _, use in clock_entries}
+    if uses - {"builder", "root", "drive"} or [use for _, use in clock_entries].count("root") != 1:
+        sys.exit("clock_cells.txt: each cell is for the builder, the root (exactly one) or drive")
+    builder_cells = [name for name, use in clock_entries if use in ("builder", "root")]
+    root_cell = next(name for name, use in clock_entries if use == "root")
     hold_cells = [entry[0] for entry in read_list("hold_cells.txt", 1)]
     errors = []
     for pattern in dont_use:
@@ -73,6 +79,9 @@ def main():
             if layer not in routing:
                 errors.append(f"signal_layers.txt: {layer} is not a routing layer")
         layers[level] = (lowest, highest)
+    for level in layers:
+        if not (KIT_DIR / f"rc_{level}.tcl").is_file():
+            errors.append(f"no fitted RC table rc_{level}.tcl for {level}, see scripts/rc_fit.py")
     if errors:
         sys.exit("\n".join(errors))
 
@@ -84,23 +93,27 @@ def main():
         "# Written by flow/kit/setup.py from the installed kit. Do not edit.",
         f"export ASAP7_USE_VT = {' '.join(flavors)}",
         f"KIT_DONT_USE_CELLS = {' '.join(dont_use)}",
-        f"export CTS_BUF_LIST = {' '.join(clock_cells)}",
-        f"export CTS_ROOT_BUF = {clock_cells[-1]}",
+        f"export CTS_BUF_LIST = {' '.join(builder_cells)}",
+        f"export CTS_ROOT_BUF = {root_cell}",
+        f"export KIT_CLOCK_CELLS = {' '.join(clock_cells)}",
         f"export KIT_HOLD_CELLS = {' '.join(hold_cells)}",
-        f"export LAYER_PARASITICS_FILE = {args.out / 'set_rc.tcl'}",
     ]
     for level, (lowest, highest) in layers.items():
         lines.append(f"KIT_MIN_LAYER_{level} = {lowest}")
         lines.append(f"KIT_MAX_LAYER_{level} = {highest}")
+        lines.append(f"KIT_RC_FILE_{level} = {args.out / f'set_rc_{level}.tcl'}")
+
     (args.out / "kit.mk").write_text("\n".join(lines) + "\n")
 
-    # parasitics: the kit's table, then our own fitted values
-    rc = [
-        "# Written by flow/kit/setup.py. Do not edit.",
-        f"source {args.platform / 'setRC.tcl'}",
-        f"source {KIT_DIR / 'rc_fit.tcl'}",
-    ]
-    (args.out / "set_rc.tcl").write_text("\n".join(rc) + "\n")
+    # parasitics: the kit's table, then ours, then the level's fitted table
+    for level in layers:
+        rc = [
+            "# Written by flow/kit/setup.py. Do not edit.",
+            f"source {args.platform / 'setRC.tcl'}",
+            f"source {KIT_DIR / 'rc_fit.tcl'}",
+            f"source {KIT_DIR / f'rc_{level}.tcl'}",
+        ]
+        (args.out / f"set_rc_{level}.tcl").write_text("\n".join(rc) + "\n")
 
     report = [f"{len(cells)} cells in {' '.join(flavors)}, {len(removed)} removed by don't-use"]
     report += [f"removed {name}" for name in removed]

@@ -14,9 +14,12 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::rfib_delay_cell BUFx12_ASAP7_75t_L
-set lane_cell BUFx16f_ASAP7_75t_L
-set ::rfib_leaf_cell BUFx8_ASAP7_75t_L
+
+# kit clock cells, smallest first
+set sizes $::env(KIT_CLOCK_CELLS)
+set ::rfib_delay_cell [lindex $sizes end-1]
+set lane_cell [lindex $sizes end]
+set ::rfib_leaf_cell [lindex $sizes end-2]
 set ::rfib_chain_count 0
 
 proc rfib_um { value } {
@@ -212,9 +215,7 @@ dict for {name inst} $leaf_drivers {
 }
 utl::info FLW 738 "Clock tree: $moved leaf buffers moved beside their registers"
 
-# Timing of the tree as built, with the port budgets from its arrivals. The
-# lanes' ideal latency from placement goes, since the tree now sets it.
-unset_clock_latency [get_pins u_lane*/clk]
+# Timing of the tree as built, with the port budgets from its arrivals
 set ::clock_tree_built 1
 source $::env(RFIB_TOP_SDC)
 estimate_parasitics -placement
@@ -369,7 +370,6 @@ utl::info FLW 736 [format "Clock tree: lanes' pins at %.1f ps, their registers a
 
 # Clock pins within 50 ps at SS, which keeps them under the 60 ps limit at
 # TT. A driver whose loads see more is replaced by the next larger buffer.
-set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set split {}
 for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
@@ -436,7 +436,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     # A resize earlier in the round leaves the estimate stale for insert_buffer
     # (EST-0104, run r9's first attempt), so the parasitics are estimated again.
     estimate_parasitics -placement
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    insert_buffer -buffer_cell $::rfib_delay_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [expr { $x_sum / [llength $far] / double($dbu) }] [expr { $y_sum / [llength $far] / double($dbu) }]] \
       -buffer_name "clkbuf_split_[incr ::rfib_chain_count]"
     incr resized

@@ -4,6 +4,9 @@ RFIB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RFIB_KIT ?= $(RFIB_ROOT)/build/kit
 include $(RFIB_KIT)/kit.mk
 
+# pre-route RC fitted to this level's extraction
+export LAYER_PARASITICS_FILE = $(KIT_RC_FILE_rfib)
+
 export RFIB_FLOW = $(RFIB_ROOT)/flow
 export DESIGN_NAME = rfib
 export DESIGN_NICKNAME = rfib
@@ -83,9 +86,11 @@ export IO_PLACER_H = $(RFIB_PIN_LAYERS_H)
 export IO_PLACER_V = $(RFIB_PIN_LAYERS_V)
 export PLACE_PINS_ARGS = $(RFIB_PIN_ARGS)
 
-# Slew repair aims 20% under the Liberty limit (320 ps), as in the lane
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 10
+# Slew repair aims 40% under the Liberty limit (320 ps) from placement on, as
+# in the lane. Run r7 ended with one pin 0.1 ps over the limit when only the
+# repairs at global route aimed that far under it.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 
 # placement
 export PLACE_DENSITY = 0.45
@@ -94,25 +99,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib/detail_place.tcl
 
-# Setup and hold margin of each stage's repair, in ps. A 50 ps hold margin
-# at the tree (run r6) made 3,125 endpoints violate and ran out of buffers
-# (RSZ-0060) on scan hops between stream_out's gated branches, which setup
-# leaves no room to pad that far, so the tree keeps 15 ps. Global route keeps
-# 50 ps of setup and 30 ps of hold: run r7 lost up to 52.6 ps of setup and
-# 17.7 ps of hold from there to sign-off, and run r8, with 10 and 20 ps, ended
-# its own final report at +2.9 ps (a clock gate's enable in stream_out) and
-# +1.2 ps (an s_axis input).
-export RFIB_PLACE_SETUP_MARGIN = 50
-export RFIB_CTS_SETUP_MARGIN = 30
-export RFIB_CTS_HOLD_MARGIN = 15
-export RFIB_ROUTE_SETUP_MARGIN = 50
-export RFIB_ROUTE_HOLD_MARGIN = 30
+# Setup and hold margin of each stage's repair, in ps, from the slack that
+# each stage lost to sign-off on the 500 worst endpoints of clean run c2, each
+# stage timed with its own SDC and RC (scripts/stage_margins.py). Setup lost
+# 422.9, 157.1 and 86.0 ps at placement, the tree and global route, so every
+# stage keeps the 80 ps cap. Hold lost 37.4 ps from global route, which keeps
+# 38 ps. The tree lost 45.4 ps of hold on the s_axis inputs, but a 50 ps hold
+# margin there (run r6) made 3,125 endpoints violate and ran out of buffers
+# (RSZ-0060) on scan hops between stream_out's gated branches, so the tree
+# keeps 30 ps and global route repairs the rest.
+export RFIB_PLACE_SETUP_MARGIN = 80
+export RFIB_CTS_SETUP_MARGIN = 80
+export RFIB_CTS_HOLD_MARGIN = 30
+export RFIB_ROUTE_SETUP_MARGIN = 80
+export RFIB_ROUTE_HOLD_MARGIN = 38
 
-# Run r7 ended with one pin 0.1 ps over the 320 ps slew limit after the
-# route-stage repair had aimed 20% under it. As in the lane, the repairs at
-# global route aim 40% under it.
-export RFIB_ROUTE_SLEW_MARGIN = 40
-export RFIB_ROUTE_CAP_MARGIN = 20
 
 # clock tree
 # The stock repair after the tree would still time the ports against an
@@ -125,6 +126,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -root_buf $(CTS_ROOT_BUF) -buf_list {$(CTS_BUF_LIST)}
 export RFIB_LANE_LIB = $(LANE_LIB)
+export RFIB_CLOCK_GROUPS = $(RFIB_ROOT)/constraints/rfib_clock_groups.tcl
 export PRE_CTS_TCL = $(RFIB_FLOW)/rfib/cts_pre.tcl
 export POST_CTS_TCL = $(RFIB_FLOW)/rfib/cts_post.tcl
 export RFIB_TOP_SDC = $(TOP_SDC)

@@ -1,6 +1,10 @@
 # Top after the tree: lane branch and balance, then repair
 
 source $::env(RFIB_FLOW)/common/repair.tcl
+
+# The clock groups' ideal latencies from placement go before the tree is timed
+source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
+rfib_unset_clock_groups $::env(RFIB_CLOCK_GROUPS)
 source $::env(RFIB_FLOW)/rfib/clock_tree.tcl
 
 write_db $::env(RESULTS_DIR)/4_1_tree.odb

@@ -6,8 +6,6 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-set ::env(SLEW_MARGIN) $::env(RFIB_ROUTE_SLEW_MARGIN)
-set ::env(CAP_MARGIN) $::env(RFIB_ROUTE_CAP_MARGIN)
 repair_design_helper
 global_route -start_incremental
 detailed_placement

@@ -4,6 +4,9 @@ RFIB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RFIB_KIT ?= $(RFIB_ROOT)/build/kit
 include $(RFIB_KIT)/kit.mk
 
+# pre-route RC fitted to this level's extraction
+export LAYER_PARASITICS_FILE = $(KIT_RC_FILE_rfib_lane)
+
 export RFIB_FLOW = $(RFIB_ROOT)/flow
 export DESIGN_NAME = rfib_lane
 export DESIGN_NICKNAME = rfib_lane
@@ -66,36 +69,33 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFIB_FLOW)/rfib_lane/detail_place.tcl
 
-# Setup margin of each repair, in ps, from the slack each stage lost to
-# sign-off on the worst endpoints. With the bank change, run r8 lost at most
-# 39.6 ps from global route to sign-off (106.8 ps in r6, on the read-return
-# bus), and at most 24.7 ps of hold from the clock tree, so global route keeps
-# 40 ps of setup and every stage 25 ps of hold. The losses at placement and
-# the tree (335.0 and 221.2 ps at their worst endpoint, 174.9 and 76.5 ps at
-# the 90th percentile) are larger than any margin that repair can afford, and
-# those stages keep 40 and 20 ps.
-export LANE_PLACE_SETUP_MARGIN = 40
-export LANE_CTS_SETUP_MARGIN = 20
-export LANE_ROUTE_SETUP_MARGIN = 40
+# Setup margin of each repair, in ps, from the slack that each stage lost to
+# sign-off on the 500 worst endpoints of clean run c2, each stage timed with
+# its own SDC and RC (scripts/stage_margins.py). The largest losses were 267.8
+# ps at placement, 273.9 ps at the tree and 46.5 ps at global route, so
+# placement and the tree keep the 80 ps cap and global route 47 ps. Hold lost
+# at most 23.3 ps from the tree and 10.6 ps from global route, and every stage
+# keeps 25 ps.
+export LANE_PLACE_SETUP_MARGIN = 80
+export LANE_CTS_SETUP_MARGIN = 80
+export LANE_ROUTE_SETUP_MARGIN = 47
 export HOLD_SLACK_MARGIN = 25
 
-# Slew repair aims 20% under the Liberty limit (320 ps), since the main run's
-# routed lane had 156 pins over it at SS on repair-buffer chains. Run r4 still
-# had 44 pins over (worst 404 ps) where global route had seen at most 256 ps,
-# so the repairs at global route aim 40% under it.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 10
-export LANE_ROUTE_SLEW_MARGIN = 40
-export LANE_ROUTE_CAP_MARGIN = 20
+# Slew repair aims 40% under the Liberty limit (320 ps) at every stage. Run
+# r4 had 44 pins over the limit at sign-off (worst 404 ps) where global route
+# had seen at most 256 ps, so the repairs at global route aimed 40% under it,
+# and the earlier stages 20%. That difference alone made global route buffer
+# nets that placement and the tree had left alone (775 buffers in c2), so the
+# 40% target now holds from placement on.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 
 # clock tree
 export LANE_SDC_FILE = $(LANE_SDC)
 export PRE_CTS_TCL = $(RFIB_FLOW)/rfib_lane/cts_pre.tcl
 
-# The tree clocks the memories this far ahead of the median register at SS
-# (run r5: 348.4 ps against 255.9 to 264.0 ps), and the flow SDC shows the
-# same lead to ideal-clock timing before the tree.
-export LANE_MEMORY_CLOCK_LEAD = 90
+# Clock latency of each clock group before the tree, from the last routed run
+export RFIB_CLOCK_GROUPS = $(RFIB_ROOT)/constraints/rfib_lane_clock_groups.tcl
 
 # The stock flags, plus level balancing, which keeps the branches behind the
 # refresh engine's 35 clock gates as deep as the free ones.

@@ -3,9 +3,10 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Port budgets follow the built tree, and the memories' ideal lead from
-# placement goes
-unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock == 1"]
+# Port budgets follow the built tree, and the clock groups' ideal latencies
+# from placement go
+source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
+rfib_unset_clock_groups $::env(RFIB_CLOCK_GROUPS)
 set ::clock_tree_built 1
 source $::env(LANE_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)

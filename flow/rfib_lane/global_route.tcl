@@ -11,8 +11,6 @@ report_tns
 report_wns
 report_worst_slack -min
 
-set ::env(SLEW_MARGIN) $::env(LANE_ROUTE_SLEW_MARGIN)
-set ::env(CAP_MARGIN) $::env(LANE_ROUTE_CAP_MARGIN)
 repair_design_helper
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
