@@ -221,13 +221,15 @@ ci:
 .PHONY: rc-fit check-wire-cap check-margins ir-sources
 
 rc-fit:
-	scripts/rc_fit.py --db $(LANE_RESULTS)/6_final.odb --work build/rc/fit
+	scripts/rc_fit.py --db $(LANE_RESULTS)/6_final.odb --work build/rc/fit_lane
+	scripts/rc_fit.py --db $(TOP_RESULTS)/6_final.odb --liberty $(LANE_HANDOFF)/rfib_lane_slow.lib --work build/rc/fit_top
 
 # Both levels run even when the first fails
 check-wire-cap:
 	scripts/wire_cap_check.py --routed $(LANE_RESULTS)/6_final.odb --work build/rc/wire_cap_lane; \
 	lane=$$?; \
-	scripts/wire_cap_check.py --routed $(TOP_RESULTS)/6_final.odb --work build/rc/wire_cap_top; \
+	scripts/wire_cap_check.py --routed $(TOP_RESULTS)/6_final.odb --liberty $(LANE_HANDOFF)/rfib_lane_slow.lib \
+	  --work build/rc/wire_cap_top; \
 	top=$$?; \
 	test $$lane -eq 0 -a $$top -eq 0
 

@@ -87,8 +87,8 @@ export IO_PLACER_V = $(RFIB_PIN_LAYERS_V)
 export PLACE_PINS_ARGS = $(RFIB_PIN_ARGS)
 
 # Slew repair aims 40% under the Liberty limit (320 ps) from placement on, as
-# in the lane. Run r7 ended with one pin 0.1 ps over the limit when only the
-# repairs at global route aimed that far under it.
+# in the lane. Run r7, at 20% everywhere, ended with one pin 0.1 ps over the
+# limit.
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 
