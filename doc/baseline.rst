@@ -7,29 +7,64 @@ set-up, which decides what the tools may use, the wire RC that the tools
 estimate with before routing, and the setup and hold margin that each stage's
 repair keeps. All three are scripts and lists in the repository. The set-up
 is written from the installed kit at run time, and no kit file is copied.
-This page gives each one with its reason and with the figures measured in the
-clean ``make signoff`` of the release, lane c2 and top c2
-(``runs/clean_run.rst``).
+
+This page describes the flow of release 1.1 with the reason for each
+setting. Its RC tables, clock latencies and margins were derived from the
+clean ``make signoff`` of release 1.0, run c2 at commit 73f76a8 (lane c2 and
+top c2, ``runs/clean_run.rst``), which was built with the earlier settings.
+Trial t1 ran the release 1.1 flow on both levels into global route.
 
 Kit set-up
 ==========
 
 ``make kit`` runs ``flow/kit/setup.py`` on ``$FLOW_HOME/platforms/asap7``. It
-reads the five lists in ``flow/kit/``, in which each entry must carry a
-reason, or the script stops. It also stops when a don't-use pattern matches
-no cell of the loaded flavours, when a clock or hold cell is missing from the
-kit, or when a clock or hold cell is also on the don't-use list. A list that
-has gone stale against a new kit release is caught that way at once. The
-script writes three files into ``build/kit/``:
+reads the lists in ``flow/kit/``, in which each entry must carry a reason, or
+the script stops. It also stops when a don't-use pattern matches no cell of
+the loaded flavours, when a clock or hold cell is missing from the kit or is
+also on the don't-use list, when a clock cell has a use other than the three
+below, and when a level has no fitted RC table (``flow/kit/rc_LEVEL.tcl``). A
+list that has gone stale against a new kit release is caught that way at
+once.
 
-* ``kit.mk``, which both levels' ``config.mk`` include: flavours, don't-use
-  patterns, clock and hold cells, signal layers by level, and the RC file
-* ``set_rc.tcl``, which sources the kit's ``setRC.tcl`` and then
-  ``flow/kit/rc_fit.tcl``
-* ``cells.rpt``, the cells that the don't-use list removes
+The script writes ``kit.mk``, one RC file for each level and ``cells.rpt``
+into ``build/kit/``. Both levels' ``config.mk`` include ``kit.mk``.
 
-With the kit installed here, 422 cells are loaded and 172 of them removed
-(``build/kit/cells.rpt``, from the lists that lane c2 and top c2 used).
+.. list-table:: Variables of ``kit.mk``
+   :header-rows: 1
+
+   * - variable
+     - value
+     - read by
+   * - ``ASAP7_USE_VT``
+     - the flavours
+     - the platform
+   * - ``KIT_DONT_USE_CELLS``
+     - the don't-use patterns
+     - ``flow/Makefile``, which passes them to both levels as
+       ``DONT_USE_CELLS`` together with the hold cells
+   * - ``CTS_BUF_LIST``, ``CTS_ROOT_BUF``
+     - the clock cells for the tree builder, and the root cell
+     - the tree builder, through ``CTS_ARGS``
+   * - ``KIT_CLOCK_CELLS``
+     - every clock cell, in the order of the list
+     - ``flow/rfib/clock_tree.tcl``
+   * - ``KIT_HOLD_CELLS``
+     - the hold cells
+     - ``flow/Makefile`` and ``rfib_repair_hold``
+   * - ``KIT_MIN_LAYER_LEVEL``, ``KIT_MAX_LAYER_LEVEL``
+     - the level's lowest and highest signal layer
+     - ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` of the level
+   * - ``KIT_RC_FILE_rfib_lane``, ``KIT_RC_FILE_rfib``
+     - ``build/kit/set_rc_rfib_lane.tcl`` and ``build/kit/set_rc_rfib.tcl``
+     - ``LAYER_PARASITICS_FILE`` of the level, ``scripts/wire_cap_check.py``
+       and ``scripts/stage_margins.py``
+
+Each RC file sources the kit's ``setRC.tcl``, then ``flow/kit/rc_fit.tcl``
+and last the level's fitted table (see Wire RC below). ``cells.rpt`` lists
+the cells that the don't-use list removes. With the kit installed here, 422
+cells are loaded and 172 of them removed (``build/kit/cells.rpt`` of c2,
+whose don't-use list is the same). The two hold cells are barred in
+``flow/Makefile`` and are not in that count.
 
 Threshold flavours
 ------------------
@@ -117,21 +152,40 @@ Clock cells
    :header-rows: 1
 
    * - cell
+     - use
      - reason
    * - ``BUFx4_ASAP7_75t_L``
+     - builder
      - leaf buffer for small clusters at the gates and macros
    * - ``BUFx8_ASAP7_75t_L``
-     - branch buffer
+     - builder
+     - branch buffer, and the top's leaf buffers next to their registers
    * - ``BUFx12_ASAP7_75t_L``
-     - trunk buffer, with the clock wire estimated on M5, and the root buffer
+     - root
+     - trunk and root buffer
+   * - ``BUFx16f_ASAP7_75t_L``
+     - drive
+     - top only, drives the four lane clock pins from the centre of the
+       channel crossing and ends the slew ladder of ``clock_tree.tcl``
 
-The last cell of the list becomes the root buffer. All clock pins meet the
-60 ps slew limit at TT, at worst 19.8 ps in the lane (lane c2) and 29.2 ps
-at the top (top c2). The top's own tree script (``flow/rfib/clock_tree.tcl``)
-goes one size beyond the list. It drives the lanes' branch with
-``BUFx16f_ASAP7_75t_L`` and sizes a driver up to that cell where its clock
-pins see more than 50 ps at SS. Top c2 has eight clock buffers of that
-size, the lanes' branch buffer among them.
+The tree builder of both levels gets the builder cells and the root cell as
+``CTS_BUF_LIST`` and the root cell as ``CTS_ROOT_BUF``. Exactly one cell
+must be the root. A drive cell is never handed to the builder.
+
+The top's own tree script (``flow/rfib/clock_tree.tcl``) reads the whole
+list from ``KIT_CLOCK_CELLS``, smallest first. The last cell drives the
+lanes' clock pins, the one before it serves as delay buffer and split
+driver, and the third from the end as leaf buffer beside the registers. The
+slew ladder of the script replaces a driver whose clock pins see
+more than 50 ps at SS by the next cell of the list, up to
+``BUFx16f_ASAP7_75t_L``, which keeps them under the 60 ps limit at TT. Top c2
+has eight clock buffers of that size, the lanes' buffer among them.
+
+In release 1.0 the list ended at ``BUFx12_ASAP7_75t_L`` and the top's script
+named its own cells, so the top's tree used a cell that the list did not
+hold. The tree of c2 was built with the four cells above, and the
+list handed on is now the one that built it. All clock pins meet the 60 ps
+limit at TT, at worst 19.8 ps in lane c2 and 29.2 ps in top c2.
 
 Hold cells
 ----------
@@ -146,107 +200,221 @@ Hold cells
    * - ``BUFx3_ASAP7_75t_R``
      - for hold fixes that also see a large load
 
-Hold repair at both levels goes through ``rfib_repair_hold`` in
-``flow/common/repair.tcl``, which bars all other buffers for the call and
-frees them again afterwards, and setup repair keeps the full set. The stock
-repair after global route would fix hold with any buffer, and both levels
-skip it and repair in a hook instead. Lane c2 took 4,812 hold buffers at the
-tree and 227 at global route, and top c2 838 and 2,177.
+The hold cells are on the don't-use list of both levels for every step,
+since ``flow/Makefile`` adds ``KIT_HOLD_CELLS`` to ``DONT_USE_CELLS``. Hold
+repair goes through ``rfib_repair_hold`` in ``flow/common/repair.tcl``,
+which frees the hold cells and bars every other buffer for the call, and
+afterwards sets both back. The stock repair after global route would fix
+hold with any buffer, and both levels skip it and repair in a hook instead.
+Lane c2 took 4,812 hold buffers at the tree and 227 at global route, and top
+c2 838 and 2,177.
+
+In release 1.0 the hold cells were free outside hold repair too, and setup
+repair used them. The rebuffer keeps the smallest buffer that meets the
+required slack at the estimate, and with the hold cells free for setup the
+smallest was BUFx2 RVT. Lane c2 has 16 ``rebuffer`` cells of
+``BUFx2_ASAP7_75t_R`` and top c2 one (``6_final.v``). That cell was chosen
+for its long delay, so on a setup path it leaves the least room for whatever
+the estimate misses. Slew repair would pick it for the same reason.
 
 Wire RC
 =======
 
-The flow estimates wires before routing with the kit's layer table
-(``setRC.tcl``, fitted by the platform on other designs) and the changes in
-``flow/kit/rc_fit.tcl``:
+Each level estimates its wires before routing with a table fitted to its own
+extraction. The level's ``config.mk`` sets ``LAYER_PARASITICS_FILE`` to the
+RC file that ``kit.mk`` names for it, and that file sources three tables in
+turn:
 
-* M8 and M9 get the extraction rules' resistance (8.4 and 8.9 ohm/um),
-  because the kit gives them none, which stops the power-grid analysis
-  (PSM-0021).
-* Clock wires are estimated with the values of M5, since they run on the
-  upper layers, in place of the kit's clock average of 51 ohm/um.
+* the kit's ``setRC.tcl``, which gives the vias and the layers that the fit
+  leaves alone
+* ``flow/kit/rc_fit.tcl``, which gives M8 and M9 the extraction rules'
+  resistance (8.4 and 8.9 ohm/um), because the kit gives them none, which
+  stops the power-grid analysis (PSM-0021)
+* the level's fitted table, ``flow/kit/rc_rfib_lane.tcl`` or
+  ``flow/kit/rc_rfib.tcl``, with the layer RC of M1 to M7 and
+  ``set_wire_rc`` for signal and clock nets
+
+Release 1.0, and so c2, estimated with the kit's layer table alone and with
+clock wires taken as M5.
 
 Fitted table
 ------------
 
-``scripts/rc_fit.py`` (``make rc-fit``) extracts a routed database with
-OpenRCX and the platform's rules, as sign-off does, measures each net's
-routed length on each layer (``scripts/rc_fit_nets.py``), and fits a
-resistance and a capacitance per um for each layer by least squares on the
-relative error over all nets longer than 20 um. A layer that carries less
-than 1% of the wire keeps the kit's value. The result is
-``flow/kit/rc_table.tcl``, which says that it is generated and by what.
+``scripts/rc_fit.py`` fits the estimate that the flow repairs with and that
+the wire-capacitance target judges. That is the global-route estimate
+(``estimate_parasitics -global_routing``) on a run's ``5_1_grt.odb``,
+compared with OpenRCX extraction, with the platform's rules, of the same
+run's ``6_final.odb``. To learn how much wire the estimate puts on each
+layer of a net, ``scripts/rc_fit_nets.py --global`` runs the estimate once
+per layer, with 1 fF/um on that layer and zero on all others. The estimate
+is linear in the table, so any table's estimate of a net is then a sum over
+its layers (this model reproduces the check's estimate of c2 to within
+5e-5 fF). On every net with more than 20 um of routed wire we fit:
 
-The table in the repository was fitted to the lane's main run, routed again
-with the stock detailed router (lane rc copy, 1,629 nets, 67 of them clock
-nets). Its figures and the comparison with the kit are in
-``runs/rc_correlation_lane.rst``. In short, the kit's M2 was 35% too
-resistive, the fitted resistance is within 10% of extraction on all nets,
-and capacitance could not be fitted per layer, because coupling to the
-neighbours makes up 45 to 71% of a net's capacitance.
+* the capacitance of each layer, chosen to put the most nets within 10% of
+  extraction, with the search started from a least-squares fit and from the
+  kit's values
+* the resistance of each layer, by least squares on the relative error,
+  after the kit's via resistance is taken off the extracted total
+* ``set_wire_rc``, which only the placement and tree estimates read, as the
+  median per um of Steiner length, once for signal and once for clock nets
 
-The flow keeps the kit's table and does not source the fitted one. On the
-same layout the kit's table read global-route setup better (a loss of
-108.6 ps at the 100th percentile, against 133.9 ps with the fitted table),
-since the kit's excess M2 resistance happened to make up for detailed routes
-being longer and lower than their global routes. ``scripts/wire_cap_check.py``
-and ``scripts/stage_margins.py`` do read the fitted table by default, and
-their figures are for that table and not for the estimate the flow repairs
-with.
+A layer that carries less than 1% of the wire keeps the kit's values. That
+is M1 at both levels, which has no estimated wire, and M7 in the lane, which
+has no signal wire there.
+
+.. list-table:: Wire RC, resistance in ohm/um and capacitance in fF/um
+   :header-rows: 1
+
+   * - layer
+     - kit R / C
+     - ``rc_rfib_lane.tcl`` R / C
+     - ``rc_rfib.tcl`` R / C
+   * - M2
+     - 46.2 / 0.185
+     - 31.5 / 0.171
+     - 29.7 / 0.153
+   * - M3
+     - 36.3 / 0.154
+     - 32.1 / 0.174
+     - 31.6 / 0.156
+   * - M4
+     - 20.3 / 0.189
+     - 20.9 / 0.224
+     - 17.9 / 0.172
+   * - M5
+     - 19.3 / 0.172
+     - 18.6 / 0.175
+     - 18.2 / 0.175
+   * - M6
+     - 11.9 / 0.176
+     - 11.2 / 0.186
+     - 10.0 / 0.093
+   * - M7
+     - 12.5 / 0.147
+     - kit
+     - 12.0 / 0.140
+   * - signal nets before global route
+     -
+     - 25.3 / 0.208
+     - 29.7 / 0.167
+   * - clock nets before global route
+     -
+     - 19.3 / 0.161
+     - 19.2 / 0.141
+
+The two levels differ too much for one table, with 0.224 against
+0.172 fF/um on M4 and 0.186 against 0.093 fF/um on M6. Both tables were
+fitted on c2, which was repaired and routed with the kit's table, and the
+figures below are measured on the same nets that they were fitted to. A run
+that repairs with the fitted tables will buffer and route somewhat
+differently, so the tables are to be refitted after the first run that uses
+them, with ``scripts/rc_fit.py`` on each level's routed database (``make
+rc-fit`` runs it on the lane, and the top also needs ``--liberty`` with the
+lane's views).
 
 Correlation
 -----------
 
-The target is a pre-route wire capacitance within 10% of extraction on 90% of
-the nets over 20 um. ``scripts/wire_cap_check.py`` (``make check-wire-cap``)
-compares the global-route and placement estimates of a run with the
-extraction of its routed database.
+The target is a pre-route wire capacitance within 10% of extraction on 90%
+of the nets over 20 um. ``scripts/wire_cap_check.py`` (``make
+check-wire-cap``) estimates a run's ``5_1_grt.odb`` with the RC file that
+``kit.mk`` names for the level, and fails when it is handed any other, and
+compares every net with the extraction of the run's routed database. It
+also reports the kit's table and the placement estimate for comparison.
 
-.. list-table:: Nets over 20 um within 10% of extraction
+Until release 1.1 the check compared net names as written, and the two
+sides write them differently. The database keeps escaped names
+(``g_bank\[3\]...``), the extraction reads them unescaped
+(``g_bank[3]...``), and every escaped net was dropped, all lane nets inside
+``g_bank[n]`` among them. The check therefore covered 1,516 lane and 1,704
+top nets over 20 um, not 5,090 and 1,923. The 40.6% and 28.5% given for lane
+c2 and top c2 in release 1.0 were measured on that subset, and with
+``rc_table.tcl``, a table fitted to the routed wires that the flow never
+read. ``scripts/rc_fit.py`` had the same fault, so the figures in
+``runs/rc_correlation_lane.rst`` and ``runs/rc_correlation_third.rst`` also
+come from subsets. Names are now unescaped on both sides
+(``scripts/rc_fit.py`` and ``scripts/rc_fit_nets.py``).
+
+.. list-table:: Nets over 20 um within 10% of extraction at global route, on c2
    :header-rows: 1
 
    * - estimate
-     - lane rc copy
      - lane c2
      - top c2
    * - nets
-     - 1,629
-     - 1,516
-     - 1,704
-   * - global route, kit table
-     - 39.0%
-     - 31.2%
-     - 32.2%
-   * - global route, fitted table
-     - 47.8%
-     - 40.6%
-     - 28.5%
-   * - placement, fitted table
-     - 32.9%
-     - 27.8%
-     - 40.1%
-   * - routed wires, fitted table
-     - 57.6%
-     - not measured
-     - not measured
-   * - median error at global route, fitted table
-     - -0.4%
-     - -1.0%
-     - +10.5%
+     - 5,090
+     - 1,923
+   * - kit table, with which c2 was repaired
+     - 38.1%
+     - 32.1%
+   * - ``rc_table.tcl`` of release 1.0
+     - 38.9%
+     - 27.3%
+   * - level table
+     - 49.3%
+     - 41.0%
+   * - clock nets, level table
+     - 25.3% of 79
+     - 13.7% of 73
+   * - median error, kit table
+     - -6.7%
+     - +12.1%
+   * - median error, level table
+     - +1.2%
+     - -0.9%
+   * - median error of clock nets, level table
+     - +32.4%
+     - +32.8%
+   * - resistance within 10%, level table
+     - 72.0%
+     - 84.8%
+   * - signal nets within 10% at placement, level table
+     - 36.7%
+     - 37.9%
 
-The target is missed at both levels and stands in ``signoff/pending``. A
-search that maximized the count layer by layer reached 63.5% on the routed
-wires and 53.0% at global route of the lane rc copy, so no per-layer table
-can meet it. A third attempt set the global router's layer capacities from
-what detailed routing reaches, and its best figure was 43.7% on lane r6
-(``runs/rc_correlation_third.rst``). The global routes were not the cause.
-On lane r6, 92.8% of the nets already carry global wire within 10% of their
-detailed wire, and even with the detailed routes' own lengths the fitted
-table puts only 50.3% of the nets within 10%. The rest is coupling to the
-neighbours, which a per-layer table does not carry, so an estimate that
-knows each net's neighbours is needed. A next block should fit a table of
-its own on its first routed run with ``make rc-fit`` and compare both tables
-with ``make check-wire-cap`` before choosing one.
+Clock nets fare worst. The global-route estimate takes one per-layer table
+for all nets, and ``set_wire_rc -clock`` reaches only the placement and tree
+estimates (with every layer at zero and ``set_wire_rc`` at 1, the
+global-route estimate returns zero). Clock wire sees less capacitance per um
+than signal wire on the same layers (0.160 against 0.189 fF/um in the lane,
+0.134 against 0.162 fF/um at the top), while its global-route length is only
+3 to 5% long. Clock nets therefore stay about a third high at global route,
+and the tree's arrivals come out late. Over all clock pins at SS without
+OCV, the global-route arrival less the extracted one has a median of
++60.2 ps in the lane and +47.5 ps at the top (p90 98.7 ps) with the level
+tables, against +45.6 and +61.5 ps with the kit's table. Capacitance is the
+main cause. With every layer's capacitance divided by 1.3 the top's median
+falls to 14.6 ps, and with the resistance halved only to 24.5 ps.
+
+The late clock shows in the timing. The top's worst setup path at global
+route runs from ``u_core_reset/stable`` to the clock gate of
+``u_stream_out/g_gate[1]``. Its capture clock is 76 ps late, its launch
+clock 38 ps late and its data 24 ps fast, so the worst slack at SS without
+OCV reads +71.1 ps with the level table (+50.3 ps with the kit's) where
+extraction gives +8.2 ps. In the lane the same comparison gives -8.3 ps
+(kit -0.5 ps) against +21.6 ps.
+
+We also built a table with M4 and M5 scaled until the clock nets' median
+error was zero and the other layers refitted. It brought the top's clock
+arrivals to -3.6 ps at the median (p90 +20.1 ps), but only 37.2% of the top
+nets and 34.2% of the lane nets stayed within 10%, the lane's figure below
+the kit's table. It was not adopted, because it gives up that accuracy on
+the signal nets, which are over 96% of the nets at both levels.
+
+What remains after the fit is capacitance per um that varies from net to
+net, not wire length. At the top, 91% of the nets have a global-route length
+within 10% of their routed length, while their capacitance per um ranges
+from 0.117 to 0.194 fF/um, with the neighbours setting most of it. One value
+per layer cannot carry that, and on the global routes of these runs a
+per-layer table reaches about 50% at best. The release 1.0 records found the
+same limit on their subsets. A search that maximized the count layer by
+layer reached 63.5% on the routed wires and 53.0% at global route of the
+lane rc copy (``runs/rc_correlation_lane.rst``), and global-route layer
+capacities set from what detailed routing reaches gave at best 43.7% on lane
+r6 (``runs/rc_correlation_third.rst``). Meeting the target needs an
+estimate that knows each net's neighbours. The target is missed at both
+levels and stands in ``signoff/pending``.
 
 Stage margins
 =============
@@ -257,65 +425,336 @@ sign-off. The target is a margin that covers each stage's loss on the
 level's 500 worst sign-off endpoints, none above 80 ps (8% of the period),
 and a global-route setup slack within 30 ps of sign-off on those endpoints.
 
-``scripts/stage_margins.py`` (``make check-margins``) times the databases of
-each stage (``3_place``, ``4_cts``, ``5_1_grt``) with the estimate of the kit
-set-up and the fitted table, and the final database with its extracted
-SPEF. All are timed with the functional SDC that sign-off reads, setup at SS
-and hold at FF. The loss of an endpoint is its slack at the stage less its
-slack at sign-off, and a stage's margin is the largest loss (100th
-percentile), since a margin that leaves even one of the 500 uncovered lets
-repair stop short on a path that then fails.
+Each margin is c2's largest loss for its check and stage, rounded up to
+the next ps and held at the 80 ps cap, with the two hold exceptions given
+below the table. The variables are
+``LANE_PLACE_SETUP_MARGIN``, ``LANE_CTS_SETUP_MARGIN``,
+``LANE_ROUTE_SETUP_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
+``flow/rfib_lane/config.mk``, and ``RFIB_*_MARGIN`` in
+``flow/rfib/config.mk``.
 
-.. list-table:: Margins in the flow and measured losses (ps)
+.. list-table:: Margins of release 1.1 and the losses of c2 they come from (ps)
    :header-rows: 1
 
    * - check, stage
      - lane margin
-     - lane loss p90 / p100
+     - lane c2 loss
      - top margin
-     - top loss p90 / p100
+     - top c2 loss
+   * - setup, placement
+     - 80
+     - 267.8
+     - 80
+     - 422.9
+   * - setup, clock tree
+     - 80
+     - 273.9
+     - 80
+     - 157.1
+   * - setup, global route
+     - 47
+     - 46.5
+     - 80
+     - 86.0
+   * - hold, clock tree
+     - 25
+     - 23.3
+     - 30
+     - 45.4
+   * - hold, global route
+     - 25
+     - 10.6
+     - 38
+     - 37.4
+
+The lane has one hold margin for both stages, and 25 ps covers both losses.
+The top's tree keeps 30 ps of hold and not the 46 ps that its loss asks for.
+A 50 ps hold margin at the tree (top run r6) made 3,125 endpoints violate
+and ran out of buffers (RSZ-0060) on scan hops between the gated branches of
+``u_stream_out``, where setup leaves no room to pad that far. The tree's
+largest loss is on the s_axis input registers (``u_stream_in/west_data``),
+which lose at most 37.4 ps from global route, so the 38 ps there repairs
+what the tree leaves. The setup margins at placement and at the tree of both
+levels, and at global route of the top, are held at the cap and do not
+cover c2's losses.
+
+c2 ran with the kit's table, with fixed clock leads and with the earlier
+slew targets, so its losses are not those of the present flow. The margins
+are measured again with ``make check-margins`` on the first run of this
+flow.
+
+Clock groups
+------------
+
+Until the tree is built, the flow times with ideal clocks. To let repair see
+the skew that the tree will build, the flow SDCs
+(``constraints/rfib_lane_flow.sdc`` and ``constraints/rfib_flow.sdc``) give
+each clock group the latency that the previous routed run measured at SS,
+against the clock's mean register arrival. The groups are the free
+registers, each clock gate, the registers behind each gate, each memory and,
+at the top, each lane clock pin. ``constraints/clock_groups.tcl`` finds each
+group's pins by query and applies the level's table
+(``constraints/rfib_lane_clock_groups.tcl`` or
+``constraints/rfib_clock_groups.tcl``). A group that has no pin stops the
+flow, which catches a table that has gone stale against the netlist. The
+``cts_post.tcl`` of each level removes every group's latency before the
+tree is timed, and from there on the clocks are propagated.
+
+``scripts/clock_groups.tcl`` writes the tables from a routed run's netlist
+and SPEF with the functional SDC (``make clock-groups RUN=name``). The
+present tables come from c2.
+
+.. list-table:: Clock groups of ``clk`` from c2, latency at SS against the mean register arrival (ps)
+   :header-rows: 1
+
+   * - level
+     - group
+     - latency
+   * - lane
+     - free registers
+     - +3.0
+   * - lane
+     - 32 gates of ``u_search/u_rebin``, clock pin
+     - -84.8 to -81.9
+   * - lane
+     - registers behind those gates
+     - -0.2 to +5.7
+   * - lane
+     - gates of ``u_search/u_array``, ``u_search/u_load_gate`` and
+       ``u_search/u_window``, clock pin
+     - -159.8, -153.5 and -119.5
+   * - lane
+     - 8 histogram and 4 state memories
+     - -101.9 to -79.8
+   * - top
+     - free registers
+     - +9.3
+   * - top
+     - 6 gates of ``u_stream_out``, clock pin
+     - -142.8 to -97.3
+   * - top
+     - 3 spectrum buffers
+     - +28.1 to +35.1
+   * - top
+     - 4 lane clock pins
+     - -245.0 to -243.7
+
+The groups replace the two fixed leads of release 1.0, 90 ps on the lane's
+memories and the lanes' insertion delay from their slow view on the top's
+lane clock pins (301 ps in c2). Those left the clock gates at their ideal
+arrival. In c2 the enables of the ``u_rebin`` gates were the lane's worst
+class at placement, with a clock part of about 113 ps, because at sign-off
+the gates' clock pins sit early in the tree.
+
+Slew target
+-----------
+
+Slew and capacitance repair aim 40% and 20% under the Liberty limits
+(320 ps of slew) at every stage of both levels (``SLEW_MARGIN`` and
+``CAP_MARGIN``). Release 1.0 aimed 20% and 10% up to the tree and 40% and
+20% only at global route, after lane r4 had ended with 44 pins over the
+limit (worst 404 ps) where global route had seen at most 256 ps. That step
+alone made the repair after global routing buffer nets that placement and
+the tree had left alone and whose timing they had already repaired, and no
+earlier margin could allow for those buffers.
+
+.. list-table:: Slew repair after global routing, first pass
+   :header-rows: 1
+
+   * - run
+     - lane
+     - top
+   * - c2, release 1.0
+     - 775 buffers in 305 nets
+     - 226 buffers in 146 nets
+   * - t1, release 1.1
+     - 298 buffers in 108 nets
+     - 13 buffers in 9 nets
+
+Measuring the losses
+--------------------
+
+``scripts/stage_margins.py`` (``make check-margins``) times each stage as
+the flow ran it. The databases ``3_place``, ``4_cts`` and ``5_1_grt`` are
+read with the SDC that ORFS wrote at the end of the stage, which holds the
+hooks' settings such as the clock latencies, with the RC file that
+``kit.mk`` names for the level, and with the stage's own estimate
+(placement, or global routing for ``5_1_grt``). The script fails when it is
+handed any other RC file. The final database is timed as sign-off times it,
+with the functional SDC and the extracted SPEF. Setup is taken at SS and
+hold at FF. The loss of an endpoint is its slack at the stage less its slack
+at sign-off, and a stage's margin is the largest loss (100th percentile),
+since a margin that leaves even one of the 500 uncovered lets repair stop
+short on a path that then fails. The script also groups the 50 largest
+losses of each stage into endpoint classes, by hierarchy two levels deep and
+by kind of pin.
+
+The method of release 1.0 timed every stage with the functional SDC and
+``rc_table.tcl``, so it saw neither the flow's clock leads nor the flow's
+RC. It also took the launch clock from the first clock pin of a cell, which
+is wrong for a memory with a read and a write clock, took 0 for an ideal
+clock, and kept the last line of an endpoint that several path groups list,
+where the worst now stands. On c2 the present method reproduces sign-off's
+worst slacks to 0.1 ps (lane +21.9 ps setup and +18.5 ps hold, top +8.2 and
++13.1 ps). c2's stages are timed with c2's own RC, the kit's table with
+clock wires as M5.
+
+.. list-table:: Losses of lane c2 (ps)
+   :header-rows: 1
+
+   * - check, stage
+     - margin in c2
+     - release 1.0 method, p90 / p100
+     - present method, p50 / p90 / p100
    * - setup, placement
      - 40
      - 182.3 / 360.3
-     - 50
-     - 114.0 / 213.6
+     - 42.4 / 122.7 / 267.8
    * - setup, clock tree
      - 20
      - 91.3 / 276.3
-     - 30
-     - 83.8 / 160.5
+     - -4.3 / 69.9 / 273.9
    * - setup, global route
      - 40
      - 22.4 / 41.1
-     - 50
-     - 84.6 / 112.6
+     - -27.5 / -10.3 / 46.5
    * - hold, clock tree
      - 25
      - 2.8 / 23.2
-     - 15
-     - 2.9 / 28.7
+     - 0.4 / 3.5 / 23.3
    * - hold, global route
      - 25
      - 2.7 / 6.9
-     - 30
-     - 6.5 / 47.5
+     - 1.1 / 3.1 / 10.6
    * - global-route setup against sign-off, largest gap either way
      -
      - 47.4
+     - 69.7
+
+.. list-table:: Losses of top c2 (ps)
+   :header-rows: 1
+
+   * - check, stage
+     - margin in c2
+     - release 1.0 method, p90 / p100
+     - present method, p50 / p90 / p100
+   * - setup, placement
+     - 50
+     - 114.0 / 213.6
+     - 31.7 / 116.8 / 422.9
+   * - setup, clock tree
+     - 30
+     - 83.8 / 160.5
+     - 11.3 / 66.8 / 157.1
+   * - setup, global route
+     - 50
+     - 84.6 / 112.6
+     - 4.9 / 48.6 / 86.0
+   * - hold, clock tree
+     - 15
+     - 2.9 / 28.7
+     - -8.4 / 3.8 / 45.4
+   * - hold, global route
+     - 30
+     - 6.5 / 47.5
+     - 2.1 / 6.5 / 37.4
+   * - global-route setup against sign-off, largest gap either way
      -
      - 141.5
+     - 191.4
 
-The losses are those of lane c2 and top c2, and both were built with the
-margins of the flow now (``LANE_*_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
-``flow/rfib_lane/config.mk``, ``RFIB_*_MARGIN`` in ``flow/rfib/config.mk``).
-The lane's hold margin and its setup margin at global route were set from
-the losses of lane r8, an earlier run. In the lane both hold margins cover
-their losses, and no setup margin does, the one at global route falling
-1.1 ps short. At the top no setup margin covers its loss, and neither hold
-margin does. The setup losses at placement and at the tree exceed the 80 ps
-cap at both levels, and at the top so does the loss at global route. The
-global-route gap to sign-off is over 30 ps at both levels. The target is
-missed and stands in ``signoff/pending``.
+The gaps between global route and sign-off now come from endpoints where
+global route is too pessimistic (a negative loss). In the lane that is
+``u_normalizer_y/level[9]/D`` at -69.7 ps, with a data part of -59.0 ps. At
+the top it is ``u_core_status/spectra[13]/D`` at -191.4 ps (clock part
+-67.5 ps, data part -123.9 ps), whose worst path starts at
+``u_stream_out/out_last`` at global route and at ``stage_valid[5]`` at
+sign-off. Both gaps, the setup losses at placement and at the tree of both
+levels and the top's at global route are over the target, which c2
+therefore misses. It stands in ``signoff/pending``.
+
+Endpoint classes
+----------------
+
+.. list-table:: Main classes among the 50 largest setup losses of each stage, c2
+   :header-rows: 1
+
+   * - level, stage
+     - class
+     - endpoints
+     - largest loss (ps)
+     - where the loss lies
+   * - lane, placement
+     - ``u_search/u_rebin`` clock-gate enables
+     - 32
+     - 236.1
+     - clock and data about equal (113 and 109 ps at the median), the
+       gates' clock pins being early in the tree
+   * - lane, placement and tree
+     - histogram memory ``wd_in``
+     - 2
+     - 267.8 and 273.9
+     - data (251.6 and 266.8 ps at ``g_bank[5]`` ``wd_in[76]``), down to
+       20.9 ps from global route
+   * - lane, clock tree
+     - ``g_bank`` flops
+     - 16
+     - 93.3
+     - data
+   * - lane, global route
+     - ``g_bank`` flops
+     - 28
+     - 21.2
+     - data, with the clock part about 13 ps in their favour
+   * - lane, global route
+     - ``u_search`` flops
+     - 9
+     - 46.5
+     - data (56.2 ps at ``load_word[72]``)
+   * - top, placement
+     - ``u_zero_dm`` flops
+     - 23
+     - 422.9
+     - both, on paths from the lanes' outputs (``sum_value[37]`` from
+       ``u_lane2/out_y[0]``, clock 120.3 ps, data 302.6 ps)
+   * - top, placement
+     - ``scan_out`` ports
+     - 16
+     - 402.8
+     - data
+   * - top, clock tree
+     - ``u_stream_out`` sync-reset flops
+     - 36
+     - 100.6
+     - data
+   * - top, clock tree
+     - spectrum buffer ``wd_in``
+     - 9
+     - 157.1
+     - data (146.1 ps at ``g_buffer[2]`` ``wd_in[45]``)
+   * - top, global route
+     - ``u_spectrum_buffer`` sync-reset flops
+     - 17
+     - 66.2
+     - clock (56.6 ps at ``read_select[0]``)
+   * - top, global route
+     - ``u_stream_out`` flops
+     - 16
+     - 58.1
+     - clock
+   * - top, global route
+     - ``scan_out`` ports
+     - 8
+     - 86.0
+     - both (clock 37.3 ps, data 48.6 ps at ``scan_out[11]``)
+
+Hold losses are small on most endpoints. In the lane the largest class is
+the scan hops of ``u_search/u_rebin`` (SI pins, up to 15.5 ps from the tree
+and 10.6 ps from global route), and the single worst endpoint is
+``u_normalizer_x/limit_high[14]`` SI at 23.3 ps from the tree. At the top the
+worst are the s_axis input registers (``u_stream_in/west_data`` D pins, up
+to 45.4 ps from the tree and 37.4 ps from global route), almost all of it
+data part.
 
 Clock and data parts
 --------------------
@@ -323,10 +762,10 @@ Clock and data parts
 ``scripts/stage_margins.py`` also splits each endpoint's loss. The clock part
 is the change in skew between the launching and capturing clock pins of the
 endpoint's sign-off path, and the data part is the rest (wires and cells,
-pessimism removal, and a different worst path at the stage). Each p100 can
-come from a different endpoint.
+pessimism removal, and a different worst path at the stage). Each
+percentile is taken on its own, so the parts need not add up to the loss.
 
-.. list-table:: Losses split into clock and data parts, p50 / p100 (ps)
+.. list-table:: Losses of c2 split into clock and data parts, p50 / p90 / p100 (ps)
    :header-rows: 1
 
    * - check, stage
@@ -335,33 +774,30 @@ come from a different endpoint.
      - top clock
      - top data
    * - setup, placement
-     - 58.1 / 180.7
-     - 9.1 / 254.0
-     - 115.8 / 339.3
-     - -40.6 / 359.5
+     - 57.4 / 60.5 / 180.7
+     - 2.5 / 72.6 / 251.6
+     - 115.8 / 140.5 / 249.9
+     - -57.4 / 64.6 / 345.1
    * - setup, clock tree
-     - -2.4 / 7.9
-     - 14.5 / 268.4
-     - 4.9 / 23.2
-     - 23.8 / 154.8
+     - -6.0 / -4.0 / 7.4
+     - 3.1 / 81.9 / 266.8
+     - 0.5 / 25.5 / 26.9
+     - 8.6 / 71.8 / 146.1
    * - setup, global route
-     - -6.9 / 4.5
-     - -5.3 / 50.7
-     - 8.6 / 70.6
-     - 7.1 / 60.9
+     - -9.0 / -6.7 / 5.6
+     - -17.7 / 2.2 / 56.2
+     - -0.1 / 64.4 / 67.6
+     - -12.8 / 6.6 / 48.6
    * - hold, clock tree
-     - -0.3 / 5.8
-     - 0.7 / 22.4
-     - -1.1 / 10.9
-     - -8.6 / 30.6
+     - -0.9 / 1.2 / 7.9
+     - 1.4 / 2.8 / 23.2
+     - -2.0 / 2.7 / 9.7
+     - -7.3 / 4.9 / 39.5
    * - hold, global route
-     - -1.8 / 6.6
-     - 2.7 / 6.8
-     - -3.3 / 27.5
-     - 6.7 / 22.1
-
-The figures are those of lane c2 and top c2, from the same runs of the
-script as the table above.
+     - -2.4 / -0.6 / 9.7
+     - 3.4 / 4.8 / 10.6
+     - -4.0 / 1.2 / 8.7
+     - 9.0 / 12.0 / 32.9
 
 What the losses cover
 ---------------------
@@ -373,30 +809,30 @@ repairs add. A tree margin covers routing and extraction, and a global-route
 margin only the difference between global and detailed routes and the
 extraction.
 
-Placement is timed here with ideal clocks and the functional constraints,
-which set no latency, so its clock part is the skew that the tree builds
-later. The flow's own placement constraints lead the lane's memories by
-90 ps and the top's lane clock pins by the lanes' insertion delay, as the
-trees will place them, and this measure does not see that. Part of the
-placement loss, at the top in particular, is therefore skew that the flow
-already allows for.
+At placement the clock part of c2 is large at both levels (57.4 ps in the
+lane and 115.8 ps at the top at the median), although c2's SDCs already led
+the memories and the lane clock pins. That is the skew of the clock gates
+and of the branches behind them, which the fixed leads did not describe and
+the clock groups now do.
 
 From the tree on, the lane's clock part stays under 10 ps, so its setup
-loss is data delay, up to 268.4 ps at the tree and 50.7 ps at global route.
+loss is data delay, up to 266.8 ps at the tree and 56.2 ps at global route.
 Earlier lanes lost most on the broadcast nets between the refresh engine and
 the eight banks, which detailed routing made up to 27% more resistive and
 20% more capacitive than their global routes (lane rc copy), and lane r6
 needed a swap of 14 cells to LVT after routing. Each bank now registers its
 maintenance selects and takes the write data into its own read register
-(``runs/rtl_freeze.rst``). Lane c2's largest gap between global route and
-sign-off is 47.4 ps, against 106.8 ps in lane r6, and the swap stage is
-gone. A wide broadcast in a next block is best registered at its loads in
-the same way, rather than covered by a margin.
+(``runs/rtl_freeze.rst``), and in c2 the bank flops lose at most 21.2 ps
+from global route. A wide broadcast in a next block is best registered at
+its loads in the same way, rather than covered by a margin.
 
-At the top the clock part still reaches 70.6 ps for setup and 27.5 ps for
-hold between global route and sign-off, so the tree's arrivals move by that
-much from the global-route estimate to extraction. The top's worst hold loss
-at global route is 47.5 ps, for comparison. A next block should take
-these tables as the expected size of the losses in this flow, not as margins
-to copy, and measure them again with ``make check-margins`` on its first
-routed run.
+At the top the clock part from global route reaches 67.6 ps (64.4 ps at
+p90). The global-route estimate puts the clock nets about a third high and
+the tree's arrivals late (see Correlation), and where a path's capturing
+clock is later than its launching clock that reads as slack that sign-off
+does not find. The level tables leave the clock nets as high, so this part
+stays and the top's global-route setup margin has to carry it.
+
+A next block should take these tables as the expected size of the losses in
+this flow, not as margins to copy, and measure them again with ``make
+check-margins`` on its first routed run.
