@@ -15,9 +15,12 @@ A change after the RTL freeze (commit ea4a915), in which each histogram bank
 takes the maintenance write data into its read register and returns read data
 from that register, was reviewed against the specification and gave R10 to
 R17, all now closed. The bank proof of R12 and the trace comparisons were
-run on copies of the RTL outside the repository. The mutant proof of R15 is
-kept in ``tests/formal/mutant15`` with its run script. None of them is part
-of CI.
+run on copies of the RTL outside the repository and are not part of CI. The
+mutant proof of R15 is kept in ``tests/formal/mutant15`` with its run script,
+and ``make check-formal`` runs it in CI and in ``make own-checks``.
+The flow change of release 1.1 (commits 0c3957b and 482b99e) was reviewed on
+its scripts and on the lane of trial run T up to global route, which gave
+R18 to R28, whose fixes are proposed and not yet in the flow.
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -374,3 +377,210 @@ has been done on the current design.
        "Where requests meet"). It gives "cannot meet", with the reason and
        the assertion ``maint_read_write_apart``. The outcome if they did meet
        (the read word is stored) is given in R10.
+   * - R18
+     - The hold cells and the rest of the kit's don't-use list are not in
+       force when the detail placement hooks repair. ORFS's
+       ``detail_place.tcl`` never calls ``set_dont_use``, and each session
+       starts without one, so ``repair_design_helper`` and the setup repair
+       in both ``detail_place.tcl`` hooks may pick any cell. In T's lane,
+       ``3_5_place_dp.odb`` has 9 new ``BUFx2_ASAP7_75t_R`` (6 ``wire``
+       cells from slew repair and 3 ``rebuffer`` cells, such as
+       ``g_bank[5].u_bank/u_sram/wire8667``), 4 NOR2 gates sized to
+       ``NOR2x1p5_ASAP7_75t_L`` and 5 scan flops sized from SDFHx1 to SDFHx2
+       or SDFHx4. The 9 buffers and 2 of the NOR2x1p5 are still in
+       ``5_1_grt.odb``. The baseline says the hold cells are barred for every
+       step, which is true from the tree on only.
+     - medium
+     - Both ``detail_place.tcl`` hooks call ``set_dont_use
+       $::env(DONT_USE_CELLS)`` before they repair. The floorplan checks of
+       both levels count instances of the hold cells whose leaf name does
+       not start with ``hold``, and instances on the don't-use list, and fail
+       on any. That check must be seen to fail on T's ``3_5_place_dp.odb``.
+     - instance masters of T's lane ``3_4_place_resized``, ``3_5_place_dp``,
+       ``4_1_tree``, ``4_cts`` and ``5_1_grt`` compared. The tree and global
+       route added none outside hold repair (5,908 and 811 hold cells, every
+       one named ``hold``).
+     - open, fix proposed. The top's hook has the same gap, not yet seen on a
+       top database.
+   * - R19
+     - ``stage_margins`` and ``wire_cap_check`` accept only the RC file that
+       the checkout's ``kit.mk`` names, and never look at the file that the
+       run sourced. The margins of both ``config.mk`` files were measured
+       that way on c2, whose flow estimated with the kit's table and clock
+       wires on M5 (the 1.0 ``kit.mk`` sets ``LAYER_PARASITICS_FILE`` to
+       ``set_rc.tcl``). The same c2 global-route setup loss of the lane is
+       41.1 ps in ``signoff/pending`` and 46.5 ps in ``config.mk``, and the
+       top's placement loss 213.6 against 422.9 ps. c2's stage SDCs also
+       carry the release 1.0 latencies, not the clock groups. So these
+       margins are a forecast for 1.1, not losses "as the flow ran it".
+     - medium
+     - Both scripts take the RC file from the run's own stage logs, where
+       ``load_design`` logs ``source .../set_rc_LEVEL.tcl``, and fail when
+       the logs name none or a file whose content differs from the one they
+       time with. That must be seen to fail on c2. The margins are then
+       measured again on T.
+     - ``stage_margins`` and ``wire_cap_check`` on T after its sign-off. T's
+       13 lane stage logs from ``1_synth`` to ``5_2_route`` all source
+       ``set_rc_rfib_lane.tcl``, which is what the check would compare.
+     - open, needs T's sign-off
+   * - R20
+     - The new margins are not reached, or do not cover the loss, and the
+       flow goes on without a word. The lane's global-route setup repair aims
+       at 47 ps and stopped at +41.9 ps on
+       ``u_search/u_array/u_gate/u_icg/ENA`` with only the warning RSZ-0062
+       (T, ``5_1_grt.log``). Global route started from -39.5 ps, against
+       -27.2 ps in c2. Placement and the tree reached their 80 ps (+80.3 and
+       +80.4 ps), but 80 ps is the cap and c2's losses there were 267.8 and
+       273.9 ps, so the requirement that margins cover the losses is still
+       missed. Hold repair reports 5,908 + 585 buffers (RSZ-0032) against
+       4,812 + 227 in c2, and ``5_1_grt.odb`` holds 811 new ``hold`` cells.
+     - medium
+     - None in the flow until T's losses are measured (R19). The run record
+       of T must give the RSZ-0062 line and the hold buffer counts. The
+       ``stage_margins`` row in ``signoff/pending`` stays until a run meets
+       it.
+     - ``stage_margins`` on T, sign-off timing of T's lane
+     - open, needs T's sign-off
+   * - R21
+     - The clock-group latencies are removed only in the ``cts_post.tcl``
+       hooks, after ORFS's own tree step. A latency on a pin overrides the
+       built tree at that pin even with propagated clocks. On T's
+       ``4_cts.odb`` with ``3_place.sdc``, the path from
+       ``g_bank[3].u_bank/read_word[82]$_DFF_P_`` shows "clock network delay
+       (ideal) 3.00" after ``set_propagated_clock``, and 386.6 ps of slack
+       instead of 415.2 ps once ``rfib_unset_clock_groups`` has run. So
+       ORFS's "cts final" figures in ``4_1_cts.json`` (setup skew 200.5 ps,
+       worst setup +20.9 ps, worst hold -17.7 ps) are those of the table, not
+       of the tree. The comment in ``constraints/clock_groups.tcl`` says the
+       unset runs before the tree buffers the gate outputs, but it runs
+       after, and the branch entries are covered only through
+       ``all_registers``.
+     - low
+     - Call ``rfib_unset_clock_groups`` in both ``cts_pre.tcl`` hooks, before
+       the tree is built, so that the branch lookup and the comment hold and
+       ORFS's figures see the tree. A flow check fails if ``4_cts.sdc`` or a
+       later stage SDC sets a latency on a pin of a register, clock gate,
+       memory or lane.
+     - ``grep set_clock_latency`` on T's lane SDCs: none on register, gate or
+       memory pins in ``4_cts.sdc``, ``5_1_grt.sdc`` and
+       ``updated_clks.sdc`` (the 26 left are on tie outputs, R22)
+     - closed for the lane's tree and repair (T). ORFS's figures are open,
+       fix proposed. Top open.
+   * - R22
+     - Latencies on pins that the floorplan deletes reappear under other
+       names. The SDC is applied at ``1_synth`` to 4,335 pins. The
+       floorplan's ``eliminate_dead_logic`` removed 429 instances, 104 of
+       them flops with a latency (bits 20 to 63 of ``start_state_x`` and
+       ``start_state_y``, and 16 in ``u_state``), and ``repair_tie_fanout``
+       then made 268 tie cells, which took
+       over the deleted pins. In ``2_1_floorplan.sdc`` the 104 entries name
+       pins of the new tie cells: 25 ``CLK`` pins that a tie cell does not
+       have (``u_state/g_macro[2].u_sram/u_macro_156/CLK``), 27 tie outputs
+       and 52 supply pins. Every later stage up to the tree reads that SDC
+       with 25 or 27 warnings ``STA-0363 pin ... not found`` (9 logs of T,
+       none in c2), so the flow SDC holds constraints that match nothing and
+       nothing fails. 26 entries on tie outputs (``u_macro_268/H``,
+       ``u_search/_1817__9/L``) stay in ``4_cts.sdc`` and ``5_1_grt.sdc``,
+       because the unset covers only register and group pins. A latency on a
+       tie output has no effect on timing.
+     - medium
+     - Apply the clock groups in a hook at the end of the floorplan step,
+       after the netlist clean-up, instead of at ``1_synth``, and let
+       ``rfib_unset_clock_groups`` remove the latency of every pin that has
+       one. The flow fails on any ``STA-0363`` in a stage log, so that a
+       constraint of the flow SDC that matches nothing stops it, as the
+       requirements ask of CI.
+     - diff of the latency lines of T's ``1_synth.sdc`` and
+       ``2_1_floorplan.sdc``, ``STA-0363`` counts in T's and c2's lane
+       logs, masters from ``4_cts.odb`` (``TIEHIx1`` and ``TIELOx1``)
+     - open, fix proposed
+   * - R23
+     - The clock-group table is keyed by instance names of c2. A name that
+       is gone stops the SDC read at ``1_synth``
+       (``clock group ... has no clock pin``), so that case is loud. A clock
+       gate or memory that is new gets no entry and no error. Its clock pin
+       stays at zero latency and its registers take the free value, which
+       misjudges its enable and memory paths before the tree by up to the
+       160 ps of the table's earliest gate.
+     - low
+     - ``rfib_apply_clock_groups`` fails when a clock gate or memory of the
+       netlist has no entry, and names it. ``make clock-groups`` is run again
+       after every netlist change.
+     - T's ``3_place.sdc`` against the table and ``3_place.odb``: all 35
+       gates and 12 memories found, and each of the 1,398 registers behind a
+       gate carries its branch value
+     - open, fix proposed. No effect on T.
+   * - R24
+     - With the placed-lane abstract (CI, and any top run before the lane's
+       views exist), the lanes' clock pins still get -243.7 to -245.0 ps.
+       ``lane_abstract.sh`` drops the clock-tree arcs of a placed lane, whose
+       outputs are timed from an ideal clock, so the top sees the lanes'
+       registers about 244 ps ahead of its own. Release 1.0 read the
+       ``max_clock_tree_path`` arc and set nothing when it was missing. The
+       top's floorplan repair in CI therefore works on paths into the lanes
+       against a capture edge that is 244 ps too early.
+     - low
+     - Apply the ``lane`` entries only when ``RFIB_LANE_LIB`` has a
+       ``max_clock_tree_path`` arc. With the routed views, which
+       ``make signoff`` uses, the table's value stands.
+     - the top's ``1_synth.sdc`` and floorplan log of a CI run
+     - open, not run
+   * - R25
+     - The hold cells on ``DONT_USE_CELLS`` also reach synthesis, since ORFS
+       passes the list to ABC as ``-dont_use`` (T, ``1_2_yosys.log`` line
+       382). c2's synthesized lane had 392 ``BUFx2_ASAP7_75t_R``, and T's has
+       none (1,252 ``BUFx2_ASAP7_75t_L`` against 854). The release therefore
+       changes the netlist from synthesis on, while its RC fit, clock groups
+       and margins come from c2's netlist.
+     - low
+     - None needed for the function. The outline is unchanged (cells 3,701
+       against 3,702 um2, lane 223.182 x 143.370 um in both). The baseline
+       must say that the hold cells are barred in synthesis too, and that
+       1.1's netlist is not c2's.
+     - ``1_2_yosys.v`` of c2 and T compared by buffer masters
+     - open, document fix
+   * - R26
+     - ``clock_tree.tcl`` takes the top's leaf, delay and lane cells by
+       position in ``KIT_CLOCK_CELLS`` (third from last, second from last,
+       last), which assumes the file is sorted by drive. ``setup.py``
+       checks the use column but not the order, so a new line at the end,
+       or a drive cell above the root, changes the lane driver and the slew
+       ladder without an error.
+     - low
+     - ``setup.py`` exports the root and drive cells by use, and fails
+       unless the cells are listed in increasing drive. ``clock_tree.tcl``
+       takes them by use.
+     - T's ``kit.mk``: ``CTS_ROOT_BUF`` BUFx12, builder list BUFx4, BUFx8,
+       BUFx12, and ``KIT_CLOCK_CELLS`` ending in BUFx16f, as in c2. The top's
+       cells are therefore those of release 1.0.
+     - open, fix proposed. No effect on 1.1.
+   * - R27
+     - The level's RC file must reach every step. ORFS's
+       ``detail_place.tcl`` sources the kit's ``setRC.tcl`` after its PRE
+       hook, so the legalizer's estimate and the "detailed place" figures of
+       ``3_5_place_dp.json`` are on the kit table. The views scripts pass
+       ``DONT_USE_CELLS`` without the hold cells and take the level's RC from
+       ``kit.mk``.
+     - low
+     - None needed for the repair. Both POST hooks source
+       ``LAYER_PARASITICS_FILE`` again before they estimate. The views
+       repair nothing and time the routed level from its SPEF. Only the
+       stock detail placement figures are on the kit table.
+     - T's lane logs: ``set_rc_rfib_lane.tcl`` sourced by ``load_design`` in
+       all 13 stage logs, and the layer table printed at the floorplan
+       matches ``rc_rfib_lane.tcl`` (M2 0.0315 kohm/um, 0.171 fF/um)
+     - closed for the lane. Top open.
+   * - R28
+     - One slew target of 40% from placement on was meant to stop global
+       route buffering nets that the earlier stages left alone. In T's lane
+       global route still found 112 slew violations and added 310 buffers on
+       103 nets (775 on 305 nets in c2), against 8 buffers on 4 nets at
+       detail placement and 4 on 2 nets at the tree. With R20's hold buffers,
+       the lane is at 54% (17,074 um2) from the tree on, against the 52%
+       target.
+     - low
+     - None needed. The remaining nets are long in the global routes and not
+       in the placement estimate, and 54% is within the floorplan check's 3
+       points. The final figure must be read on T's ``6_final.odb``.
+     - floorplan check on T's ``6_final.odb``, sign-off slew check
+     - open, needs T's final database
