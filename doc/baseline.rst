@@ -200,8 +200,16 @@ Hold cells
    * - ``BUFx3_ASAP7_75t_R``
      - for hold fixes that also see a large load
 
-The hold cells are on the don't-use list of both levels for every step,
-since ``flow/Makefile`` adds ``KIT_HOLD_CELLS`` to ``DONT_USE_CELLS``. Hold
+``flow/Makefile`` adds ``KIT_HOLD_CELLS`` to ``DONT_USE_CELLS``, so the hold
+cells are on the don't-use list of both levels, synthesis included: c2's lane
+netlist had 392 ``BUFx2_ASAP7_75t_R`` and the 1.1 netlist has none, so the
+1.1 netlist is not c2's. The list is not in force in the detail-placement
+hooks, since ORFS's ``detail_place.tcl`` never applies it. In trial run T the
+repair there added nine ``BUFx2_ASAP7_75t_R`` (six ``wire``, three
+``rebuffer``), and the cells that the list bars for every flavour
+(``NOR2x1p5``, larger scan flops) appear there as they did in c2 (design
+review R18 and R25). The tree and global route added hold cells only through
+hold repair. Hold
 repair goes through ``rfib_repair_hold`` in ``flow/common/repair.tcl``,
 which frees the hold cells and bars every other buffer for the call, and
 afterwards sets both back. The stock repair after global route would fix
