@@ -487,9 +487,8 @@ levels, and at global route of the top, are held at the cap and do not
 cover c2's losses.
 
 c2 ran with the kit's table, with fixed clock leads and with the earlier
-slew targets, so its losses are not those of the present flow. The margins
-are measured again with ``make check-margins`` on the first run of this
-flow.
+slew targets, so its losses are not those of the present flow. Those of the
+first run of this flow are under "Losses of the 1.1 flow" below.
 
 Clock groups
 ------------
@@ -840,6 +839,45 @@ the tree's arrivals late (see Correlation), and where a path's capturing
 clock is later than its launching clock that reads as slack that sign-off
 does not find. The level tables leave the clock nets as high, so this part
 stays and the top's global-route setup margin has to carry it.
+
+Losses of the 1.1 flow
+----------------------
+
+``make check-margins`` on the first run of this flow (record run t2, whose
+layouts clean run c3 repeats byte for byte, ``runs/release_1_1.rst``) gives
+these setup losses at the worst endpoint, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placement
+     - tree
+     - global route
+     - global route from sign-off
+   * - rfib_lane
+     - 219.5
+     - 98.0
+     - 24.9
+     - 58.2
+   * - rfib
+     - 376.3
+     - 243.1
+     - 136.2
+     - 136.2
+
+The lane's tree loss fell from 273.9 ps to 98.0 ps, and the write data into
+its histogram macros left the 50 largest losses. What is left in the lane
+is the reset net, which only repair buffers and whose tree grows after
+placement: ``rst_n`` into the banks' synchronous-reset flops and the search
+engine's gate enables, 97 to 193 ps of data at placement. The clock part at
+placement is now about 60 ps on every endpoint, the OCV of the tree and the
+reference register's arrival, which ideal clocks do not carry. At the top the
+spectrum buffers' write data, zero_dm's sum from the lanes and the
+``scan_out`` ports lose 230 to 350 ps of data from placement and the tree,
+and at global route the clock part of the ``scan_out`` ports is 82.5 ps,
+from clock nets estimated about a third high. Hold lost at most 15.6 ps in
+the lane and 42.6 ps at the top's global route, against its 38 ps margin.
 
 A next block should take these tables as the expected size of the losses in
 this flow, not as margins to copy, and measure them again with ``make

@@ -273,3 +273,58 @@ stage did not produce the figure.
      - 0
      - 1,984
      - :doc:`clean_run`
+   * - lane t1
+     - rfib_lane
+     - working tree before 0c3957b, trial
+     - global route, stopped in hold repair
+     - -39.5 (global route, before repair)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release_1_1`
+   * - top t1
+     - rfib
+     - working tree before 0c3957b, lane c2 views, the lane's RC table, trial
+     - global route
+     - +68.6 (global route)
+     - 0
+     - +27.4 (global route)
+     - 0
+     - 
+     - 
+     - :doc:`release_1_1`
+   * - lane t2
+     - rfib_lane
+     - 0c3957b, record run
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS
+     - +2.4 (sign-off)
+     - 0
+     - +19.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,648
+     - :doc:`release_1_1`
+   * - top t2
+     - rfib
+     - 0c3957b, lane t2, record run
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS
+     - +86.6 (sign-off)
+     - 0
+     - +18.8 (sign-off, FF)
+     - 0
+     - 0
+     - 2,061
+     - :doc:`release_1_1`
+   * - lane c3
+     - rfib_lane
+     - 0f4468d to 5f90bbf, make signoff
+     - GDS, whole sign-off: SIGNOFF PASS; release run SIGNOFF PASS
+     - +2.4 (sign-off)
+     - 0
+     - +19.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,648
+     - :doc:`release_1_1`
