@@ -55,7 +55,7 @@ Sign-off
      - SIGNOFF PASS, 30 checks
    * - c3, ``signoff run --release``
      - SIGNOFF PASS, 29 checks, release
-     - TOP_REL
+     - SIGNOFF PASS, 30 checks, release
 
 The lane's mutant 15 was counted a survivor in t2 (27 of 30) and proved
 equivalent in c3 and in the lane's release run (28 of 30), on the same

@@ -10,93 +10,132 @@ removes each spectrum's mean (zero-DM), flags broadband bursts and sends four
 hardened lane partitions (`rfib_lane`) and a top (`rfib`), with 51 SRAM
 macros.
 
-<img src="runs/img/top_final_clean.png" width="480" alt="routed top of the clean run: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
+<img src="runs/img/top_final_c3.png" width="480" alt="routed top of clean run c3: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
 
-Routed top of the clean run c2 (runs/clean_run.rst), drawn from its final
-database by flow/rfib/layout_picture.tcl and flow/rfib/layout_picture.py
-with fillers, decaps and taps left out. The lanes are grey, the top's logic
-sits in the 12 um channels and the south band, coloured by module, and the
-keep-out is the red square on the south edge beside the three spectrum
-buffers. Both levels end in SIGNOFF PASS, but the design is not signed off,
-because two of our own checks fail (see Status below).
+Routed top of the clean run c3 of release 1.1 (runs/release_1_1.rst), drawn
+from its final database by flow/rfib/layout_picture.tcl and
+flow/rfib/layout_picture.py with fillers, decaps and taps left out. The
+lanes are grey, the top's logic sits in the 12 um channels and the south
+band, coloured by module, and the keep-out is the red square on the south
+edge beside the three spectrum buffers. Both levels end in SIGNOFF PASS, but
+the design is not signed off, because two of our own checks fail (see Status
+below).
 
 ## Targets
 
-Slack figures are at SS with 5% OCV and the 30 ps uncertainty, hold at FF.
-Every figure comes from the clean `make signoff` c2 at commit 73f76a8
-(runs/clean_run.rst) unless the row names another run.
+Slack figures are at SS with 5% OCV and the 30 ps uncertainty, hold at the
+worst of SS, TT and FF. Every figure comes from the clean `make signoff` c3
+of release 1.1 (runs/release_1_1.rst), whose layouts are byte for byte those
+of record run t2, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 8 samples a cycle, no stalls | 8.000 | bench `workload` in sign-off |
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs |
-| mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20 (27/30 in the release run, see runs/clean_run.rst), 30/30 and 17/20 | sign-off |
+| mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20 (27/30 in t2, see runs/release_1_1.rst), 30/30 and 17/20 | sign-off |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | sign-off |
-| core clock, lane | 1.0 GHz | +21.9 ps setup at sign-off (SS, func and shift) | lane c2 |
-| core clock, top | 1.0 GHz | +8.2 ps setup at sign-off (SS, core reset to a stream_out clock gate) | top c2 |
-| hold at FF | 10 ps uncertainty | lane +18.4 ps, top +13.1 ps at sign-off | lane c2, top c2 |
-| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +8.2 ps, hold +14.1 ps (4 sessions with parasitics) | scripts/flat_timing.py |
+| core clock, lane | 1.0 GHz | +2.4 ps setup at sign-off (SS, `rst_n` to a bank's reset flop) | lane c3 |
+| core clock, top | 1.0 GHz | +86.6 ps setup at sign-off (SS, a lane's scan output to `scan_out[10]`), +123.8 ps between registers | top c3 |
+| hold | 10 ps uncertainty | lane +19.4 ps, top +18.8 ps (SS, `s_axis_tdata[81]`) at sign-off | lane c3, top c3 |
+| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +42.2 ps, hold +18.8 ps (4 sessions with parasitics) | scripts/flat_timing.py |
 | SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl |
-| lane utilization | 52% | 53.5% of the core (cell area 4,485 um2 and macros 12,359 um2 in 31,603 um2) | sign-off figures, lane c2 |
-| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane c2 |
-| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top c2 |
+| lane utilization | 52% | 54.0% of the core (cell area 4,648 um2 and macros 12,359 um2 in 31,603 um2) | lane floorplan check on the routed lane |
+| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane c3 |
+| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top c3 |
 | channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check |
-| keep-out | 40 um square, south edge centre | no cells, macros or signal routing | top floorplan check |
-| static IR drop | 1% lane, 2% top (3% in all) | lane 0.378% (VDD) and 0.443% (VSS), top 1.044% and 1.083% with the lanes' 335 mW | sign-off ir group |
-| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 40.6%, top 28.5% (missed; best of three attempts 43.7% on lane r6) | scripts/wire_cap_check.py |
-| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 47.4 ps, top 141.5 ps (missed) | scripts/stage_margins.py |
-| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 360.3, 276.3 and 41.1 ps in the lane and 213.6, 160.5 and 112.6 ps at the top (missed) | scripts/stage_margins.py |
+| keep-out | 40 um square, south edge centre | no cells, macros or signal routing (269,618 signal wire shapes, none inside) | top floorplan check on the routed top |
+| static IR drop | 1% lane, 2% top (3% in all) | lane 0.476% (VDD) and 0.461% (VSS), top 1.044% and 1.087% with the lanes' 335 mW | sign-off ir group |
+| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 48.6% of 5,768 nets, top 38.8% of 1,906 nets, with the flow's own fitted RC (missed; fourth attempt) | scripts/wire_cap_check.py |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 58.2 ps, top 136.2 ps (missed) | scripts/stage_margins.py |
+| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 219.5, 98.0 and 24.9 ps in the lane and 376.3, 243.1 and 136.2 ps at the top (missed; fourth attempt) | scripts/stage_margins.py |
 | cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,448 and top 11,352 synthesized (sign-off size) | sign-off |
 
-The lane's global route read the read-return bus from the banks into the
-refresh engine about 100 ps better than extraction (runs/rc_correlation_lane.rst).
-The banks now register their maintenance selects and data (runs/rtl_freeze.rst),
-and the bus no longer limits setup. SRAM views are typical only, and every
-figure that depends on them is an estimate.
+SRAM views are typical only, and every figure that depends on them is an
+estimate.
 
 ## Status
 
-**Not signed off.** One clean `make signoff` (c2, commit 73f76a8) gives
-SIGNOFF PASS at both levels, and the floorplan checks, flat timing, scan
-shift, the four-state reset simulation, the SLVT share and the clock tree
-check pass on its layouts. Our own checks of pre-route wire capacitance and of stage margins
-fail, each after three attempts, and stand in `signoff/pending` with their
-figures and causes. The design is signed off only when those pass as well.
-doc/design_review.rst gives the state of every review case.
+**Not signed off.** One clean `make signoff` (c3, started at 0f4468d and
+brought to 85b84c4 before each sign-off step, runs/release_1_1.rst) gives
+SIGNOFF PASS at both levels, and the floorplan checks on the routed
+layouts, the mutant proof, flat timing, scan shift, the four-state reset
+simulation, the SLVT share and the clock tree check pass on its layouts.
+Our own checks of pre-route wire capacitance and of stage margins fail
+after four attempts each, and stand in `signoff/pending` with their figures
+and causes. The design is signed off only when those pass as well.
+doc/design_review.rst gives the state of every review case, with R18 to R28
+on the flow of release 1.1.
 
-## Release 1.0
+## Releases
 
-The annotated tag `v1.0` marks commit 73f76a8, the commit of every figure
-in this README that names no other run. In a fresh clone with an empty
-`build/`, `make signoff` built both levels to GDS, ran their whole
-sign-off, `make views` and our own checks (run c2, runs/clean_run.rst).
-The clone was taken at 5f29b89 and brought to 73f76a8 before any sign-off
-step, and the commit between them changes only the top's rows of
-`runs/signoff.csv`. Then `signoff run --release` ran at both levels on
-that build.
+A release is one commit whose clean `make signoff` made every figure of the
+README, `doc/` and `signoff/pending`, or whose figures name their run.
+This table is the record of each release. Git tags are not part of what
+this repository hands over, since a fresh clone lists none, so no release
+is named by a tag here.
 
-| level | sign-off in `make signoff` | `signoff run --release` |
+| version | commit | run that made its figures | rfib_lane | rfib | `signoff run --release` |
+|---|---|---|---|---|---|
+| 1.0 | 73f76a8 | c2 (runs/clean_run.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels |
+| 1.1 | 85b84c4 | c3 (runs/release_1_1.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
+
+## Release 1.1
+
+Release 1.1 keeps the RTL of 1.0 and changes the flow, the constraints
+before the tree and our own checks (runs/release_1_1.rst,
+doc/baseline.rst, design review R18 to R28):
+
+- Each level estimates its wires before routing with its own RC table,
+  fitted to c2's global route against extraction and sourced by the kit
+  set-up. Our wire-capacitance and stage-margin checks read the RC file
+  that `kit.mk` names for the level and fail on any other.
+- Until the tree exists, the flow SDCs give the memories, each clock gate
+  and its registers, the free registers and the lanes' clock pins the
+  latency that c2 measured at SS (`make clock-groups`).
+- Slew repair aims 40% under the limit from placement on, the hold cells
+  serve hold repair only, and BUFx16f is on the kit's clock-cell list that
+  built the top's tree.
+- The margins come from c2's losses, each stage timed with its own SDC.
+- The floorplan checks run on the routed layouts, flat timing takes its
+  port budgets from the top's own registers, and `make check-formal` proves
+  lane mutant 15 equivalent.
+
+In a fresh clone under `/work` with an empty `build/`, `make signoff` (c3)
+built both levels to GDS, ran their whole sign-off, `make views` and our
+own checks, which end with the two failures below. It started at 0f4468d. The commits up to 85b84c4 change only
+documents and the two sets of rows in `runs/signoff.csv` that record run t2
+(the same flow, at 0c3957b) wrote with `--record`, and each was pulled into
+the clone before the sign-off step that reads it. Then `signoff run
+--release` ran at both levels on that build, the lane's at 5f90bbf once the
+lane's sign-off was done and the top's at 85b84c4 after `make views`. Both
+gave SIGNOFF PASS with the release bars. Commits after 85b84c4 change only
+documents, run records, this README and the wording of the project's own
+rows in `signoff/pending`, which no sign-off verdict reads.
+
+| figure | 1.0 (c2) | 1.1 (c3) |
 |---|---|---|
-| rfib_lane | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| rfib | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| lane setup / hold at sign-off | +21.9 / +18.4 ps | +2.4 / +19.4 ps |
+| top setup / hold at sign-off | +8.2 / +13.1 ps | +86.6 / +18.8 ps |
+| lane / top power | 83.67 / 354.28 mW | 83.87 / 355.08 mW |
+| wire capacitance within 10%, lane / top | 40.6% / 28.5% as reported (38.1% / 32.1% on all nets with the table c2 ran with) | 48.6% / 38.8% |
+| lane setup losses, placement / tree / global route | 360.3 / 276.3 / 41.1 ps | 219.5 / 98.0 / 24.9 ps |
+| top setup losses, placement / tree / global route | 213.6 / 160.5 / 112.6 ps | 376.3 / 243.1 / 136.2 ps |
+| global route from sign-off, lane / top | 47.4 / 141.5 ps | 58.2 / 136.2 ps |
 
-The lane's release run started once `make signoff` had written the lane's
-sign-off and views, while the top was still being built. The top's started
-after `make views`. Both levels pass `signoff` with its release bars, and
-the hand-off views in `build/handoff/` come from this build
-(doc/integration.rst). The design as a whole is not signed off, because
-two of our own checks fail after three attempts each. They stand in
-`signoff/pending`:
+The 1.0 losses were measured with the functional SDC at every stage and a
+table that the flow never loaded, and the 1.0 wire-capacitance figures on
+a subset of the nets; runs/release_1_1.rst gives c2 again with the new
+method. The lane's setup slack fell to +2.4 ps, on the reset paths that
+remain its largest class of loss.
 
-| check | figure | cause |
-|---|---|---|
-| `wire_cap_check` | 40.6% of lane nets and 28.5% of top nets over 20 um are within 10% of extraction at global route, target 90% | Coupling to neighbouring wires, which no per-layer table carries, limits the estimate to about 50% even on exact routes. Attempts: the kit's table, a table fitted to routed wires, and global-route layer capacities from what detailed routing reaches (best 43.7% on lane r6). |
-| `stage_margins` | setup losses at placement, tree and global route of 360.3, 276.3 and 41.1 ps in the lane and 213.6, 160.5 and 112.6 ps at the top, global route 47.4 and 141.5 ps from sign-off; at most 80 ps and 30 ps | The placement and tree losses are data-path losses that repair recovers, and a margin that size is over the 80 ps cap. Attempts: registered bank selects and data (the lane's global-route gap fell from 106.8 ps), the tree's clock latencies in the SDC from placement, and margins set from measured losses. |
+Open after 1.1, and listed in `signoff/pending` and the design review:
 
-Commits after 73f76a8 change only documents, run records, this README,
-the wording of the project's own rows in `signoff/pending`, and the
-`own-checks` target, which now runs the floorplan checks too (run by hand
-on c2's placed databases, both pass).
+| item | state |
+|---|---|
+| `wire_cap_check` | 48.6% and 38.8% against 90%; a per-layer table, which is all the estimator takes, reaches about 50% on these routes |
+| `stage_margins` | the lane's reset tree grows after placement, the top's spectrum-buffer write data and scan outputs lose 240 to 380 ps from placement and the tree, and global route estimates the top's clock nets about a third high |
+| review R18 | the don't-use list is not in force in the detail-placement hooks |
+| review R22 | clock-group latencies applied at synthesis stay on pins that the floorplan removes |
 
 ## Layout of the repository
 
@@ -116,8 +155,8 @@ on c2's placed databases, both pass).
 
 The project needs the tools of the `chip` machine: OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy and
-pytest, and the installed `signoff` command, which is the project's sign-off.
+`read_slang`, SymbiYosys with yosys-abc, Verilator 5, Icarus Verilog,
+KLayout, Python 3 with numpy and pytest, and the installed `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS is signed off.
 
 ## Commands
@@ -126,17 +165,20 @@ The test command, which CI runs from a clean clone through `.ci/run`:
 
     make ci
 
-It runs the model's tests and vector check, lock, design, bench and mutants
-at both levels, the lane through placement with its macro and grid gate, the
-early checks at both levels, and the floorplan checks, and ends with a line
-'N passed, M failed'.
+It runs the model's tests and vector check, the proof of lane mutant 15
+(`make check-formal`), lock, design, bench and mutants at both levels, the
+lane through placement with its macro and grid gate, the early checks at
+both levels, and the floorplan checks, and ends with a line 'N passed, M
+failed'.
 
 Other targets: `make vectors` (regenerate `tests/cases/`), `make bench`,
 `make lane-synth lane-place`, `make top-synth top-place`, `make early`,
-`make check-floorplan`, `make own-checks` (floorplan, four-state reset, scan shift,
-SLVT share, flat timing, clock tree, wire capacitance and stage margins on
-the final layouts), `make ir-sources` (the IR feed points in
-`signoff/*.power.toml`), and `make signoff`, which rebuilds both levels to
+`make check-floorplan`, `make own-checks` (mutant proof, floorplan,
+four-state reset, scan shift, SLVT share, flat timing, clock tree, wire
+capacitance and stage margins on the final layouts), `make ir-sources` (the
+IR feed points in `signoff/*.power.toml`), `make rc-fit` (the fitted RC
+tables in `flow/kit/` from the routed levels), `make clock-groups RUN=name`
+(the clock-group latencies of the flow SDCs from the routed levels), and `make signoff`, which rebuilds both levels to
 GDS from a clean checkout, runs `signoff` at both levels and then our own
 checks, and fails where any fails. `build/` should be a link to a folder
 under `/var/cache`.
