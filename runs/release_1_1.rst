@@ -274,6 +274,29 @@ own +2.4 ps path starts at its ``rst_n`` port under the 400 ps budget. Flat
 timing replaces that budget by the top's real reset path into the lanes,
 and its worst setup is +42.2 ps.
 
+Checks seen to fail
+===================
+
+Each check that this release added or changed was run once on a bad input,
+on c2's build:
+
+* ``scripts/wire_cap_check.py`` with the lane's RC file given for the top:
+  ``FAIL wire_cap_check: .../set_rc_rfib_lane.tcl is not
+  .../set_rc_rfib.tcl, which .../kit.mk names for rfib``, and with c2's
+  ``kit.mk``, which names no per-level file.
+* ``scripts/stage_margins.py`` with ``--rc`` on a file that ``kit.mk`` does
+  not name, with a stage SDC missing, and with ``4_cts.sdc`` replaced by
+  ``3_place.sdc`` (ideal clocks where the flow ran propagated ones).
+* ``tests/keepout_routing_fails.sh``: one M4 wire drawn across the keep-out
+  of c2's routed top, and ``scripts/top_floorplan_check.tcl`` fails on it.
+* ``tests/formal/mutant15/run.sh``: the bad copy (inversion at the enable
+  only) fails at step 3, and the script fails when the proof task is given
+  the bad copy or a bounded engine.
+
+Not seen to fail: the guard in ``scripts/flat_timing.tcl`` that stops a
+session whose SDC never sourced the port-budget helper, since without it the
+SDC already stops.
+
 Not run or not done
 ===================
 
@@ -282,6 +305,12 @@ Not run or not done
   lane at sign-off.
 * The write data into the top's spectrum buffers keep their detour at
   placement, and nothing in the flow lets placement see it.
+* Global route still estimates the clock nets with the signal nets' table.
+  Its estimator reads only the per-layer table, so the fitted clock values
+  reach placement and the tree only, and a table matched to the clock nets
+  would cost the signal nets (doc/baseline.rst).
+* The margins were set from c2's losses. t2's losses above were not fed
+  back into a further run.
 * The don't-use list is not in force in the detail-placement hooks (review
   R18), and the clock-group latencies are applied at synthesis and left on
   the pins of flops that the floorplan removes (review R22).

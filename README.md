@@ -39,7 +39,7 @@ of record run t2, unless the row names another run.
 | hold | 10 ps uncertainty | lane +19.4 ps, top +18.8 ps (SS, `s_axis_tdata[81]`) at sign-off | lane c3, top c3 |
 | flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +42.2 ps, hold +18.8 ps (4 sessions with parasitics) | scripts/flat_timing.py |
 | SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl |
-| lane utilization | 52% | 54.0% of the core (cell area 4,648 um2 and macros 12,359 um2 in 31,603 um2) | lane floorplan check on the routed lane |
+| lane utilization | 52% | 54.0% of the 31,603 um2 core, with 4,648 um2 of cells at sign-off | lane floorplan check on the routed lane |
 | lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane c3 |
 | die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top c3 |
 | channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check |
@@ -102,8 +102,9 @@ doc/baseline.rst, design review R18 to R28):
 
 In a fresh clone under `/work` with an empty `build/`, `make signoff` (c3)
 built both levels to GDS, ran their whole sign-off, `make views` and our
-own checks, which end with the two failures below. It started at 0f4468d. The commits up to 85b84c4 change only
-documents and the two sets of rows in `runs/signoff.csv` that record run t2
+own checks, which end with the two failures below. It started at
+0f4468d. The commits up to 85b84c4 change only documents and the two sets
+of rows in `runs/signoff.csv` that record run t2
 (the same flow, at 0c3957b) wrote with `--record`, and each was pulled into
 the clone before the sign-off step that reads it. Then `signoff run
 --release` ran at both levels on that build, the lane's at 5f90bbf once the
@@ -133,7 +134,7 @@ Open after 1.1, and listed in `signoff/pending` and the design review:
 | item | state |
 |---|---|
 | `wire_cap_check` | 48.6% and 38.8% against 90%; a per-layer table, which is all the estimator takes, reaches about 50% on these routes |
-| `stage_margins` | the lane's reset tree grows after placement, the top's spectrum-buffer write data and scan outputs lose 240 to 380 ps from placement and the tree, and global route estimates the top's clock nets about a third high |
+| `stage_margins` | the lane's reset tree grows after placement, the top's spectrum-buffer write data, zero_dm's sum and scan outputs lose up to 376 ps from placement and 243 ps from the tree, and global route estimates the top's clock nets about a third high |
 | review R18 | the don't-use list is not in force in the detail-placement hooks |
 | review R22 | clock-group latencies applied at synthesis stay on pins that the floorplan removes |
 
