@@ -56,6 +56,9 @@ Sign-off
    * - c3, ``signoff run --release``
      - SIGNOFF PASS, 29 checks, release
      - SIGNOFF PASS, 30 checks, release
+   * - c3's build, ``signoff run --release`` again at cfbf3a7
+     - SIGNOFF PASS, 29 checks, release
+     - SIGNOFF PASS, 30 checks, release
 
 The lane's mutant 15 was counted a survivor in t2 (27 of 30) and proved
 equivalent in c3 and in the lane's release run (28 of 30), on the same

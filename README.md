@@ -111,7 +111,10 @@ the clone before the sign-off step that reads it. Then `signoff run
 lane's sign-off was done and the top's at 85b84c4 after `make views`. Both
 gave SIGNOFF PASS with the release bars. Commits after 85b84c4 change only
 documents, run records, this README and the wording of the project's own
-rows in `signoff/pending`, which no sign-off verdict reads.
+rows in `signoff/pending`, which no sign-off verdict reads. The release
+runs were repeated at cfbf3a7, on the same build, and both gave SIGNOFF
+PASS again (29 and 30 checks). CI passed at cfbf3a7 in a clean clone with an
+empty HOME (15 passed, 0 failed, 18 minutes).
 
 | figure | 1.0 (c2) | 1.1 (c3) |
 |---|---|---|
