@@ -136,7 +136,23 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
 .PHONY: own-checks check-reset check-reset-rtl check-reset-netlist check-scan check-scan-lane \
 	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing check-clock-tree
 
-own-checks: check-formal check-floorplan-final check-reset check-scan check-slvt check-flat-timing check-clock-tree check-wire-cap check-margins
+own-checks: check-formal check-floorplan-final check-reset check-scan check-slvt check-flat-timing check-clock-tree \
+	check-hold-cells check-wire-cap check-margins
+
+# Hold cells in each routed level, at most half of release 1.1's clean run c3
+# (6,726 in the lane and 4,312 at the top)
+HOLD_CELLS_LANE_MAX = 3363
+HOLD_CELLS_TOP_MAX = 2156
+
+.PHONY: check-hold-cells
+check-hold-cells:
+	scripts/hold_cells_check.py --level lane --db $(LANE_RESULTS)/6_final.odb --max $(HOLD_CELLS_LANE_MAX) \
+	  --work build/own/hold_cells; \
+	lane=$$?; \
+	scripts/hold_cells_check.py --level top --db $(TOP_RESULTS)/6_final.odb --max $(HOLD_CELLS_TOP_MAX) \
+	  --work build/own/hold_cells; \
+	top=$$?; \
+	test $$lane -eq 0 -a $$top -eq 0
 
 # Lane mutant 15 proved equal to the true bank, and its bad copy seen to fail
 .PHONY: check-formal
@@ -157,11 +173,12 @@ check-scan: check-scan-lane check-scan-top
 
 check-scan-lane:
 	scripts/scan_shift.py --level lane --netlist $(LANE_RESULTS)/6_final.v \
-	  --lane-chains $(LANE_REPORTS)/scan_chains.rpt
+	  --lane-chains $(LANE_REPORTS)/scan_chains.rpt --lane-order $(LANE_REPORTS)/scan_order.txt
 
 check-scan-top:
 	scripts/scan_shift.py --level top --netlist $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v \
-	  --lane-chains $(LANE_REPORTS)/scan_chains.rpt --top-chains $(TOP_REPORTS)/scan_chains.rpt
+	  --lane-chains $(LANE_REPORTS)/scan_chains.rpt --top-chains $(TOP_REPORTS)/scan_chains.rpt \
+	  --lane-order $(LANE_REPORTS)/scan_order.txt --top-order $(TOP_REPORTS)/scan_order.txt
 
 # SLVT share of each level's own cells
 check-slvt: check-slvt-lane check-slvt-top

@@ -86,12 +86,5 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Until the tree is built, each clock group (the lanes' clock pins, the
-# spectrum buffers, each clock gate and the registers behind it, the free
-# registers) gets the latency that the last routed run measured at SS, so that
-# ideal-clock timing sees the skew that the tree will build. The table is
-# written by scripts/clock_groups.tcl.
-if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
-  source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
-  rfib_apply_clock_groups $::env(RFIB_CLOCK_GROUPS)
-}
+# The clock groups' latencies are applied at the end of the floorplan step
+# (flow/common/clock_groups.tcl) and removed before the tree is built.

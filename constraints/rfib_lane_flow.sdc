@@ -36,11 +36,5 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
-# Until the tree is built, each clock group (the memories, each clock gate
-# and the registers behind it, the free registers) gets the latency that the
-# last routed run measured at SS, so that ideal-clock timing sees the skew that
-# the tree will build. The table is written by scripts/clock_groups.tcl.
-if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
-  source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
-  rfib_apply_clock_groups $::env(RFIB_CLOCK_GROUPS)
-}
+# The clock groups' latencies are applied at the end of the floorplan step
+# (flow/common/clock_groups.tcl) and removed before the tree is built.

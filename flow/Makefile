@@ -28,13 +28,20 @@ LANE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS) $(KIT_HOLD_CELLS)"
 LANE_RESULTS = $(LANE_WORK)/results/asap7/rfib_lane/base
 
+# Every stage fails on a constraint that matches nothing and, from the tree
+# on, on a pin that still carries a clock group's latency.
+STAGE_CHECK = $(ROOT)/scripts/stage_constraint_check.sh
+LANE_STAGE_CHECK = $(STAGE_CHECK) $(LANE_WORK)/logs/asap7/rfib_lane/base $(LANE_RESULTS)
+
 lane-synth: kit
 	$(LANE_ORFS) clean_synth
 	$(LANE_ORFS) synth
+	$(LANE_STAGE_CHECK)
 
 lane-floorplan: kit
 	$(LANE_ORFS) clean_floorplan
 	$(LANE_ORFS) floorplan
+	$(LANE_STAGE_CHECK)
 
 lane-place: kit
 	$(LANE_ORFS) clean_place
@@ -42,17 +49,21 @@ lane-place: kit
 	LAYOUT_DB=$(LANE_RESULTS)/3_place.odb LAYOUT_BOXES=$(LANE_WORK)/lane_place.boxes \
 	  openroad -no_splash -no_init -exit common/layout_boxes.tcl > $(LANE_WORK)/lane_place.log 2>&1
 	python3 common/layout_picture.py $(LANE_WORK)/lane_place.boxes $(LANE_WORK)/lane_place.png
+	$(LANE_STAGE_CHECK)
 
 lane-cts: kit
 	$(LANE_ORFS) clean_cts
 	$(LANE_ORFS) cts
+	$(LANE_STAGE_CHECK)
 
 lane-grt: kit
 	$(LANE_ORFS) clean_route
 	$(LANE_ORFS) grt
+	$(LANE_STAGE_CHECK)
 
 lane-route: kit
 	$(LANE_ORFS) route
+	$(LANE_STAGE_CHECK)
 
 lane-final: kit
 	$(LANE_ORFS) clean_finish
@@ -60,6 +71,7 @@ lane-final: kit
 	LAYOUT_DB=$(LANE_RESULTS)/6_final.odb LAYOUT_BOXES=$(LANE_WORK)/lane_final.boxes \
 	  openroad -no_splash -no_init -exit common/layout_boxes.tcl > $(LANE_WORK)/lane_final.log 2>&1
 	python3 common/layout_picture.py $(LANE_WORK)/lane_final.boxes $(LANE_WORK)/lane_final.png
+	$(LANE_STAGE_CHECK)
 
 # views that the top reads
 LANE_VIEWS ?= $(BUILD)/handoff/rfib_lane
@@ -94,6 +106,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS) $(KIT_HOLD_CELLS)"
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rfib/base
+TOP_STAGE_CHECK = $(STAGE_CHECK) $(TOP_WORK)/logs/asap7/rfib/base $(TOP_RESULTS)
 
 # abstract of the placed lane, for the top until the routed views exist
 lane-abstract: $(LANE_ABSTRACT)/rfib_lane.lef
@@ -104,10 +117,12 @@ $(LANE_ABSTRACT)/rfib_lane.lef: $(LANE_RESULTS)/$(LANE_ABSTRACT_STAGE).odb $(KIT
 top-synth: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
+	$(TOP_STAGE_CHECK)
 
 top-floorplan: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) floorplan
+	$(TOP_STAGE_CHECK)
 
 top-place: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_place
@@ -116,6 +131,7 @@ top-place: kit $(TOP_LANE)/rfib_lane.lef
 	  openroad -no_init -no_splash -exit rfib/layout_picture.tcl > $(TOP_WORK)/layout_picture.log 2>&1
 	klayout -b -r rfib/layout_picture.py -rd rects=$(TOP_WORK)/3_place.rects -rd png=$(TOP_WORK)/top_place.png
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -no_splash -exit $(ROOT)/scripts/top_floorplan_check.tcl
+	$(TOP_STAGE_CHECK)
 
 top-floorplan-check:
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -no_splash -exit $(ROOT)/scripts/top_floorplan_check.tcl
@@ -123,13 +139,16 @@ top-floorplan-check:
 top-cts: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) cts
+	$(TOP_STAGE_CHECK)
 
 top-grt: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) grt
+	$(TOP_STAGE_CHECK)
 
 top-route: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) route
+	$(TOP_STAGE_CHECK)
 
 top-final: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_finish
@@ -137,6 +156,7 @@ top-final: kit $(TOP_LANE)/rfib_lane.lef
 	TOP_ODB=$(TOP_RESULTS)/6_final.odb RECTS=$(TOP_WORK)/6_final.rects \
 	  openroad -no_init -no_splash -exit rfib/layout_picture.tcl > $(TOP_WORK)/layout_picture.log 2>&1
 	klayout -b -r rfib/layout_picture.py -rd rects=$(TOP_WORK)/6_final.rects -rd png=$(TOP_WORK)/top_final.png
+	$(TOP_STAGE_CHECK)
 
 # views of the top for chip integration, with the lane's views at each corner
 TOP_VIEWS ?= $(BUILD)/handoff/rfib

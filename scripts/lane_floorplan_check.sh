@@ -10,7 +10,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 log=$(mktemp)
 LANE_DB=$database timeout 600 openroad -no_splash -no_init -threads 1 -exit "$here/lane_floorplan_check.tcl" >"$log" 2>&1
 status=$?
-grep -E '^(ok|FAIL) |^lane floorplan check' "$log"
+grep -E '^(ok|FAIL) |^ +example |^lane floorplan check' "$log"
 if [ $status -ne 0 ] || ! grep -q '^lane floorplan check: PASS' "$log"; then
   grep -q '^lane floorplan check' "$log" || { echo "lane floorplan check: FAIL (openroad exited with $status)"; tail -5 "$log"; }
   rm -f "$log"

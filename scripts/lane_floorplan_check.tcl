@@ -162,6 +162,18 @@ foreach supply {VDD VSS} {
     "$supply pins: [llength $layers] on [lsort -unique $layers] (M7 only)"
 }
 
+# Hold cells outside hold repair, and don't-use cells
+source [file join [file dirname [info script]] kit_cell_check.tcl]
+lassign [rfib_kit_cell_faults $block] hold_misused dont_use_placed
+check [expr { [llength $hold_misused] == 0 }] "[llength $hold_misused] hold cells outside hold repair (name not hold*)"
+foreach example [lrange $hold_misused 0 2] {
+  puts "      example $example"
+}
+check [expr { [llength $dont_use_placed] == 0 }] "[llength $dont_use_placed] instances of don't-use cells"
+foreach example [lrange $dont_use_placed 0 2] {
+  puts "      example $example"
+}
+
 if { $failures } {
   puts "lane floorplan check: FAIL ($failures)"
   exit 1

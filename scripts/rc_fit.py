@@ -25,7 +25,6 @@ import numpy
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_TABLE = FLOW_HOME / "platforms/asap7/setRC.tcl"
-KIT_MAKE = ROOT / "build/kit/kit.mk"
 LEVELS = ("rfib_lane", "rfib")
 LAYERS = [f"M{level}" for level in range(1, 8)]
 CUTS = [f"V{level}" for level in range(1, 8)]
@@ -39,20 +38,135 @@ MIN_SHARE = 0.01
 UNIT_SCALE = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "OHM": 1e-3, "KOHM": 1.0}
 
 
-def level_rc_file(level, kit_make=KIT_MAKE):
-    """The RC file that kit.mk names for a level, which the flow sources."""
+RC_SOURCED = re.compile(r"^source (\S*/set_rc\S*\.tcl)\s*$", re.MULTILINE)
+SOURCE_LINE = re.compile(r"^source\s+(\S+)$")
+MANIFEST_COMMIT = re.compile(r"^[0-9a-f]{40}$")
+
+
+def caller_fail(message):
+    sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: {message}")
+
+
+def checkout_rc_file(level, work):
+    """The level's RC file as this checkout's kit set-up writes it, placed in the scratch folder."""
     if level not in LEVELS:
-        sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: unknown level {level}")
-    kit_make = pathlib.Path(kit_make)
-    if not kit_make.is_file():
-        sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: no {kit_make}, run make -C flow kit")
-    found = re.findall(rf"^KIT_RC_FILE_{level}\s*=\s*(\S+)\s*$", kit_make.read_text(), re.MULTILINE)
-    if len(found) != 1:
-        sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: {kit_make} names KIT_RC_FILE_{level} {len(found)} times")
-    path = pathlib.Path(found[0])
-    if not path.is_file():
-        sys.exit(f"FAIL {pathlib.Path(sys.argv[0]).stem}: {kit_make} names {path}, which does not exist")
+        caller_fail(f"unknown level {level}")
+    sources = [KIT_TABLE, ROOT / "flow/kit/rc_fit.tcl", ROOT / f"flow/kit/rc_{level}.tcl"]
+    for source in sources:
+        if not source.is_file():
+            caller_fail(f"no {source}")
+    path = pathlib.Path(work).resolve() / f"set_rc_{level}.tcl"
+    path.write_text("".join(f"source {source}\n" for source in sources))
     return path
+
+
+def run_commit(build, clone):
+    """Commit of the clone that built a run, from the run's own hand-off manifests."""
+    commits = set()
+    for manifest in build.glob("handoff/*/MANIFEST.tsv"):
+        lines = manifest.read_text().splitlines()
+        header = lines[0].split("\t") if lines else []
+        if not {"command", "commit", "tree"} <= set(header):
+            continue
+        for line in lines[1:]:
+            row = dict(zip(header, line.split("\t")))
+            if f"{clone}/build/" in row.get("command", "") and row.get("tree") == "clean" \
+                    and MANIFEST_COMMIT.match(row.get("commit", "")):
+                commits.add(row["commit"])
+    return commits
+
+
+def run_text(path, build, clone):
+    """What the run read at a path it sourced, and where that was found, or None.
+
+    A path that still exists is read. One below the clone's build folder is
+    looked up in the run's build folder, which may have moved. One elsewhere
+    in the clone is taken from git at the commit that the run's manifests
+    record for a clean tree, because the clone itself is usually gone.
+    """
+    if path.is_file():
+        return path.read_text(), str(path)
+    if clone and str(path).startswith(f"{clone}/build/"):
+        moved = build / path.relative_to(f"{clone}/build")
+        return (moved.read_text(), str(moved)) if moved.is_file() else None
+    if clone and str(path).startswith(f"{clone}/"):
+        commits = run_commit(build, clone)
+        if len(commits) != 1:
+            return None
+        commit = commits.pop()
+        relative = path.relative_to(clone)
+        shown = subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:{relative}"],
+                               capture_output=True, text=True)
+        return (shown.stdout, f"{relative} at {commit[:12]}") if shown.returncode == 0 else None
+    return None
+
+
+def flatten(text, origin, build, clone, depth=0):
+    """Tcl lines with every source line replaced by the file it reads, without comments and blank lines."""
+    lines = []
+    for line in text.splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = SOURCE_LINE.match(line)
+        if not match:
+            lines.append(line)
+            continue
+        found = run_text(pathlib.Path(match.group(1)), build, clone) if depth < 4 else None
+        if found is None:
+            caller_fail(f"{origin} sources {match.group(1)}, which can no longer be read, "
+                        f"so the RC that the run used cannot be compared")
+        lines += flatten(found[0], found[1], build, clone, depth + 1)
+    return lines
+
+
+def run_rc_file(level, flow_work, work, stages=()):
+    """This checkout's RC file for a level, once the run's stage logs show that the run used the same RC.
+
+    load_design logs the RC file it sources in every stage log. The logs must
+    name exactly one, the stages given must be among them, and its content,
+    with every file it sources in turn, must equal this checkout's.
+    """
+    flow_work = pathlib.Path(flow_work).resolve()
+    logs = flow_work / "logs/asap7" / level / "base"
+    named = {}
+    for log in sorted(logs.glob("*.log")):
+        for path in RC_SOURCED.findall(log.read_text(errors="replace")):
+            named.setdefault(path, []).append(log.stem)
+    if not named:
+        caller_fail(f"no stage log in {logs} sources a set_rc file")
+    if len(named) > 1:
+        caller_fail(f"the stage logs in {logs} source several RC files: "
+                    + ", ".join(f"{path} ({len(stems)} logs)" for path, stems in named.items()))
+    logged, stems = named.popitem()
+    missing = [stage for stage in stages if stage not in stems]
+    if missing:
+        caller_fail(f"{logged} is not sourced in the logs of {' '.join(missing)}")
+
+    # The run's build folder is the one that holds its work folder, whatever
+    # the clone called it.
+    build = next((folder for folder in flow_work.parents if folder.name == "build"), None)
+    clone = logged.split("/build/")[0] if "/build/" in logged else None
+    if build is None:
+        caller_fail(f"{flow_work} is not inside a build folder")
+    found = run_text(pathlib.Path(logged), build, clone)
+    if found is None:
+        caller_fail(f"the stage logs source {logged}, which can no longer be read, "
+                    f"so the RC that the run used cannot be compared")
+    used = flatten(found[0], found[1], build, clone)
+
+    ours = checkout_rc_file(level, work)
+    expected = flatten(ours.read_text(), str(ours), build, clone)
+    if used != expected:
+        first = next((index for index, pair in enumerate(zip(used, expected)) if pair[0] != pair[1]),
+                     min(len(used), len(expected)))
+        seen = used[first] if first < len(used) else "(end)"
+        wanted = expected[first] if first < len(expected) else "(end)"
+        caller_fail(f"the run sourced {logged} ({found[1]}), whose RC differs from this checkout's "
+                    f"at line {first + 1} of {len(expected)}: run '{seen}', checkout '{wanted}'")
+    print(f"RC of the run: {logged} in {len(stems)} stage logs, read from {found[1]}, "
+          f"{len(used)} lines equal to this checkout's {ours}")
+    return ours, logged
 
 
 def run_openroad(script, *args, log, environment=None):

@@ -14,9 +14,12 @@ from kit_cells import compile_bench, run, write_cell_models
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/scan_shift_tb.sv"
 MACRO_MODELS = sorted((ROOT / "tb/macros").glob("*.sv"))
-CHAIN_LINE = re.compile(r"chain\s+(\d+)\s+clock\s+(\S+)\s+flops\s+(\d+)\s")
+CHAIN_LINE = re.compile(r"chain\s+(\d+)\s+clock\s+(\S+)\s+flops\s+(\d+)\s+first\s+(\S+)\s+last\s+(\S+)\s")
 MODULE = re.compile(r"^module\s+(\w+)\b(.*?)^endmodule", re.M | re.S)
 SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s", re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 LANE_CHAINS = 4
 TOP_CHAINS = {16: "clk", 17: "clk", 18: "ring_clk"}
 
@@ -27,7 +30,7 @@ def fail(message):
 
 
 def read_chains(report):
-    """Chain index to flop count, from the report that the stitching writes."""
+    """Chain index to clock, flop count, first and last flop, from the report that the stitching writes."""
     if not report.is_file():
         fail(f"missing chain report {report}")
     chains = {}
@@ -37,13 +40,114 @@ def read_chains(report):
         match = CHAIN_LINE.match(line)
         if not match:
             fail(f"unparsed line in {report}: {line}")
-        chains[int(match.group(1))] = (match.group(2), int(match.group(3)))
+        first, last = (name.replace("\\", "") for name in match.group(4, 5))
+        chains[int(match.group(1))] = (match.group(2), int(match.group(3)), first, last)
     return chains
+
+
+def net_name(text):
+    return text.strip().lstrip("\\").strip()
+
+
+def trace_chains(netlists, module, indices):
+    """Flops of chains in shift order, traced from QN to SI through buffers in a module.
+
+    A shift alone cannot tell two flops of a chain from each other, so a
+    chain stitched in another order than the report would still pass it.
+    Tracing the netlist ties at least both ends of each chain to the report.
+    """
+    body = None
+    for netlist in netlists:
+        for match in MODULE.finditer(netlist.read_text()):
+            if match.group(1) == module:
+                body = match.group(2)
+    if body is None:
+        fail(f"no module {module} in the netlists")
+
+    # drivers of each net: buffers and assigns pass through, scan flops end the walk
+    through = {}
+    flop_output = {}
+    flop_input = {}
+    for cell, name, pins in INSTANCE.findall(body):
+        connections = {pin: net_name(net) for pin, net in PIN.findall(pins)}
+        name = net_name(name)
+        if cell.startswith("SDF"):
+            flop_output[connections.get("QN")] = name
+            flop_input[name] = connections.get("SI")
+        elif cell.startswith(("BUF", "HB")) and "A" in connections and "Y" in connections:
+            through[connections["Y"]] = connections["A"]
+    for target, source in ASSIGN.findall(body):
+        through[net_name(target)] = net_name(source)
+
+    def source_of(net):
+        for _ in range(1000):
+            if net in flop_output:
+                return flop_output[net]
+            if net not in through:
+                return net
+            net = through[net]
+        fail(f"{module}: a buffer loop at {net}")
+
+    successor = {}
+    for name, net in flop_input.items():
+        predecessor = source_of(net)
+        if predecessor in successor:
+            fail(f"{module}: {predecessor} drives the scan inputs of {successor[predecessor]} and {name}")
+        successor[predecessor] = name
+
+    traced = {}
+    for index in indices:
+        order = []
+        flop = successor.get(f"scan_in[{index}]")
+        while flop is not None and len(order) <= len(flop_input):
+            order.append(flop)
+            flop = successor.get(flop)
+        driver = source_of(f"scan_out[{index}]")
+        if not order or driver != order[-1]:
+            fail(f"{module}: chain {index} does not run from scan_in[{index}] to scan_out[{index}] "
+                 f"(first {order[0] if order else None}, scan_out[{index}] from {driver})")
+        traced[index] = order
+    return traced
+
+
+def check_stitching(netlists, module, report):
+    """Each traced chain has the report's first flop, last flop and length."""
+    chains = read_chains(report)
+    traced = trace_chains(netlists, module, sorted(chains))
+    for index, order in traced.items():
+        first, last, count = order[0], order[-1], len(order)
+        expected = (chains[index][2], chains[index][3], chains[index][1])
+        if (first, last, count) != expected:
+            fail(f"{module}: chain {index} runs from {first} to {last} through {count} flops, "
+                 f"the report {report} has {expected[0]} to {expected[1]} through {expected[2]}")
+
+
+def check_order(netlists, module, order_file):
+    """Each traced chain goes through the flops in the order that the re-stitch wrote."""
+    if not order_file.is_file():
+        fail(f"missing chain order {order_file}")
+    expected = {}
+    for number, line in enumerate(order_file.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+            fail(f"unparsed line {number} in {order_file}: {line}")
+        chain = expected.setdefault(int(fields[0]), [])
+        if int(fields[1]) != len(chain):
+            fail(f"{order_file} line {number}: position {fields[1]} out of sequence")
+        chain.append(fields[2].replace("\\", ""))
+    traced = trace_chains(netlists, module, sorted(expected))
+    for index, order in traced.items():
+        if order != expected[index]:
+            position = next((number for number, (have, want) in enumerate(zip(order, expected[index]))
+                             if have != want), min(len(order), len(expected[index])))
+            fail(f"{module}: chain {index} differs from {order_file} at flop {position} "
+                 f"(netlist {order[position] if position < len(order) else None}, "
+                 f"order {expected[index][position] if position < len(expected[index]) else None})")
 
 
 def chain_lengths(level, lane_report, top_report):
     lane = read_chains(lane_report)
-    if sorted(lane) != list(range(LANE_CHAINS)) or any(clock != "clk" for clock, _ in lane.values()):
+    if sorted(lane) != list(range(LANE_CHAINS)) or any(entry[0] != "clk" for entry in lane.values()):
         fail(f"{lane_report} must list lane chains 0 to 3 on clk, has {sorted(lane)}")
     if level == "lane":
         return [lane[index][1] for index in range(LANE_CHAINS)]
@@ -51,7 +155,7 @@ def chain_lengths(level, lane_report, top_report):
     if top_report is None:
         fail("the top needs --top-chains")
     top = read_chains(top_report)
-    if {index: clock for index, (clock, _) in top.items()} != TOP_CHAINS:
+    if {index: entry[0] for index, entry in top.items()} != TOP_CHAINS:
         fail(f"{top_report} must list chains 16 and 17 on clk and 18 on ring_clk")
 
     # Lane k carries top chains 4k to 4k+3 unchanged
@@ -79,6 +183,8 @@ def main():
                         help="the level's netlist, and for the top also the lane's")
     parser.add_argument("--lane-chains", type=Path, required=True, help="scan_chains.rpt of the lane")
     parser.add_argument("--top-chains", type=Path, help="scan_chains.rpt of the top")
+    parser.add_argument("--lane-order", type=Path, help="scan_order.txt of the lane, from the re-stitch")
+    parser.add_argument("--top-order", type=Path, help="scan_order.txt of the top, from the re-stitch")
     parser.add_argument("--work", type=Path, default=ROOT / "build/own/scan_shift")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -118,7 +224,18 @@ def main():
         fail(f"{args.level}, no verdict from the simulation (exit {result.returncode}), see {log}")
     if not verdict[0].startswith("SCAN_SHIFT PASS"):
         fail(f"{args.level}, {verdict[0].removeprefix('SCAN_SHIFT FAIL ')}, see {log}")
-    print(f"PASS scan_shift: {args.level}, {len(lengths)} chains, {flops} flops shifted through")
+    check_stitching(netlists, "rfib_lane", args.lane_chains)
+    if args.level == "top":
+        check_stitching(netlists, "rfib", args.top_chains)
+    checked = "chain ends as reported"
+    if args.lane_order:
+        check_order(netlists, "rfib_lane", args.lane_order)
+        checked = "every flop in the re-stitched order"
+    if args.level == "top" and args.top_order:
+        check_order(netlists, "rfib", args.top_order)
+    elif args.level == "top" and args.lane_order:
+        checked += " in the lanes"
+    print(f"PASS scan_shift: {args.level}, {len(lengths)} chains, {flops} flops shifted through, {checked}")
 
 
 if __name__ == "__main__":

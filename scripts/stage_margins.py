@@ -2,11 +2,14 @@
 """Slack lost from each stage to sign-off, on the worst endpoints at sign-off.
 
 Each stage's database (3_place, 4_cts, 5_1_grt) is timed as the flow ran it:
-with the SDC that ORFS wrote at the end of the stage, the level's RC file from
-kit.mk and the stage's own parasitic estimate. 6_final is timed as sign-off
-times it, with the functional SDC and the extracted SPEF. Setup is taken at
-the slow corner and hold at the fast one. The loss of an endpoint is its slack
-at the stage minus its slack at sign-off.
+with the SDC that ORFS wrote at the end of the stage, the level's RC file and
+the stage's own parasitic estimate. 6_final is timed as sign-off times it,
+with the functional SDC and the extracted SPEF. Setup is taken at the slow
+corner and hold at the fast one. The loss of an endpoint is its slack at the
+stage minus its slack at sign-off.
+
+The RC file is this checkout's, and the run's stage logs must show that the
+run sourced one with the same content.
 
 We take the largest loss (100th percentile) as a stage's margin. The 500
 endpoints are already the worst at sign-off, so a margin that leaves even one
@@ -41,6 +44,7 @@ CHECKS = {
     "hold": {"corner": "FF", "path": "min", "stages": ["cts", "grt"]},
 }
 DATABASES = {"place": "3_place", "cts": "4_cts", "grt": "5_1_grt", "final": "6_final"}
+RC_STAGES = ["3_3_place_gp", "3_4_place_resized", "3_5_place_dp", "4_1_cts", "5_1_grt"]
 
 # The top times its lanes by their views, one for each corner, from the
 # folder that the top's flow and sign-off read
@@ -107,18 +111,6 @@ def read_log(log, key, pattern):
     return tuple(int(value) for value in match.groups())
 
 
-def level_rc_file(kit, design, given):
-    """The RC file that the level's flow sources, as kit.mk names it."""
-    variable = f"KIT_RC_FILE_{design}"
-    named = rc_fit.level_rc_file(design, kit)
-
-    # Timing with any other RC than the flow's would measure a loss that the
-    # flow never saw.
-    if given and not (given.is_file() and given.samefile(named)):
-        fail(f"--rc {given} is not {named}, which {kit} names in {variable}")
-    return variable, named
-
-
 def flow_margins(design):
     config = (ROOT / "flow" / design / "config.mk").read_text()
     found = {}
@@ -169,16 +161,11 @@ def main():
     parser.add_argument("--flow-work", required=True, help="the run's WORK_HOME, such as build/lane/main")
     parser.add_argument("--spef", help="extracted parasitics of 6_final, default: 6_final.spef of the run")
     parser.add_argument("--sdc", help="sign-off SDC, default: constraints/DESIGN_func.sdc")
-    parser.add_argument("--kit", default=str(ROOT / "build/kit/kit.mk"),
-                        help="the kit set-up that the run read, default: build/kit/kit.mk")
-    parser.add_argument("--rc", help="RC file that the flow sources, which must be the one kit.mk names")
     parser.add_argument("--views", help=f"the lane's views, for the top, default: {LANE_VIEWS.relative_to(ROOT)}")
     parser.add_argument("--count", type=int, default=500)
     parser.add_argument("--work", required=True, help="scratch folder")
     args = parser.parse_args()
 
-    rc_variable, rc_file = level_rc_file(pathlib.Path(args.kit), args.design,
-                                         pathlib.Path(args.rc) if args.rc else None)
     results = pathlib.Path(args.flow_work).resolve() / "results/asap7" / args.design / "base"
     spef = pathlib.Path(args.spef) if args.spef else results / "6_final.spef"
     signoff_sdc = pathlib.Path(args.sdc) if args.sdc else ROOT / f"constraints/{args.design}_func.sdc"
@@ -194,6 +181,10 @@ def main():
             fail(f"no {path}")
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+
+    # Timing with any other RC than the run's would measure a loss that the
+    # flow never saw
+    rc_file, rc_logged = rc_fit.run_rc_file(args.design, args.flow_work, work, RC_STAGES)
 
     def time_stage(check, stage, **extra):
         environment = {"MARGIN_STAGE": stage, "MARGIN_CHECK": CHECKS[check]["path"],
@@ -214,7 +205,7 @@ def main():
     failures = []
     margins = {}
     lines = [f"{args.design} from {args.flow_work}",
-             f"stages timed with their own SDC from the results folder and {rc_file} ({rc_variable} in {args.kit}),",
+             f"stages timed with their own SDC from the results folder and {rc_file}, as the run's {rc_logged},",
              f"sign-off with {signoff_sdc} and {spef}", ""]
     details = []
     for check, setting in CHECKS.items():

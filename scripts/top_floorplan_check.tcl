@@ -427,6 +427,17 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Hold cells outside hold repair, and don't-use cells
+source [file join [file dirname [info script]] kit_cell_check.tcl]
+lassign [rfib_kit_cell_faults $block] hold_misused dont_use_placed
+puts "hold cells not named hold*: [llength $hold_misused], don't-use cells: [llength $dont_use_placed]"
+if { [llength $hold_misused] > 0 } {
+  fail "[llength $hold_misused] hold cells outside hold repair, first [lindex $hold_misused 0]"
+}
+if { [llength $dont_use_placed] > 0 } {
+  fail "[llength $dont_use_placed] instances of don't-use cells, first [lindex $dont_use_placed 0]"
+}
+
 if { $failures > 0 } {
   puts "top floorplan check: $failures failure(s)"
   exit 1

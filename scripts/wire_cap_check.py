@@ -2,10 +2,11 @@
 """Pre-route wire capacitance against extraction, on every net over 20 um of routed wire.
 
 The estimate is the flow's own at global route (estimate_parasitics
--global_routing after the RC file that build/kit/kit.mk names for the level),
-read from the 5_1_grt database of the same run, whose netlist the routed
-database keeps. It passes when 90% of the nets lie within 10% of the extracted
-capacitance. With --reroute, that netlist is first routed again with other
+-global_routing after the level's RC file), read from the 5_1_grt database of
+the same run, whose netlist the routed database keeps. The RC file is this
+checkout's, and the run's stage logs must show that the run sourced one with
+the same content. It passes when 90% of the nets lie within 10% of the
+extracted capacitance. With --reroute, that netlist is first routed again with other
 layer adjustments, to try them out.
 """
 
@@ -16,7 +17,7 @@ import sys
 
 import numpy
 
-from rc_fit import FLOW_HOME, KIT_MAKE, LEVELS, ROOT, kit_liberty, level_rc_file, read_nets, read_spef, run_openroad
+from rc_fit import FLOW_HOME, LEVELS, ROOT, kit_liberty, read_nets, read_spef, run_openroad, run_rc_file
 
 MIN_LENGTH = 20.0
 TOLERANCE = 0.10
@@ -28,8 +29,6 @@ def main():
     parser.add_argument("--routed", required=True, help="routed database (6_final.odb)")
     parser.add_argument("--grt", help="global-routed database of the same run, default: 5_1_grt.odb beside it")
     parser.add_argument("--level", choices=LEVELS, help="default: the design folder of the routed database")
-    parser.add_argument("--kit", default=str(KIT_MAKE), help="kit.mk that names each level's RC file")
-    parser.add_argument("--rc", help="RC file to estimate with, which must be the one that kit.mk names")
     parser.add_argument("--liberty", nargs="*", default=[], help="views of hardened blocks, for the top")
     parser.add_argument("--extraction", help="folder with nets.tsv and extracted.spef of the routed database "
                         "from an earlier run of this check, to skip extraction")
@@ -51,12 +50,9 @@ def main():
     if level not in LEVELS:
         print(f"FAIL wire_cap_check: {routed} is not under a level's design folder, give --level")
         sys.exit(1)
-    rc_file = level_rc_file(level, args.kit).resolve()
-    if args.rc and pathlib.Path(args.rc).resolve() != rc_file:
-        print(f"FAIL wire_cap_check: {args.rc} is not {rc_file}, which {args.kit} names for {level}")
-        sys.exit(1)
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    rc_file, _ = run_rc_file(level, grt.parents[4], work, ["5_1_grt"])
 
     environment = {"GRT_DB": str(grt), "RC_FILE": str(rc_file), "OUT_DIR": str(work.resolve()),
                    "LIBERTY": kit_liberty("SS", args.liberty), "FLOW_HOME": str(FLOW_HOME)}

@@ -222,3 +222,275 @@ proc rfib_scan_stitch { chains } {
   close $report
   puts [exec cat $::env(REPORTS_DIR)/scan_chains.rpt]
 }
+
+# Clock-aware order after the tree
+#
+# A hop between two scan flops needs no hold delay when the capturing flop's
+# clock arrives no later than the launching one's, since SDFH's clock-to-QN
+# (34 ps at FF) is far above its SI hold time (5 ps). Chains stitched by
+# location alone cross between leaf clusters and gated branches whose
+# arrivals differ by up to 55 ps, and hold repair then strings buffers on
+# those hops. Each chain is therefore re-ordered once the tree is built, in
+# segments that the first stitch made by location (a band of the lane, a
+# region of the top's channels), so that the chain keeps its ports and length
+# class. Within a segment the leaf clusters (flops on one clock driver) go in
+# falling order of their mean early arrival, and the flops of a cluster in
+# falling order of their own arrival, so that a hop's capture clock comes
+# after its launch clock by at most the spread inside a cluster. The one hop
+# that climbs is the segment's entry, where the previous segment or the port
+# ends.
+
+# The chain as stitched, through any buffers that repair put on its nets.
+# Returns the net that feeds the first SI and the flops in order.
+proc rfib_scan_next { net } {
+  set pending [list $net]
+  while { $pending != {} } {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] == "SI" } {
+        return [list $net $inst]
+      }
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        lappend ::rfib_scan_buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc rfib_scan_chain_order { block index } {
+  set ::rfib_scan_buffers {}
+  set next [rfib_scan_next [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  if { $next == {} } {
+    utl::error FLW 903 "Scan re-stitch: scan_in\[$index\] reaches no scan flop"
+  }
+  set first_net [lindex $next 0]
+  set order {}
+  while { $next != {} } {
+    set inst [lindex $next 1]
+    if { [lsearch -exact $order $inst] >= 0 } {
+      utl::error FLW 904 "Scan re-stitch: chain $index loops at [$inst getName]"
+    }
+    lappend order $inst
+    set next [rfib_scan_next [[$inst findITerm QN] getNet]]
+  }
+  return [list $first_net $order]
+}
+
+proc rfib_scan_arrival { inst } {
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+  if { ![string is double -strict $arrival] } {
+    utl::error FLW 901 "Scan re-stitch: no clock arrival at [$inst getName]/CLK"
+  }
+  return $arrival
+}
+
+proc rfib_scan_leaf { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc rfib_scan_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Nearest-neighbour walk over items of {x y ...} from here; returns the items
+# in order and the last point
+proc rfib_scan_walk { here items } {
+  set order {}
+  while { $items != {} } {
+    set best 0
+    set best_distance {}
+    set position 0
+    foreach item $items {
+      set distance [rfib_distance $here $item]
+      if { $best_distance == {} || $distance < $best_distance } {
+        set best $position
+        set best_distance $distance
+      }
+      incr position
+    }
+    set here [lindex $items $best]
+    lappend order $here
+    set items [lreplace $items $best $best]
+  }
+  return [list $order $here]
+}
+
+# Clusters go in falling order of mean arrival, in steps of the arrival bin:
+# clusters whose means lie within one bin of the first are taken nearest
+# first, and so are the flops inside a cluster, whose arrivals differ by a
+# few ps only. Hops then stay short without climbing more than about a bin.
+proc rfib_scan_segment_order { flops here } {
+  set bin $::env(SCAN_ARRIVAL_BIN)
+  set clusters [dict create]
+  foreach inst $flops {
+    dict lappend clusters [rfib_scan_leaf $inst] [list {*}[rfib_scan_center $inst] $inst [rfib_scan_arrival $inst]]
+  }
+  set ranked {}
+  dict for {leaf members} $clusters {
+    set sum 0.0
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set sum [expr { $sum + [lindex $member 3] }]
+      set x [expr { $x + [lindex $member 0] }]
+      set y [expr { $y + [lindex $member 1] }]
+    }
+    set count [llength $members]
+    lappend ranked [list [expr { $x / $count }] [expr { $y / $count }] $members [expr { $sum / $count }]]
+  }
+  set ranked [lsort -real -decreasing -index 3 $ranked]
+
+  set order {}
+  while { $ranked != {} } {
+    set top [lindex $ranked 0 3]
+    set group {}
+    while { $ranked != {} && [lindex $ranked 0 3] >= $top - $bin } {
+      lappend group [lindex $ranked 0]
+      set ranked [lrange $ranked 1 end]
+    }
+    foreach cluster [lindex [rfib_scan_walk $here $group] 0] {
+      lassign [rfib_scan_walk $here [lindex $cluster 2]] members here
+      foreach member $members {
+        lappend order [lindex $member 2]
+      }
+    }
+  }
+  return $order
+}
+
+# Re-connect the chain through order, from the net that fed the first SI to
+# the scan_out buffer. Buffers that repair put on the old hops and that now
+# drive nothing are removed, and only those.
+proc rfib_scan_reconnect { block index first_net order } {
+  set out_buffer [$block findInst "[string map {[ _ ] _} scan_out\[$index\]]buf"]
+  if { $out_buffer == "NULL" } {
+    utl::error FLW 905 "Scan re-stitch: no output buffer for scan_out\[$index\]"
+  }
+  set previous_net $first_net
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+  set input [$out_buffer findITerm A]
+  $input disconnect
+  $input connect $previous_net
+
+  # buffers that the walk passed and that now drive nothing
+  set removed 0
+  set found 1
+  set candidates [lsort -unique $::rfib_scan_buffers]
+  while { $found } {
+    set found 0
+    set kept {}
+    foreach inst $candidates {
+      set output [[$inst findITerm Y] getNet]
+      if { $output == "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0) } {
+        odb::dbInst_destroy $inst
+        if { $output != "NULL" } {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set found 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set candidates $kept
+  }
+  return $removed
+}
+
+# chains: {index segment_key_proc}. A segment key proc gives each flop of the
+# chain the name of its segment, and a new segment starts wherever the key
+# changes along the chain as first stitched. The first and the last flop stay
+# where they are, so the paths to and from the scan ports do not change.
+proc rfib_scan_restitch { chains } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set report [open $::env(REPORTS_DIR)/scan_restitch.rpt w]
+  set order_file [open $::env(REPORTS_DIR)/scan_order.txt w]
+  foreach chain $chains {
+    lassign $chain index key_proc
+    lassign [rfib_scan_chain_order $block $index] first_net old
+    set segments {}
+    set segment {}
+    set key {}
+    set last [expr { [llength $old] - 1 }]
+    foreach inst $old position [lsearch -all $old *] {
+      if { $position == 0 || $position == $last } {
+        set new_key end:$position
+      } else {
+        set new_key [$key_proc $inst]
+      }
+      if { $segment != {} && $new_key != $key } {
+        lappend segments $segment
+        set segment {}
+      }
+      lappend segment $inst
+      set key $new_key
+    }
+    if { $segment != {} } {
+      lappend segments $segment
+    }
+
+    set order {}
+    foreach segment $segments {
+      if { $order == {} } {
+        set here [rfib_port_center $block "scan_in\[$index\]"]
+      } else {
+        set here [rfib_scan_center [lindex $order end]]
+      }
+      lappend order {*}[rfib_scan_segment_order $segment $here]
+    }
+    if { [llength $order] != [llength $old] } {
+      utl::error FLW 902 "Scan re-stitch: chain $index lost flops"
+    }
+    set removed [rfib_scan_reconnect $block $index $first_net $order]
+
+    # climbs of more than 5 ps at the early corner, before the new wires
+    set climbs 0
+    set worst 0.0
+    set length 0
+    set previous {}
+    set position 0
+    foreach inst $order {
+      set arrival [rfib_scan_arrival $inst]
+      set center [rfib_scan_center $inst]
+      if { $previous != {} } {
+        lassign $previous previous_arrival previous_center
+        set climb [expr { $arrival - $previous_arrival }]
+        if { $climb > 5.0 } {
+          incr climbs
+        }
+        set worst [expr { max($worst, $climb) }]
+        set length [expr { $length + [rfib_distance $previous_center $center] }]
+      }
+      set previous [list $arrival $center]
+      puts $order_file "$index $position [$inst getName]"
+      incr position
+    }
+    puts $report [format "chain %2d  flops %5d  segments %3d  length %.0f um  climbs over 5 ps %3d  largest climb %.1f ps  buffers removed %d" \
+      $index [llength $order] [llength $segments] [expr { $length / double($units) }] $climbs $worst $removed]
+  }
+  close $report
+  close $order_file
+  puts [exec cat $::env(REPORTS_DIR)/scan_restitch.rpt]
+}

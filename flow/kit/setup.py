@@ -11,6 +11,8 @@ import sys
 KIT_DIR = pathlib.Path(__file__).resolve().parent
 CELL_PATTERN = re.compile(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)", re.MULTILINE)
 FLAVOR_TAG = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
+DRIVE = re.compile(r"x(\d+)(?:p(\d+))?")
+CLOCK_USES = ["builder", "root", "drive"]
 
 
 def read_list(name, columns):
@@ -23,6 +25,12 @@ def read_list(name, columns):
             sys.exit(f"{name}:{number}: every entry needs {columns} field(s) and a reason")
         entries.append(fields[:columns])
     return entries
+
+
+def drive_strength(name):
+    """Drive of an ASAP7 cell from its name (12 for BUFx12, 1.5 for x1p5)."""
+    match = DRIVE.search(name.split("_")[0])
+    return float(f"{match.group(1)}.{match.group(2) or 0}") if match else None
 
 
 def liberty_cells(platform, flavors):
@@ -55,11 +63,27 @@ def main():
     dont_use = [entry[0] for entry in read_list("dont_use.txt", 1)]
     clock_entries = read_list("clock_cells.txt", 2)
     clock_cells = [name for name, _ in clock_entries]
-    uses = {use for _, use in clock_entries}
-    if uses - {"builder", "root", "drive"} or [use for _, use in clock_entries].count("root") != 1:
-        sys.exit("clock_cells.txt: each cell is for the builder, the root (exactly one) or drive")
+    uses = [use for _, use in clock_entries]
+    if set(uses) - set(CLOCK_USES) or uses.count("root") != 1 or uses.count("drive") != 1:
+        sys.exit("clock_cells.txt: each cell is for the builder, the root (exactly one) or drive (exactly one)")
+
+    # The top's clock script steps up through the list to fix slew and takes
+    # its leaf cell as the one below the root, so the list must run from the
+    # weakest cell to the strongest, builders first, then the root, then the
+    # drive cell.
+    strengths = [drive_strength(name) for name in clock_cells]
+    if None in strengths:
+        sys.exit(f"clock_cells.txt: no drive in the name of {clock_cells[strengths.index(None)]}")
+    ranks = [CLOCK_USES.index(use) for use in uses]
+    for index in range(1, len(clock_cells)):
+        if strengths[index] <= strengths[index - 1] or ranks[index] < ranks[index - 1]:
+            sys.exit(f"clock_cells.txt: {clock_cells[index]} ({uses[index]}) follows {clock_cells[index - 1]} "
+                     f"({uses[index - 1]}), but the cells must be listed builders, root, drive, in increasing drive")
+    if uses[0] != "builder":
+        sys.exit("clock_cells.txt: the top needs a builder cell below the root for its leaf buffers")
     builder_cells = [name for name, use in clock_entries if use in ("builder", "root")]
-    root_cell = next(name for name, use in clock_entries if use == "root")
+    root_cell = clock_cells[uses.index("root")]
+    drive_cell = clock_cells[uses.index("drive")]
     hold_cells = [entry[0] for entry in read_list("hold_cells.txt", 1)]
     errors = []
     for pattern in dont_use:
@@ -96,6 +120,7 @@ def main():
         f"export CTS_BUF_LIST = {' '.join(builder_cells)}",
         f"export CTS_ROOT_BUF = {root_cell}",
         f"export KIT_CLOCK_CELLS = {' '.join(clock_cells)}",
+        f"export KIT_CLOCK_DRIVE = {drive_cell}",
         f"export KIT_HOLD_CELLS = {' '.join(hold_cells)}",
     ]
     for level, (lowest, highest) in layers.items():

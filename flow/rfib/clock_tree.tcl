@@ -15,11 +15,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# kit clock cells, smallest first
+# Kit clock cells by use. The kit set-up lists them in increasing drive, and
+# the leaf cell is the strongest builder cell, just below the root.
 set sizes $::env(KIT_CLOCK_CELLS)
-set ::rfib_delay_cell [lindex $sizes end-1]
-set lane_cell [lindex $sizes end]
-set ::rfib_leaf_cell [lindex $sizes end-2]
+set ::rfib_delay_cell $::env(CTS_ROOT_BUF)
+set lane_cell $::env(KIT_CLOCK_DRIVE)
+set ::rfib_leaf_cell [lindex $sizes [expr { [lsearch -exact $sizes $::rfib_delay_cell] - 1 }]]
 set ::rfib_chain_count 0
 
 proc rfib_um { value } {

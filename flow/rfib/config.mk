@@ -69,6 +69,7 @@ export CORE_AREA = 0 0.54 $(CORE_WIDTH) $(CORE_HEIGHT)
 
 export PRE_FLOORPLAN_TCL = $(RFIB_FLOW)/rfib/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RFIB_FLOW)/rfib/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(RFIB_FLOW)/common/clock_groups.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(RFIB_FLOW)/rfib/pdn.tcl
@@ -113,6 +114,15 @@ export RFIB_CTS_SETUP_MARGIN = 80
 export RFIB_CTS_HOLD_MARGIN = 30
 export RFIB_ROUTE_SETUP_MARGIN = 80
 export RFIB_ROUTE_HOLD_MARGIN = 38
+
+# Scan hops at both stages, as in the lane's config.mk
+export SCAN_HOLD_MARGIN = 18
+
+# The top's flops sit in channels, where a hop in strict arrival order ran up
+# to 312 um on functional outputs and doubled chains 16 and 17 (7.9 and 8.8 mm
+# against 4.1 and 4.2 mm by place). Leaf clusters within 5 ps of each other are
+# therefore taken nearest first, which keeps 4.1 and 4.5 mm.
+export SCAN_ARRIVAL_BIN = 5
 
 
 # clock tree

@@ -2,12 +2,25 @@
 
 source $::env(RFIB_FLOW)/common/repair.tcl
 
-# The clock groups' ideal latencies from placement go before the tree is timed
-source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
-rfib_unset_clock_groups $::env(RFIB_CLOCK_GROUPS)
 source $::env(RFIB_FLOW)/rfib/clock_tree.tcl
 
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# Scan chains in clock order, each channel region one segment
+source $::env(RFIB_FLOW)/common/scan.tcl
+source $::env(RFIB_FLOW)/rfib/scan_regions.tcl
+rfib_top_region_setup
+proc top_scan_region { inst } {
+  return [rfib_top_region {*}[$inst getLocation]]
+}
+rfib_scan_restitch {{16 top_scan_region} {17 top_scan_region} {18 top_scan_region}}
+estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_2_stitch.odb
+
+# New hops can load functional outputs beyond the slew limit
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 
 puts "Clock tree before repair"
 report_clock_latency -include_internal_latency -clocks clk
@@ -17,7 +30,7 @@ report_worst_slack -min
 
 # Repair, hold with the kit's hold cells only
 repair_timing -setup -setup_margin $::env(RFIB_CTS_SETUP_MARGIN) -repair_tns 100 -verbose
-rfib_repair_hold -hold_margin $::env(RFIB_CTS_HOLD_MARGIN) -verbose
+rfib_repair_hold -hold_margin $::env(RFIB_CTS_HOLD_MARGIN) -si_margin $::env(SCAN_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,8 @@
-# Lanes and spectrum buffers off the clock net while the tree is built
+# Clock groups off, lanes and spectrum buffers off the clock net while the
+# tree is built
+
+source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
+rfib_unset_clock_groups
 
 # The tree builder puts macros on a macro tree of their own. With the lanes
 # there, that tree spread from the north mouth to the clock gates in the

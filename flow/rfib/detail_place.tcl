@@ -86,6 +86,10 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# The stock script sets no don't-use list, and each session starts without
+# one, so the repairs below could otherwise pick a hold cell or any kit
+# don't-use cell.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing -setup -setup_margin $::env(RFIB_PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement

@@ -13,7 +13,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(RFIB_ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
-rfib_repair_hold -hold_margin $::env(RFIB_ROUTE_HOLD_MARGIN) -verbose
+rfib_repair_hold -hold_margin $::env(RFIB_ROUTE_HOLD_MARGIN) -si_margin $::env(SCAN_HOLD_MARGIN) -verbose
 
 # Timing repair strings buffers that the first slew repair never saw
 estimate_parasitics -global_routing

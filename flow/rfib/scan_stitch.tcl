@@ -1,5 +1,6 @@
 # Top scan chains: 16 and 17 on clk, 18 on ring_clk
 source $::env(RFIB_FLOW)/common/scan.tcl
+source $::env(RFIB_FLOW)/rfib/scan_regions.tcl
 
 # All scan ports sit at the north mouth of the vertical channel, while the
 # top's flops spread over both channels and the south band. We walk the flops
@@ -28,34 +29,10 @@ proc rfib_top_nearest { here points } {
   return [list $best $best_distance]
 }
 
-proc rfib_top_region { x y } {
-  set channel [expr { $::env(RFIB_CHANNEL) * $::rfib_units }]
-  set band [expr { $::env(RFIB_SOUTH_BAND) * $::rfib_units }]
-  if { $y < $band } {
-    return south
-  }
-  if { $y >= $band + $::rfib_lane_height + $channel } {
-    return north
-  }
-  if { $y < $band + $::rfib_lane_height } {
-    return middle
-  }
-  if { $x < $::rfib_lane_width } {
-    return west
-  }
-  if { $x > $::rfib_lane_width + $channel } {
-    return east
-  }
-  return crossing
-}
-
 proc rfib_top_stitch { chains } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set ::rfib_units $units
-  set lane_master [[ord::get_db] findMaster rfib_lane]
-  set ::rfib_lane_width [$lane_master getWidth]
-  set ::rfib_lane_height [$lane_master getHeight]
+  rfib_top_region_setup
   set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
   dict for {clock indices} [rfib_scan_clocks $chains] {

@@ -50,6 +50,7 @@ export ADDER_MAP_FILE :=
 export PRE_FLOORPLAN_TCL = $(RFIB_FLOW)/rfib_lane/outline.tcl
 export FOOTPRINT_TCL = $(RFIB_FLOW)/rfib_lane/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RFIB_FLOW)/rfib_lane/macros.tcl
+export POST_FLOORPLAN_TCL = $(RFIB_FLOW)/common/clock_groups.tcl
 
 # A 4 um row halo takes every row out of the 8 um bank channels, where rows
 # would be too short to hold a tap.
@@ -80,6 +81,19 @@ export LANE_PLACE_SETUP_MARGIN = 80
 export LANE_CTS_SETUP_MARGIN = 80
 export LANE_ROUTE_SETUP_MARGIN = 47
 export HOLD_SLACK_MARGIN = 25
+
+# Scan hops have a margin of their own. On clean run c3 the SI pins lost at
+# most 15.6 ps of hold from the tree to sign-off in the lane and 8.6 ps at the
+# top (scripts/hold_classes.tcl at FF, tree against final), while a hop whose
+# two clocks arrive together has only 15 to 19 ps of its own. At 25 ps nearly
+# every hop took a buffer (5,501 of the lane's 6,726 hold cells).
+export SCAN_HOLD_MARGIN = 18
+
+# After the tree the chains are re-ordered by clock arrival (flow/common/scan.tcl).
+# In the lane the leaf clusters go in strict arrival order. That left the
+# chains at 18.9 mm against 20.1 mm stitched by place, and 2,491 hold cells at
+# the tree against 2,658 with clusters taken nearest first within 5 ps.
+export SCAN_ARRIVAL_BIN = 0
 
 # Slew repair aims 40% under the Liberty limit (320 ps) at every stage. Run
 # r4 had 44 pins over the limit at sign-off (worst 404 ps) where global route

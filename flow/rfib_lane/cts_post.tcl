@@ -3,10 +3,7 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Port budgets follow the built tree, and the clock groups' ideal latencies
-# from placement go
-source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
-rfib_unset_clock_groups $::env(RFIB_CLOCK_GROUPS)
+# Port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(LANE_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
@@ -141,13 +138,22 @@ foreach entry $::lane_memory_clock_pins {
 report_clock_skew
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+# Scan chains in clock order, each band one segment
+source $::env(RFIB_FLOW)/common/scan.tcl
+proc lane_scan_band { inst } {
+  return band
+}
+rfib_scan_restitch {{0 lane_scan_band} {1 lane_scan_band} {2 lane_scan_band} {3 lane_scan_band}}
+estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_2_stitch.odb
+
 # Setup, then hold with the kit's hold cells
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $::env(LANE_CTS_SETUP_MARGIN)
 repair_timing_helper -setup
 
 source $::env(RFIB_FLOW)/common/repair.tcl
-rfib_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+rfib_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -si_margin $::env(SCAN_HOLD_MARGIN) -verbose
 detailed_placement
 utl::info FLW 13 "Clock tree stage placement violations [check_placement -verbose]."
 estimate_parasitics -placement

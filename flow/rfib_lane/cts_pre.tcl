@@ -1,4 +1,7 @@
-# Lane before the clock tree: take the memories off the clock net
+# Lane before the clock tree: clock groups off, memories off the clock net
+
+source [file join [file dirname $::env(RFIB_CLOCK_GROUPS)] clock_groups.tcl]
+rfib_unset_clock_groups
 
 # The tree builder would put the twelve memories on a macro tree of their own
 # and clock them well ahead of the flops that read them. We take their clock

@@ -4,6 +4,11 @@
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# The stock script sets no don't-use list, and each session starts without
+# one, so the repairs below could otherwise pick a hold cell or any kit
+# don't-use cell.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Legalization moved cells far enough to break about 150 slew limits
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $::env(LANE_PLACE_SETUP_MARGIN)

@@ -19,7 +19,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 set ::env(SETUP_SLACK_MARGIN) $::env(LANE_ROUTE_SETUP_MARGIN)
 repair_timing_helper -setup
-rfib_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+rfib_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -si_margin $::env(SCAN_HOLD_MARGIN) -verbose
 
 # Timing repair strings buffers that the first slew repair never saw
 estimate_parasitics -global_routing
