@@ -16,15 +16,15 @@ rfib,timed_endpoints,10037
 rfib,wire_length_um,154593
 rfib_lane,bench_latency_cycles,274
 rfib_lane,bench_samples_per_cycle,8
-rfib_lane,cell_area_um2,4648.18
+rfib_lane,cell_area_um2,4404.6
 rfib_lane,core_area_um2,31602.9
 rfib_lane,die_area_um2,31997.6
 rfib_lane,excepted_endpoints,0
 rfib_lane,exceptions,1
-rfib_lane,hold_slack_ns,0.019427
+rfib_lane,hold_slack_ns,0.010741
 rfib_lane,period_ns,1
-rfib_lane,power_mw,83.8706
-rfib_lane,setup_slack_ns,0.002364
+rfib_lane,power_mw,83.6551
+rfib_lane,setup_slack_ns,0.038375
 rfib_lane,synth_cells,26448
 rfib_lane,timed_endpoints,23853
-rfib_lane,wire_length_um,384381
+rfib_lane,wire_length_um,377314
