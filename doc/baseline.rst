@@ -8,11 +8,14 @@ estimate with before routing, and the setup and hold margin that each stage's
 repair keeps. All three are scripts and lists in the repository. The set-up
 is written from the installed kit at run time, and no kit file is copied.
 
-This page describes the flow of release 1.1 with the reason for each
+This page describes the flow of release 1.2 with the reason for each
 setting. Its RC tables, clock latencies and margins were derived from the
 clean ``make signoff`` of release 1.0, run c2 at commit 73f76a8 (lane c2 and
 top c2, ``runs/clean_run.rst``), which was built with the earlier settings.
-Trial t1 ran the release 1.1 flow on both levels into global route.
+Trial t1 ran the release 1.1 flow on both levels into global route. Release
+1.2 adds the scan re-stitch after the tree and the scan hold margin (see
+"Scan chains and hold" below), measured on 1.1's clean run c3, and the flow
+fixes of design review R18 to R27.
 
 Kit set-up
 ==========
@@ -201,15 +204,19 @@ Hold cells
      - for hold fixes that also see a large load
 
 ``flow/Makefile`` adds ``KIT_HOLD_CELLS`` to ``DONT_USE_CELLS``, so the hold
-cells are on the don't-use list of both levels, synthesis included: c2's lane
-netlist had 392 ``BUFx2_ASAP7_75t_R`` and the 1.1 netlist has none, so the
-1.1 netlist is not c2's. The list is not in force in the detail-placement
-hooks, since ORFS's ``detail_place.tcl`` never applies it. In trial run T the
-repair there added nine ``BUFx2_ASAP7_75t_R`` (six ``wire``, three
-``rebuffer``), and the cells that the list bars for every flavour
-(``NOR2x1p5``, larger scan flops) appear there as they did in c2 (design
-review R18 and R25). The tree and global route added hold cells only through
-hold repair. Hold
+cells are on the don't-use list of both levels, synthesis included. ORFS
+passes the list to ABC, so c2's lane netlist had 392 ``BUFx2_ASAP7_75t_R``
+and the netlist of 1.1 and later has none, and that netlist is not c2's
+(design review R25). ORFS's ``detail_place.tcl`` never applies the list, so
+both detail-placement hooks call ``set_dont_use`` before they repair. Before
+release 1.2 they did not, and in 1.1's trial run T the repair there added
+nine ``BUFx2_ASAP7_75t_R`` (six ``wire``, three ``rebuffer``) and cells that
+the list bars for every flavour (``NOR2x1p5``, ``SDFHx4``), design review
+R18. The floorplan checks of both levels (``scripts/kit_cell_check.tcl``)
+count hold cells whose name does not start with ``hold`` and instances of
+don't-use cells, and fail on any. The flow's own scan flops (``SDFHx1`` to
+``SDFHx3`` from the swap) and the clock gate wrapper's ``ICGx1`` are exempt,
+as are fillers. Hold
 repair goes through ``rfib_repair_hold`` in ``flow/common/repair.tcl``,
 which frees the hold cells and bars every other buffer for the call, and
 afterwards sets both back. The stock repair after global route would fix
@@ -225,13 +232,119 @@ smallest was BUFx2 RVT. Lane c2 has 16 ``rebuffer`` cells of
 for its long delay, so on a setup path it leaves the least room for whatever
 the estimate misses. Slew repair would pick it for the same reason.
 
+Scan chains and hold
+====================
+
+Every flop is swapped for an ``SDFH`` scan flop after the floorplan, and the
+chains are first stitched by place after global placement. The lane's four
+chains of 1,045 flops each run out and back along a band parallel to the
+port edge, and the top's chains 16 and 17 (``clk``) and 18 (``ring_clk``)
+walk its channels region by region (``flow/common/scan.tcl``,
+``flow/rfib/scan_stitch.tcl``). No chain mixes clocks, so none needs a
+lock-up latch, and every clock gate's test enable is ``scan_en``, so every
+gate is open during shift.
+
+Hold repair used to fill the scan hops. In 1.1's clean run c3, 5,501 of the
+lane's 6,726 hold cells and 2,836 of the top's 4,312 protected a scan input
+and nothing else (``scripts/hold_classes.tcl``, instances of the hold cells
+in ``6_final.odb``). Two causes add up. A hop between two flops whose clocks
+arrive together has only 15 to 19 ps of hold slack of its own at FF, where
+the launching flop's clock-to-QN of about 34 ps meets a 5 ps SI hold time
+and the 10 ps uncertainty, while the flow repaired every endpoint to its
+hold margin of 25 ps in the lane and 30 and 38 ps at the top. And chains
+stitched by place cross between leaf clusters and clock-gate branches, so
+317 of the lane's 4,180 hops had a capture clock 10 to 45 ps later than the
+launch clock, and those took 1,974 cells.
+
+For example, in c3's placed tree the hop from ``beat_1[5]`` to ``beat_1[1]``
+has both flops on one leaf buffer. At FF the data reaches SI at 229.2 ps
+(clock 195.1 ps plus 34.0 ps clock-to-QN), the capture clock is at 223.0 ps,
+and with 10 ps of uncertainty, 27.8 ps of reconvergence pessimism removed
+and 4.9 ps of hold time the slack is 19.1 ps. Repair to 25 ps gave the hop
+a buffer.
+
+Release 1.2 changes two steps.
+
+* After the tree is built and before any repair, ``rfib_scan_restitch``
+  re-orders every chain (``flow/common/scan.tcl``, called from both
+  ``cts_post.tcl`` hooks, database ``4_2_stitch.odb``). The first and the
+  last flop of a chain stay where they are, so the port paths do not
+  change. The rest is cut into segments, which in the lane is the whole
+  band and at the top each run of flops in one channel region, so no hop
+  crosses a lane. Inside a segment the leaf clusters (the flops on one
+  clock driver) go in falling order of their mean early clock arrival, and
+  the flops of a cluster follow each other nearest first. At the top,
+  clusters whose means lie within 5 ps of the first are also taken nearest
+  first (``SCAN_ARRIVAL_BIN``), since in strict order the hops in the
+  narrow channels ran up to 312 um over functional outputs and doubled the
+  chains' wire (tried on c3's placed tree). The lane keeps strict order,
+  which in c4 gives chains of 18.9 mm against 19.8 mm by place in c3. A capture clock then comes after its
+  launch clock only by the spread inside a cluster, apart from each
+  segment's entry and the hop into the fixed last flop. The hook rewires
+  SI pins and the ``scan_out`` buffer only, deletes the buffers that
+  repair had put on the old hops once they drive nothing, and writes
+  ``scan_restitch.rpt`` and the full order, ``scan_order.txt``, which the
+  scan-shift check compares with the routed netlist flop by flop.
+* Hold repair runs in two passes (``rfib_repair_hold -si_margin``). The
+  first repairs every endpoint but the SI pins, whose hold checks are taken
+  out by a false path for hold only, to the level's margin. The second
+  removes the false path and repairs to ``SCAN_HOLD_MARGIN``, 18 ps, which
+  only SI pins still miss. In c3 the SI pins lost at most 15.6 ps of hold
+  from the repaired tree to sign-off in the lane (at most 10.7 ps on hops
+  inside one leaf cluster, 99% of them under 6.3 ps) and 8.6 ps at the top,
+  so 18 ps covers the largest loss with 2.4 ps to spare.
+
+.. list-table:: Hold cells in ``6_final.odb`` by the pin they protect
+   :header-rows: 1
+
+   * - class
+     - lane, 1.1 (c3)
+     - lane, 1.2 (c4)
+     - top, 1.1 (c3)
+     - top, 1.2 (c4)
+   * - scan input only
+     - 5,501
+     - LANE_SI
+     - 2,836
+     - TOP_SI
+   * - flop data input
+     - 179
+     - LANE_D
+     - 97
+     - TOP_D
+   * - memory or lane input
+     - 4
+     - LANE_MACRO
+     - 99
+     - TOP_MACRO
+   * - combinational input
+     - 591
+     - LANE_LOGIC
+     - 564
+     - TOP_LOGIC
+   * - mixed
+     - 451
+     - LANE_MIXED
+     - 716
+     - TOP_MIXED
+   * - all
+     - 6,726
+     - LANE_TOTAL
+     - 4,312
+     - TOP_TOTAL
+
+``make check-hold-cells`` counts them on both routed levels and fails above
+half of 1.1's figures (3,363 and 2,156). "Combinational input" is a hold
+cell ahead of a gate, mostly the reset and enable logic in front of a flop's
+D pin.
+
 Wire RC
 =======
 
 Each level estimates its wires before routing with a table fitted to its own
 extraction. The level's ``config.mk`` sets ``LAYER_PARASITICS_FILE`` to the
-RC file that ``kit.mk`` names for it, and that file sources three tables in
-turn:
+RC file that ``kit.mk`` names for it (``LAYER_PARASITICS_FILE``), and that
+file sources three tables in turn:
 
 * the kit's ``setRC.tcl``, which gives the vias and the layers that the fit
   leaves alone
@@ -326,9 +439,11 @@ Correlation
 
 The target is a pre-route wire capacitance within 10% of extraction on 90%
 of the nets over 20 um. ``scripts/wire_cap_check.py`` (``make
-check-wire-cap``) estimates a run's ``5_1_grt.odb`` with the RC file that
-``kit.mk`` names for the level, and fails when it is handed any other, and
-compares every net with the extraction of the run's routed database. It
+check-wire-cap``) estimates a run's ``5_1_grt.odb`` with the RC file that the
+run itself sourced, as its stage logs name it, and compares every net with
+the extraction of the run's routed database. It fails when the logs name no
+RC file or more than one, or when the run's file (with every file it
+sources) differs from this checkout's (design review R19). It
 also reports the kit's table and the placement estimate for comparison.
 
 Until release 1.1 the check compared net names as written, and the two
@@ -502,10 +617,21 @@ registers, each clock gate, the registers behind each gate, each memory and,
 at the top, each lane clock pin. ``constraints/clock_groups.tcl`` finds each
 group's pins by query and applies the level's table
 (``constraints/rfib_lane_clock_groups.tcl`` or
-``constraints/rfib_clock_groups.tcl``). A group that has no pin stops the
-flow, which catches a table that has gone stale against the netlist. The
-``cts_post.tcl`` of each level removes every group's latency before the
-tree is timed, and from there on the clocks are propagated.
+``constraints/rfib_clock_groups.tcl``). The floorplan's last hook
+(``flow/common/clock_groups.tcl``) applies it, after ORFS has removed dead
+logic and split the tie cells, because latencies applied at synthesis stayed
+on pins that the floorplan deleted and reappeared under the names of new
+tie cells (design review R22). A group that has no pin stops the flow, and
+so does a clock gate or memory of the netlist that has no entry (R23). At
+the top the lanes' entries are applied only when the lane's view has a
+``max_clock_tree_path`` arc, which the placed-lane abstract of CI lacks
+(R24). The ``cts_pre.tcl`` of each level removes the latency of every pin
+before the tree is built, and from there on the clocks are propagated
+(R21). After every stage ``scripts/stage_constraint_check.sh`` fails the
+flow on any ``STA-0363`` (a constraint that matches nothing) in a stage log,
+and on any pin latency in the SDC of the tree or a later stage. Note that
+ORFS's floorplan repair runs before the last hook and so times without the
+groups.
 
 ``scripts/clock_groups.tcl`` writes the tables from a routed run's netlist
 and SPEF with the functional SDC (``make clock-groups RUN=name``). The
@@ -584,10 +710,10 @@ Measuring the losses
 ``scripts/stage_margins.py`` (``make check-margins``) times each stage as
 the flow ran it. The databases ``3_place``, ``4_cts`` and ``5_1_grt`` are
 read with the SDC that ORFS wrote at the end of the stage, which holds the
-hooks' settings such as the clock latencies, with the RC file that
-``kit.mk`` names for the level, and with the stage's own estimate
-(placement, or global routing for ``5_1_grt``). The script fails when it is
-handed any other RC file. The final database is timed as sign-off times it,
+hooks' settings such as the clock latencies, with the RC file that the
+stage logs of the run name, and with the stage's own estimate (placement, or
+global routing for ``5_1_grt``). The script fails as ``wire_cap_check.py``
+does when that file cannot be found or differs from the checkout's. The final database is timed as sign-off times it,
 with the functional SDC and the extracted SPEF. Setup is taken at SS and
 hold at FF. The loss of an endpoint is its slack at the stage less its slack
 at sign-off, and a stage's margin is the largest loss (100th percentile),

@@ -1,19 +1,19 @@
 name,figure,value
 rfib,bench_latency_cycles,274
 rfib,bench_samples_per_cycle,8
-rfib,cell_area_um2,2060.91
+rfib,cell_area_um2,1914.57
 rfib,core_area_um2,157664
 rfib,die_area_um2,158054
 rfib,excepted_endpoints,2202
 rfib,exceptions,19
-rfib,hold_slack_ns,0.018816
+rfib,hold_slack_ns,0.008382
 rfib,max_delays_ns,11
 rfib,period_ns,1
-rfib,power_mw,355.082
-rfib,setup_slack_ns,0.086557
+rfib,power_mw,354.175
+rfib,setup_slack_ns,0.072283
 rfib,synth_cells,11352
 rfib,timed_endpoints,10037
-rfib,wire_length_um,154593
+rfib,wire_length_um,151687
 rfib_lane,bench_latency_cycles,274
 rfib_lane,bench_samples_per_cycle,8
 rfib_lane,cell_area_um2,4404.6
