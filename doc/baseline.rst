@@ -304,39 +304,44 @@ Release 1.2 changes two steps.
      - top, 1.2 (c4)
    * - scan input only
      - 5,501
-     - LANE_SI
+     - 2,103
      - 2,836
-     - TOP_SI
+     - 864
    * - flop data input
      - 179
-     - LANE_D
+     - 187
      - 97
-     - TOP_D
+     - 121
    * - memory or lane input
      - 4
-     - LANE_MACRO
+     - 0
      - 99
-     - TOP_MACRO
+     - 100
    * - combinational input
      - 591
-     - LANE_LOGIC
+     - 868
      - 564
-     - TOP_LOGIC
+     - 1,166
    * - mixed
      - 451
-     - LANE_MIXED
+     - 2
      - 716
-     - TOP_MIXED
+     - 0
    * - all
      - 6,726
-     - LANE_TOTAL
+     - 3,160
      - 4,312
-     - TOP_TOTAL
+     - 2,251
 
 ``make check-hold-cells`` counts them on both routed levels and fails above
 half of 1.1's figures (3,363 and 2,156). "Combinational input" is a hold
-cell ahead of a gate, mostly the reset and enable logic in front of a flop's
-D pin.
+cell ahead of a gate, mostly the inverters, reset and enable logic in front
+of a flop's D pin. The lane meets the target. The top does not, because
+the cells on its other endpoints did not fall, and 1,000 of them come from
+global route at its 38 ps margin, on paths that have a median of 69.1 ps of
+hold at sign-off. Global route estimates the top's clock nets about a third
+high, so these were needed only under its estimate. Design review R37 and
+trial t5 give what strict arrival order at the top would change.
 
 Wire RC
 =======
@@ -554,7 +559,8 @@ below the table. The variables are
 ``LANE_PLACE_SETUP_MARGIN``, ``LANE_CTS_SETUP_MARGIN``,
 ``LANE_ROUTE_SETUP_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
 ``flow/rfib_lane/config.mk``, and ``RFIB_*_MARGIN`` in
-``flow/rfib/config.mk``.
+``flow/rfib/config.mk``. Scan inputs have ``SCAN_HOLD_MARGIN`` at both
+levels (see "Scan chains and hold").
 
 .. list-table:: Margins of release 1.1 and the losses of c2 they come from (ps)
    :header-rows: 1
@@ -1004,6 +1010,12 @@ spectrum buffers' write data, zero_dm's sum from the lanes and the
 and at global route the clock part of the ``scan_out`` ports is 82.5 ps,
 from clock nets estimated about a third high. Hold lost at most 15.6 ps in
 the lane and 42.6 ps at the top's global route, against its 38 ps margin.
+
+In release 1.2 (clean run c4, ``runs/release_1_2.rst``) the losses are
+205.5, 94.1 and 25.7 ps in the lane, 39.3 ps from sign-off at global route,
+and 398.3, 199.9 and 94.4 ps at the top, 94.4 ps from sign-off. The classes
+are the same. Hold lost at most 15.0 ps at either level and stage, since
+the 500 worst hold endpoints are now mostly scan hops, which lose little.
 
 A next block should take these tables as the expected size of the losses in
 this flow, not as margins to copy, and measure them again with ``make

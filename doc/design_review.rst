@@ -20,7 +20,11 @@ mutant proof of R15 is kept in ``tests/formal/mutant15`` with its run script,
 and ``make check-formal`` runs it in CI and in ``make own-checks``.
 The flow change of release 1.1 (commits 0c3957b and 482b99e) was reviewed on
 its scripts and on the lane of trial run T up to global route, which gave
-R18 to R28, whose fixes are proposed and not yet in the flow.
+R18 to R28. Release 1.2 (commit f9c2195) put the fixes of R18 to R27 into the
+flow, and its record run t4 and clean run c4 close them. The scan re-stitch
+and scan hold margin of release 1.2 were reviewed as a plan, with the new
+procedures run on copies of c3's placed trees, which gave R29 to R32. R33 to
+R38 are weaknesses that the work on the fixes and the runs found.
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -400,8 +404,12 @@ has been done on the current design.
        ``4_1_tree``, ``4_cts`` and ``5_1_grt`` compared. The tree and global
        route added none outside hold repair (5,908 and 811 hold cells, every
        one named ``hold``).
-     - open, fix proposed. The top's hook has the same gap, not yet seen on a
-       top database.
+     - closed (t4, c4). Both hooks call ``set_dont_use``, and
+       ``scripts/kit_cell_check.tcl`` does the counting in both floorplan
+       checks. ``tests/kit_cells_fail.sh`` fails T's ``3_5_place_dp.odb``
+       (9 hold cells not named ``hold``, 5 don't-use cells) and a top copy
+       with two such cells added. On c4's ``6_final.odb`` both levels have
+       0 and 0.
    * - R19
      - ``stage_margins`` and ``wire_cap_check`` accept only the RC file that
        the checkout's ``kit.mk`` names, and never look at the file that the
@@ -422,7 +430,11 @@ has been done on the current design.
      - ``stage_margins`` and ``wire_cap_check`` on T after its sign-off. T's
        13 lane stage logs from ``1_synth`` to ``5_2_route`` all source
        ``set_rc_rfib_lane.tcl``, which is what the check would compare.
-     - open, needs T's sign-off
+     - closed. Both scripts read the RC file from the run's stage logs and
+       compare it, with every file it sources, to the checkout's.
+       ``tests/rc_of_run_fails.sh`` fails c2 (its logs source the kit's
+       ``set_rc.tcl``, different at line 20) and passes c3. The margins were
+       measured again on c4 (runs/release_1_2.rst).
    * - R20
      - The new margins are not reached, or do not cover the loss, and the
        flow goes on without a word. The lane's global-route setup repair aims
@@ -440,7 +452,9 @@ has been done on the current design.
        ``stage_margins`` row in ``signoff/pending`` stays until a run meets
        it.
      - ``stage_margins`` on T, sign-off timing of T's lane
-     - open, needs T's sign-off
+     - open. t2's RSZ-0062 line and hold counts are in runs/release_1_1.rst,
+       and c4's losses in runs/release_1_2.rst. The ``stage_margins`` row
+       stays in ``signoff/pending``.
    * - R21
      - The clock-group latencies are removed only in the ``cts_post.tcl``
        hooks, after ORFS's own tree step. A latency on a pin overrides the
@@ -464,8 +478,11 @@ has been done on the current design.
      - ``grep set_clock_latency`` on T's lane SDCs: none on register, gate or
        memory pins in ``4_cts.sdc``, ``5_1_grt.sdc`` and
        ``updated_clks.sdc`` (the 26 left are on tie outputs, R22)
-     - closed for the lane's tree and repair (T). ORFS's figures are open,
-       fix proposed. Top open.
+     - closed (t4, c4). Both ``cts_pre.tcl`` hooks remove every pin latency
+       before the tree, and ``scripts/stage_constraint_check.sh`` finds no
+       pin latency in ``4_cts.sdc`` or any later SDC of either level.
+       ORFS's own "cts final" figures now see the tree, but with the port
+       budgets of before the tree (R33).
    * - R22
      - Latencies on pins that the floorplan deletes reappear under other
        names. The SDC is applied at ``1_synth`` to 4,335 pins. The
@@ -493,7 +510,10 @@ has been done on the current design.
      - diff of the latency lines of T's ``1_synth.sdc`` and
        ``2_1_floorplan.sdc``, ``STA-0363`` counts in T's and c2's lane
        logs, masters from ``4_cts.odb`` (``TIEHIx1`` and ``TIELOx1``)
-     - open, fix proposed
+     - closed (t4, c4). The floorplan's last hook applies the groups
+       (4,231 pins in the lane's ``2_1_floorplan.sdc``, every one a clock
+       pin of a register, gate or memory), and the stage check passes on
+       every stage log of both levels with no STA-0363.
    * - R23
      - The clock-group table is keyed by instance names of c2. A name that
        is gone stops the SDC read at ``1_synth``
@@ -509,7 +529,8 @@ has been done on the current design.
      - T's ``3_place.sdc`` against the table and ``3_place.odb``: all 35
        gates and 12 memories found, and each of the 1,398 registers behind a
        gate carries its branch value
-     - open, fix proposed. No effect on T.
+     - closed. ``tests/clock_groups_missing.sh`` names the gate and the
+       memory that a shortened table lacks.
    * - R24
      - With the placed-lane abstract (CI, and any top run before the lane's
        views exist), the lanes' clock pins still get -243.7 to -245.0 ps.
@@ -524,7 +545,10 @@ has been done on the current design.
        ``max_clock_tree_path`` arc. With the routed views, which
        ``make signoff`` uses, the table's value stands.
      - the top's ``1_synth.sdc`` and floorplan log of a CI run
-     - open, not run
+     - closed. The top's floorplan log of CI run at f9c2195 gives
+       "u_lane0 keeps zero latency, the lane view has no
+       max_clock_tree_path arc" for each lane, and the routed views of t4 and
+       c4 have the arc.
    * - R25
      - The hold cells on ``DONT_USE_CELLS`` also reach synthesis, since ORFS
        passes the list to ABC as ``-dont_use`` (T, ``1_2_yosys.log`` line
@@ -538,7 +562,7 @@ has been done on the current design.
        must say that the hold cells are barred in synthesis too, and that
        1.1's netlist is not c2's.
      - ``1_2_yosys.v`` of c2 and T compared by buffer masters
-     - open, document fix
+     - closed. doc/baseline.rst ("Hold cells") says so.
    * - R26
      - ``clock_tree.tcl`` takes the top's leaf, delay and lane cells by
        position in ``KIT_CLOCK_CELLS`` (third from last, second from last,
@@ -553,7 +577,10 @@ has been done on the current design.
      - T's ``kit.mk``: ``CTS_ROOT_BUF`` BUFx12, builder list BUFx4, BUFx8,
        BUFx12, and ``KIT_CLOCK_CELLS`` ending in BUFx16f, as in c2. The top's
        cells are therefore those of release 1.0.
-     - open, fix proposed. No effect on 1.1.
+     - closed. ``setup.py`` fails unless the list runs builders, root and
+       drive in rising drive (``tests/clock_cells_order_fails.sh``), and
+       ``clock_tree.tcl`` takes the cells by use. The kit of t4 chose the
+       same cells as c3's.
    * - R27
      - The level's RC file must reach every step. ORFS's
        ``detail_place.tcl`` sources the kit's ``setRC.tcl`` after its PRE
@@ -569,7 +596,10 @@ has been done on the current design.
      - T's lane logs: ``set_rc_rfib_lane.tcl`` sourced by ``load_design`` in
        all 13 stage logs, and the layer table printed at the floorplan
        matches ``rc_rfib_lane.tcl`` (M2 0.0315 kohm/um, 0.171 fF/um)
-     - closed for the lane. Top open.
+     - closed. No change was needed at the top either, since its
+       ``detail_place.tcl`` sources ``LAYER_PARASITICS_FILE`` first and
+       ``load_design`` sources the level's file in every stage log of t4's
+       top.
    * - R28
      - One slew target of 40% from placement on was meant to stop global
        route buffering nets that the earlier stages left alone. In T's lane
@@ -583,4 +613,130 @@ has been done on the current design.
        in the placement estimate, and 54% is within the floorplan check's 3
        points. The final figure must be read on T's ``6_final.odb``.
      - floorplan check on T's ``6_final.odb``, sign-off slew check
-     - open, needs T's final database
+     - closed on t4 and c4. Global route found 107 slew violations and
+       added 286 buffers on 106 nets. The routed lane is at 53.3%
+       (4,404.6 um2 of cells), within the floorplan check's 3 points.
+   * - R29
+     - The top's re-stitch in strict arrival order doubles the chains' wire
+       (chain 16 from 4,064 to 8,449 um, chain 17 from 4,201 to 9,361 um)
+       with single hops up to 312 um, some on functional outputs. On c3's
+       placed top it made 79 slew and 1 capacitance violation (963 ps at
+       ``u_stream_in/lane_data[62]/SI``) and took ``m_axis_tuser[1]`` from
+       +225.9 to +46.3 ps at SS, since the top's tree hook did no slew
+       repair.
+     - medium
+     - At the top, clusters within 5 ps of arrival are taken nearest first
+       (``SCAN_ARRIVAL_BIN`` = 5), and slew repair and legalization follow
+       the re-stitch.
+     - t4's and c4's top: chains 16 to 18 at 4,297, 4,654 and 931 um,
+       22 slew violations mended with 80 buffers on 20 nets, worst setup
+       +80.2 ps at SS after the tree's repair
+     - closed. The price is hold cells, see R37.
+   * - R30
+     - The clean-up after the re-stitch deleted every buffer in the block
+       that drove nothing, the tree's 242 ``clkload`` cells in the lane and
+       86 at the top among them, which moved flop clock arrivals by up to
+       1.9 ps after the order had been taken from them.
+     - low
+     - Only buffers that the walk along the old chain passed are deleted.
+     - t4's lane: 370 ``clkload`` cells in ``4_1_tree.odb`` and in
+       ``4_2_stitch.odb``, 8 buffers removed
+     - closed
+   * - R31
+     - The plan said that a segment's entry is the only hop that climbs in
+       arrival. With the last flop fixed, the hop into it climbs too (lane
+       chain 2 by 25.6 ps).
+     - low
+     - None in the flow, since the second hold pass repairs these hops. The
+       baseline names both hops.
+     - ``scan_restitch.rpt`` of t4
+     - closed
+   * - R32
+     - The scan-shift check compared only the first and last flop and the
+       length of each chain, so two inner flops swapped would pass, because
+       a flush cannot tell them apart.
+     - low
+     - The re-stitch writes every chain's order (``scan_order.txt``), and
+       ``scripts/scan_shift.py`` compares the traced netlist with it flop by
+       flop.
+     - ``tests/scan_shift_fails.sh`` on t4: the final netlist passes, and
+       copies with a hop skipped, the first flop swapped and two inner flops
+       swapped (positions 250 and 500 of chain 0) each fail
+     - closed
+   * - R33
+     - With the latencies removed before the tree, ORFS's "cts final"
+       report sees the tree but still times the ports with the budgets of
+       before the tree, since the hook reads the SDC again only afterwards
+       (a helper's lane trial: -202.3 ps setup at ``out_y[7]``, -354.7 ps
+       hold from ``scan_in[0]``).
+     - low
+     - None. The hooks' own reports and ``stage_margins`` time the tree
+       with the stage's own SDC, and no step repairs on ORFS's figures.
+     - ``4_cts_final.rpt`` of the trial
+     - open, report only
+   * - R34
+     - ORFS's floorplan repair runs before the floorplan's last hook, so it
+       now times without the clock groups, as synthesis does.
+     - low
+     - None yet. The repair there is small, and placement and every later
+       repair see the groups.
+     - ``2_1_floorplan.log`` of t4
+     - open
+   * - R35
+     - With the don't-use list in force, the lane's detail-placement repair
+       stops at +67.5 ps against its 80 ps margin
+       (``u_search/load_word[44]``), where T, free to use the barred cells,
+       reached +80.3 ps.
+     - low
+     - None. The tree's repair aims at 80 ps again.
+     - ``3_5_place_dp.log`` of t4
+     - open
+   * - R36
+     - The stage check reads every log in the work folder, so a work folder
+       reused from an older flow fails on its stale logs.
+     - low
+     - None. It fails safe, and ``make signoff`` starts from an empty
+       ``build/``.
+     - reading of ``scripts/stage_constraint_check.sh``
+     - open
+   * - R37
+     - Leaf clusters taken nearest first within 5 ps at the top let hops
+       climb up to 5 ps, and the top kept 791 SI hold cells at the tree.
+       On t4's placed tree, with the tree hook's steps run alone, strict
+       order gave 796 hold cells, 2 ps bins 867 and 5 ps bins 905, with
+       chains of 7.3, 4.7 and 4.3 mm (chain 16). With 5 ps the routed top
+       has 2,251 hold cells, 95 over half of 1.1's.
+     - medium
+     - Proposed: strict order at the top too, with the slew repair that
+       R29 added. Trial t5 runs it.
+     - trial t5 (runs/release_1_2.rst): 2,104 hold cells at the top
+       (770 SI), +74.7 ps setup, chains 16 and 17 at 7.3 and 6.9 mm
+     - open, fix shown by trial t5 and not in release 1.2
+   * - R38
+     - The top of record run t4 and clean run c4, at one commit and thread
+       count, have the same netlist and placement but different detailed
+       routes (setup +72.3 and +69.0 ps). The re-stitch collects the buffers
+       of the old hops and deletes those that drive nothing in the order of
+       ``lsort -unique`` on their object handles, which follow memory
+       addresses, and the database orders later objects by that.
+     - low
+     - Proposed: sort the buffers by instance name before deleting them.
+       Until then a record run and a clean run of the top agree within the
+       record check's 2%, not byte for byte.
+     - sorted netlists and DEFs of t4 and c4 compared
+     - open
+   * - R39
+     - Release 1.2 must not give away setup, but the top's sign-off setup
+       fell from +86.6 ps (c3) to +69.0 ps (c4, +72.3 ps in t4). The worst
+       path is of 1.1's class, a lane's scan output through the top's
+       output buffer to a ``scan_out`` port in the func mode
+       (``u_lane2/scan_out[3]`` to ``scan_out[11]``). The lane view's
+       clock-to-output is 520 ps, 6 ps more than in c3, and the output
+       buffer takes 176 ps with an 87 ps input slew from 27 fF of wire.
+     - low
+     - None in 1.2. The re-stitch keeps each chain's last flop, so no scan
+       hop lies on the path. Proposed: buffer the lanes' scan outputs at
+       the top near the lane pins, so that the output buffer sees a sharp
+       edge.
+     - sign-off timing of c4 and t4
+     - open

@@ -11,13 +11,15 @@ the east, and the register ring, the clocks, the resets and scan enter from
 the north. What the ports carry is in :doc:`interface`, and the function
 behind them in :doc:`specification`.
 
-The figures here come from the clean ``make signoff`` of release 1.1, lane
-c3 and top c3 at commit 85b84c4 (``runs/release_1_1.rst``), and each table
-names its run. Release 1.1 changed the flow and kept the RTL of release 1.0,
-whose clean run is c2 (``runs/clean_run.rst``). Both levels end in SIGNOFF
-PASS. The block is not signed off, because our own checks of pre-route wire
-capacitance and stage margins fail on c3 as they did on c2, and stand in
-``signoff/pending`` (see :doc:`baseline`).
+The figures here come from the clean ``make signoff`` of release 1.2, lane
+c4 and top c4 at commit b72601e (``runs/release_1_2.rst``), and each table
+names its run. Release 1.2 changed the flow, mainly the scan chains and hold
+repair, and kept the RTL and the ports of release 1.0, whose clean run is c2
+(``runs/clean_run.rst``). Both levels end in SIGNOFF PASS. The block is not
+signed off, because our own checks of pre-route wire capacitance and stage
+margins fail on c4 as they did on c3 and c2, and so does the check that the
+top keeps to half of release 1.1's hold cells (2,251 against at most 2,156).
+These misses stand in ``signoff/pending`` (see :doc:`baseline`).
 
 Views
 =====
@@ -51,10 +53,10 @@ repository.
      - copies of the constraints in ``constraints/``
 
 The lane's LEF and Liberty are written once, by the flow's ``lane-views``,
-and the top's flow and sign-off read those same files. The views of lane c3
-and top c3 were written by that run's ``make views`` at commit 85b84c4, from
+and the top's flow and sign-off read those same files. The views of lane c4
+and top c4 were written by that run's ``make views`` at commit b72601e, from
 a clean tree. The lane's LEF and Liberty and the top's GDS match, byte for
-byte, the files that the sign-off of top c3 read, and every file matches the
+byte, the files that the sign-off of top c4 read, and every file matches the
 checksum in its ``MANIFEST.tsv``. The lane's folder also holds
 ``rfib_lane.spef``, the same extraction as its three corner files.
 
@@ -78,23 +80,23 @@ Coordinates are in um from the south-west corner of the die.
      - run
    * - die
      - 458.406 x 344.790, 158,054 um2, aspect 1.330
-     - top c3
+     - top c4
    * - core
      - 0 to 458.352 by 0.540 to 344.520
-     - top c3
+     - top c4
    * - lanes (223.182 x 143.370 each)
      - ``u_lane1`` R180 at (0, 46.000), ``u_lane3`` MX at (235.182, 46.000),
        ``u_lane0`` MY at (0, 201.370), ``u_lane2`` R0 at (235.182, 201.370)
-     - top c3, lane c3
+     - top c4, lane c4
    * - channels
      - x 223.182 to 235.182 and y 189.370 to 201.370, 12.000 wide
-     - top c3
+     - top c4
    * - spectrum buffers (16.72 x 42 each)
      - at x 259.203, 285.923 and 312.643, y 0.576
-     - top c3
+     - top c4
    * - keep-out
      - x 209.203 to 249.203, y 0 to 40
-     - top c3
+     - top c4
 
 The keep-out is the 40 um square for the chip's process monitor, centred on
 the south edge. It holds no cell, macro or signal wire, and the database
@@ -105,7 +107,7 @@ those layers free must say so before the next layout.
 The signal pins are on three edges, near the ends of the channels. The lane
 pins are on M4 along the lane edge that faces the vertical channel, between
 1.98 and 19.84 um from the lane's corner at the crossing, 0.192 um apart
-(lane c3). Each is 0.528 um long. The lane keeps its own wiring out of the
+(lane c4). Each is 0.528 um long. The lane keeps its own wiring out of the
 outer 0.288 um of that edge, and its abstract is open up to 0.32 um from the
 edge on M2 to M6, so the top's wires reach the outer end of every pin. The
 lane pins are reached only from the top.
@@ -122,19 +124,19 @@ lane pins are reached only from the top.
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` (130 pins)
      - M4, one pin on each track
      - y 192.25 to 198.44, the mouth of the horizontal channel
-     - top c3
+     - top c4
    * - east
      - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,
        ``m_axis_tlast`` (39 pins)
      - M4
      - y 42.11 to 45.76, the east end of the south band
-     - top c3
+     - top c4
    * - north
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*`` (18),
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (62 pins)
      - M5 (22 pins) and M7 (40)
      - x 223.44 to 234.97, the mouth of the vertical channel
-     - top c3
+     - top c4
    * - south
      - none
      -
@@ -178,7 +180,7 @@ bump pitch needs them generated again.
 The 3% static IR-drop budget is shared out as 1% in a lane and 2% at the
 top, since the drops add. Power is from the sign-off power check at SS on the
 activity of the testbench's ``workload`` run (68.9 us of sustained input).
-The top's power and IR checks count each lane at the 83.87 mW of the lane's
+The top's power and IR checks count each lane at the 83.66 mW of the lane's
 own power check, so the top's drop is that of the whole block's current
 through the top's grid.
 
@@ -192,31 +194,33 @@ through the top's grid.
      - drop VSS
      - run
    * - ``rfib_lane``, each of four
-     - 83.87, of which 72.06 in the twelve macros
+     - 83.66, of which 71.97 in the twelve macros
      - 1.0%
-     - 0.476%
-     - 0.461%
-     - lane c3
+     - 0.479%
+     - 0.486%
+     - lane c4
    * - ``rfib``, top cells and buffers
-     - 19.60, of which 14.46 in the three buffers
+     - 19.55, of which 14.46 in the three buffers
      - 2.0%
      - 1.044%
-     - 1.087%
-     - top c3
+     - 1.086%
+     - top c4
    * - whole block
-     - 355.08 (four lanes and the top)
+     - 354.18 (four lanes and the top)
      - 3%
-     - 1.520%
-     - 1.548%
-     - lane c3, top c3
+     - 1.523%
+     - 1.572%
+     - lane c4, top c4
 
 The whole block's drop was not measured in one flat analysis. Its row adds
 the worst drop of each level, which is the most that the two can give
 together. The worst points of the top are at the spectrum buffers (``VDD``
 at x 267.6, y 21.7 by the first buffer, ``VSS`` at x 321.0, y 21.4 by the
-third). Both worst points of the lane are at one large repair buffer of the
-state store (``u_state/wire6403``, x 15.6, y 3.2 to 3.5 in the lane), just
-west of the first state macro by the lane's south-west corner.
+third). The lane's worst ``VDD`` point is at a large repair buffer of the
+state store (``u_state/wire6403``, x 15.6, y 3.5 in the lane), just west of
+the first state macro by the lane's south-west corner. Its worst ``VSS``
+point is at the clock buffer of the first pair of histogram macros
+(``clkbuf_memory_0``, x 73.7, y 56.2), just below the macro row.
 
 Clocks
 ======
@@ -228,14 +232,14 @@ vertical channel and feeds the top's registers in the channels and in the
 south band, with the clock gates of ``stream_out`` and the spectrum buffer
 beside their registers in the band. Each spectrum buffer hangs on the
 nearest leaf of the register tree with a buffer of its own. The four lane
-clock pins lie near the crossing, 24.7 um from its centre (top c3), and get
+clock pins lie near the crossing, 24.7 um from its centre (top c4), and get
 a branch of their own there: one buffer at the centre, fed straight from the
 port, drives one buffer beside each lane pin. The script puts delay buffers
 in front of that branch where needed, so that the lane pins lead the top's
 registers by the lanes' own insertion delay and the lanes' registers and
 the top's are clocked together. That delay is read from the lane's slow
-view (``max_clock_tree_path`` in ``rfib_lane_slow.lib``, 309.7 ps for lane
-c3). Top c3 needed no delay buffer there, where top c2 needed three.
+view (``max_clock_tree_path`` in ``rfib_lane_slow.lib``, 307.2 ps for lane
+c4). Top c4 needed one delay buffer there, and top c3 none.
 
 Before the tree exists, the flow SDCs of both levels give each clock group
 (free registers, each clock gate and its registers, the SRAMs and the lanes'
@@ -243,7 +247,7 @@ clock pins) the latency that c2 measured at SS, through
 ``constraints/clock_groups.tcl`` and the tables
 ``constraints/rfib_clock_groups.tcl`` and
 ``constraints/rfib_lane_clock_groups.tcl``. The flow removes these latencies
-once the tree is built, and the hand-off SDCs carry none.
+just before it builds the tree, and the hand-off SDCs carry none.
 
 ``ring_clk`` is the 100 MHz register-ring clock, asynchronous to ``clk``,
 and enters on M7 at x 230.7. Its separate tree feeds the ring node and the
@@ -264,53 +268,53 @@ its four lanes. Skew is the spread of those arrivals.
      - FF
      - run
    * - ``clk``, all 18,285 flops of the block
-     - 422.7 to 490.6 (67.9)
-     - 317.2 to 375.0 (57.8)
-     - 258.8 to 312.5 (53.7)
-     - top c3 with lane c3
+     - 435.0 to 525.0 (89.9)
+     - 331.5 to 406.6 (75.1)
+     - 273.3 to 339.9 (66.6)
+     - top c4 with lane c4
    * - ``clk``, all 51 SRAMs of the block
-     - 352.9 to 520.2
-     - 268.9 to 404.1
-     - 222.6 to 339.7
-     - top c3 with lane c3
+     - 389.2 to 504.4
+     - 296.3 to 394.2
+     - 244.5 to 331.8
+     - top c4 with lane c4
    * - ``clk``, mean over the top's registers
-     - 431.6
-     - 331.7
-     - 276.6
-     - top c3 sign-off
+     - 455.7
+     - 350.0
+     - 290.5
+     - top c4 sign-off
    * - ``clk``, port skew of the top's 173 port registers (limit 50)
-     - 28.5
-     - 20.1
-     - 15.3
-     - top c3 sign-off
+     - 29.2
+     - 26.2
+     - 24.5
+     - top c4 sign-off
    * - ``ring_clk``, 234 flops
-     - 206.3 to 226.4 (20.2)
-     - 145.9 to 170.0 (24.0)
-     - 112.0 to 139.0 (26.9)
-     - top c3
+     - 206.3 to 231.8 (25.6)
+     - 145.3 to 174.4 (29.1)
+     - 111.9 to 142.9 (31.1)
+     - top c4
    * - ``clk`` inside a lane, from its pin, 4,180 flops
-     - 309.6 to 365.8 (56.2)
-     - 223.9 to 278.6 (54.8)
-     - 177.2 to 230.4 (53.2)
-     - lane c3
+     - 309.5 to 363.7 (54.2)
+     - 223.5 to 276.7 (53.2)
+     - 176.7 to 228.7 (52.0)
+     - lane c4
    * - ``clk`` inside a lane, its 12 SRAMs
-     - 239.9 to 259.5
-     - 175.9 to 196.1
-     - 141.2 to 161.7
-     - lane c3
+     - 241.0 to 259.7
+     - 176.8 to 196.0
+     - 141.8 to 161.3
+     - lane c4
 
 The port budgets below count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin. They assume that the chip's tree
 brings ``clk`` to the filterbank's last register and the dedisperser's first
-one with the same latency as that mean (431.6 ps at SS in top c3), and any
+one with the same latency as that mean (455.7 ps at SS in top c4), and any
 skew between those registers and this block comes out of the budgets. The
-worst clock-pin slew is 40.1 ps at TT at the top (top c3) and 40.3 ps in a
-lane (lane c3), against a limit of 60 ps.
+worst clock-pin slew is 27.1 ps at TT at the top (top c4) and 39.1 ps in a
+lane (lane c4), against a limit of 60 ps.
 
 Clock gating uses the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``.
-There are 35 gates in each lane's refresh engine (lane c3) and 8 at the top:
+There are 35 gates in each lane's refresh engine (lane c4) and 8 at the top:
 six on the output path, one on the ring register file and one in the
-spectrum buffer (top c3). The test enable of each gate is ``scan_en``, which
+spectrum buffer (top c4). The test enable of each gate is ``scan_en``, which
 opens the gates while the chains shift, and each gate ORs its domain's
 synchronized reset into its enable.
 
@@ -336,15 +340,20 @@ from each cycle of a configuration transfer, at the minimum lengths. The
 four-state reset simulation (``make check-reset``) runs the RTL and the final
 netlists from power-up with both resets asserted, once released as the
 clocks start and once released in the same cycle with the clocks already
-running, and finds no unknown control output in 4,000 core cycles (top c3
-with lane c3).
+running, and finds no unknown control output in 4,000 core cycles (top c4
+with lane c4).
 
 Scan
 ====
 
-The block is fully scanned, with 19 chains stitched by location after
-placement, one clock a chain. Synchronizer flops and reset-synchronizer
-flops are left out of the chains.
+The block is fully scanned, with 19 chains and one clock a chain. The flow
+stitches the chains by place after global placement, and once the clock
+tree is built it re-orders each chain by clock arrival, so that a flop's
+capture clock seldom comes later than its launch clock and the scan inputs
+need few hold cells (see :doc:`baseline`, Scan chains and hold). The first
+and the last flop of every chain stay where they were, so the paths from
+``scan_in`` and to ``scan_out`` do not change. Synchronizer flops and
+reset-synchronizer flops are left out of the chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -353,27 +362,53 @@ flops are left out of the chains.
      - ``scan_in`` and ``scan_out`` bits
      - clock
      - flops
+     - wire by place (um)
+     - wire re-ordered (um)
      - run
    * - four in lane k (k = 0 to 3)
      - [4k+3:4k]
      - ``clk``
      - 1,045 each
-     - lane c3
+     - 6,040, 2,083, 4,626 and 7,015
+     - 3,827, 5,258, 6,172 and 3,596
+     - lane c4
    * - top, core
      - 16 and 17
      - ``clk``
      - 780 and 779
-     - top c3
+     - 4,783 and 4,834
+     - 4,297 and 4,654
+     - top c4
    * - top, ring
      - 18
      - ``ring_clk``
      - 226
-     - top c3
+     - 933
+     - 931
+     - top c4
    * - all
      - [18:0]
      -
      - 18,505
-     - top c3 with lane c3
+     - 89,606
+     - 85,294
+     - top c4 with lane c4
+
+The wire of a chain is summed from flop to flop, after global placement in
+``scan_chains.rpt`` and after the re-order in ``scan_restitch.rpt``. A lane's
+chains are listed from its lowest bit up.
+
+Since the re-order follows clock arrival, the order of the flops in a chain
+no longer follows their placement. The flow writes the full order into
+``scan_order.txt`` beside those reports, in
+``build/lane/main/reports/asap7/rfib_lane/base/`` and
+``build/top/main/reports/asap7/rfib/base/``, one line a flop with its chain,
+its position counted from ``scan_in`` and its name. A tester's patterns must
+follow that order. The lane's file numbers its chains 0 to 3 after the
+lane's own ``scan_in`` bits, which are bits 4k to 4k+3 of the block in lane
+k, and it holds for all four lanes, because they are placed copies of one
+layout. The file is not among the hand-off views, so it must be taken from
+the run that wrote them.
 
 Both clocks shift at 100 MHz (``constraints/rfib_shift.sdc``), and one load
 of the longest chain takes 1,045 cycles, 10.45 us. ``scan_mode`` is held
@@ -381,8 +416,9 @@ high for the whole test to bypass the reset synchronizers, and the tester
 drives each reset straight into its domain and holds it through the shift.
 ``scan_en`` is high while shifting and also opens the clock gates. Scan
 ports have 4.0 ns of input and output delay in shift mode. The scan shift
-simulation (``make check-scan``) shifted a pattern through all 19 chains of
-the final netlists with no wrong bit (top c3 with lane c3).
+simulation (``make check-scan``) traces every chain of the final netlists
+against ``scan_order.txt`` and shifted a pattern through all 19 chains with
+no wrong bit (top c4 with lane c4).
 
 Port budgets and latency
 ========================
@@ -409,27 +445,30 @@ The budgets are those of the specification (Timing budgets), set in
      - hold at FF
      - run
    * - ``rfib`` sign-off, func and shift
-     - +123.8, from the core's reset synchronizer (``u_core_reset/stable``)
+     - +103.4, from the core's reset synchronizer (``u_core_reset/stable``)
        to the enable of a clock gate in ``u_stream_out``
-     - +20.9, and +18.8 at SS (``s_axis_tdata[81]`` into ``u_stream_in``)
-     - top c3
+     - +8.2, and +39.6 at SS (a scan hop in ``u_stream_in``, from
+       ``lane_data[117]`` to the SI pin of ``active_burst_mean[11]``)
+     - top c4
    * - ``rfib`` sign-off, to output ports
-     - +86.6, from ``u_lane2/scan_out[2]`` to the port ``scan_out[10]``
+     - +69.0, from ``u_lane2/scan_out[3]`` to the port ``scan_out[11]``
        against its 500 ps output budget
      -
-     - top c3
+     - top c4
    * - flat timing of the top with its four lanes, func and shift
-     - +42.2, from a lane's ``frame_phase`` to its histogram bank 3
-     - +19.4, and +18.8 at SS
-     - top c3 with lane c3
+     - +49.6, from a lane's bank 4 (``maint_return``) to its search
+       engine (``load_word[65]``)
+     - +8.2, and +39.6 at SS, on the same scan hop as the top's sign-off
+     - top c4 with lane c4
    * - ``rfib_lane`` sign-off, func and shift
-     - +2.4, from ``rst_n`` to a bank's ``active_valid`` register against
+     - +38.4, from ``rst_n`` to a bank's ``active_valid`` register against
        the lane's 400 ps input budget
-     - +19.4
-     - lane c3
+     - +10.7, on a scan hop (``zero_1`` to the SI pin of
+       ``u_normalizer_x/scale_1[3]``)
+     - lane c4
 
 A beat of ``s_axis`` leaves ``m_axis`` 274 cycles after it entered when its
-spectrum is sent back to back (testbench, all runs, and the top c3 sign-off
+spectrum is sent back to back (testbench, all runs, and the top c4 sign-off
 figure ``bench_latency_cycles``). The dedisperser's time stamps assume at
 most 280. Gaps inside a spectrum add their length, as :doc:`interface`
 describes.

@@ -328,3 +328,58 @@ stage did not produce the figure.
      - 0
      - 4,648
      - :doc:`release_1_1`
+   * - lane t4
+     - rfib_lane
+     - f9c2195, record run
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS
+     - +38.4 (sign-off)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 0
+     - 0
+     - 4,405
+     - :doc:`release_1_2`
+   * - top t4
+     - rfib
+     - f9c2195, lane t4, record run
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS
+     - +72.3 (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 1,915
+     - :doc:`release_1_2`
+   * - lane c4
+     - rfib_lane
+     - f9c2195 to 6ef9da1, make signoff
+     - GDS, whole sign-off: SIGNOFF PASS; release run at b72601e SIGNOFF PASS
+     - +38.4 (sign-off)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 0
+     - 0
+     - 4,405
+     - :doc:`release_1_2`
+   * - top c4
+     - rfib
+     - f9c2195 to b72601e, lane c4, make signoff
+     - GDS, whole sign-off: SIGNOFF PASS; release run at b72601e SIGNOFF PASS
+     - +69.0 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 1,915
+     - :doc:`release_1_2`
+   * - top t5
+     - rfib
+     - b72601e with strict arrival order at the top, lane t4, trial
+     - GDS, sign-off without ``--record``: SIGNOFF FAIL on levels and record only (copied lane)
+     - +74.7 (sign-off)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0
+     - 1,908
+     - :doc:`release_1_2`

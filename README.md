@@ -10,44 +10,46 @@ removes each spectrum's mean (zero-DM), flags broadband bursts and sends four
 hardened lane partitions (`rfib_lane`) and a top (`rfib`), with 51 SRAM
 macros.
 
-<img src="runs/img/top_final_c3.png" width="480" alt="routed top of clean run c3: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
+<img src="runs/img/top_final_c4.png" width="480" alt="routed top of clean run c4: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
 
-Routed top of the clean run c3 of release 1.1 (runs/release_1_1.rst), drawn
+Routed top of the clean run c4 of release 1.2 (runs/release_1_2.rst), drawn
 from its final database by flow/rfib/layout_picture.tcl and
 flow/rfib/layout_picture.py with fillers, decaps and taps left out. The
 lanes are grey, the top's logic sits in the 12 um channels and the south
 band, coloured by module, and the keep-out is the red square on the south
 edge beside the three spectrum buffers. Both levels end in SIGNOFF PASS, but
-the design is not signed off, because two of our own checks fail (see Status
-below).
+the design is not signed off, because some of our own checks and targets
+fail (see Status below). The routed lane of c4 is in
+`runs/img/lane_final_c4.png`.
 
 ## Targets
 
 Slack figures are at SS with 5% OCV and the 30 ps uncertainty, hold at the
-worst of SS, TT and FF. Every figure comes from the clean `make signoff` c3
-of release 1.1 (runs/release_1_1.rst), whose layouts are byte for byte those
-of record run t2, unless the row names another run.
+worst of SS, TT and FF. Every figure comes from the clean `make signoff` c4
+of release 1.2 (runs/release_1_2.rst), whose lane is byte for byte that of
+record run t4, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 8 samples a cycle, no stalls | 8.000 | bench `workload` in sign-off |
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs |
-| mutants, lane / top | 26 of 30 and 14 of 20 | 28/30 and 18/20 (27/30 in t2, see runs/release_1_1.rst), 30/30 and 17/20 | sign-off |
+| mutants, lane / top | 26 of 30 and 14 of 20 | 27/30 and 18/20, 30/30 and 17/20 | sign-off |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | sign-off |
-| core clock, lane | 1.0 GHz | +2.4 ps setup at sign-off (SS, `rst_n` to a bank's reset flop) | lane c3 |
-| core clock, top | 1.0 GHz | +86.6 ps setup at sign-off (SS, a lane's scan output to `scan_out[10]`), +123.8 ps between registers | top c3 |
-| hold | 10 ps uncertainty | lane +19.4 ps, top +18.8 ps (SS, `s_axis_tdata[81]`) at sign-off | lane c3, top c3 |
-| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +42.2 ps, hold +18.8 ps (4 sessions with parasitics) | scripts/flat_timing.py |
+| core clock, lane | 1.0 GHz | +38.4 ps setup at sign-off (SS, `rst_n` to a bank's reset flop) | lane c4 |
+| core clock, top | 1.0 GHz | +69.0 ps setup at sign-off (SS, a lane's scan output to `scan_out[11]`) | top c4 |
+| hold | 10 ps uncertainty | lane +10.7 ps, top +8.2 ps at sign-off (FF, both on a scan input) | lane c4, top c4 |
+| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +49.6 ps, hold +8.2 ps (4 sessions with parasitics) | scripts/flat_timing.py |
 | SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl |
-| lane utilization | 52% | 54.0% of the 31,603 um2 core, with 4,648 um2 of cells at sign-off | lane floorplan check on the routed lane |
-| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane c3 |
-| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top c3 |
+| lane utilization | 52% | 53.3% of the 31,603 um2 core, with 4,405 um2 of cells at sign-off | lane floorplan check on the routed lane |
+| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane c4 |
+| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top c4 |
 | channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check |
-| keep-out | 40 um square, south edge centre | no cells, macros or signal routing (269,618 signal wire shapes, none inside) | top floorplan check on the routed top |
-| static IR drop | 1% lane, 2% top (3% in all) | lane 0.476% (VDD) and 0.461% (VSS), top 1.044% and 1.087% with the lanes' 335 mW | sign-off ir group |
-| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 48.6% of 5,768 nets, top 38.8% of 1,906 nets, with the flow's own fitted RC (missed; fourth attempt) | scripts/wire_cap_check.py |
-| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 58.2 ps, top 136.2 ps (missed) | scripts/stage_margins.py |
-| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 219.5, 98.0 and 24.9 ps in the lane and 376.3, 243.1 and 136.2 ps at the top (missed; fourth attempt) | scripts/stage_margins.py |
+| keep-out | 40 um square, south edge centre | no cells, macros or signal routing (252,470 signal wire shapes, none inside) | top floorplan check on the routed top |
+| static IR drop | 1% lane, 2% top (3% in all) | lane 0.486%, top 1.086% with the lanes' 335 mW | sign-off ir group |
+| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 46.5% of 6,007 nets, top 40.0% of 1,959 nets, with the RC that the run sourced (missed; fourth attempt) | scripts/wire_cap_check.py |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 39.3 ps, top 94.4 ps (missed) | scripts/stage_margins.py |
+| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 205.5, 94.1 and 25.7 ps in the lane and 398.3, 199.9 and 94.4 ps at the top (missed; fourth attempt) | scripts/stage_margins.py |
+| hold cells (release 1.2) | at most half of 1.1's, 3,363 lane and 2,156 top | lane 3,160 (47.0%), top 2,251 (52.2%, missed) | scripts/hold_cells_check.py |
 | cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,448 and top 11,352 synthesized (sign-off size) | sign-off |
 
 SRAM views are typical only, and every figure that depends on them is an
@@ -55,16 +57,20 @@ estimate.
 
 ## Status
 
-**Not signed off.** One clean `make signoff` (c3, started at 0f4468d and
-brought to 85b84c4 before each sign-off step, runs/release_1_1.rst) gives
-SIGNOFF PASS at both levels, and the floorplan checks on the routed
-layouts, the mutant proof, flat timing, scan shift, the four-state reset
-simulation, the SLVT share and the clock tree check pass on its layouts.
-Our own checks of pre-route wire capacitance and of stage margins fail
-after four attempts each, and stand in `signoff/pending` with their figures
-and causes. The design is signed off only when those pass as well.
-doc/design_review.rst gives the state of every review case, with R18 to R28
-on the flow of release 1.1.
+**Not signed off.** One clean `make signoff` (c4, started at f9c2195 and
+brought to b72601e before each sign-off step, runs/release_1_2.rst) gives
+SIGNOFF PASS at both levels, and `signoff run --release` passes at both
+levels on its build. The floorplan checks on the routed
+layouts, the mutant proof, flat timing, scan shift against the re-stitched
+order, the four-state reset simulation, the SLVT share and the clock tree
+check pass on its layouts. Our own checks of pre-route wire capacitance and
+of stage margins fail after four attempts each, and the top misses the hold
+cell target of release 1.2 after one. All three stand in `signoff/pending`
+with their figures and causes, and the top's setup slack fell below
+1.1's (see Release 1.2). The design is signed off only when those checks
+pass as well.
+doc/design_review.rst gives the state of every review case, with R29 to R38
+on release 1.2.
 
 ## Releases
 
@@ -78,6 +84,77 @@ is named by a tag here.
 |---|---|---|---|---|---|
 | 1.0 | 73f76a8 | c2 (runs/clean_run.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels |
 | 1.1 | 85b84c4 | c3 (runs/release_1_1.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
+| 1.2 | b72601e | c4 (runs/release_1_2.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
+
+## Release 1.2
+
+Release 1.2 recovers the hold buffers that the scan chains cost and keeps
+the RTL of 1.0 (commit f9c2195, runs/release_1_2.rst, doc/baseline.rst
+"Scan chains and hold", design review R18 to R38).
+
+- After the clock tree each scan chain is re-ordered by clock arrival, in
+  segments that keep it in its band of the lane or its channel region of
+  the top, so that a hop's capture clock rarely comes after its launch
+  clock (`rfib_scan_restitch`, database `4_2_stitch.odb`).
+- Hold repair runs in two passes. Scan inputs get 18 ps, which covers the
+  largest hold that 1.1's scan inputs lost from the tree to sign-off
+  (15.6 ps), and every other endpoint keeps its margin of 25 ps (lane) or
+  30 and 38 ps (top).
+- The scan check compares each routed chain with the re-stitched order flop
+  by flop, and `make check-hold-cells` counts the hold cells by class.
+- The flow faults of 1.1 are fixed: the don't-use list holds in the
+  detail-placement hooks (R18), the clock groups are applied after the
+  floorplan's clean-up and removed before the tree, and a stage that reads
+  a constraint matching nothing fails (R21 to R24), our RC checks take the
+  RC file from the run's own logs (R19), and the kit's clock cells are taken
+  by use (R26).
+
+<img src="runs/img/lane_final_c4.png" width="480" alt="routed lane of clean run c4: the twelve memories in grey, the lane's logic coloured by module between them">
+
+Routed lane of c4, drawn from its `6_final.odb` by
+flow/common/layout_boxes.tcl and flow/common/layout_picture.py, with the histogram memories along the north edge and the
+state memories in the south-west corner.
+
+`make signoff` ran in a fresh clone under `/work` with an empty `build/`
+(c4). It started at f9c2195, and the two commits up to b72601e change only
+`runs/signoff.csv`, with the figures that record run t4 wrote with
+`--record`. Each was pulled into the clone before the sign-off step that
+reads it. `signoff run --release` ran at both levels on c4's build at
+b72601e. Commits after b72601e change only documents, run records and the
+project's own rows of `signoff/pending`.
+
+| figure | 1.1 (c3) | 1.2 (c4) |
+|---|---|---|
+| lane hold cells, SI share | 6,726, 81.8% | 3,160, 66.6% |
+| top hold cells, SI share | 4,312, 65.8% | 2,251, 38.4% |
+| lane / top cell area | 4,648.2 / 2,060.9 um2 | 4,404.6 / 1,914.6 um2 |
+| lane / top power | 83.87 / 355.08 mW | 83.66 / 354.18 mW |
+| lane utilization | 54.0% | 53.3% |
+| lane setup / hold at sign-off | +2.4 / +19.4 ps | +38.4 / +10.7 ps |
+| top setup / hold at sign-off | +86.6 / +18.8 ps | +69.0 / +8.2 ps |
+| lane flow and views, sign-off | 60.4 and 12.9 minutes (t2) | 50.1 and 11.9 minutes (t4) |
+| top flow, sign-off | 41.9 and 18.8 minutes (t2) | 35.6 and 23.0 minutes (t4) |
+
+The run times are those of the record runs, each of which shared the
+machine with its clean run. Hold cells are counted in `6_final.odb` by
+`scripts/hold_classes.tcl`, by the class of the pin that each protects:
+
+| class | lane 1.1 | lane 1.2 | top 1.1 | top 1.2 |
+|---|---|---|---|---|
+| scan input only | 5,501 | 2,103 | 2,836 | 864 |
+| flop data input | 179 | 187 | 97 | 121 |
+| memory or lane input | 4 | 0 | 99 | 100 |
+| combinational input ahead of a flop | 591 | 868 | 564 | 1,166 |
+| more than one of these | 451 | 2 | 716 | 0 |
+
+Open after 1.2, and listed in `signoff/pending` and the design review:
+
+| item | state |
+|---|---|
+| top hold cells | 2,251, 95 over half of 1.1's. The SI cells fell to 864, the rest did not fall, and global route added 1,000 cells whose paths have a median of 69.1 ps of hold at sign-off. Trial t5 with strict arrival order at the top (R37) gave 2,104 cells (48.8%) and +74.7 ps of setup, and is not in the release |
+| top setup | +69.0 ps against 1.1's +86.6 ps, on a lane's scan output to a `scan_out` port in the func mode, a path that the re-stitch does not touch |
+| `wire_cap_check`, `stage_margins` | see the table above and `signoff/pending` |
+| R38 | the top's re-stitch deletes buffers in the order of their object handles, so t4 and c4 routed the same netlist differently |
 
 ## Release 1.1
 
@@ -88,7 +165,8 @@ doc/baseline.rst, design review R18 to R28):
 - Each level estimates its wires before routing with its own RC table,
   fitted to c2's global route against extraction and sourced by the kit
   set-up. Our wire-capacitance and stage-margin checks read the RC file
-  that `kit.mk` names for the level and fail on any other.
+  that `kit.mk` names for the level and fail on any other (from 1.2 on,
+  the file that the run's own logs name).
 - Until the tree exists, the flow SDCs give the memories, each clock gate
   and its registers, the free registers and the lanes' clock pins the
   latency that c2 measured at SS (`make clock-groups`).
@@ -138,8 +216,8 @@ Open after 1.1, and listed in `signoff/pending` and the design review:
 |---|---|
 | `wire_cap_check` | 48.6% and 38.8% against 90%; a per-layer table, which is all the estimator takes, reaches about 50% on these routes |
 | `stage_margins` | the lane's reset tree grows after placement, the top's spectrum-buffer write data, zero_dm's sum and scan outputs lose up to 376 ps from placement and 243 ps from the tree, and global route estimates the top's clock nets about a third high |
-| review R18 | the don't-use list is not in force in the detail-placement hooks |
-| review R22 | clock-group latencies applied at synthesis stay on pins that the floorplan removes |
+| review R18 | the don't-use list is not in force in the detail-placement hooks (closed in 1.2) |
+| review R22 | clock-group latencies applied at synthesis stay on pins that the floorplan removes (closed in 1.2) |
 
 ## Layout of the repository
 
@@ -151,7 +229,7 @@ Open after 1.1, and listed in `signoff/pending` and the design review:
 | `tb/` | top-level testbench and the SRAM simulation models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and our Tcl hooks: `kit/`, `common/`, `rfib_lane/`, `rfib/` |
-| `scripts/` | our own checks: floorplan, reset four-state simulation, scan shift, SLVT share, flat timing, clock tree, wire capacitance, stage margins, and the IR estimate and feed points |
+| `scripts/` | our own checks: floorplan and kit cells, reset four-state simulation, scan shift, SLVT share, flat timing, clock tree, hold cells by class, wire capacitance, stage margins, stage constraints, and the IR estimate and feed points |
 | `signoff/` | signoff configurations, the locked limits, and `pending` |
 | `runs/` | the run table, run records and layout pictures |
 
@@ -178,8 +256,9 @@ failed'.
 Other targets: `make vectors` (regenerate `tests/cases/`), `make bench`,
 `make lane-synth lane-place`, `make top-synth top-place`, `make early`,
 `make check-floorplan`, `make own-checks` (mutant proof, floorplan,
-four-state reset, scan shift, SLVT share, flat timing, clock tree, wire
-capacitance and stage margins on the final layouts), `make ir-sources` (the
+four-state reset, scan shift against the re-stitched order, SLVT share,
+flat timing, clock tree, hold cells, wire capacitance and stage margins on
+the final layouts), `make ir-sources` (the
 IR feed points in `signoff/*.power.toml`), `make rc-fit` (the fitted RC
 tables in `flow/kit/` from the routed levels), `make clock-groups RUN=name`
 (the clock-group latencies of the flow SDCs from the routed levels), and `make signoff`, which rebuilds both levels to
