@@ -715,10 +715,11 @@ has been done on the current design.
    * - R38
      - The top of record run t4 and clean run c4, at one commit and thread
        count, have the same netlist and placement but different detailed
-       routes (setup +72.3 and +69.0 ps). The re-stitch collects the buffers
-       of the old hops and deletes those that drive nothing in the order of
-       ``lsort -unique`` on their object handles, which follow memory
-       addresses, and the database orders later objects by that.
+       routes (setup +72.3 and +69.0 ps). The one new step that depends on
+       memory addresses is the re-stitch, which deletes the old hops'
+       buffers that drive nothing in the order of ``lsort -unique`` on their
+       object handles, so the database may order later objects by that. No
+       rerun has proved this to be the cause.
      - low
      - Proposed: sort the buffers by instance name before deleting them.
        Until then a record run and a clean run of the top agree within the

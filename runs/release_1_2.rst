@@ -20,17 +20,18 @@ Three runs were made, all at 8 threads.
   with SIGSTOP for four minutes, from 05:20 to 05:24, having started before
   t4's top record landed. Both commits change only ``runs/signoff.csv``.
 * **t5**, a trial of the top alone on t4's lane, with the one change
-  proposed by design review R37 (see "Hold cells" below).
+  proposed by design review R37 (see "Trial t5" below).
 
 c4's lane ``6_final.odb`` and ``6_final.v`` are byte for byte t4's, so every
 lane figure of t4 is c4's. The top is not. c4's top netlist holds the same
 lines as t4's in another order, and its placement is the same, as are the
 logs of the tree and global route, but its detailed routing differs (sorted
 DEFs differ in 312,092 lines), so the top's sign-off figures below are c4's
-own. The cause is in
-the re-stitch: it deletes the buffers of the old hops in the order of their
-object handles, which follow memory addresses, and the database then orders
-later objects differently (design review R38). Both manifests were written
+own. The one new step of the flow that depends on memory addresses is the
+re-stitch, which deletes the buffers of the old hops in the order of their
+object handles, so the database may order later objects differently
+(design review R38). No rerun with the buffers sorted by name was made to
+prove it. Both manifests were written
 at a clean b72601e::
 
    SIGNOFF PASS rfib_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -445,11 +446,15 @@ the lane's placement losses, and ``u_zero_dm``'s sum the top's.
 What was not done
 =================
 
-* The top's two missed targets above stand in ``signoff/pending`` as
-  ``hold_cells`` and ``setup_vs_1_1``.
+* Of the top's two missed targets, the hold cells stand in
+  ``signoff/pending`` as ``hold_cells_check``. The setup target is design
+  review R39, since none of our checks compares slack with an earlier
+  release.
 * No lock-up latch or planned delay cell was needed, because no chain
   crosses clocks, and the one climb per segment is left to hold repair.
-* Macro inputs, the top's ``s_axis`` registers and the lanes' scan ports at
-  the top were counted (memory or lane input, 4 and 99 cells in c3, 0 and
-  100 in c4) and not given a fix of their own.
+* The other classes were counted and given no fix of their own: memory and
+  lane inputs (4 and 99 cells in c3, 0 and 100 in c4, mostly the top's
+  spectrum buffers) and the top's ``s_axis`` registers, whose cells count
+  among flop data inputs and the logic ahead of them. The lanes' scan ports
+  at the top took no hold cell in c3 or c4.
 * The lane's reset class was not changed, since its slack rose.

@@ -69,7 +69,7 @@ cell target of release 1.2 after one. All three stand in `signoff/pending`
 with their figures and causes, and the top's setup slack fell below
 1.1's (see Release 1.2). The design is signed off only when those checks
 pass as well.
-doc/design_review.rst gives the state of every review case, with R29 to R38
+doc/design_review.rst gives the state of every review case, with R29 to R39
 on release 1.2.
 
 ## Releases
@@ -90,7 +90,7 @@ is named by a tag here.
 
 Release 1.2 recovers the hold buffers that the scan chains cost and keeps
 the RTL of 1.0 (commit f9c2195, runs/release_1_2.rst, doc/baseline.rst
-"Scan chains and hold", design review R18 to R38).
+"Scan chains and hold", design review R18 to R39).
 
 - After the clock tree each scan chain is re-ordered by clock arrival, in
   segments that keep it in its band of the lane or its channel region of
@@ -147,12 +147,12 @@ machine with its clean run. Hold cells are counted in `6_final.odb` by
 | combinational input ahead of a flop | 591 | 868 | 564 | 1,166 |
 | more than one of these | 451 | 2 | 716 | 0 |
 
-Open after 1.2, and listed in `signoff/pending` and the design review:
+Open after 1.2, each listed in `signoff/pending` or the design review:
 
 | item | state |
 |---|---|
 | top hold cells | 2,251, 95 over half of 1.1's. The SI cells fell to 864, the rest did not fall, and global route added 1,000 cells whose paths have a median of 69.1 ps of hold at sign-off. Trial t5 with strict arrival order at the top (R37) gave 2,104 cells (48.8%) and +74.7 ps of setup, and is not in the release |
-| top setup | +69.0 ps against 1.1's +86.6 ps, on a lane's scan output to a `scan_out` port in the func mode, a path that the re-stitch does not touch |
+| top setup (R39) | +69.0 ps against 1.1's +86.6 ps, on a lane's scan output to a `scan_out` port in the func mode, a path that the re-stitch does not touch |
 | `wire_cap_check`, `stage_margins` | see the table above and `signoff/pending` |
 | R38 | the top's re-stitch deletes buffers in the order of their object handles, so t4 and c4 routed the same netlist differently |
 
