@@ -54,7 +54,10 @@ Sign-off
    * - c4 (``make signoff``)
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
-   * - c4's build, ``signoff run --release``
+   * - c4's build, ``signoff run --release`` at b72601e
+     - SIGNOFF PASS, 29 checks, release
+     - SIGNOFF PASS, 30 checks, release
+   * - the same again at cbf8646 (documents and pending rows only since)
      - SIGNOFF PASS, 29 checks, release
      - SIGNOFF PASS, 30 checks, release
 

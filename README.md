@@ -120,8 +120,11 @@ state memories in the south-west corner.
 `runs/signoff.csv`, with the figures that record run t4 wrote with
 `--record`. Each was pulled into the clone before the sign-off step that
 reads it. `signoff run --release` ran at both levels on c4's build at
-b72601e. Commits after b72601e change only documents, run records and the
-project's own rows of `signoff/pending`.
+b72601e, and again at cbf8646, and gave SIGNOFF PASS each time (29 and 30
+checks). Commits after b72601e change only documents, run records and the
+project's own rows of `signoff/pending`. CI passed at f9c2195 and at
+cbf8646 in a clean clone with an empty HOME (15 passed, 0 failed, 25
+minutes at cbf8646 on a machine shared with the release runs).
 
 | figure | 1.1 (c3) | 1.2 (c4) |
 |---|---|---|
