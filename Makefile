@@ -95,6 +95,8 @@ LANE_VIEWS_MAKE = $(MAKE) -C flow lane-views NUM_CORES=$(VIEW_CORES) \
 LANE_SPEF_COPY = for corner in $(VIEW_CORNERS); do \
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_HANDOFF)/rfib_lane_$$corner.spef; done
 LANE_SDC_COPY = cp constraints/rfib_lane_func.sdc constraints/rfib_lane_shift.sdc $(LANE_HANDOFF)/
+LANE_LIST_COPY = cp $(LANE_REPORTS)/scan_order.txt $(LANE_HANDOFF)/rfib_lane_scan_order.txt && \
+	cp $(LANE_REPORTS)/spare_cells.txt $(LANE_HANDOFF)/rfib_lane_spare_cells.txt
 
 TOP_VIEWS_MAKE = $(MAKE) -C flow top-views TOP_WORK=$(abspath $(TOP_WORK)) \
 	LANE_VIEWS=$(LANE_HANDOFF) TOP_VIEWS=$(TOP_HANDOFF)
@@ -103,6 +105,8 @@ TOP_NETLIST_COPY = cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/rfib.v
 TOP_SPEF_COPY = for corner in $(VIEW_CORNERS); do \
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/rfib_$$corner.spef; done
 TOP_SDC_COPY = cp constraints/rfib_func.sdc constraints/rfib_shift.sdc $(TOP_HANDOFF)/
+TOP_LIST_COPY = cp $(TOP_REPORTS)/scan_order.txt $(TOP_HANDOFF)/rfib_scan_order.txt && \
+	cp $(TOP_REPORTS)/spare_cells.txt $(TOP_HANDOFF)/rfib_spare_cells.txt
 
 .PHONY: views views-lane views-top
 
@@ -112,9 +116,10 @@ views-lane:
 	$(LANE_VIEWS_MAKE)
 	$(LANE_SPEF_COPY)
 	$(LANE_SDC_COPY)
+	$(LANE_LIST_COPY)
 	scripts/handoff_manifest.py rfib_lane $(LANE_HANDOFF) --run $(LANE_WORK) \
 	  --command 'views=$(LANE_VIEWS_MAKE)' --command 'spef=$(LANE_SPEF_COPY)' \
-	  --command 'sdc=$(LANE_SDC_COPY)'
+	  --command 'sdc=$(LANE_SDC_COPY)' --command 'lists=$(LANE_LIST_COPY)'
 
 # The top's Liberty takes the lane's cells from the lane's hand-off views
 views-top: views-lane
@@ -123,10 +128,11 @@ views-top: views-lane
 	$(TOP_NETLIST_COPY)
 	$(TOP_SPEF_COPY)
 	$(TOP_SDC_COPY)
+	$(TOP_LIST_COPY)
 	scripts/handoff_manifest.py rfib $(TOP_HANDOFF) --run $(TOP_WORK) \
 	  --command 'views=$(TOP_VIEWS_MAKE)' --command 'gds=$(TOP_GDS_COPY)' \
 	  --command 'netlist=$(TOP_NETLIST_COPY)' --command 'spef=$(TOP_SPEF_COPY)' \
-	  --command 'sdc=$(TOP_SDC_COPY)'
+	  --command 'sdc=$(TOP_SDC_COPY)' --command 'lists=$(TOP_LIST_COPY)'
 
 # Own checks that signoff does not make, on the final layouts of both levels.
 
@@ -137,7 +143,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
 	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing check-clock-tree
 
 own-checks: check-formal check-floorplan-final check-reset check-scan check-slvt check-flat-timing check-clock-tree \
-	check-hold-cells check-wire-cap check-margins
+	check-hold-cells check-spares check-wire-cap check-margins
 
 # Hold cells in each routed level, at most half of release 1.1's clean run c3
 # (6,726 in the lane and 4,312 at the top)
@@ -151,6 +157,21 @@ check-hold-cells:
 	lane=$$?; \
 	scripts/hold_cells_check.py --level top --db $(TOP_RESULTS)/6_final.odb --max $(HOLD_CELLS_TOP_MAX) \
 	  --work build/own/hold_cells; \
+	top=$$?; \
+	test $$lane -eq 0 -a $$top -eq 0
+
+# Reach of the spare cells: every cell within this many um (x plus y) of a
+# spare of each kind
+SPARE_REACH_LANE = 25
+SPARE_REACH_TOP = 50
+
+.PHONY: check-spares
+check-spares:
+	scripts/spare_reach_check.py --level lane --db $(LANE_RESULTS)/6_final.odb --bound $(SPARE_REACH_LANE) \
+	  --work build/own/spares; \
+	lane=$$?; \
+	scripts/spare_reach_check.py --level top --db $(TOP_RESULTS)/6_final.odb --bound $(SPARE_REACH_TOP) \
+	  --work build/own/spares; \
 	top=$$?; \
 	test $$lane -eq 0 -a $$top -eq 0
 

@@ -343,6 +343,98 @@ hold at sign-off. Global route estimates the top's clock nets about a third
 high, so these were needed only under its estimate. Design review R37 and
 trial t5 give what strict arrival order at the top would change.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells in their base layers, so that
+a late fix can be made in metal alone. The changes we expect are small: a
+gate more in a comparator or flag path, a register bit added to a status
+word, or a buffer or inverter for a setup or hold fix. Spares come in
+clusters, and each cluster holds one of every kind, in one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - For
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds the cluster's inputs low, and gives an ECO a constant 0
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversions, and inverter pairs for delay
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - any two-input function, and wider ones in pairs
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - a gated select or a masked flag in one stage
+   * - ``BUFx4f_ASAP7_75t_L``
+     - 2
+     - splitting a load or repeating a long wire for setup, and delay for hold
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - an added register bit
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant 1
+
+A cluster is 4.86 um long (1.31 um2). The cells are LVT like the design's
+flops, so that a spare used on a setup path is not the slowest cell on it.
+
+Every input of a cluster, the flop's clock and data included, is held low by
+the cluster's own tie cell (net ``spare_NN_low``), so no input floats and no
+spare switches. Outputs are left open. Each cell is named
+``spare_NN_KIND`` (``spare_07_nand1``), placed with status FIRM before global
+placement and marked don't-touch together with its tie net, so that no
+repair, buffer removal or legalisation moves or removes it.
+
+Spare flops are not on a scan chain. A chain flop needs a live clock, which
+would put every spare flop on the tree and in the hold repair for nothing,
+and a chain that passes through a flop whose clock is tied low cannot shift.
+An ECO that uses a spare flop for a register bit connects its clock to the
+nearest leaf net, and the bit stays out of the chains. That costs the bit's
+stuck-at coverage, which the ECO's record must state.
+
+The clusters sit on a grid over the places where the logic is, 5 um or more
+from the die edge so that the port pins stay clear. A grid point that falls
+on a macro or a placement blockage gets no cluster, and the slot search
+stays inside the rows, which end at the macro halos and never enter the
+top's keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Regions
+     - Pitch
+   * - ``rfib_lane``
+     - the logic block west of the banks, the strip of 24 um under the
+       banks, the 4 um-halo strip west of the state memories and a 12 um
+       column east of them
+     - 15 um
+   * - ``rfib``
+     - the horizontal channel, both arms of the vertical channel, the south
+       band and the gaps between the spectrum buffers
+     - 45 um
+
+On release 1.2's floorplans the grid gives 55 clusters in the lane (72.2
+um2, 1.6% of its cell area) and 29 at the top (38.1 um2, 2.0%). The four
+lanes share one hardened lane, so each carries the same 55. With release
+1.2's placement, the farthest cell lay 19.4 um (x plus y) from a cluster
+centre in the lane and 43.0 um at the top, and a cell's nearest spare of a
+given kind can lie up to 2.4 um further along its cluster.
+
+``make check-spares`` (``scripts/spare_reach_check.py``) measures on each
+routed level the distance from every standard cell to the nearest spare of
+each kind, and fails if any lies beyond 25 um in the lane or 50 um at the
+top, if a kind is missing, or if a spare is not FIRM and don't-touch. It
+also lists the spares by master and their share of the cell area.
+``tests/spare_reach_fails.sh`` shows it failing on a copy of the layout
+with one cluster removed. The flow writes the spare list
+(``spare_cells.txt``) at the final report, and the hand-off views carry it.
+
 Wire RC
 =======
 

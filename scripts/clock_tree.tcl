@@ -76,8 +76,17 @@ foreach clock [all_clocks] {
   puts $line
 }
 
-# Every register must have its clock
-set registers [llength [all_registers -clock_pins]]
+# Every register but the spare flops must have its clock. A spare flop's
+# clock pin is tied low until an ECO uses it (spare_NN_flop).
+set registers 0
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+  if { [regexp {^spare_\d+_flop/} [get_full_name $pin]] } {
+    incr spare_flops
+  } else {
+    incr registers
+  }
+}
 set clocked 0
 foreach clock [all_clocks] {
   incr clocked [llength [all_registers -clock [get_name $clock] -clock_pins]]
@@ -85,4 +94,4 @@ foreach clock [all_clocks] {
 if { $clocked < $registers || [llength $unclocked] > 0 } {
   fail "[expr { $registers - $clocked + [llength $unclocked] }] register clock pins without a clock arrival, such as [lindex $unclocked 0]"
 }
-puts "PASS clock_tree: $level $corner, $registers register clock pins clocked"
+puts "PASS clock_tree: $level $corner, $registers register clock pins clocked, $spare_flops spare flops left out"

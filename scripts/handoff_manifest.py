@@ -52,6 +52,10 @@ def hand_off(level):
         sdc = f"constraints/{level}_{mode}.sdc"
         rows.append((f"{level}_{mode}.sdc", "Makefile", "sdc",
                      f"{meaning}, copy of {sdc}, sources /opt/signoff/sdc.tcl", True))
+    rows.append((f"{level}_scan_order.txt", "Makefile", "lists",
+                 "scan_order.txt of the run: chain, position and flop after the re-stitch", True))
+    rows.append((f"{level}_spare_cells.txt", "Makefile", "lists",
+                 "spare_cells.txt of the run: spare instance, master, lower-left corner in um, orientation", True))
     return rows
 
 

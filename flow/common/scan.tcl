@@ -396,7 +396,11 @@ proc rfib_scan_reconnect { block index first_net order } {
   # buffers that the walk passed and that now drive nothing
   set removed 0
   set found 1
-  set candidates [lsort -unique $::rfib_scan_buffers]
+  # By name, not by handle: handles sort by address, which changes from run
+  # to run, and the deletion order shapes the database's later objects.
+  set candidates [lmap name [lsort -unique [lmap inst $::rfib_scan_buffers { $inst getName }]] {
+    $block findInst $name
+  }]
   while { $found } {
     set found 0
     set kept {}

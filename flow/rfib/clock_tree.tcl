@@ -375,7 +375,7 @@ set split {}
 for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
   set checked {}
-  set pins [all_registers -clock_pins]
+  set pins [all_registers -clock [all_clocks] -clock_pins]
   while { [llength $pins] } {
     set pin [lindex $pins 0]
     set pins [lrange $pins 1 end]

@@ -75,6 +75,9 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(RFIB_FLOW)/rfib/pdn.tcl
 export POST_PDN_TCL = $(RFIB_FLOW)/rfib/pdn_post.tcl
 
+# Spare-cell clusters in the channels and the south band, one every 45 um
+export SPARE_PITCH = 45
+
 # Pins are placed by edge at the floorplan. The constraints stay in the
 # database, and ORFS places the pins again within them after placement.
 # Horizontal pins are on M4 only, as in the lane, because M6 pins at the west
@@ -118,11 +121,11 @@ export RFIB_ROUTE_HOLD_MARGIN = 38
 # Scan hops at both stages, as in the lane's config.mk
 export SCAN_HOLD_MARGIN = 18
 
-# The top's flops sit in channels, where a hop in strict arrival order ran up
-# to 312 um on functional outputs and doubled chains 16 and 17 (7.9 and 8.8 mm
-# against 4.1 and 4.2 mm by place). Leaf clusters within 5 ps of each other are
-# therefore taken nearest first, which keeps 4.1 and 4.5 mm.
-export SCAN_ARRIVAL_BIN = 5
+# Leaf clusters go in strict arrival order, as in the lane. Clusters within
+# 5 ps taken nearest first let hops climb up to 5 ps and kept 2,251 hold cells
+# in release 1.2, while strict order gave 2,104 in trial t5, with chains 16
+# and 17 at 7.3 and 6.9 mm.
+export SCAN_ARRIVAL_BIN = 0
 
 
 # clock tree

@@ -13,3 +13,7 @@ report_worst_slack -min
 report_clock_skew -include_internal_latency
 report_clock_latency -include_internal_latency -clocks clk
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# Spare list for the hand-off
+source $::env(RFIB_FLOW)/common/spares.tcl
+rfib_spares_list $::env(REPORTS_DIR)/spare_cells.txt

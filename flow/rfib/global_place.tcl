@@ -53,3 +53,37 @@ utl::info FLW 721 [format "Ring node: %d cells, %.0f um2, moved into x %.1f-%.1f
   [expr { $box_y1 / double($units) }] [expr { $box_y2 / double($units) }]]
 
 source $::env(RFIB_FLOW)/rfib/scan_stitch.tcl
+
+# Lane scan outputs
+# Each lane's scan_out pin drove about 130 um of channel wire to the output
+# buffer at the north mouth, which then took 176 ps on an 87 ps edge in
+# release 1.2, the worst func path at SS. A buffer at each pin, just outside
+# the lane, drives that wire instead.
+set lanes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "rfib_lane" } {
+    lappend lanes [$inst getName]
+  }
+}
+foreach lane [lsort $lanes] {
+  set inst [$block findInst $lane]
+  set lane_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { ![string match scan_out* $pin] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { $x - [$lane_box xMin] < [$lane_box xMax] - $x } {
+      set x [expr { [$lane_box xMin] - $units }]
+    } else {
+      set x [expr { [$lane_box xMax] + $units }]
+    }
+    regexp {\[(\d+)\]} $pin -> bit
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [[$iterm getNet] getName]] \
+      -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
+      -buffer_name ${lane}_scan_out_${bit}_buf -net_name ${lane}_scan_out_${bit}
+  }
+}

@@ -15,3 +15,5 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+source $::env(RFIB_FLOW)/rfib/spares.tcl

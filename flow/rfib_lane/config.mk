@@ -58,6 +58,11 @@ export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(RFIB_FLOW)/rfib_lane/pdn.tcl
 
+# Spare-cell clusters over the logic, one every 15 um, placed and fixed
+# before global placement
+export POST_PDN_TCL = $(RFIB_FLOW)/rfib_lane/spares.tcl
+export SPARE_PITCH = 15
+
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -65,7 +65,10 @@ proc lane_arrival { net } {
 # memories therefore gets a clock buffer of its own beside the clock pins, fed
 # from the level of the register tree that arrives about 100 ps ahead of the
 # flops at SS. That takes most of the hold from the data paths without buffers.
-set arrivals [lsort -real [lmap pin [all_registers -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]]
+# Clocked registers only: the spare flops' clock pins are tied low.
+set arrivals [lsort -real [lmap pin [all_registers -edge_triggered -clock [all_clocks] -clock_pins] {
+  get_property $pin arrival_max_rise
+}]]
 set register_arrival [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 set memory_lead 100.0
 set buffer_delay 30.0

@@ -12,3 +12,7 @@ report_wns
 report_worst_slack -min
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# Spare list for the hand-off
+source $::env(RFIB_FLOW)/common/spares.tcl
+rfib_spares_list $::env(REPORTS_DIR)/spare_cells.txt
