@@ -1,19 +1,36 @@
-# Layout picture of the top, logic coloured by module, from layout_picture.tcl
-# klayout -b -r layout_picture.py -rd rects=RECTS -rd png=PNG [-rd width=PIXELS]
+# Layout picture of a level, logic coloured by module, from layout_picture.tcl
+# klayout -b -r layout_picture.py -rd rects=RECTS -rd png=PNG [-rd width=PIXELS] [-rd level=lane]
 import pya
 
 # module groups, in legend order
-groups = [
-    ("stream_in", 0x1f77b4, ["u_stream_in", "u_beat_delay", "lane"]),
-    ("zero_dm, burst_detect", 0xff7f0e, ["u_zero_dm", "u_burst_detect"]),
-    ("spectrum_buffer", 0x9467bd, ["u_spectrum_buffer"]),
-    ("stream_out", 0x2ca02c, ["u_stream_out"]),
-    ("ring, syncs, resets", 0xd62728,
-     ["u_ring_node", "u_config_sync", "u_status_sync", "u_core_status", "u_core_reset", "u_ring_reset"]),
-    ("clock tree", 0x17becf, ["clkbuf", "clkload", "delaybuf"]),
-    ("hold buffers", 0x8c564b, ["hold"]),
-    ("other flow buffers", 0x7f7f7f, []),
-]
+try:
+    level
+except NameError:
+    level = "top"
+if level == "lane":
+    groups = [
+        ("histogram banks", 0x9467bd, ["g_bank"]),
+        ("search", 0xd62728, ["u_search"]),
+        ("normalizers", 0x2ca02c, ["u_normalizer_x", "u_normalizer_y"]),
+        ("binners, state, control", 0xff7f0e, ["u_binner_x", "u_binner_y", "u_state", "u_control"]),
+        ("clock tree", 0x17becf, ["clkbuf", "clkload", "delaybuf"]),
+        ("hold buffers", 0x8c564b, ["hold"]),
+        ("spare cells", 0xff00ff, ["spare"]),
+        ("other flow buffers", 0xbcbd22, []),
+    ]
+else:
+    groups = [
+        ("stream_in", 0x1f77b4, ["u_stream_in", "u_beat_delay", "lane"]),
+        ("zero_dm, burst_detect", 0xff7f0e, ["u_zero_dm", "u_burst_detect"]),
+        ("spectrum_buffer", 0x9467bd, ["u_spectrum_buffer"]),
+        ("stream_out", 0x2ca02c, ["u_stream_out"]),
+        ("ring, syncs, resets", 0xd62728,
+         ["u_ring_node", "u_config_sync", "u_status_sync", "u_core_status", "u_core_reset", "u_ring_reset"]),
+        ("clock tree", 0x17becf, ["clkbuf", "clkload", "delaybuf"]),
+        ("hold buffers", 0x8c564b, ["hold"]),
+        ("spare cells", 0xff00ff, ["spare"]),
+        ("other flow buffers", 0x7f7f7f, []),
+    ]
 group_of = {name: label for label, _, names in groups for name in names}
 colors = {label: color for label, color, _ in groups}
 colors.update({"die": 0x000000, "lanes": 0xe8e8e8, "macro": 0xc8d0e0, "keep-out": 0xe03030,
@@ -52,6 +69,9 @@ for kind, name, *corners in lines:
     elif kind == "pin":
         # pins are a few tens of nanometres, so they are drawn 2 um wide
         top.shapes(layers["pin"]).insert(box.enlarged(1000, 1000))
+    elif name == "spare":
+        # a spare cell is one row high, so it is drawn 1 um taller to be seen
+        top.shapes(layers["spare cells"]).insert(box.enlarged(0, 500))
     else:
         top.shapes(layers[group_of.get(name, "other flow buffers")]).insert(box)
 

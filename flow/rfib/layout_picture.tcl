@@ -1,4 +1,4 @@
-# Rectangles of the top for layout_picture.py, logic cells tagged by module
+# Rectangles of a level for layout_picture.py, logic cells tagged by module
 # openroad -no_init -exit layout_picture.tcl, with TOP_ODB and RECTS set
 
 read_db $::env(TOP_ODB)
@@ -11,7 +11,7 @@ proc put { out kind name box } {
 
 put $out die - [$block getDieArea]
 
-# Fillers, decaps, taps and end caps cover every free site of the routed top
+# Fillers, decaps, taps and end caps cover every free site of a routed level
 # and would hide the logic, so they are left out.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
   # cells of an RTL module carry its instance name, the flow's own cells a prefix
   if { [regexp {^(u_[a-z_]+)/} $name -> module] } {
     put $out cell $module [$inst getBBox]
+  } elseif { [string match {g_bank*} $name] } {
+    put $out cell g_bank [$inst getBBox]
   } elseif { [regexp {^[a-z]+} $name prefix] } {
     put $out cell $prefix [$inst getBBox]
   } else {
