@@ -393,31 +393,33 @@ proc rfib_scan_reconnect { block index first_net order } {
   $input disconnect
   $input connect $previous_net
 
-  # buffers that the walk passed and that now drive nothing
-  set removed 0
-  set found 1
-  # By name, not by handle: handles sort by address, which changes from run
-  # to run, and the deletion order shapes the database's later objects.
+  # Buffers that the walk passed and that now drive nothing. The resizer
+  # removes them, since buffers destroyed in odb behind its back stayed in its
+  # driver list and crashed the next repair_design (SIGSEGV or ORD-2018).
+  # They go by name, not by handle: handles sort by address, which changes
+  # from run to run.
   set candidates [lmap name [lsort -unique [lmap inst $::rfib_scan_buffers { $inst getName }]] {
     $block findInst $name
   }]
-  while { $found } {
-    set found 0
+  set removed 0
+  while { 1 } {
+    set idle {}
     set kept {}
     foreach inst $candidates {
       set output [[$inst findITerm Y] getNet]
       if { $output == "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0) } {
-        odb::dbInst_destroy $inst
-        if { $output != "NULL" } {
-          odb::dbNet_destroy $output
-        }
-        incr removed
-        set found 1
+        lappend idle [$inst getName]
       } else {
         lappend kept $inst
       }
     }
-    set candidates $kept
+    if { $idle == {} } {
+      break
+    }
+    estimate_parasitics -placement
+    remove_buffers {*}$idle
+    incr removed [llength $idle]
+    set candidates [lmap name [lmap inst $kept { $inst getName }] { $block findInst $name }]
   }
   return $removed
 }

@@ -11,7 +11,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Clock nets carry about a third less capacitance than the level's table
+# gives them, which clocked every sink up to 59 ps late at FF and unevenly
 estimate_parasitics -global_routing
+source $::env(RFIB_FLOW)/rfib/clock_parasitics.tcl
+rfib_clock_parasitics $::env(RESULTS_DIR)
 repair_timing -setup -setup_margin $::env(RFIB_ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
 rfib_repair_hold -hold_margin $::env(RFIB_ROUTE_HOLD_MARGIN) -si_margin $::env(SCAN_HOLD_MARGIN) -verbose
 
