@@ -130,6 +130,8 @@ proc rfib_spares_insert { regions pitch } {
   }
 
   set cluster 0
+  set kept {}
+  set kept_nets {}
   set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
   foreach region $regions {
     lassign $region x1 y1 x2 y2
@@ -166,10 +168,10 @@ proc rfib_spares_insert { regions pitch } {
               [$inst findITerm [$mterm getName]] connect $low
             }
           }
-          $inst setDoNotTouch 1
+          lappend kept $inst
           set x_here [expr { $x_here + [$master getWidth] }]
         }
-        $low setDoNotTouch 1
+        lappend kept_nets $low
         dict lappend spans [$row getName] [list $left $x_here]
         puts $report [format "%s %.3f %.3f %s" $name [expr { $left / double($units) }] \
           [expr { [[$row getBBox] yMin] / double($units) }] [$row getOrient]]
@@ -178,7 +180,15 @@ proc rfib_spares_insert { regions pitch } {
     }
   }
   close $report
+
+  # global_connect passes over don't-touch cells, so supplies come first
   global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
+  }
   utl::info FLW 922 "Spare cells: $cluster clusters of [expr { [llength $::rfib_spare_kinds] / 2 }] cells, [format %.1f [expr { $cluster * $width * [[$db findMaster TIELOx1_ASAP7_75t_L] getHeight] / double($units * $units) }]] um2."
   return $cluster
 }
