@@ -13,17 +13,54 @@ set ::rfib_clock_capacitance {
   default {M2 0.131 M3 0.137 M4 0.105 M5 0.164 M6 0.093 M7 0.140}
 }
 
+# Clock nets: from every register and macro clock pin back through the
+# tree's buffers, inverters and clock gates to the root. The nets that the
+# tree hook adds to the lanes and the spectrum buffers carry no CLOCK type.
 proc rfib_clock_nets { } {
-  set classes [dict create ndr {} default {}]
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] != "CLOCK" } {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach pin [all_registers -clock [all_clocks] -clock_pins] {
+    lappend pending [[sta::sta_to_db_pin $pin] getNet]
+  }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
       continue
     }
-    if { [$net getNonDefaultRule] != "NULL" } {
-      dict lappend classes ndr [string map {\\ {}} [$net getName]]
-    } else {
-      dict lappend classes default [string map {\\ {}} [$net getName]]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] == "NULL" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { $pin != {} && [get_property $pin is_clock] } {
+        lappend pending [$iterm getNet]
+      }
     }
+  }
+
+  set seen [dict create]
+  while { $pending != {} } {
+    set pending [lassign $pending net]
+    if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] $net
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV|HB)} $master] } {
+      lappend pending [[$inst findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      lappend pending [[$inst findITerm CLK] getNet]
+    }
+  }
+
+  set classes [dict create ndr {} default {}]
+  dict for {name net} $seen {
+    set class [expr { [$net getNonDefaultRule] != "NULL" ? "ndr" : "default" }]
+    dict lappend classes $class [string map {\\ {}} $name]
   }
   return $classes
 }
@@ -122,7 +159,7 @@ proc rfib_clock_parasitics { work_dir } {
   set classes [rfib_clock_nets]
   set count [llength [concat {*}[dict values $classes]]]
   if { $count == 0 } {
-    error "rfib_clock_parasitics: no net is marked as a clock net, so the tree is missing"
+    error "rfib_clock_parasitics: no clock net found, so the tree is missing"
   }
 
   set signal_files [rfib_estimate_spef $work_dir/grt_signal]

@@ -85,5 +85,12 @@ foreach lane [lsort $lanes] {
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [[$iterm getNet] getName]] \
       -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
       -buffer_name ${lane}_scan_out_${bit}_buf -net_name ${lane}_scan_out_${bit}
+
+    # Kept through repair, which would otherwise be free to remove it
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load getInst] != $inst } {
+        [$load getInst] setDoNotTouch 1
+      }
+    }
   }
 }
