@@ -160,18 +160,19 @@ check-hold-cells:
 	top=$$?; \
 	test $$lane -eq 0 -a $$top -eq 0
 
-# Reach of the spare cells: every cell within this many um (x plus y) of a
-# spare of each kind
+# Spare cells: every planned cluster whole, tied low, supplied and clear of
+# the port band, the macro halos (the flow's row halos) and the keep-out, and
+# every cell within this many um (x plus y) of a spare of each kind
 SPARE_REACH_LANE = 25
 SPARE_REACH_TOP = 50
 
 .PHONY: check-spares
 check-spares:
 	scripts/spare_reach_check.py --level lane --db $(LANE_RESULTS)/6_final.odb --bound $(SPARE_REACH_LANE) \
-	  --work build/own/spares; \
+	  --clusters $(LANE_REPORTS)/spare_cells.rpt --halo 4 2 --work build/own/spares; \
 	lane=$$?; \
 	scripts/spare_reach_check.py --level top --db $(TOP_RESULTS)/6_final.odb --bound $(SPARE_REACH_TOP) \
-	  --work build/own/spares; \
+	  --clusters $(TOP_REPORTS)/spare_cells.rpt --halo 1 1 --work build/own/spares; \
 	top=$$?; \
 	test $$lane -eq 0 -a $$top -eq 0
 

@@ -76,22 +76,28 @@ foreach clock [all_clocks] {
   puts $line
 }
 
-# Every register but the spare flops must have its clock. A spare flop's
-# clock pin is tied low until an ECO uses it (spare_NN_flop).
+# Every register but the spare flops must have its clock, pin by pin. A
+# spare flop's clock pin is tied low until an ECO uses it (spare_NN_flop, in
+# each lane at the top).
+set clocked_pins [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    dict set clocked_pins [get_full_name $pin] 1
+  }
+}
 set registers 0
 set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  if { [regexp {^spare_\d+_flop/} [get_full_name $pin]] } {
+  set name [get_full_name $pin]
+  if { [regexp {(^|/)spare_\d+_flop/CLK$} $name] } {
     incr spare_flops
+  } elseif { ![dict exists $clocked_pins $name] } {
+    lappend unclocked $name
   } else {
     incr registers
   }
 }
-set clocked 0
-foreach clock [all_clocks] {
-  incr clocked [llength [all_registers -clock [get_name $clock] -clock_pins]]
-}
-if { $clocked < $registers || [llength $unclocked] > 0 } {
-  fail "[expr { $registers - $clocked + [llength $unclocked] }] register clock pins without a clock arrival, such as [lindex $unclocked 0]"
+if { [llength $unclocked] > 0 } {
+  fail "[llength $unclocked] register clock pins without a clock arrival, such as [lindex $unclocked 0]"
 }
 puts "PASS clock_tree: $level $corner, $registers register clock pins clocked, $spare_flops spare flops left out"

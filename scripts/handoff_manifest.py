@@ -124,6 +124,9 @@ def main():
             continue
         if path.stat().st_size == 0:
             fail(f"{path} is empty")
+        if name.endswith(".txt") and not [line for line in path.read_text().splitlines()
+                                          if line.strip() and not line.startswith("#")]:
+            fail(f"{path} has no rows")
         if key not in commands:
             fail(f"no --command {key}= for {name}")
         corner = name[len(arguments.level) + 1:].rsplit(".", 1)[0]
