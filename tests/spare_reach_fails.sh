@@ -27,9 +27,11 @@ grep -E '^(PASS|FAIL)' "$work/whole.log"
 cat >"$work/remove.tcl" <<TCL
 read_db $db
 set block [ord::get_db_block]
+[\$block findNet ${cluster}_low] setDoNotTouch 0
 set removed 0
 foreach inst [\$block getInsts] {
   if { [string match ${cluster}_* [\$inst getName]] } {
+    \$inst setDoNotTouch 0
     odb::dbInst_destroy \$inst
     incr removed
   }
@@ -71,7 +73,11 @@ first=$(awk 'NF { print $1; exit }' "$clusters")
 cat >"$work/open.tcl" <<TCL
 read_db $db
 set inst [[ord::get_db_block] findInst ${first}_nand0]
+\$inst setDoNotTouch 0
+[[ord::get_db_block] findNet ${first}_low] setDoNotTouch 0
 [\$inst findITerm A] disconnect
+\$inst setDoNotTouch 1
+[[ord::get_db_block] findNet ${first}_low] setDoNotTouch 1
 write_db $work/open.odb
 TCL
 if ! openroad -no_init -no_splash -threads 1 -exit "$work/open.tcl" >"$work/open_make.log" 2>&1; then
