@@ -59,6 +59,7 @@ source $::env(RFIB_FLOW)/rfib/scan_stitch.tcl
 # buffer at the north mouth, which then took 176 ps on an 87 ps edge in
 # release 1.2, the worst func path at SS. A buffer at each pin, just outside
 # the lane, drives that wire instead.
+estimate_parasitics -placement
 set lanes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "rfib_lane" } {
