@@ -57,8 +57,9 @@ source $::env(RFIB_FLOW)/rfib/scan_stitch.tcl
 # Lane scan outputs
 # Each lane's scan_out pin drove about 130 um of channel wire to the output
 # buffer at the north mouth, which then took 176 ps on an 87 ps edge in
-# release 1.2, the worst func path at SS. A buffer at each pin, just outside
-# the lane, drives that wire instead.
+# release 1.2, the worst func path at SS. In trial t6 a buffer at the lane
+# pin left 73 ps of wire and a 226 ps edge at the output buffer, so the
+# buffer goes halfway along the wire, as a repeater.
 estimate_parasitics -placement
 set lanes {}
 foreach inst [$block getInsts] {
@@ -66,32 +67,41 @@ foreach inst [$block getInsts] {
     lappend lanes [$inst getName]
   }
 }
+set repeaters {}
 foreach lane [lsort $lanes] {
   set inst [$block findInst $lane]
-  set lane_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if { ![string match scan_out* $pin] || [$iterm getNet] == "NULL" } {
+    set net [$iterm getNet]
+    if { ![string match scan_out* $pin] || $net == "NULL" } {
       continue
     }
     set box [$iterm getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    if { $x - [$lane_box xMin] < [$lane_box xMax] - $x } {
-      set x [expr { [$lane_box xMin] - $units }]
-    } else {
-      set x [expr { [$lane_box xMax] + $units }]
+    foreach load [$net getITerms] {
+      if { [$load getInst] != $inst } {
+        lassign [[$load getInst] getLocation] load_x load_y
+        set x [expr { ($x + $load_x) / 2 }]
+        set y [expr { ($y + $load_y) / 2 }]
+        break
+      }
     }
     regexp {\[(\d+)\]} $pin -> bit
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [[$iterm getNet] getName]] \
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] \
       -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
       -buffer_name ${lane}_scan_out_${bit}_buf -net_name ${lane}_scan_out_${bit}
-
-    # Kept through repair, which would otherwise be free to remove it
     foreach load [[$iterm getNet] getITerms] {
       if { [$load getInst] != $inst } {
-        [$load getInst] setDoNotTouch 1
+        lappend repeaters [$load getInst]
       }
     }
   }
+}
+
+# Kept through repair, which could remove them, once they have supplies,
+# since global_connect passes over don't-touch cells
+global_connect
+foreach repeater $repeaters {
+  $repeater setDoNotTouch 1
 }
