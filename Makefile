@@ -176,6 +176,12 @@ check-spares:
 	top=$$?; \
 	test $$lane -eq 0 -a $$top -eq 0
 
+# Metal-only ECO trial on a copy of the routed lane: the stage, its checks
+# and their fail tests (not part of the release)
+.PHONY: eco-trial
+eco-trial:
+	scripts/eco_trial.sh $(abspath $(LANE_WORK)) build/eco/trial
+
 # Lane mutant 15 proved equal to the true bank, and its bad copy seen to fail
 .PHONY: check-formal
 check-formal:

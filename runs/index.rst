@@ -383,3 +383,14 @@ stage did not produce the figure.
      - 0
      - 1,908
      - :doc:`release_1_2`
+   * - lane t6 ECO
+     - rfib_lane
+     - t6 (134d55e), ECO stage on a copy, trial
+     - GDS of the ECO'd lane, ECO checks (a) to (c) pass, sign-off not run
+     - +29.7 (own STA, +28.3 before)
+     - 0
+     - +12.9 (own STA, FF)
+     - 
+     - 0 new
+     - 4,440 (unchanged)
+     - :doc:`eco_trial`
