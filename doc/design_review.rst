@@ -741,3 +741,152 @@ has been done on the current design.
        edge.
      - sign-off timing of c4 and t4
      - open
+   * - R40
+     - In record run t6 the lane's first repair after the re-stitch crashed
+       (SIGSEGV in ``repairDriver``). With the old handle order it stopped
+       with ORD-2018 instead, and with no buffer deleted it ran through. The
+       idle hop buffers were destroyed in odb behind the resizer, which
+       kept them in its driver list. c3 and c4 ran the same code without a
+       crash, by chance of memory.
+     - high
+     - The re-stitch hands the idle buffers to ``remove_buffers`` by name,
+       after ``estimate_parasitics -placement`` (EST-0104 without it).
+     - t6's lane tree stage rerun four times (crash, ORD-2018, no deletion,
+       ``remove_buffers``), then t6 and c5 through the tree
+     - closed
+   * - R41
+     - ``global_connect`` passes over don't-touch cells, so spare cells
+       marked before it had no supplies. CI at bd7071e failed the lane
+       gate's grid check on 1,430 spare supply pins.
+     - high
+     - Supplies are connected before the spares are marked don't-touch.
+     - lane gate in CI, the grid check of t6 and c5
+     - closed
+   * - R42
+     - Review F1: the flow marks every spare tie net don't-touch, and the ECO
+       stage refused to take a pin off a don't-touch net, so no spare of a
+       flow-built lane could be used. The first trial base left the tie
+       nets unmarked and the spare flops' clocks open.
+     - high
+     - The stage clears the mark on the spares that the change file names
+       and on their tie nets, edits, and sets it again.
+     - trial on t6's lane (``runs/eco_trial.rst``): the old stage stops on
+       ``spare_37_low``, the new one passes, both spares and tie nets stay
+       don't-touch
+     - closed
+   * - R43
+     - Review F2: the ECO router's scratch copy blocked another net's shape
+       only if its centre lay in the window, so long wires through the
+       window were not seen, and the first trial base had four shorts with
+       an empty DRC report.
+     - high
+     - Every shape that touches the window is blocked, and the router's DRC
+       runs over the window on the base and the ECO'd block, failing on any
+       new violation or a missing report.
+     - ``tests/eco_drc_fails.sh`` fails on a short against an untouched net
+       and on the old base's M4 short, the trial passes
+     - closed
+   * - R44
+     - Review F3: check (c) built the intended netlist from the same change
+       file, so a wrong change file passed (an inverter for the buffer).
+     - high
+     - The intended netlist is the base netlist for a timing ECO, or one
+       that is given for a functional ECO, and too few proved points fail.
+       Registers are proved by induction from matching start states, so an
+       edit that keeps the function only in reachable states can pass.
+     - ``tests/eco_equiv_fails.sh`` with ``tests/eco/trial_1_3_wrong.eco``
+       leaves 12 points unproven
+     - closed, induction weakness open
+   * - R45
+     - Review F4: check (d) and the make target were missing, a missing DRC
+       report counted as clean, and ``--no-checks`` exited 0.
+     - medium
+     - Both now fail (exit 1 and 3), and ``make eco-trial`` runs the stage
+       and the fail tests. Check (d) is a ``signoff run`` of the ECO'd lane.
+     - runs on the first trial folder, and check (d) on the trial
+       (``runs/eco_trial.rst``)
+     - closed
+   * - R46
+     - Review F5: the clock-tree check left out spare flops only at the top
+       level of a netlist, so the lanes' 220 spare flops would count as
+       unclocked at the top, and it compared counts, not pins.
+     - medium
+     - It takes register clock pins by name, and leaves out
+       ``spare_NN_flop`` at any depth.
+     - ``make check-clock-tree`` on c5
+     - closed
+   * - R47
+     - Review F6: with 55 lane clusters, the reach bound of 25 um catches
+       the loss of only two of them (spare_28 and spare_53 on t6), and
+       nothing counted the clusters.
+     - medium
+     - The check also demands every cluster of the insertion report
+       (``spare_cells.rpt``) whole. The bound stays as the plan's reach
+       figure, derived in the baseline.
+     - ``tests/spare_reach_fails.sh`` on t6's lane: spare_53 removed fails
+       by the count and by reach (34.5 um)
+     - closed
+   * - R48
+     - Review F7: the spare check passed spares with open inputs or
+       supplies, or inside a halo, the keep-out or the port band.
+     - medium
+     - It checks each spare's pins against its tie net and the supplies, and
+       its box against the 5 um band, the macros with the flow's row halo
+       and the blockages.
+     - fails on a copy of t6's lane with ``spare_00_nand0/A`` open and on
+       the prototype lane with clusters in the port band
+     - closed
+   * - R49
+     - Review F8: the clock nets of the top's own global-route estimate were
+       taken by net type, which can miss nets that reach clock pins, and a
+       later estimate or a resized flop returns to the level's table.
+       ``scripts/stage_margins.tcl`` still estimates global route with the
+       level's table only.
+     - medium
+     - Clock nets are walked from every register and macro clock pin back
+       through the tree (307 nets on c4's top, as many as by type).
+     - t6's and c5's global-route logs (``Clock nets estimated``)
+     - closed in the flow, stage margins open
+   * - R50
+     - Review F9: the re-stitch counts buffers as removed without checking
+       that ``remove_buffers`` removed them.
+     - low
+     - None in 1.3, whose flow was frozen for the record run.
+     - reading of ``flow/common/scan.tcl``
+     - open
+   * - R51
+     - Review F10: the hand-off took a spare list with its header alone.
+     - low
+     - A list or scan order without rows fails the manifest. The list is not
+       compared with the netlist.
+     - reading of ``scripts/handoff_manifest.py``
+     - closed, comparison open
+   * - R52
+     - Review F11: the lanes' scan output buffers at the top were not
+       protected. Marking them don't-touch before ``global_connect`` left
+       their 32 supply pins open, and t6's first top failed sign-off's grid
+       and IR checks.
+     - low
+     - They are don't-touch once their supplies are connected.
+     - t6's top sign-off, rerun after the fix, and c5
+     - closed
+   * - R53
+     - Review F12: checks (a) and (b) did not compare port pins or
+       blockages.
+     - low
+     - Check (b) compares the DEF's PINS and BLOCKAGES too.
+     - fails on ``rst_n`` moved by one M4 track
+     - closed
+   * - R54
+     - Release 1.3 must keep the lane at +38.4 ps of setup or more, but t6's
+       lane signs off at +28.3 ps. The worst class is again ``rst_n`` to the
+       banks' ``active_valid`` registers. Its last net (``net7946``) runs
+       113 um east to 21 reset gates, and the far gates see 178 ps of slew
+       in the flow's final report. The spare clusters in the strip under the
+       banks moved that placement.
+     - medium
+     - None in 1.3. Proposed: buffer the reset fan-out per pair of banks in
+       the flow, as the ECO trial did with two spares (+1.4 ps), or give the
+       reset net a slew target of its own.
+     - sign-off timing of t6 and c5
+     - open

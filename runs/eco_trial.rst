@@ -7,7 +7,7 @@ named spare cells and routes only the nets that the change touches
 (``scripts/eco.sh``, ``flow/common/eco.tcl``). This record covers its trial
 on the routed lane of record run t6 (release 1.3, commit 134d55e), whose
 spare clusters follow the convention of ``flow/common/spares.tcl``. The
-whole ``signoff run`` of the ECO'd lane, check (d), was not run here.
+whole ``signoff run`` of the ECO'd lane, check (d), ends in SIGNOFF PASS.
 
 Change file
 ===========
@@ -202,9 +202,12 @@ Checks
        (``tests/eco/trial_1_3_wrong.eco``: the D inputs of ``active_valid``,
        ``hold_valid`` and ``maint_return`` in banks 2, 3, 6 and 7 unproven),
        and a proof that matches no point (``tests/eco_equiv_fails.sh``)
-   * - (d) ``signoff run`` of the ECO'd lane
-     - not run
-     -
+   * - (d) ``signoff run signoff/rfib_lane.toml`` of the ECO'd lane, with
+       ``--record`` in a clone of a8716b4 outside ``/work``
+     - SIGNOFF PASS, 27 checks, setup +29.7 ps, hold +12.9 ps, 4,440.3 um2,
+       83.80 mW (lock not applicable outside ``/work``, record written and
+       not compared, since the ECO'd figures differ from the base's)
+     - not applicable, signoff's own checks
 
 Check (c) no longer builds its reference from the change file. For a
 timing ECO like this one the intended netlist is the base's own
@@ -234,8 +237,9 @@ check (d) is ``/var/cache/rfib-eco2/trial13/lane``.
 Open
 ====
 
-* Check (d), the whole sign-off of the ECO'd lane, and a sign-off
-  configuration of its own with a ``[frozen]`` table.
+* A sign-off configuration of the ECO's own with a ``[frozen]`` table, so
+  that sign-off also compares the base layers. Check (d) ran the lane's own
+  configuration.
 * The trial's gain is within a few ps. A larger gain on this class needs a
   stronger driver on the trunk, which the spare clusters do not have.
 * Check (c) proves registers from matching start states by induction

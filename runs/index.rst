@@ -386,8 +386,8 @@ stage did not produce the figure.
    * - lane t6 ECO
      - rfib_lane
      - t6 (134d55e), ECO stage on a copy, trial
-     - GDS of the ECO'd lane, ECO checks (a) to (c) pass, sign-off not run
-     - +29.7 (own STA, +28.3 before)
+     - GDS of the ECO'd lane, ECO checks (a) to (c) pass, SIGNOFF PASS (27 checks, ``--record``)
+     - +29.7 (sign-off, +28.3 before)
      - 0
      - +12.9 (own STA, FF)
      - 
