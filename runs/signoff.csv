@@ -1,30 +1,30 @@
 name,figure,value
 rfib,bench_latency_cycles,274
 rfib,bench_samples_per_cycle,8
-rfib,cell_area_um2,1914.57
+rfib,cell_area_um2,1934.37
 rfib,core_area_um2,157664
 rfib,die_area_um2,158054
 rfib,excepted_endpoints,2202
 rfib,exceptions,19
-rfib,hold_slack_ns,0.008382
+rfib,hold_slack_ns,0.012993
 rfib,max_delays_ns,11
 rfib,period_ns,1
-rfib,power_mw,354.175
-rfib,setup_slack_ns,0.072283
+rfib,power_mw,354.731
+rfib,setup_slack_ns,0.076513
 rfib,synth_cells,11352
 rfib,timed_endpoints,10037
-rfib,wire_length_um,151687
+rfib,wire_length_um,159721
 rfib_lane,bench_latency_cycles,274
 rfib_lane,bench_samples_per_cycle,8
-rfib_lane,cell_area_um2,4404.6
+rfib_lane,cell_area_um2,4440.28
 rfib_lane,core_area_um2,31602.9
 rfib_lane,die_area_um2,31997.6
 rfib_lane,excepted_endpoints,0
 rfib_lane,exceptions,1
-rfib_lane,hold_slack_ns,0.010741
+rfib_lane,hold_slack_ns,0.012894
 rfib_lane,period_ns,1
-rfib_lane,power_mw,83.6551
-rfib_lane,setup_slack_ns,0.038375
+rfib_lane,power_mw,83.8024
+rfib_lane,setup_slack_ns,0.028326
 rfib_lane,synth_cells,26448
 rfib_lane,timed_endpoints,23853
-rfib_lane,wire_length_um,377314
+rfib_lane,wire_length_um,376073
