@@ -8,14 +8,16 @@ estimate with before routing, and the setup and hold margin that each stage's
 repair keeps. All three are scripts and lists in the repository. The set-up
 is written from the installed kit at run time, and no kit file is copied.
 
-This page describes the flow of release 1.2 with the reason for each
+This page describes the flow of release 1.3 with the reason for each
 setting. Its RC tables, clock latencies and margins were derived from the
 clean ``make signoff`` of release 1.0, run c2 at commit 73f76a8 (lane c2 and
 top c2, ``runs/clean_run.rst``), which was built with the earlier settings.
 Trial t1 ran the release 1.1 flow on both levels into global route. Release
-1.2 adds the scan re-stitch after the tree and the scan hold margin (see
+1.2 added the scan re-stitch after the tree and the scan hold margin (see
 "Scan chains and hold" below), measured on 1.1's clean run c3, and the flow
-fixes of design review R18 to R27.
+fixes of design review R18 to R27. Release 1.3 adds the spare cells (see
+"Spare cells"), strict arrival order at the top, and the top's own clock
+estimate at global route (``runs/release_1_3.rst``).
 
 Kit set-up
 ==========
@@ -273,16 +275,19 @@ Release 1.2 changes two steps.
   band and at the top each run of flops in one channel region, so no hop
   crosses a lane. Inside a segment the leaf clusters (the flops on one
   clock driver) go in falling order of their mean early clock arrival, and
-  the flops of a cluster follow each other nearest first. At the top,
-  clusters whose means lie within 5 ps of the first are also taken nearest
-  first (``SCAN_ARRIVAL_BIN``), since in strict order the hops in the
-  narrow channels ran up to 312 um over functional outputs and doubled the
-  chains' wire (tried on c3's placed tree). The lane keeps strict order,
-  which in c4 gives chains of 18.9 mm against 19.8 mm by place in c3. A capture clock then comes after its
+  the flops of a cluster follow each other nearest first. Release 1.2 took
+  the top's clusters within 5 ps of the first nearest first
+  (``SCAN_ARRIVAL_BIN`` = 5), since in strict order the hops in the narrow
+  channels ran up to 312 um over functional outputs and doubled the chains'
+  wire (tried on c3's placed tree). Release 1.3 uses strict order at both
+  levels (``SCAN_ARRIVAL_BIN`` = 0), which in t6 gives the top's chains 16
+  and 17 7.6 and 7.5 mm against 4.8 and 4.7 mm by place, for fewer hold
+  cells. The lane's chains in t6 are 17.2 mm against 19.4 mm by place. A capture clock then comes after its
   launch clock only by the spread inside a cluster, apart from each
   segment's entry and the hop into the fixed last flop. The hook rewires
-  SI pins and the ``scan_out`` buffer only, deletes the buffers that
-  repair had put on the old hops once they drive nothing, and writes
+  SI pins and the ``scan_out`` buffer only, removes the buffers that
+  repair had put on the old hops once they drive nothing (through
+  ``remove_buffers``, by name, see design review R40), and writes
   ``scan_restitch.rpt`` and the full order, ``scan_order.txt``, which the
   scan-shift check compares with the routed netlist flop by flop.
 * Hold repair runs in two passes (``rfib_repair_hold -si_margin``). The
@@ -340,8 +345,13 @@ of a flop's D pin. The lane meets the target. The top does not, because
 the cells on its other endpoints did not fall, and 1,000 of them come from
 global route at its 38 ps margin, on paths that have a median of 69.1 ps of
 hold at sign-off. Global route estimates the top's clock nets about a third
-high, so these were needed only under its estimate. Design review R37 and
-trial t5 give what strict arrival order at the top would change.
+high, so these were needed only under its estimate. Release 1.3 takes the
+top's clusters in strict arrival order (R37, as trial t5 did) and estimates
+the top's clock nets at global route with their own capacitance
+(``flow/rfib/clock_parasitics.tcl``). Record run t6 of 1.3 holds 3,050
+hold cells in the lane and 1,839 at the top, and its global route added
+562 + 79 hold buffers at the top where c4's added 1,000 + 73
+(``runs/release_1_3.rst``).
 
 Spare cells
 -----------
@@ -419,20 +429,34 @@ top's keep-out.
        band and the gaps between the spectrum buffers
      - 45 um
 
-On release 1.2's floorplans the grid gives 55 clusters in the lane (72.2
+On release 1.3's floorplans the grid gives 55 clusters in the lane (72.2
 um2, 1.6% of its cell area) and 29 at the top (38.1 um2, 2.0%). The four
-lanes share one hardened lane, so each carries the same 55. With release
-1.2's placement, the farthest cell lay 19.4 um (x plus y) from a cluster
-centre in the lane and 43.0 um at the top, and a cell's nearest spare of a
-given kind can lie up to 2.4 um further along its cluster.
+lanes share one hardened lane, so each carries the same 55.
 
-``make check-spares`` (``scripts/spare_reach_check.py``) measures on each
-routed level the distance from every standard cell to the nearest spare of
-each kind, and fails if any lies beyond 25 um in the lane or 50 um at the
-top, if a kind is missing, or if a spare is not FIRM and don't-touch. It
-also lists the spares by master and their share of the cell area.
-``tests/spare_reach_fails.sh`` shows it failing on a copy of the layout
-with one cluster removed. The flow writes the spare list
+The reach bound follows from the grid. A cell inside a region lies at most
+half a pitch from a grid point in x and in y, the kinds of a cluster lie up
+to 2.4 um from its centre, and a cell in the 5 um band outside the regions
+is that much further. In the lane that is 15 + 2.4 + 5 = 22.4 um, and the
+bound is 25 um. At the top the south band is 41 um high with one row of
+clusters along its middle, so a cell there can be 22.5 + 20.5 + 2.4 = 45.4
+um away, and the bound is 50 um. The slot search may move a cluster up to 6
+um from its grid point, which the bound does not cover in full. In record
+run t6 the farthest cell lay 20.5 um from a spare of some kind in the lane
+and 44.7 um at the top.
+
+``make check-spares`` (``scripts/spare_reach_check.py``) first checks the
+spares themselves on each routed level: every cluster of the insertion
+report (``spare_cells.rpt``) whole, each cell of the plan's master, FIRM and
+don't-touch, every input on its cluster's tie net, the supplies connected,
+and no cell in the 5 um band, on a placement blockage or within a macro's
+row halo (4 by 2 um in the lane, 1 um at the top). It then measures the
+distance from every other standard cell to the nearest spare of each kind
+against the bound, and lists the spares by master and their share of the
+cell area. Because clusters overlap in reach, the bound alone notices the
+loss of only two of the lane's 55 clusters (spare_28 and spare_53 in t6),
+and the count notices any. ``tests/spare_reach_fails.sh`` shows the check
+failing on copies of t6's lane without spare_53 (by the count and by reach,
+34.5 um) and with ``spare_00_nand0/A`` open. The flow writes the spare list
 (``spare_cells.txt``) at the final report, and the hand-off views carry it.
 
 Wire RC

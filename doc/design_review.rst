@@ -25,6 +25,11 @@ flow, and its record run t4 and clean run c4 close them. The scan re-stitch
 and scan hold margin of release 1.2 were reviewed as a plan, with the new
 procedures run on copies of c3's placed trees, which gave R29 to R32. R33 to
 R38 are weaknesses that the work on the fixes and the runs found.
+Release 1.3's spare-cell plan and its check, the metal-only ECO stage and
+its checks, and the top's flow changes were read by an independent reviewer
+while the lane of record run t6 was being placed and before its top and the
+clean run started, which gave R42 to R53 (the reviewer's F1 to F12). R40,
+R41, R54, R55 and R56 came from the runs of release 1.3.
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -710,8 +715,11 @@ has been done on the current design.
      - Proposed: strict order at the top too, with the slew repair that
        R29 added. Trial t5 runs it.
      - trial t5 (runs/release_1_2.rst): 2,104 hold cells at the top
-       (770 SI), +74.7 ps setup, chains 16 and 17 at 7.3 and 6.9 mm
-     - open, fix shown by trial t5 and not in release 1.2
+       (770 SI), +74.7 ps setup, chains 16 and 17 at 7.3 and 6.9 mm.
+       Release 1.3 uses strict order at the top, and record run t6 holds
+       1,839 hold cells there (745 SI), chains 16 and 17 at 7.6 and 7.5 mm
+       (runs/release_1_3.rst)
+     - closed
    * - R38
      - The top of record run t4 and clean run c4, at one commit and thread
        count, have the same netlist and placement but different detailed
@@ -721,11 +729,14 @@ has been done on the current design.
        object handles, so the database may order later objects by that. No
        rerun has proved this to be the cause.
      - low
-     - Proposed: sort the buffers by instance name before deleting them.
-       Until then a record run and a clean run of the top agree within the
-       record check's 2%, not byte for byte.
-     - sorted netlists and DEFs of t4 and c4 compared
-     - open
+     - Release 1.3 removes the buffers by name (and through the resizer,
+       R40). No other step of the flow's own scripts orders objects by
+       handle (review of 1.3). The GDS writer stamps the time into every
+       BGNLIB and BGNSTR record, so ``scripts/compare_runs.py`` compares the
+       GDS with those words masked (R55).
+     - ``scripts/compare_runs.py`` on record run t6 and clean run c5 at both
+       levels (runs/release_1_3.rst)
+     - open until c5 is compared
    * - R39
      - Release 1.2 must not give away setup, but the top's sign-off setup
        fell from +86.6 ps (c3) to +69.0 ps (c4, +72.3 ps in t4). The worst
@@ -735,11 +746,13 @@ has been done on the current design.
        clock-to-output is 520 ps, 6 ps more than in c3, and the output
        buffer takes 176 ps with an 87 ps input slew from 27 fF of wire.
      - low
-     - None in 1.2. The re-stitch keeps each chain's last flop, so no scan
-       hop lies on the path. Proposed: buffer the lanes' scan outputs at
-       the top near the lane pins, so that the output buffer sees a sharp
-       edge.
-     - sign-off timing of c4 and t4
+     - None in 1.2. Release 1.3 puts a repeater on each lane scan output.
+       At the lane pin (t6's second top) it left 73 ps of wire and a 226 ps
+       edge at the output buffer and gave +53.1 ps, and halfway to the
+       output buffer +76.5 ps, short of +86.6 ps. The lane's own
+       clock-to-``scan_out`` is 529 ps, timed in the lane in the shift mode
+       only.
+     - sign-off timing of c4, t4 and t6
      - open
    * - R40
      - In record run t6 the lane's first repair after the re-stitch crashed
@@ -890,3 +903,28 @@ has been done on the current design.
        reset net a slew target of its own.
      - sign-off timing of t6 and c5
      - open
+   * - R55
+     - Two runs cannot give byte-identical GDS, because the GDS writer puts
+       the time of writing into every BGNLIB and BGNSTR record (166 in the
+       lane).
+     - low
+     - ``scripts/compare_runs.py`` compares the GDS with those time words
+       masked and the DEF and netlist byte for byte. Proposed: write the
+       final GDS without time stamps.
+     - ``tests/compare_runs_fails.sh`` on t6's lane: new time stamps alone
+       pass, one changed coordinate fails
+     - open
+   * - R56
+     - The installed detailed router cannot route only the nets that an ECO
+       touches. On one two-pin net of lane c4 with its wire destroyed, it
+       read the guides of every net, assigned tracks to all of them and
+       stopped after six minutes with DRT-1231 on a pin that the change did
+       not touch, in two runs (``tests/eco/router_smallest.tcl``).
+     - medium
+     - The ECO stage routes the touched nets in a scratch copy of the block,
+       with every other net's nearby wires as fixed special wires, and
+       copies the new wires back. The router still passes over the whole
+       die on each iteration, so a change whose nets span the level is slow.
+     - ``runs/eco_trial.rst``: the trial's five nets routed clean in two
+       iterations, and checks (a), (b) and the DRC over the window pass
+     - open, worked around

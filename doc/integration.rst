@@ -11,15 +11,16 @@ the east, and the register ring, the clocks, the resets and scan enter from
 the north. What the ports carry is in :doc:`interface`, and the function
 behind them in :doc:`specification`.
 
-The figures here come from the clean ``make signoff`` of release 1.2, lane
-c4 and top c4 at commit b72601e (``runs/release_1_2.rst``), and each table
-names its run. Release 1.2 changed the flow, mainly the scan chains and hold
-repair, and kept the RTL and the ports of release 1.0, whose clean run is c2
-(``runs/clean_run.rst``). Both levels end in SIGNOFF PASS. The block is not
-signed off, because our own checks of pre-route wire capacitance and stage
-margins fail on c4 as they did on c3 and c2, and so does the check that the
-top keeps to half of release 1.1's hold cells (2,251 against at most 2,156).
-These misses stand in ``signoff/pending`` (see :doc:`baseline`).
+The figures here come from release 1.3 (commit 82eb4ef,
+``runs/release_1_3.rst``), from its record run t6 unless a table names
+another run. The clean run c5 of that commit was still running when this was written. Release 1.3 added spare cells to both
+levels and changed the flow, and kept the RTL and the ports of release 1.0,
+whose clean run is c2 (``runs/clean_run.rst``). Both levels end in SIGNOFF
+PASS. The block is not signed off, because our own checks of pre-route wire
+capacitance and stage margins fail as they did in every release, and the
+setup slack of both levels is below its 1.3 target (lane +28.3 ps against
++38.4 ps, top +76.5 ps against +86.6 ps). These misses stand in
+``signoff/pending`` and the design review (see :doc:`baseline`).
 
 Views
 =====
@@ -51,14 +52,16 @@ repository.
      - one OpenRCX extraction, copied for each corner
    * - ``rfib_func.sdc``, ``rfib_shift.sdc``
      - copies of the constraints in ``constraints/``
+   * - ``rfib_scan_order.txt``
+     - every chain's flops in shift order (see Scan)
+   * - ``rfib_spare_cells.txt``
+     - every spare cell with its master, lower-left corner in um and
+       orientation (see Spare cells and ECOs)
 
 The lane's LEF and Liberty are written once, by the flow's ``lane-views``,
-and the top's flow and sign-off read those same files. The views of lane c4
-and top c4 were written by that run's ``make views`` at commit b72601e, from
-a clean tree. The lane's LEF and Liberty and the top's GDS match, byte for
-byte, the files that the sign-off of top c4 read, and every file matches the
-checksum in its ``MANIFEST.tsv``. The lane's folder also holds
-``rfib_lane.spef``, the same extraction as its three corner files.
+and the top's flow and sign-off read those same files. The views are written by ``make views`` of the clean run. The lane's
+folder also holds ``rfib_lane.spef``, the same extraction as its three
+corner files.
 
 Two things need the chip's attention. The SRAM macros (``fakeram_256x128``,
 ``fakeregfile_128x64`` and ``fakeram_256x64``) are empty cells in both GDS
@@ -369,30 +372,30 @@ reset-synchronizer flops are left out of the chains.
      - [4k+3:4k]
      - ``clk``
      - 1,045 each
-     - 6,040, 2,083, 4,626 and 7,015
-     - 3,827, 5,258, 6,172 and 3,596
-     - lane c4
+     - 5,683, 2,071, 4,518 and 7,125
+     - 4,279, 4,843, 4,572 and 3,511
+     - lane t6
    * - top, core
      - 16 and 17
      - ``clk``
      - 780 and 779
-     - 4,783 and 4,834
-     - 4,297 and 4,654
-     - top c4
+     - 4,753 and 4,736
+     - 7,635 and 7,488
+     - top t6
    * - top, ring
      - 18
      - ``ring_clk``
      - 226
-     - 933
-     - 931
-     - top c4
+     - 889
+     - 1,150
+     - top t6
    * - all
      - [18:0]
      -
      - 18,505
-     - 89,606
-     - 85,294
-     - top c4 with lane c4
+     - 87,966
+     - 85,093
+     - top t6 with lane t6
 
 The wire of a chain is summed from flop to flop, after global placement in
 ``scan_chains.rpt`` and after the re-order in ``scan_restitch.rpt``. A lane's
@@ -407,8 +410,10 @@ its position counted from ``scan_in`` and its name. A tester's patterns must
 follow that order. The lane's file numbers its chains 0 to 3 after the
 lane's own ``scan_in`` bits, which are bits 4k to 4k+3 of the block in lane
 k, and it holds for all four lanes, because they are placed copies of one
-layout. The file is not among the hand-off views, so it must be taken from
-the run that wrote them.
+layout. From release 1.3 the hand-off views carry it as
+``rfib_lane_scan_order.txt`` and ``rfib_scan_order.txt``. The top's chains
+16 and 17 are longer than by place, since release 1.3 takes the top's leaf
+clusters in strict arrival order, which saves hold cells.
 
 Both clocks shift at 100 MHz (``constraints/rfib_shift.sdc``), and one load
 of the longest chain takes 1,045 cycles, 10.45 us. ``scan_mode`` is held
@@ -418,7 +423,50 @@ drives each reset straight into its domain and holds it through the shift.
 ports have 4.0 ns of input and output delay in shift mode. The scan shift
 simulation (``make check-scan``) traces every chain of the final netlists
 against ``scan_order.txt`` and shifted a pattern through all 19 chains with
-no wrong bit (top c4 with lane c4).
+no wrong bit (top t6 with lane t6).
+
+Spare cells and ECOs
+====================
+
+Both levels carry spare cells in their base layers, in clusters of 13:
+two each of ``INVx2``, ``NAND2x1``, ``NOR2x1`` and ``BUFx4f``, and one each
+of ``AOI21x1``, ``OAI21x1``, ``DFFHQNx1``, ``TIEHIx1`` and ``TIELOx1``, all
+of the LVT flavour. Every input of a cluster, the flop's clock included, is
+held low by the cluster's ``TIELOx1`` on net ``spare_NN_low``, and every
+output is open. The spares are fixed and marked don't-touch, and none sits
+on a scan chain. Each lane holds 55 clusters (72.2 um2) over its logic
+block and the strip under the banks, and the top 29 (38.1 um2) in the
+channels, the south band and the gaps between the spectrum buffers.
+``rfib_lane_spare_cells.txt`` and ``rfib_spare_cells.txt`` list them. In
+the top's netlist the lanes' spares appear as ``u_laneK/spare_NN_KIND``.
+
+A metal-only ECO is made on a routed level with ``scripts/eco.sh BASE_WORK
+CHANGES ECO_WORK``. The change file names the spares that it uses, any new
+nets, and the pins that it disconnects and connects, one per line:
+
+.. code-block:: text
+
+    spare spare_36_buf0
+    net net7946_west
+    disconnect spare_36_buf0 A
+    connect spare_36_buf0 A net7946
+    connect spare_36_buf0 Y net7946_west
+    disconnect g_bank\[2\].u_bank/_2057_ A
+    connect g_bank\[2\].u_bank/_2057_ A net7946_west
+
+The stage adds, moves, resizes and swaps no instance. It routes the touched
+nets in a scratch copy of the block, in which every other net's wires near
+them are fixed obstacles, copies the new wires back, and writes the ECO'd
+database, DEF, netlist, SPEF and GDS through the flow's final steps. It then
+runs the router's DRC over the window and three checks: every layer below
+M1 and every instance's master, place and orientation as in the base; every
+net outside the change, the port pins and the blockages with the base's
+wires; and the ECO'd netlist proved equal to the base netlist, or to a
+netlist given with ``--intended`` for a functional change. A ``signoff
+run`` of the ECO'd level comes last. A spare flop used as a register bit
+needs its clock from a nearby leaf net of the tree and stays out of the
+scan chains, so the bit's stuck-at faults are not tested. The trial on
+release 1.3's lane is in ``runs/eco_trial.rst``.
 
 Port budgets and latency
 ========================

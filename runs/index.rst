@@ -383,9 +383,31 @@ stage did not produce the figure.
      - 0
      - 1,908
      - :doc:`release_1_2`
+   * - lane t6
+     - rfib_lane
+     - e073928, record run
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS; release run at 82eb4ef SIGNOFF PASS
+     - +28.3 (sign-off)
+     - 0
+     - +12.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,440
+     - :doc:`release_1_3`
+   * - top t6
+     - rfib
+     - d1aad20 from placement, lane t6, record run
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS; release run at 82eb4ef SIGNOFF PASS
+     - +76.5 (sign-off)
+     - 0
+     - +13.0 (sign-off, FF)
+     - 0
+     - 0
+     - 1,934
+     - :doc:`release_1_3`
    * - lane t6 ECO
      - rfib_lane
-     - t6 (134d55e), ECO stage on a copy, trial
+     - lane t6 (e073928), ECO stage on a copy at a8716b4, trial
      - GDS of the ECO'd lane, ECO checks (a) to (c) pass, SIGNOFF PASS (27 checks, ``--record``)
      - +29.7 (sign-off, +28.3 before)
      - 0

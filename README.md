@@ -10,24 +10,23 @@ removes each spectrum's mean (zero-DM), flags broadband bursts and sends four
 hardened lane partitions (`rfib_lane`) and a top (`rfib`), with 51 SRAM
 macros.
 
-<img src="runs/img/top_final_c4.png" width="480" alt="routed top of clean run c4: four grey lanes, the top's logic coloured by module in the channels and the south band, three spectrum buffers and the keep-out">
+<img src="runs/img/top_final_t6.png" width="480" alt="routed top of record run t6: four grey lanes, the top's logic coloured by module in the channels and the south band, spare cells in magenta, three spectrum buffers and the keep-out">
 
-Routed top of the clean run c4 of release 1.2 (runs/release_1_2.rst), drawn
+Routed top of record run t6 of release 1.3 (runs/release_1_3.rst), drawn
 from its final database by flow/rfib/layout_picture.tcl and
 flow/rfib/layout_picture.py with fillers, decaps and taps left out. The
 lanes are grey, the top's logic sits in the 12 um channels and the south
-band, coloured by module, and the keep-out is the red square on the south
-edge beside the three spectrum buffers. Both levels end in SIGNOFF PASS, but
-the design is not signed off, because some of our own checks and targets
-fail (see Status below). The routed lane of c4 is in
-`runs/img/lane_final_c4.png`.
+band, coloured by module, the spare-cell clusters are magenta, and the
+keep-out is the red square on the south edge beside the three spectrum
+buffers. Both levels end in SIGNOFF PASS, but the design is not signed off,
+because some of our own checks and targets fail (see Status below). The
+routed lane of t6, with a legend, is in `runs/img/lane_final_t6.png`.
 
 ## Targets
 
 Slack figures are at SS with 5% OCV and the 30 ps uncertainty, hold at the
-worst of SS, TT and FF. Every figure comes from the clean `make signoff` c4
-of release 1.2 (runs/release_1_2.rst), whose lane is byte for byte that of
-record run t4, unless the row names another run.
+worst of SS, TT and FF. Every figure comes from record run t6 of release
+1.3 (runs/release_1_3.rst) unless the row names another run. The clean run c5 of the release commit was still running when this was written (see Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,21 +34,23 @@ record run t4, unless the row names another run.
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs |
 | mutants, lane / top | 26 of 30 and 14 of 20 | 27/30 and 18/20, 30/30 and 17/20 | sign-off |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | sign-off |
-| core clock, lane | 1.0 GHz | +38.4 ps setup at sign-off (SS, `rst_n` to a bank's reset flop) | lane c4 |
-| core clock, top | 1.0 GHz | +69.0 ps setup at sign-off (SS, a lane's scan output to `scan_out[11]`) | top c4 |
-| hold | 10 ps uncertainty | lane +10.7 ps, top +8.2 ps at sign-off (FF, both on a scan input) | lane c4, top c4 |
-| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +49.6 ps, hold +8.2 ps (4 sessions with parasitics) | scripts/flat_timing.py |
+| core clock, lane | 1.0 GHz, and in 1.3 no less than 1.2's +38.4 ps | +28.3 ps setup at sign-off (SS, `rst_n` to a bank's reset flop; the 1.3 target is missed, R54) | lane t6 |
+| core clock, top | 1.0 GHz, and in 1.3 at least 1.1's +86.6 ps | +76.5 ps setup at sign-off in func, +3,709.1 ps in shift (SS, a lane's scan output to `scan_out[11]`; the 1.3 target is missed, R39) | top t6 |
+| hold | 10 ps uncertainty | lane +12.9 ps, top +13.0 ps at sign-off (FF) | lane t6, top t6 |
+| flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +56.9 ps, hold +12.9 ps (4 sessions with parasitics) | scripts/flat_timing.py |
 | SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl |
-| lane utilization | 52% | 53.3% of the 31,603 um2 core, with 4,405 um2 of cells at sign-off | lane floorplan check on the routed lane |
-| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane c4 |
-| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top c4 |
+| lane utilization | 52% | 53.4% of the 31,603 um2 core, with 4,440 um2 of cells at sign-off, spares included | lane floorplan check on the routed lane |
+| lane outline | at 52%, at most 32,100 um2 | 223.182 x 143.370 um, 31,998 um2 | lane t6 |
+| die | 4:3 rectangle, at most 158,400 um2 | 458.406 x 344.790 um, 158,054 um2, 1.330 | top t6 |
 | channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check |
-| keep-out | 40 um square, south edge centre | no cells, macros or signal routing (252,470 signal wire shapes, none inside) | top floorplan check on the routed top |
-| static IR drop | 1% lane, 2% top (3% in all) | lane 0.486%, top 1.086% with the lanes' 335 mW | sign-off ir group |
-| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 46.5% of 6,007 nets, top 40.0% of 1,959 nets, with the RC that the run sourced (missed; fourth attempt) | scripts/wire_cap_check.py |
-| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 39.3 ps, top 94.4 ps (missed) | scripts/stage_margins.py |
-| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 205.5, 94.1 and 25.7 ps in the lane and 398.3, 199.9 and 94.4 ps at the top (missed; fourth attempt) | scripts/stage_margins.py |
-| hold cells (release 1.2) | at most half of 1.1's, 3,363 lane and 2,156 top | lane 3,160 (47.0%), top 2,251 (52.2%, missed) | scripts/hold_cells_check.py |
+| keep-out | 40 um square, south edge centre | no cells, macros or signal routing (253,471 signal wire shapes, none inside) | top floorplan check on the routed top |
+| static IR drop | 1% lane, 2% top (3% in all) | lane 0.462%, top 1.086% with the lanes' power | sign-off ir group |
+| spare cells (1.3) | about 1 to 2% of each level's cell area, every cell within the plan's reach | lane 55 clusters, 72.2 um2 (1.63%), every cell within 20.5 um of each kind (bound 25 um); top 29 clusters, 38.1 um2 (1.97%), within 44.7 um (bound 50 um) | scripts/spare_reach_check.py |
+| runs that repeat (1.3) | two runs at the release commit give the same final DEF, netlist and GDS | not yet shown: clean run c5 was running when this was written; `scripts/compare_runs.py` compares it with t6 | t6 and c5 |
+| hold cells | at most half of 1.1's, 3,363 lane and 2,156 top | lane 3,050, top 1,839 | scripts/hold_cells_check.py |
+| pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 47.1% of 5,659 nets, top 42.2% of 2,076 nets, with the RC that the run sourced (missed; 1.2 gave 46.5% and 40.0%) | scripts/wire_cap_check.py |
+| global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 49.1 ps, top 119.0 ps (missed; the top timed with the level's table, R49) | scripts/stage_margins.py |
+| stage margins | each at most 80 ps | setup losses at placement, tree and global route of 308.7, 290.6 and 33.0 ps in the lane and 348.3, 84.9 and 119.0 ps at the top (missed) | scripts/stage_margins.py |
 | cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,448 and top 11,352 synthesized (sign-off size) | sign-off |
 
 SRAM views are typical only, and every figure that depends on them is an
@@ -57,20 +58,17 @@ estimate.
 
 ## Status
 
-**Not signed off.** One clean `make signoff` (c4, started at f9c2195 and
-brought to b72601e before each sign-off step, runs/release_1_2.rst) gives
-SIGNOFF PASS at both levels, and `signoff run --release` passes at both
-levels on its build. The floorplan checks on the routed
-layouts, the mutant proof, flat timing, scan shift against the re-stitched
-order, the four-state reset simulation, the SLVT share and the clock tree
-check pass on its layouts. Our own checks of pre-route wire capacitance and
-of stage margins fail after four attempts each, and the top misses the hold
-cell target of release 1.2 after one. All three stand in `signoff/pending`
-with their figures and causes, and the top's setup slack fell below
-1.1's (see Release 1.2). The design is signed off only when those checks
-pass as well.
-doc/design_review.rst gives the state of every review case, with R29 to R39
-on release 1.2.
+**Not signed off.** Record run t6 of release 1.3 (runs/release_1_3.rst)
+gives SIGNOFF PASS at both levels, and `signoff run --release` on its
+build at the release commit 82eb4ef gives SIGNOFF PASS at both levels (29 and 30 checks). The clean `make signoff`, run c5 at 82eb4ef, was still running when this was written. The
+floorplan checks on the routed layouts, the mutant proof, flat timing, scan
+shift against the re-stitched order, the four-state reset simulation, the
+SLVT share, the clock tree, hold cells and spare cells pass on t6's
+layouts. Our own checks of pre-route wire capacitance and of stage margins
+fail as in every release and stand in `signoff/pending`, and the setup
+slack of both levels is below its 1.3 target (R54, R39). The design is
+signed off only when those checks pass as well. doc/design_review.rst gives
+the state of every review case, with R40 to R55 on release 1.3.
 
 ## Releases
 
@@ -85,6 +83,73 @@ is named by a tag here.
 | 1.0 | 73f76a8 | c2 (runs/clean_run.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels |
 | 1.1 | 85b84c4 | c3 (runs/release_1_1.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
 | 1.2 | b72601e | c4 (runs/release_1_2.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
+| 1.3 | 82eb4ef | t6 (runs/release_1_3.rst); clean run c5 running | SIGNOFF PASS, 27 checks (t6, `--record`) | SIGNOFF PASS, 28 checks (t6, `--record`) | SIGNOFF PASS at both levels on t6's build, 29 and 30 checks |
+
+## Release 1.3
+
+Release 1.3 makes the block ready for a metal-only ECO and keeps the RTL,
+the locked bench and the locked limits of 1.0 (commit 82eb4ef,
+runs/release_1_3.rst, doc/baseline.rst "Spare cells", design review R37 to
+R54).
+
+- Both levels carry spare-cell clusters in their base layers, placed on a
+  grid over the logic after the power grid, tied low by a tie cell of their
+  own, fixed and marked don't-touch. The four lanes carry the lane's 55
+  clusters each, and the top has 29. The final report writes the spare
+  list, and the hand-off views carry it with `scan_order.txt`.
+- `make check-spares` checks that every planned cluster is whole, tied,
+  supplied and clear of the port bands, the macro halos and the keep-out,
+  and that every cell lies within the plan's reach of a spare of each kind.
+- The top re-stitches its chains in strict arrival order (R37), and the
+  re-stitch removes idle buffers through the resizer, by name (R38, R40).
+- The top's global route estimates its clock nets with their own layer
+  capacitance, which took the hold buffers that it adds from 1,000 + 73
+  (c4) to 562 + 79 (t6).
+- Each lane scan output gets a repeater halfway to the top's output buffer
+  (R39).
+- A metal-only ECO stage (`scripts/eco.sh`, `flow/common/eco.tcl`) rewires
+  named spares from a change file and routes only the touched nets. Its
+  checks of the base layers, the untouched wires and the equivalence each
+  fail on a bad input, and its trial on t6's lane passes them and
+  `signoff run` (runs/eco_trial.rst). The trial is not part of the release.
+
+<img src="runs/img/lane_final_t6.png" width="480" alt="routed lane of record run t6 with a legend: the twelve memories in grey, the lane's logic coloured by module, spare clusters in magenta">
+
+Routed lane of t6, drawn from its `6_final.odb` by
+flow/rfib/layout_picture.tcl and flow/rfib/layout_picture.py with
+`-rd level=lane`, with the histogram memories along the north edge, the
+state memories in the south-west corner and the spare clusters in magenta.
+
+Record run t6 ran both levels to GDS in a clone outside `/work` and signed each off with `--record`, and its figures are in `runs/signoff.csv` at 82eb4ef. `signoff run --release` ran at both levels on t6's build at 82eb4ef and gave SIGNOFF PASS (29 and 30 checks). The clean `make signoff`, c5, started at 82eb4ef in a fresh clone under `/work` with an empty `build/` and was neither pulled forward nor held.
+
+| figure | 1.2 (c4) | 1.3 (t6) |
+|---|---|---|
+| lane spares, area | none | 55 clusters, 715 cells, 72.2 um2 (1.63%) |
+| top spares, area | none | 29 clusters, 377 cells, 38.1 um2 (1.97%) |
+| lane utilization | 53.3% | 53.4% |
+| lane hold cells, SI share | 3,160, 66.6% | 3,050, 71.0% |
+| top hold cells, SI share | 2,251, 38.4% | 1,839, 40.5% |
+| lane / top cell area | 4,404.6 / 1,914.6 um2 | 4,440.3 / 1,934.4 um2 |
+| lane / top power | 83.66 / 354.18 mW | 83.80 / 354.73 mW |
+| lane setup / hold at sign-off | +38.4 / +10.7 ps | +28.3 / +12.9 ps |
+| top setup / hold at sign-off | +69.0 / +8.2 ps | +76.5 / +13.0 ps |
+| lane flow and views, sign-off | 50.1 and 11.9 minutes (t4) | 66.9 and 10.5 minutes (t6, on a machine shared with two helpers' runs) |
+| top flow, sign-off | 35.6 and 23.0 minutes (t4) | 41.0 minutes from placement and 21.6 minutes (t6's last top) |
+
+Each cluster holds two each of INVx2, NAND2x1, NOR2x1 and BUFx4f and one
+each of AOI21x1, OAI21x1, DFFHQNx1, TIEHIx1 and TIELOx1, all LVT, so the
+lane has 110 of each of the first four and 55 of the rest, and the top 58
+and 29. Hold cells by class are in runs/release_1_3.rst.
+
+Open after 1.3, each listed in `signoff/pending` or the design review:
+
+| item | state |
+|---|---|
+| lane setup (R54) | +28.3 ps against 1.2's +38.4 ps. The banks' reset net runs 113 um to 21 gates with 178 ps of slew at the far end, and the spares moved that placement |
+| top setup (R39) | +76.5 ps against 1.1's +86.6 ps, on a lane's scan output to a `scan_out` port. The lane's own clock-to-output is 529 ps |
+| `wire_cap_check`, `stage_margins` | see the table above and `signoff/pending` |
+| ECO stage | the router passes over the whole die on each iteration, the equivalence proves registers by induction from matching states, and the stage was not run at the top (runs/eco_trial.rst) |
+| R49, R50, R51 | stage margins time global route with the level's table, the re-stitch does not check what `remove_buffers` removed, the spare list is not compared with the netlist |
 
 ## Release 1.2
 
@@ -260,8 +325,9 @@ Other targets: `make vectors` (regenerate `tests/cases/`), `make bench`,
 `make lane-synth lane-place`, `make top-synth top-place`, `make early`,
 `make check-floorplan`, `make own-checks` (mutant proof, floorplan,
 four-state reset, scan shift against the re-stitched order, SLVT share,
-flat timing, clock tree, hold cells, wire capacitance and stage margins on
-the final layouts), `make ir-sources` (the
+flat timing, clock tree, hold cells, spare cells, wire capacitance and
+stage margins on the final layouts), `make eco-trial` (the metal-only ECO
+stage, its checks and their fail tests on a copy of the routed lane), `make ir-sources` (the
 IR feed points in `signoff/*.power.toml`), `make rc-fit` (the fitted RC
 tables in `flow/kit/` from the routed levels), `make clock-groups RUN=name`
 (the clock-group latencies of the flow SDCs from the routed levels), and `make signoff`, which rebuilds both levels to
