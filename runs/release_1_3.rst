@@ -28,6 +28,8 @@ All runs used 8 threads.
   ``build/`` linked to ``/var/cache``, started at 82eb4ef, which holds t6's
   figures in ``runs/signoff.csv``. It was neither pulled forward nor held.
 * ``signoff run --release`` at both levels on t6's build, at 82eb4ef.
+* CI (``.ci/run``) in a clean clone of ac907b0 with an empty HOME: 15
+  passed, 0 failed, in 19 minutes on a machine shared with c5.
 
 Faults found on the way
 =======================

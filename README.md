@@ -120,7 +120,7 @@ flow/rfib/layout_picture.tcl and flow/rfib/layout_picture.py with
 `-rd level=lane`, with the histogram memories along the north edge, the
 state memories in the south-west corner and the spare clusters in magenta.
 
-Record run t6 ran both levels to GDS in a clone outside `/work` and signed each off with `--record`, and its figures are in `runs/signoff.csv` at 82eb4ef. `signoff run --release` ran at both levels on t6's build at 82eb4ef and gave SIGNOFF PASS (29 and 30 checks). The clean `make signoff`, c5, started at 82eb4ef in a fresh clone under `/work` with an empty `build/` and was neither pulled forward nor held.
+Record run t6 ran both levels to GDS in a clone outside `/work` and signed each off with `--record`, and its figures are in `runs/signoff.csv` at 82eb4ef. `signoff run --release` ran at both levels on t6's build at 82eb4ef and gave SIGNOFF PASS (29 and 30 checks). The clean `make signoff`, c5, started at 82eb4ef in a fresh clone under `/work` with an empty `build/` and was neither pulled forward nor held. CI passed at ac907b0 in a clean clone with an empty HOME (15 passed, 0 failed, 19 minutes beside c5).
 
 | figure | 1.2 (c4) | 1.3 (t6) |
 |---|---|---|
