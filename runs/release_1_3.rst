@@ -76,7 +76,14 @@ Sign-off
 Repeatability
 =============
 
-The proof compares the final DEF and netlist of t6 and c5 byte for byte, and their GDS apart from the time stamps that the GDS writer puts into every BGNLIB and BGNSTR record (``scripts/compare_runs.py``, design review R55). c5 was still running when this was written.
+The proof compares the final DEF and netlist of t6 and c5 byte for byte, and their GDS apart from the time stamps that the GDS writer puts into every BGNLIB and BGNSTR record (``scripts/compare_runs.py``, design review R55). For the lane, ``scripts/compare_runs.py`` on t6 and c5 gives::
+
+   rfib_lane 6_final.def: same byte for byte, sha256 da45502055c66c5c da45502055c66c5c
+   rfib_lane 6_final.v: same byte for byte, sha256 c9b649f06f88c664 c9b649f06f88c664
+   rfib_lane 6_final.gds: same apart from the time stamps of 166 BGNLIB and BGNSTR records, sha256 c975ddd11c1c4482 c975ddd11c1c4482
+   PASS compare_runs: rfib_lane: final DEF, netlist and GDS of the two runs are the same
+
+C5_TOP_REPEAT
 
 Results
 =======
