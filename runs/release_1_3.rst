@@ -83,7 +83,7 @@ The proof compares the final DEF and netlist of t6 and c5 byte for byte, and the
    rfib_lane 6_final.gds: same apart from the time stamps of 166 BGNLIB and BGNSTR records, sha256 c975ddd11c1c4482 c975ddd11c1c4482
    PASS compare_runs: rfib_lane: final DEF, netlist and GDS of the two runs are the same
 
-C5_TOP_REPEAT
+The top of c5 was still running when this was written.
 
 Results
 =======
