@@ -70,7 +70,7 @@ Sign-off
      - SIGNOFF PASS, 29 checks, release
      - SIGNOFF PASS, 30 checks, release
    * - c5 (``make signoff``)
-     - running when this was written
+     - SIGNOFF PASS, 29 checks
      - running when this was written
 
 Repeatability
