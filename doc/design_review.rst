@@ -736,7 +736,7 @@ has been done on the current design.
        GDS with those words masked (R55).
      - ``scripts/compare_runs.py`` on record run t6 and clean run c5 at both
        levels (runs/release_1_3.rst)
-     - open until c5 is compared
+     - closed
    * - R39
      - Release 1.2 must not give away setup, but the top's sign-off setup
        fell from +86.6 ps (c3) to +69.0 ps (c4, +72.3 ps in t4). The worst

@@ -13,7 +13,7 @@ behind them in :doc:`specification`.
 
 The figures here come from release 1.3 (commit 82eb4ef,
 ``runs/release_1_3.rst``), from its record run t6 unless a table names
-another run. The clean run c5 of that commit was still running when this was written. Release 1.3 added spare cells to both
+another run. The clean run c5 of that commit gives the same final DEF, netlist and GDS (apart from the GDS time stamps) at both levels. Release 1.3 added spare cells to both
 levels and changed the flow, and kept the RTL and the ports of release 1.0,
 whose clean run is c2 (``runs/clean_run.rst``). Both levels end in SIGNOFF
 PASS. The block is not signed off, because our own checks of pre-route wire

@@ -83,7 +83,14 @@ The proof compares the final DEF and netlist of t6 and c5 byte for byte, and the
    rfib_lane 6_final.gds: same apart from the time stamps of 166 BGNLIB and BGNSTR records, sha256 c975ddd11c1c4482 c975ddd11c1c4482
    PASS compare_runs: rfib_lane: final DEF, netlist and GDS of the two runs are the same
 
-The top of c5 was still running when this was written.
+For the top::
+
+   rfib 6_final.def: same byte for byte, sha256 5df7b47e991727a2 5df7b47e991727a2
+   rfib 6_final.v: same byte for byte, sha256 a79ed65377087ae5 a79ed65377087ae5
+   rfib 6_final.gds: same apart from the time stamps of 194 BGNLIB and BGNSTR records, sha256 fa7685be392344c1 fa7685be392344c1
+   PASS compare_runs: rfib: final DEF, netlist and GDS of the two runs are the same
+
+So every layout figure of t6 is c5's, and the pictures of t6 show c5.
 
 Results
 =======

@@ -26,7 +26,7 @@ routed lane of t6, with a legend, is in `runs/img/lane_final_t6.png`.
 
 Slack figures are at SS with 5% OCV and the 30 ps uncertainty, hold at the
 worst of SS, TT and FF. Every figure comes from record run t6 of release
-1.3 (runs/release_1_3.rst) unless the row names another run. The clean run c5 of the release commit was still running when this was written (see Status).
+1.3 (runs/release_1_3.rst) unless the row names another run. The clean run c5 of the release commit gives the same final DEF, netlist and GDS (apart from the GDS time stamps) at both levels, so its layout figures are t6's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ worst of SS, TT and FF. Every figure comes from record run t6 of release
 | keep-out | 40 um square, south edge centre | no cells, macros or signal routing (253,471 signal wire shapes, none inside) | top floorplan check on the routed top |
 | static IR drop | 1% lane, 2% top (3% in all) | lane 0.462%, top 1.086% with the lanes' power | sign-off ir group |
 | spare cells (1.3) | about 1 to 2% of each level's cell area, every cell within the plan's reach | lane 55 clusters, 72.2 um2 (1.63%), every cell within 20.5 um of each kind (bound 25 um); top 29 clusters, 38.1 um2 (1.97%), within 44.7 um (bound 50 um) | scripts/spare_reach_check.py |
-| runs that repeat (1.3) | two runs at the release commit give the same final DEF, netlist and GDS | lane: t6 and c5 give the same final DEF and netlist byte for byte and the same GDS apart from its time stamps; top: c5 was still running when this was written | t6 and c5 |
+| runs that repeat (1.3) | two runs at the release commit give the same final DEF, netlist and GDS | t6 and c5 give the same final DEF and netlist byte for byte and the same GDS apart from its time stamps, at both levels (R55) | t6 and c5 |
 | hold cells | at most half of 1.1's, 3,363 lane and 2,156 top | lane 3,050, top 1,839 | scripts/hold_cells_check.py |
 | pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 47.1% of 5,659 nets, top 42.2% of 2,076 nets, with the RC that the run sourced (missed; 1.2 gave 46.5% and 40.0%) | scripts/wire_cap_check.py |
 | global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 49.1 ps, top 119.0 ps (missed; the top timed with the level's table, R49) | scripts/stage_margins.py |
