@@ -71,7 +71,7 @@ Sign-off
      - SIGNOFF PASS, 30 checks, release
    * - c5 (``make signoff``)
      - SIGNOFF PASS, 29 checks
-     - running when this was written
+     - SIGNOFF PASS, 30 checks
 
 Repeatability
 =============

@@ -60,7 +60,7 @@ estimate.
 
 **Not signed off.** Record run t6 of release 1.3 (runs/release_1_3.rst)
 gives SIGNOFF PASS at both levels, and `signoff run --release` on its
-build at the release commit 82eb4ef gives SIGNOFF PASS at both levels (29 and 30 checks). The clean `make signoff`, run c5 at 82eb4ef, gives SIGNOFF PASS for the lane (29 checks, lock and record applied), and its top was still running when this was written. The
+build at the release commit 82eb4ef gives SIGNOFF PASS at both levels (29 and 30 checks). The clean `make signoff`, run c5 at 82eb4ef, gives SIGNOFF PASS at both levels (29 and 30 checks, lock and record applied), with the same layouts as t6. The
 floorplan checks on the routed layouts, the mutant proof, flat timing, scan
 shift against the re-stitched order, the four-state reset simulation, the
 SLVT share, the clock tree, hold cells and spare cells pass on t6's
@@ -83,7 +83,7 @@ is named by a tag here.
 | 1.0 | 73f76a8 | c2 (runs/clean_run.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels |
 | 1.1 | 85b84c4 | c3 (runs/release_1_1.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
 | 1.2 | b72601e | c4 (runs/release_1_2.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
-| 1.3 | 82eb4ef | t6 (runs/release_1_3.rst); clean run c5: lane SIGNOFF PASS, 29 checks, top running | SIGNOFF PASS, 27 checks (t6, `--record`) | SIGNOFF PASS, 28 checks (t6, `--record`) | SIGNOFF PASS at both levels on t6's build, 29 and 30 checks |
+| 1.3 | 82eb4ef | c5, whose layouts are t6's (runs/release_1_3.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels on t6's build, 29 and 30 checks |
 
 ## Release 1.3
 
