@@ -59,7 +59,7 @@ repository.
        orientation (see Spare cells and ECOs)
 
 The lane's LEF and Liberty are written once, by the flow's ``lane-views``,
-and the top's flow and sign-off read those same files. The views are written by ``make views`` of the clean run. The lane's
+and the top's flow and sign-off read those same files. The views of release 1.3 were written by ``make views`` of clean run c5 at commit 82eb4ef, from a clean tree, with the spare lists and scan orders among them (14 files for the lane, 13 for the top in ``MANIFEST.tsv``). The lane's
 folder also holds ``rfib_lane.spef``, the same extraction as its three
 corner files.
 

@@ -228,7 +228,18 @@ simulation of the RTL and of the netlists, scan shift (4,180 lane flops and
 at both levels), flat timing (+56.9 ps setup, +12.9 ps hold), the clock
 tree at SS, TT and FF (4,192 lane and 18,570 top register clock pins
 clocked, 55 and 249 spare flops left out), hold cells (3,050 and 1,839)
-and spare cells.
+and spare cells. c5's ``make signoff`` ran the same own checks on its own
+layouts, with the same results, after writing the hand-off views at a clean
+82eb4ef::
+
+   SIGNOFF PASS rfib_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rfib: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   MANIFEST rfib_lane: 14 files, commit 82eb4ef0896f clean, run /var/cache/rfib-c5/build/lane/main
+   MANIFEST rfib: 13 files, commit 82eb4ef0896f clean, run /var/cache/rfib-c5/build/top/main
+
+It took 2 hours 50 minutes, on a machine shared with the release runs, CI
+and the ECO trial, and ended with make's error status, since the two own
+checks below fail.
 
 ``wire_cap_check`` and ``stage_margins`` fail as in every release and stay
 in ``signoff/pending``. On t6 the wire check finds 47.1% of 5,659 lane nets

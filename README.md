@@ -63,8 +63,8 @@ gives SIGNOFF PASS at both levels, and `signoff run --release` on its
 build at the release commit 82eb4ef gives SIGNOFF PASS at both levels (29 and 30 checks). The clean `make signoff`, run c5 at 82eb4ef, gives SIGNOFF PASS at both levels (29 and 30 checks, lock and record applied), with the same layouts as t6. The
 floorplan checks on the routed layouts, the mutant proof, flat timing, scan
 shift against the re-stitched order, the four-state reset simulation, the
-SLVT share, the clock tree, hold cells and spare cells pass on t6's
-layouts. Our own checks of pre-route wire capacitance and of stage margins
+SLVT share, the clock tree, hold cells and spare cells pass on the
+layouts of t6 and c5. Our own checks of pre-route wire capacitance and of stage margins
 fail as in every release and stand in `signoff/pending`, and the setup
 slack of both levels is below its 1.3 target (R54, R39). The design is
 signed off only when those checks pass as well. doc/design_review.rst gives
