@@ -68,7 +68,7 @@ layouts of t6 and c5. Our own checks of pre-route wire capacitance and of stage 
 fail as in every release and stand in `signoff/pending`, and the setup
 slack of both levels is below its 1.3 target (R54, R39). The design is
 signed off only when those checks pass as well. doc/design_review.rst gives
-the state of every review case, with R40 to R55 on release 1.3.
+the state of every review case, with R40 to R56 on release 1.3.
 
 ## Releases
 
