@@ -184,7 +184,8 @@ leaves unchanged.
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``ZERO_MODE``, zero clipped samples instead of clipping them
+     - [0] ``ZERO_MODE``, instead of clipping, zero both polarizations of a
+       channel sample when either lies beyond K
    * - 0x02
      - ``CLIP_LEVEL``
      - RW

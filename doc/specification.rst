@@ -8,7 +8,8 @@ dual polarization, in 1,024 channels. Every cycle of the 1.0 GHz core clock
 the block takes four channels of X and Y power, so one spectrum arrives in
 256 cycles. For every channel and polarization the block learns a median and
 a MAD from a running 32-bin histogram, scales each sample by them, and clips
-or zeroes the samples that lie beyond a set multiple of the MAD. The top then
+the samples that lie beyond a set multiple of the MAD, or zeroes both
+polarizations of the channel when either lies beyond it. The top then
 adds X and Y, removes each spectrum's mean over all channels (zero-DM), flags
 broadband bursts and sends four 8-bit channels a cycle to the dedisperser.
 
@@ -266,11 +267,39 @@ For each sample x with state {med, R, e}:
    z    = (prod + 2^(9+e)) >>> (10 + e)    z in units of MAD/16
 
 so z = 16·(x - med)/MAD, rounded half up. With the clip level K
-(``CLIP_LEVEL``, units of MAD/16):
+(``CLIP_LEVEL``, units of MAD/16), the flag of a sample is high when
+:math:`|z| > K` and low otherwise. Each flag marks its own sample only
+(flag_x from z_x, flag_y from z_y).
 
-* :math:`|z| \le K`: the output is z, flag low.
-* :math:`|z| > K`: the flag is high, and the output is sign(z)·K (clip mode) or 0
-  (zero mode, ``CONTROL.ZERO_MODE``).
+In clip mode a flagged sample comes out as sign(z)·K and any other sample
+as z. In zero mode (``CONTROL.ZERO_MODE``) the X and Y samples of a beat are
+blanked together. When either flag is high both lane outputs of the beat are
+0, and otherwise both are z. A sample within K can therefore come out as 0
+with its flag low. For example, with K = 27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - z_x, z_y
+     - flag_x, flag_y
+     - clip mode outputs
+     - zero mode outputs
+   * - 5, -9
+     - 0, 0
+     - 5, -9
+     - 5, -9
+   * - 40, 5
+     - 1, 0
+     - 27, 5
+     - 0, 0
+   * - 5, -31
+     - 0, 1
+     - 5, -27
+     - 0, 0
+   * - -40, 31
+     - 1, 1
+     - -27, 27
+     - 0, 0
 
 The lane output is 12-bit two's complement. Since :math:`|\text{output}| \le K \le 2047` it
 never overflows.
@@ -316,7 +345,8 @@ Lane ports
    * - ``cfg_zero_mode``
      - in
      - 1
-     - zero instead of clip
+     - zero both samples of a beat when either lies beyond K, instead of
+       clipping
    * - ``out_valid``
      - out
      - 1
@@ -328,7 +358,7 @@ Lane ports
    * - ``out_x_flag``, ``out_y_flag``
      - out
      - 1 each
-     - clipped or zeroed
+     - own sample beyond K
    * - ``out_ready``
      - out
      - 1
@@ -360,8 +390,8 @@ Zero-DM and output
 ------------------
 
 The top adds the two lane outputs of each channel, v = zx + zy (13-bit
-signed), and the clip flag of the channel, f = flag_x | flag_y. For each
-spectrum:
+signed), and the clip flag of the channel, f = flag_x | flag_y. In zero mode
+every channel with f = 1 therefore has v = 0. For each spectrum:
 
 .. code-block:: text
 
@@ -655,3 +685,20 @@ between landings counts in the lane's 1%. The top
 is fed at bump sites, one per rail every 40 um on M9, and its check takes
 each lane's power from the lane's own run. In the lane sign-off of the main
 run, the twelve macros drew 71.7 mW of the lane's 82.6 mW at SS.
+
+Change record
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+   * - 1.4
+     - Zero mode blanks both polarizations of a beat when the X or the Y
+       sample lies beyond K, and each flag still marks its own sample. Up to
+       1.3 a lane zeroed only the flagged sample. Because the top flags the
+       whole channel (f = flag_x | flag_y), a flagged channel still carried
+       the other polarization's sample into X+Y, the spectrum mean and the
+       output. From 1.4 a flagged channel is blank in zero mode. Clip mode
+       is unchanged.

@@ -153,17 +153,22 @@ def bin_index(samples, origin, width):
 
 
 def normalize(samples, median, reciprocal, exponent, clip_level, zero_mode):
-    """Lane normalizer, returns (output, flag) as int64 and bool arrays."""
+    """Lane normalizer, returns (output, flag) as int64 and bool arrays.
+
+    In zero mode the last axis must hold the X and Y samples of a beat,
+    since a flag on either one zeroes both outputs.
+    """
     diff = np.asarray(samples, dtype=np.int64) - median
     product = diff * reciprocal
     exponent = np.asarray(exponent, dtype=np.int64)
     z = (product + (np.int64(1) << (9 + exponent))) >> (10 + exponent)
     flag = np.abs(z) > clip_level
     if zero_mode:
-        limited = np.zeros_like(z)
-    else:
-        limited = np.sign(z) * clip_level
-    return np.where(flag, limited, z), flag
+        if z.ndim == 0 or z.shape[-1] != 2:
+            raise ValueError("zero mode needs X and Y of each beat on the last axis")
+        blank = np.broadcast_to(flag.any(axis=-1, keepdims=True), z.shape)
+        return np.where(blank, 0, z), flag
+    return np.where(flag, np.sign(z) * clip_level, z), flag
 
 
 def sat8(values):

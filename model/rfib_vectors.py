@@ -257,12 +257,19 @@ def compare_case(folder):
     return None
 
 
-def write_case(root, name, config, stream, notes):
+def run_model(config, stream):
     registers = model.Registers()
     for address, value in config:
         registers.write(address, value)
     block = model.RfibModel(registers)
-    outputs = block.run(stream.rows())
+    return block, block.run(stream.rows())
+
+
+def write_case(root, name, config, stream, notes):
+    block, outputs = run_model(config, stream)
+    registers = block.registers
+    if callable(notes):
+        notes = notes(block)
 
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
@@ -395,9 +402,40 @@ def check_clipping(block, real, zero_mode, clip_level):
         values = np.concatenate([r.lane_out[channels][r.lane_flags[channels]] for r in late])
         if zero_mode:
             require(np.all(values == 0), "zeroed outputs")
+            blanked = np.concatenate([r.lane_out[channels][r.lane_flags[channels].any(axis=1)] for r in late])
+            require(np.all(blanked == 0), f"both outputs zeroed on flagged beats of slot {k}")
         else:
             require(np.any(values == clip_level) and np.any(values == -clip_level),
                     f"clipping both ways in slot {k}")
+
+
+def beyond_counts(block, clipped):
+    """Beats of whole spectra with X only, Y only and both beyond K, by slot.
+
+    clipped is the same stream run in clip mode, which gives z of the sample
+    within K. The shown kinds are the one-sided beats where that z is not 0,
+    so that zeroing it changes the output.
+    """
+    flags = np.stack([r.lane_flags for r in block.spectrum_results])
+    z = np.stack([r.lane_out for r in clipped.spectrum_results])
+    slot = np.arange(model.CHANNELS) % model.SLOTS
+    kinds = {
+        "x_only": flags[:, :, 0] & ~flags[:, :, 1],
+        "y_only": flags[:, :, 1] & ~flags[:, :, 0],
+        "both": flags[:, :, 0] & flags[:, :, 1],
+    }
+    kinds["x_only_shown"] = kinds["x_only"] & (z[:, :, 1] != 0)
+    kinds["y_only_shown"] = kinds["y_only"] & (z[:, :, 0] != 0)
+    return {kind: [int(hits[:, slot == k].sum()) for k in range(model.SLOTS)] for kind, hits in kinds.items()}
+
+
+def check_zero_pairs(counts):
+    # A flag in one polarization must zero the other, which only beats with
+    # one sample beyond K show, so every lane needs them in both orders.
+    for kind, by_slot in counts.items():
+        print(f"{'':14s} beats beyond K, {kind.replace('_', ' '):12s} {sum(by_slot):5d}  by slot {by_slot}")
+        for k in range(model.SLOTS):
+            require(by_slot[k] > 0, f"beats with {kind.replace('_', ' ')} beyond K in slot {k}")
 
 
 def case_clip(root, rng, zero_mode, clip_level=27):
@@ -412,8 +450,20 @@ def case_clip(root, rng, zero_mode, clip_level=27):
     name = "zero" if zero_mode else "clip"
     if clip_level == 0:
         name = "clip_level_zero"
-    block, _ = write_case(root, name, config, stream, [("real_spectra_per_epoch", real)])
+    counts = {}
+
+    def notes(block):
+        extra = [("real_spectra_per_epoch", real)]
+        if zero_mode:
+            clipped, _ = run_model([(a, v) for a, v in config if a != model.ADDR_CONTROL], stream)
+            counts.update(beyond_counts(block, clipped))
+            extra += [(f"beats_beyond_{kind}", sum(counts[kind])) for kind in counts]
+        return extra
+
+    block, _ = write_case(root, name, config, stream, notes)
     check_clipping(block, real, zero_mode, clip_level)
+    if zero_mode:
+        check_zero_pairs(counts)
 
 
 def case_burst(root, rng):

@@ -133,9 +133,60 @@ def test_normalizer_clip_and_zero():
     assert z.tolist() == [10, 10, -10, -10]
     assert flag.tolist() == [False, True, False, True]
 
-    z, flag = model.normalize(samples, 100, 32768, 5, 10, 1)
-    assert z.tolist() == [10, 0, -10, 0]
-    assert flag.tolist() == [False, True, False, True]
+    # Zero mode pairs X and Y, so a flat list of samples is refused
+    with pytest.raises(ValueError):
+        model.normalize(samples, 100, 32768, 5, 10, 1)
+
+
+# Beats of (X, Y) with med 100 and the reset scale, so z = x - 100, and K = 10
+BEAT_CASES = {
+    "neither": ((110, 90), (False, False), (10, -10), (10, -10)),
+    "x only": ((111, 95), (True, False), (10, -5), (0, 0)),
+    "y only": ((105, 89), (False, True), (5, -10), (0, 0)),
+    "both": ((120, 80), (True, True), (10, -10), (0, 0)),
+}
+
+
+@pytest.mark.parametrize("name", list(BEAT_CASES))
+def test_normalizer_beat(name):
+    samples, flags, clipped, zeroed = BEAT_CASES[name]
+    z, flag = model.normalize([samples], 100, 32768, 5, 10, 0)
+    assert z.tolist() == [list(clipped)]
+    assert flag.tolist() == [list(flags)]
+
+    z, flag = model.normalize([samples], 100, 32768, 5, 10, 1)
+    assert z.tolist() == [list(zeroed)]
+    assert flag.tolist() == [list(flags)]
+
+
+def test_zero_mode_beats_stay_apart():
+    # All four beats in one call, each with its own state in X and Y
+    names = list(BEAT_CASES)
+    samples = np.array([BEAT_CASES[n][0] for n in names]) + [[0, 1000], [2000, 0], [0, 0], [3000, 3000]]
+    median = np.array([[100, 1100], [2100, 100], [100, 100], [3100, 3100]])
+    z, flag = model.normalize(samples, median, 32768, 5, 10, 1)
+    assert z.tolist() == [list(BEAT_CASES[n][3]) for n in names]
+    assert flag.tolist() == [list(BEAT_CASES[n][1]) for n in names]
+
+
+@pytest.mark.parametrize("zero_mode, lane_out", [
+    (0, [[96, 60], [50, 96], [96, 96], [50, 60]]),
+    (1, [[0, 0], [0, 0], [0, 0], [50, 60]]),
+])
+def test_zero_mode_through_the_block(zero_mode, lane_out):
+    # Spectrum 0 runs on the reset state, where z = x and K = 96
+    x = np.full(model.CHANNELS, 50)
+    y = np.full(model.CHANNELS, 60)
+    x[0] = 200
+    y[1] = 200
+    x[2] = y[2] = 200
+    block = new_block(control=zero_mode)
+    block.run([priming_row()] + spectrum_rows(x, y))
+    result = block.spectrum_results[0]
+    assert result.lane_out[:4].tolist() == lane_out
+    assert result.lane_flags[:4].tolist() == [[True, False], [False, True], [True, True], [False, False]]
+    assert result.flags[:4].tolist() == [True, True, True, False]
+    assert result.clipped == 3
 
 
 # Zero-DM, output gain and burst flag

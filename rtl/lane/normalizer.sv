@@ -13,6 +13,8 @@ module normalizer (
   input  logic [3:0]         exponent,
   input  logic [10:0]        clip_level,
   input  logic               zero_mode,
+  input  logic               other_over,
+  output logic               over,
   output logic signed [11:0] level,
   output logic               flag
 );
@@ -173,16 +175,19 @@ module normalizer (
     zero_3 <= zero_2;
   end
 
-  // Shift, clip or zero
+  // Shift, clip or zero. In zero mode the beat is blanked in both
+  // polarizations when either sample lies beyond K, while each flag still
+  // marks its own sample.
   logic signed [32:0] z;
-  logic               over;
+  logic               blank;
 
   assign z = (product >>> 10) >>> exponent_3;
   assign over = (34'(product) >= limit_high) | (34'(product) < limit_low);
+  assign blank = over | (zero_3 & other_over);
 
   always_ff @(posedge clk) begin
     flag <= over;
-    if (!over) begin
+    if (!blank) begin
       level <= z[11:0];
     end else if (zero_3) begin
       level <= '0;

@@ -153,6 +153,8 @@ module rfib_lane #(
   // Normalized samples, straight from the output registers
   logic signed [11:0] level_x;
   logic signed [11:0] level_y;
+  logic               over_x;
+  logic               over_y;
 
   normalizer u_normalizer_x (
     .clk        (clk),
@@ -162,6 +164,8 @@ module rfib_lane #(
     .exponent   (state_x[55:52]),
     .clip_level (clip_3),
     .zero_mode  (zero_3),
+    .other_over (over_y),
+    .over       (over_x),
     .level      (level_x),
     .flag       (out_x_flag)
   );
@@ -174,6 +178,8 @@ module rfib_lane #(
     .exponent   (state_y[55:52]),
     .clip_level (clip_3),
     .zero_mode  (zero_3),
+    .other_over (over_x),
+    .over       (over_y),
     .level      (level_y),
     .flag       (out_y_flag)
   );
