@@ -5,6 +5,10 @@ TOP_WORK ?= build/top/main
 LANE_RESULTS = $(LANE_WORK)/results/asap7/rfib_lane/base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rfib/base
 
+# Release 1.4's lane is the base lane with the ECO in metal (flow lane-eco)
+LANE_ECO_WORK ?= build/lane/eco
+LANE_FINAL = $(LANE_ECO_WORK)/results/asap7/rfib_lane/eco
+
 .PHONY: vectors vectors-check model-test bench bench-lane bench-top \
 	kit lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place \
 	lane-gate early early-lane early-top check-floorplan check-floorplan-lane \
@@ -33,12 +37,13 @@ bench-top:
 	signoff run signoff/rfib.toml --only $(FUNCTION_CHECKS) --out build/bench/rfib
 
 # implementation flow
-kit lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place:
+kit lane-synth lane-synth-rtl lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place:
 	$(MAKE) -C flow $@ LANE_WORK=$(abspath $(LANE_WORK)) TOP_WORK=$(abspath $(TOP_WORK))
 
 # The placed lane must have every macro legal and every supply pin on the grid.
 lane-gate:
-	signoff run signoff/rfib_lane.toml --only macros,grid -D work=$(LANE_WORK) -D stage=3_place --out build/gate/rfib_lane
+	signoff run signoff/rfib_lane.toml --only macros,grid -D work=$(LANE_WORK) -D eco=$(LANE_WORK) -D variant=base \
+	  -D stage=3_place --out build/gate/rfib_lane
 
 # constraints held to the limits before routing
 early: early-lane early-top
@@ -70,17 +75,49 @@ check-floorplan-top:
 # The same checks on the routed layouts, where the keep-out test sees wires
 check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan \
-	  LANE_CHECK_DB=$(LANE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb
+	  LANE_CHECK_DB=$(LANE_FINAL)/6_final.odb TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb
 
 # Whole sign-off from a clean checkout: both levels to GDS, the lane before the
 # top since the top's levels check reads the lane's run, then our own checks.
+# The base lane and its views come first. The ECO, the lane's views and its
+# sign-off then run beside the top's base flow, which reads the base views.
+FLOW_DIRS = LANE_WORK=$(abspath $(LANE_WORK)) LANE_ECO_WORK=$(abspath $(LANE_ECO_WORK)) TOP_WORK=$(abspath $(TOP_WORK))
+
+.PHONY: signoff-lane signoff-top-base signoff-top
+
 signoff:
-	$(MAKE) -C flow lane-final lane-views LANE_WORK=$(abspath $(LANE_WORK))
-	signoff run signoff/rfib_lane.toml -D work=$(LANE_WORK)
-	$(MAKE) -C flow top-final LANE_WORK=$(abspath $(LANE_WORK)) TOP_WORK=$(abspath $(TOP_WORK))
-	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_WORK)
-	$(MAKE) views
+	$(MAKE) -C flow lane-final lane-views $(FLOW_DIRS)
+	$(MAKE) check-base-lane
+	$(MAKE) -j2 signoff-lane signoff-top-base
+	$(MAKE) signoff-top
+	$(MAKE) views-top
 	$(MAKE) -k own-checks
+
+signoff-lane:
+	$(MAKE) -j1 -C flow lane-synth-rtl lane-eco $(FLOW_DIRS)
+	$(MAKE) -j1 views-lane
+	signoff run signoff/rfib_lane.toml -D work=$(LANE_WORK) -D eco=$(LANE_ECO_WORK)
+
+signoff-top-base:
+	$(MAKE) -j1 -C flow top-final $(FLOW_DIRS)
+	$(MAKE) check-base-top
+
+# The base layouts must be release 1.3's: final DEF and netlist by the
+# leading digits of their sha256 in runs/release_1_3.rst
+.PHONY: check-base check-base-lane check-base-top
+check-base: check-base-lane check-base-top
+
+check-base-lane:
+	scripts/compare_runs.py --level rfib_lane $(LANE_WORK) \
+	  --digest 6_final.def=da45502055c66c5c --digest 6_final.v=c9b649f06f88c664
+
+check-base-top:
+	scripts/compare_runs.py --level rfib $(TOP_WORK) \
+	  --digest 6_final.def=5df7b47e991727a2 --digest 6_final.v=a79ed65377087ae5
+
+signoff-top:
+	$(MAKE) -C flow top-eco-gds $(FLOW_DIRS)
+	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_ECO_WORK)
 
 # Hand-off views of both levels. The lane's LEF and Liberty are the files that
 # the top's flow reads, so they are written once, by the flow's lane-views.
@@ -91,16 +128,27 @@ VIEW_CORNERS = slow typical fast
 VIEW_CORES = 4
 
 LANE_VIEWS_MAKE = $(MAKE) -C flow lane-views NUM_CORES=$(VIEW_CORES) \
-	LANE_WORK=$(abspath $(LANE_WORK)) LANE_VIEWS=$(LANE_HANDOFF)
+	LANE_WORK=$(abspath $(LANE_WORK)) LANE_VIEW_SOURCE=$(abspath $(LANE_FINAL)) LANE_VIEWS=$(LANE_HANDOFF)
 LANE_SPEF_COPY = for corner in $(VIEW_CORNERS); do \
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_HANDOFF)/rfib_lane_$$corner.spef; done
+	cp $(LANE_FINAL)/6_final.spef $(LANE_HANDOFF)/rfib_lane_$$corner.spef; done
 LANE_SDC_COPY = cp constraints/rfib_lane_func.sdc constraints/rfib_lane_shift.sdc $(LANE_HANDOFF)/
 LANE_LIST_COPY = cp $(LANE_REPORTS)/scan_order.txt $(LANE_HANDOFF)/rfib_lane_scan_order.txt && \
-	cp $(LANE_REPORTS)/spare_cells.txt $(LANE_HANDOFF)/rfib_lane_spare_cells.txt
+	scripts/spare_list.py --list $(LANE_REPORTS)/spare_cells.txt --changes eco/rfib_lane_1_4.eco \
+	  --netlist $(LANE_FINAL)/6_final.v --out $(LANE_HANDOFF)/rfib_lane_spare_cells.txt
+
+# The top was built with the base lane's abstract, and the ECO keeps its new
+# metal inside that abstract's obstructions. The base abstract is handed off
+# again once it is seen to cover every shape of the ECO'd lane on M2 to M7.
+# The ECO'd lane's own abstract is kept in the ECO's work folder.
+PYTHON_EXE ?= /opt/eda/bin/python3
+LANE_LEF_KEEP = mv $(LANE_HANDOFF)/rfib_lane.lef $(abspath $(LANE_ECO_WORK))/rfib_lane_eco_abstract.lef && \
+	cp build/lane/base_views/rfib_lane.lef $(LANE_HANDOFF)/rfib_lane.lef && \
+	$(PYTHON_EXE) scripts/lef_cover_check.py --lef $(LANE_HANDOFF)/rfib_lane.lef \
+	  --gds $(LANE_FINAL)/6_final.gds --cell rfib_lane --layers M2 M3 M4 M5 M6 M7
 
 TOP_VIEWS_MAKE = $(MAKE) -C flow top-views TOP_WORK=$(abspath $(TOP_WORK)) \
 	LANE_VIEWS=$(LANE_HANDOFF) TOP_VIEWS=$(TOP_HANDOFF)
-TOP_GDS_COPY = cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/rfib.gds
+TOP_GDS_COPY = cp $(TOP_WORK)/results/asap7/rfib/eco/6_final.gds $(TOP_HANDOFF)/rfib.gds
 TOP_NETLIST_COPY = cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/rfib.v
 TOP_SPEF_COPY = for corner in $(VIEW_CORNERS); do \
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/rfib_$$corner.spef; done
@@ -117,8 +165,9 @@ views-lane:
 	$(LANE_SPEF_COPY)
 	$(LANE_SDC_COPY)
 	$(LANE_LIST_COPY)
-	scripts/handoff_manifest.py rfib_lane $(LANE_HANDOFF) --run $(LANE_WORK) \
-	  --command 'views=$(LANE_VIEWS_MAKE)' --command 'spef=$(LANE_SPEF_COPY)' \
+	$(LANE_LEF_KEEP)
+	scripts/handoff_manifest.py rfib_lane $(LANE_HANDOFF) --run $(LANE_ECO_WORK) --variant eco \
+	  --command 'views=$(LANE_VIEWS_MAKE)' --command 'lef=$(LANE_LEF_KEEP)' --command 'spef=$(LANE_SPEF_COPY)' \
 	  --command 'sdc=$(LANE_SDC_COPY)' --command 'lists=$(LANE_LIST_COPY)'
 
 # The top's Liberty takes the lane's cells from the lane's hand-off views
@@ -142,7 +191,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/rfib/base
 .PHONY: own-checks check-reset check-reset-rtl check-reset-netlist check-scan check-scan-lane \
 	check-scan-top check-slvt check-slvt-lane check-slvt-top check-flat-timing check-clock-tree
 
-own-checks: check-formal check-floorplan-final check-reset check-scan check-slvt check-flat-timing check-clock-tree \
+own-checks: check-base check-formal check-floorplan-final check-reset check-scan check-slvt check-flat-timing check-clock-tree \
 	check-hold-cells check-spares check-wire-cap check-margins
 
 # Hold cells in each routed level, at most half of release 1.1's clean run c3
@@ -152,7 +201,7 @@ HOLD_CELLS_TOP_MAX = 2156
 
 .PHONY: check-hold-cells
 check-hold-cells:
-	scripts/hold_cells_check.py --level lane --db $(LANE_RESULTS)/6_final.odb --max $(HOLD_CELLS_LANE_MAX) \
+	scripts/hold_cells_check.py --level lane --db $(LANE_FINAL)/6_final.odb --max $(HOLD_CELLS_LANE_MAX) \
 	  --work build/own/hold_cells; \
 	lane=$$?; \
 	scripts/hold_cells_check.py --level top --db $(TOP_RESULTS)/6_final.odb --max $(HOLD_CELLS_TOP_MAX) \
@@ -162,14 +211,15 @@ check-hold-cells:
 
 # Spare cells: every planned cluster whole, tied low, supplied and clear of
 # the port band, the macro halos (the flow's row halos) and the keep-out, and
-# every cell within this many um (x plus y) of a spare of each kind
+# every cell within this many um (x plus y) of a free spare of each kind. The
+# lane's spares that the 1.4 ECO uses are no longer tied or free.
 SPARE_REACH_LANE = 25
 SPARE_REACH_TOP = 50
 
 .PHONY: check-spares
 check-spares:
-	scripts/spare_reach_check.py --level lane --db $(LANE_RESULTS)/6_final.odb --bound $(SPARE_REACH_LANE) \
-	  --clusters $(LANE_REPORTS)/spare_cells.rpt --halo 4 2 --work build/own/spares; \
+	scripts/spare_reach_check.py --level lane --db $(LANE_FINAL)/6_final.odb --bound $(SPARE_REACH_LANE) \
+	  --clusters $(LANE_REPORTS)/spare_cells.rpt --halo 4 2 --used eco/rfib_lane_1_4.eco --work build/own/spares; \
 	lane=$$?; \
 	scripts/spare_reach_check.py --level top --db $(TOP_RESULTS)/6_final.odb --bound $(SPARE_REACH_TOP) \
 	  --clusters $(TOP_REPORTS)/spare_cells.rpt --halo 1 1 --work build/own/spares; \
@@ -194,17 +244,17 @@ check-reset-rtl:
 	scripts/reset_xcheck.py
 
 check-reset-netlist:
-	scripts/reset_xcheck.py --netlist $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
+	scripts/reset_xcheck.py --netlist $(TOP_RESULTS)/6_final.v $(LANE_FINAL)/6_final.v
 
 # scan shift through every chain, lengths from the stitching's report
 check-scan: check-scan-lane check-scan-top
 
 check-scan-lane:
-	scripts/scan_shift.py --level lane --netlist $(LANE_RESULTS)/6_final.v \
+	scripts/scan_shift.py --level lane --netlist $(LANE_FINAL)/6_final.v \
 	  --lane-chains $(LANE_REPORTS)/scan_chains.rpt --lane-order $(LANE_REPORTS)/scan_order.txt
 
 check-scan-top:
-	scripts/scan_shift.py --level top --netlist $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v \
+	scripts/scan_shift.py --level top --netlist $(TOP_RESULTS)/6_final.v $(LANE_FINAL)/6_final.v \
 	  --lane-chains $(LANE_REPORTS)/scan_chains.rpt --top-chains $(TOP_REPORTS)/scan_chains.rpt \
 	  --lane-order $(LANE_REPORTS)/scan_order.txt --top-order $(TOP_REPORTS)/scan_order.txt
 
@@ -212,15 +262,15 @@ check-scan-top:
 check-slvt: check-slvt-lane check-slvt-top
 
 check-slvt-lane:
-	SLVT_ODB=$(LANE_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	SLVT_ODB=$(LANE_FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 
 check-slvt-top:
 	SLVT_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 
 # flat setup and hold of the top with its four lanes, func and shift at SS and FF
 check-flat-timing:
-	scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v \
-	  --top-spef $(TOP_RESULTS)/6_final.spef --lane-spef $(LANE_RESULTS)/6_final.spef
+	scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --lane-netlist $(LANE_FINAL)/6_final.v \
+	  --top-spef $(TOP_RESULTS)/6_final.spef --lane-spef $(LANE_FINAL)/6_final.spef
 
 # clock insertion delay and skew of each level at every corner, the top flat
 CLOCK_CORNERS = SS TT FF
@@ -229,13 +279,13 @@ check-clock-tree:
 	@mkdir -p build/own/clock_tree; status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_CORNER=$$corner CLOCK_SDC=constraints/rfib_lane_func.sdc \
-	    CLOCK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CLOCK_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    CLOCK_LANE_NETLIST=$(LANE_FINAL)/6_final.v CLOCK_LANE_SPEF=$(LANE_FINAL)/6_final.spef \
 	    CLOCK_TOP_NETLIST= CLOCK_TOP_SPEF= \
 	    timeout 1200 sta -no_splash -exit scripts/clock_tree.tcl > build/own/clock_tree/lane_$$corner.log 2>&1 \
 	    || status=1; \
 	  grep -E '^(CLOCK|PASS|FAIL)' build/own/clock_tree/lane_$$corner.log; \
 	  CLOCK_CORNER=$$corner CLOCK_SDC=constraints/rfib_func.sdc \
-	    CLOCK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CLOCK_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    CLOCK_LANE_NETLIST=$(LANE_FINAL)/6_final.v CLOCK_LANE_SPEF=$(LANE_FINAL)/6_final.spef \
 	    CLOCK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CLOCK_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    timeout 1200 sta -no_splash -exit scripts/clock_tree.tcl > build/own/clock_tree/top_$$corner.log 2>&1 \
 	    || status=1; \
@@ -245,7 +295,7 @@ check-clock-tree:
 
 # What CI runs after .ci/run has installed the tools. Every step runs even
 # after a failure, and the last line counts them.
-CI_STEPS = model-test vectors-check check-formal bench-lane bench-top lane-synth lane-place lane-gate early-lane \
+CI_STEPS = model-test vectors-check check-formal bench-lane bench-top lane-synth lane-synth-rtl lane-place lane-gate early-lane \
 	check-floorplan-lane lane-abstract top-synth early-top top-floorplan check-floorplan-top
 
 ci:

@@ -17,7 +17,8 @@ Trial t1 ran the release 1.1 flow on both levels into global route. Release
 "Scan chains and hold" below), measured on 1.1's clean run c3, and the flow
 fixes of design review R18 to R27. Release 1.3 adds the spare cells (see
 "Spare cells"), strict arrival order at the top, and the top's own clock
-estimate at global route (``runs/release_1_3.rst``).
+estimate at global route (``runs/release_1_3.rst``). Release 1.4 keeps
+1.3's layouts and changes the lane in metal (see "Functional ECO").
 
 Kit set-up
 ==========
@@ -458,6 +459,67 @@ and the count notices any. ``tests/spare_reach_fails.sh`` shows the check
 failing on copies of t6's lane without spare_53 (by the count and by reach,
 34.5 um) and with ``spare_00_nand0/A`` open. The flow writes the spare list
 (``spare_cells.txt``) at the final report, and the hand-off views carry it.
+
+Functional ECO
+==============
+
+Release 1.4 changed the function of the lane in metal alone, on release
+1.3's base layers (``runs/release_1_4.rst``). We took these steps, and the
+next block can take them in the same order.
+
+1. Specification first. The change is written into the specification with a
+   change record, the model follows it bit for bit, and the vectors are
+   generated again. The bench gets cases that tell the new rule from the old
+   one, and it must fail on the released RTL and in the gate simulation of
+   the released netlist before any layout work starts.
+2. The smallest RTL change, in the block only. The diff against the
+   released RTL is kept as ``eco/rfib_lane_1_4.patch``. The base flow copies
+   ``rtl/lane`` and applies the patch in reverse (``make -C flow
+   lane-base-rtl``), so ``make signoff`` rebuilds the released base layers
+   byte for byte although ``rtl/`` holds the new function.
+3. Feasibility on the rebuilt base. We find the nets of the final netlist
+   that carry the signals the change needs, in both polarities, and list
+   every load that must move. Each endpoint in the changed cone is timed at
+   SS for setup and at FF for hold with the sign-off SDC and sign-off's
+   extracted RC, and the spares in reach are listed from
+   ``spare_cells.txt``.
+4. The change file. ``eco/rfib_lane_1_4.eco`` names the spares, the new
+   nets, each pin that is disconnected and connected, and nets that are
+   rerouted without a change of pins. ``make -C flow lane-eco``
+   (``scripts/eco.sh``) applies it to the routed base in a work folder of
+   its own, routes the touched nets in a scratch copy where every other net
+   is held, and merges their wires back. New metal must stay inside the
+   obstructions of the abstract that the top was built with
+   (``scripts/eco_keepout.py``), so that this abstract stays true of the
+   block. The stage checks the router's DRC over the window against the
+   base and that every untouched net keeps its wires
+   (``scripts/eco_wire_check.py``).
+5. Views from the ECO'd block: Liberty one corner a session, GDS, netlist
+   and SPEF. The LEF handed off is the base abstract, once
+   ``scripts/lef_cover_check.py`` has seen every M2 to M7 shape of the ECO'd
+   GDS inside it. The spare list marks the used spares and is held to the
+   final netlist (``scripts/spare_list.py``).
+6. The block's sign-off. Its configuration gets a ``[frozen]`` table that
+   starts from the base database and keeps ports, placement, base_layers,
+   clock_tree, pins, pin_order and outline, and ``files.synth`` names the
+   changed RTL synthesized alone (``make -C flow lane-synth-rtl``), so that
+   ``equiv`` proves the ECO against the new function. Its goals are no cell
+   added, removed, resized or moved, and the released setup slack.
+7. The parent's sign-off. The top is not built again. Its GDS is merged
+   again with the ECO'd lane (``make -C flow top-eco-gds``), and its
+   ``[frozen]`` table starts from the released top's DEF and keeps netlist,
+   placement, base_layers, clock_tree, pins, pin_order, outline and every
+   metal and via layer. It is signed off with the ECO'd lane's views.
+
+Three things each cost a trial on 1.4. In the scratch copy the held nets
+are special nets, and the router enforces no corner-spacing rule against
+them, so a new wire ended 0.02 um from a held net's corner. The stage's DRC
+over the window and sign-off's routing check both found it, and rerouting
+the held net with the touched ones (``reroute`` in the change file) cured
+it. A held net's pins are bare shapes in the scratch copy, so a scan-in pin
+beside the target D pin blocked the only access until its net was rerouted
+too. Finally, the router takes metal that abuts a blockage for a short, so
+the keep-out starts one database unit outside the abstract's obstructions.
 
 Wire RC
 =======

@@ -695,8 +695,10 @@ Change record
    * - release
      - change
    * - 1.4
-     - Zero mode blanks both polarizations of a beat when the X or the Y
-       sample lies beyond K, and each flag still marks its own sample. Up to
+     - In zero mode a lane sets both of its outputs for a channel (X and
+       Y) to zero when the X or the Y sample of that channel lies beyond K,
+       and each flag still marks its own sample. The other channels of the
+       same input beat are not affected. Up to
        1.3 a lane zeroed only the flagged sample. Because the top flags the
        whole channel (f = flag_x | flag_y), a flagged channel still carried
        the other polarization's sample into X+Y, the spectrum mean and the

@@ -19,13 +19,21 @@ include $(KIT)/kit.mk
 # lane
 LANE_WORK ?= $(BUILD)/lane/main
 LANE_SDC ?= $(ROOT)/constraints/rfib_lane_flow.sdc
-LANE_ORFS = $(MAKE) -C $(FLOW_HOME) \
+
+# The lane's base layers are release 1.3's, so its flow synthesizes the 1.3
+# RTL: rtl/lane with the 1.4 change taken out again. Release 1.4 is made in
+# metal on that base (lane-eco).
+LANE_CHANGE = $(ROOT)/eco/rfib_lane_1_4.patch
+LANE_BASE_RTL = $(LANE_WORK)/base_rtl
+
+LANE_ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/rfib_lane/config.mk \
 	WORK_HOME=$(LANE_WORK) \
 	RFIB_KIT=$(KIT) \
 	LANE_SDC=$(LANE_SDC) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS) $(KIT_HOLD_CELLS)"
+LANE_ORFS = $(LANE_ORFS_COMMON) LANE_RTL=$(LANE_BASE_RTL)/rtl/lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/rfib_lane/base
 
 # Every stage fails on a constraint that matches nothing and, from the tree
@@ -33,17 +41,44 @@ LANE_RESULTS = $(LANE_WORK)/results/asap7/rfib_lane/base
 STAGE_CHECK = $(ROOT)/scripts/stage_constraint_check.sh
 LANE_STAGE_CHECK = $(STAGE_CHECK) $(LANE_WORK)/logs/asap7/rfib_lane/base $(LANE_RESULTS)
 
-lane-synth: kit
+.PHONY: lane-base-rtl lane-synth-rtl lane-eco lane-base-views
+
+# The copy must equal release 1.3's lane RTL file for file (its digests are
+# in eco/), and an unchanged copy keeps its dates, so that ORFS does not
+# synthesize again.
+LANE_BASE_DIGESTS = $(ROOT)/eco/rfib_lane_1_3.sha256
+
+lane-base-rtl:
+	rm -rf $(LANE_BASE_RTL).new
+	mkdir -p $(LANE_BASE_RTL).new/rtl
+	cp -r $(ROOT)/rtl/lane $(LANE_BASE_RTL).new/rtl/
+	patch -R -p1 -s -F0 --no-backup-if-mismatch -d $(LANE_BASE_RTL).new < $(LANE_CHANGE)
+	cd $(LANE_BASE_RTL).new && grep -v '^#' $(LANE_BASE_DIGESTS) | sha256sum --strict --quiet -c -
+	test $$(ls $(LANE_BASE_RTL).new/rtl/lane | wc -l) -eq $$(grep -vc '^#' $(LANE_BASE_DIGESTS))
+	if diff -r -q $(LANE_BASE_RTL).new $(LANE_BASE_RTL) > /dev/null 2>&1; then \
+	  rm -rf $(LANE_BASE_RTL).new; \
+	else \
+	  rm -rf $(LANE_BASE_RTL) && mv $(LANE_BASE_RTL).new $(LANE_BASE_RTL); \
+	fi
+
+lane-synth: kit lane-base-rtl
 	$(LANE_ORFS) clean_synth
 	$(LANE_ORFS) synth
 	$(LANE_STAGE_CHECK)
 
-lane-floorplan: kit
+# The 1.4 RTL, synthesized alone as the reference of the ECO'd lane
+LANE_RTL_RESULTS = $(LANE_WORK)/results/asap7/rfib_lane/rtl
+
+lane-synth-rtl: kit
+	$(LANE_ORFS_COMMON) FLOW_VARIANT=rtl clean_synth
+	$(LANE_ORFS_COMMON) FLOW_VARIANT=rtl synth
+
+lane-floorplan: kit lane-base-rtl
 	$(LANE_ORFS) clean_floorplan
 	$(LANE_ORFS) floorplan
 	$(LANE_STAGE_CHECK)
 
-lane-place: kit
+lane-place: kit lane-base-rtl
 	$(LANE_ORFS) clean_place
 	$(LANE_ORFS) place
 	LAYOUT_DB=$(LANE_RESULTS)/3_place.odb LAYOUT_BOXES=$(LANE_WORK)/lane_place.boxes \
@@ -51,33 +86,51 @@ lane-place: kit
 	python3 common/layout_picture.py $(LANE_WORK)/lane_place.boxes $(LANE_WORK)/lane_place.png
 	$(LANE_STAGE_CHECK)
 
-lane-cts: kit
+lane-cts: kit lane-base-rtl
 	$(LANE_ORFS) clean_cts
 	$(LANE_ORFS) cts
 	$(LANE_STAGE_CHECK)
 
-lane-grt: kit
+lane-grt: kit lane-base-rtl
 	$(LANE_ORFS) clean_route
 	$(LANE_ORFS) grt
 	$(LANE_STAGE_CHECK)
 
-lane-route: kit
+lane-route: kit lane-base-rtl
 	$(LANE_ORFS) route
 	$(LANE_STAGE_CHECK)
 
-lane-final: kit
+lane-final: kit lane-base-rtl
 	$(LANE_ORFS) clean_finish
 	$(LANE_ORFS) finish
+	python3 $(ROOT)/scripts/gds_no_stamps.py $(LANE_RESULTS)/6_final.gds
 	LAYOUT_DB=$(LANE_RESULTS)/6_final.odb LAYOUT_BOXES=$(LANE_WORK)/lane_final.boxes \
 	  openroad -no_splash -no_init -exit common/layout_boxes.tcl > $(LANE_WORK)/lane_final.log 2>&1
 	python3 common/layout_picture.py $(LANE_WORK)/lane_final.boxes $(LANE_WORK)/lane_final.png
 	$(LANE_STAGE_CHECK)
 
-# views that the top reads
-LANE_VIEWS ?= $(BUILD)/handoff/rfib_lane
+# Release 1.4 in metal: the change file on the routed base, in a work folder
+# of its own. New metal stays inside the base abstract, which the top reads.
+LANE_ECO_WORK ?= $(BUILD)/lane/eco
+LANE_ECO_RESULTS = $(LANE_ECO_WORK)/results/asap7/rfib_lane/eco
+
+lane-eco: kit
+	RFIB_KIT=$(KIT) ECO_THREADS=$(NUM_CORES) ECO_KEEPOUT_LEF=$(LANE_BASE_VIEWS)/rfib_lane.lef \
+	  $(ROOT)/scripts/eco.sh $(LANE_WORK) \
+	  $(ROOT)/eco/rfib_lane_1_4.eco $(LANE_ECO_WORK)
+	LAYOUT_DB=$(LANE_ECO_RESULTS)/6_final.odb LAYOUT_BOXES=$(LANE_ECO_WORK)/lane_eco.boxes \
+	  openroad -no_splash -no_init -exit common/layout_boxes.tcl > $(LANE_ECO_WORK)/lane_eco_picture.log 2>&1
+	python3 common/layout_picture.py $(LANE_ECO_WORK)/lane_eco.boxes $(LANE_ECO_WORK)/lane_eco.png \
+	  $(ROOT)/eco/rfib_lane_1_4.eco
+
+# The top's layout is built with the base lane's views. The hand-off views
+# are the ECO'd lane's (LANE_VIEW_SOURCE and LANE_VIEWS from the top Makefile).
+LANE_BASE_VIEWS = $(BUILD)/lane/base_views
+LANE_VIEWS ?= $(LANE_BASE_VIEWS)
+LANE_VIEW_SOURCE ?= $(LANE_RESULTS)
 
 lane-views: kit
-	NUM_CORES=$(NUM_CORES) rfib_lane/views.sh $(LANE_RESULTS) $(LANE_VIEWS) $(KIT)
+	NUM_CORES=$(NUM_CORES) rfib_lane/views.sh $(LANE_VIEW_SOURCE) $(LANE_VIEWS) $(KIT)
 
 # top, with the lanes as hardened blocks
 
@@ -95,16 +148,16 @@ LANE_ABSTRACT_STAGE ?= 3_place
 TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/rfib_lane.lef),$(LANE_VIEWS),$(LANE_ABSTRACT))
 TOP_LANE = $(TOP_LANE_VIEWS)
 
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+TOP_ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/rfib/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	RFIB_KIT=$(KIT) \
 	TOP_SDC=$(TOP_SDC) \
 	LANE_LEF=$(TOP_LANE)/rfib_lane.lef \
 	LANE_LIB=$(TOP_LANE)/rfib_lane_slow.lib \
-	LANE_GDS=$(LANE_RESULTS)/6_final.gds \
 	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS) $(KIT_HOLD_CELLS)"
+TOP_ORFS = $(TOP_ORFS_COMMON) LANE_GDS=$(LANE_RESULTS)/6_final.gds
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rfib/base
 TOP_STAGE_CHECK = $(STAGE_CHECK) $(TOP_WORK)/logs/asap7/rfib/base $(TOP_RESULTS)
 
@@ -153,10 +206,23 @@ top-route: kit $(TOP_LANE)/rfib_lane.lef
 top-final: kit $(TOP_LANE)/rfib_lane.lef
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) finish
+	python3 $(ROOT)/scripts/gds_no_stamps.py $(TOP_RESULTS)/6_final.gds
 	TOP_ODB=$(TOP_RESULTS)/6_final.odb RECTS=$(TOP_WORK)/6_final.rects \
 	  openroad -no_init -no_splash -exit rfib/layout_picture.tcl > $(TOP_WORK)/layout_picture.log 2>&1
 	klayout -b -r rfib/layout_picture.py -rd rects=$(TOP_WORK)/6_final.rects -rd png=$(TOP_WORK)/top_final.png
 	$(TOP_STAGE_CHECK)
+
+# The top's layout stays release 1.3's. Its GDS is merged again with the
+# ECO'd lane's, in a flow variant of its own.
+.PHONY: top-eco-gds
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rfib/eco
+
+top-eco-gds: kit
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/rfib/eco $(TOP_WORK)/logs/asap7/rfib/eco
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/rfib/eco $(TOP_WORK)/reports/asap7/rfib/eco
+	cd $(TOP_RESULTS) && cp 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS_COMMON) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds do-gds
+	python3 $(ROOT)/scripts/gds_no_stamps.py $(TOP_ECO_RESULTS)/6_final.gds
 
 # views of the top for chip integration, with the lane's views at each corner
 TOP_VIEWS ?= $(BUILD)/handoff/rfib

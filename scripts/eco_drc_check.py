@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """The ECO adds no routing violation inside its window.
 
-    eco_drc_check.py BASE_REPORT ECO_REPORT
+    eco_drc_check.py BASE_REPORT ECO_REPORT [AVOID_FILE]
 
 Both reports come from the detailed router's check_drc over the same box,
 one on the base block and one on the ECO'd block. A violation of the ECO'd
 block that the base does not have, with the same type, sources, box and
-layer, fails the check.
+layer, fails the check. With AVOID_FILE, each new violation's box, grown by
+0.05 um, is added to it as a blockage for the next routing round (layer and
+box in nanometres, which are the lane's database units).
 """
 
 import re
@@ -53,7 +55,7 @@ def describe(violation):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         print(__doc__.strip())
         return 2
     try:
@@ -68,6 +70,11 @@ def main():
     for violation in sorted(added):
         print(f"FAIL new {describe(violation)}")
     removed = sum((base - eco).values())
+    if added and len(sys.argv) == 4:
+        with open(sys.argv[3], "a") as avoid:
+            for kind, sources, (x1, y1, x2, y2, layer) in sorted(added):
+                box = [round(float(value) * 1000) for value in (x1, y1, x2, y2)]
+                avoid.write(f"{layer} {box[0] - 50} {box[1] - 50} {box[2] + 50} {box[3] + 50}\n")
     if added:
         print(f"eco_drc_check: FAIL, {sum(added.values())} new violations in the ECO window "
               f"({sum(eco.values())} in the ECO, {sum(base.values())} in the base)")

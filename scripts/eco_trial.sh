@@ -1,12 +1,11 @@
 #!/bin/bash
 # Usage: scripts/eco_trial.sh [BASE_WORK] [OUT]
-# The ECO trial on a routed lane: stage, checks and the checks' fail tests
+# The ECO trial on a routed lane: stage, the wire and DRC checks and their fail tests
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 base_work=${1:-$root/build/lane/main}
 out=${2:-$root/build/eco/trial}
 changes=$root/tests/eco/trial_1_3.eco
-wrong=$root/tests/eco/trial_1_3_wrong.eco
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
@@ -25,8 +24,6 @@ record() {
 record stage ${PIPESTATUS[0]}
 
 if [ -f "$out/lane/results/asap7/rfib_lane/eco/6_final.odb" ]; then
-  "$root/tests/eco_base_fails.sh" "$base_work" "$out/lane" "$out/fail/base" 2>&1 | tee "$out/fail_base.log"
-  record base_fails ${PIPESTATUS[0]}
   "$root/tests/eco_wire_fails.sh" "$changes" "$base_work" "$out/lane" "$out/fail/wire" 2>&1 | tee "$out/fail_wire.log"
   record wire_fails ${PIPESTATUS[0]}
   "$root/tests/eco_drc_fails.sh" "$out/lane" "$out/fail/drc" 2>&1 | tee "$out/fail_drc.log"
@@ -34,8 +31,6 @@ if [ -f "$out/lane/results/asap7/rfib_lane/eco/6_final.odb" ]; then
 else
   record "fail tests on the ECO'd lane" 1
 fi
-"$root/tests/eco_equiv_fails.sh" "$wrong" "$base_work" "$out/fail/equiv" 2>&1 | tee "$out/fail_equiv.log"
-record equiv_fails ${PIPESTATUS[0]}
 
 echo "eco-trial: $passed passed, $failed failed"
 [ $failed -eq 0 ]

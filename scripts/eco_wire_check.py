@@ -162,7 +162,7 @@ def read_changes(path):
             words = line.split("#", 1)[0].split()
             if not words:
                 continue
-            sizes = {"spare": 2, "net": 2, "disconnect": 3, "connect": 4}
+            sizes = {"spare": 2, "net": 2, "reroute": 2, "disconnect": 3, "connect": 4}
             if words[0] not in sizes or len(words) != sizes[words[0]]:
                 raise DefError(f"{path}:{number}: cannot parse '{line.strip()}'")
             changes.append(words)
@@ -170,12 +170,12 @@ def read_changes(path):
 
 
 def changed_nets(changes, base_def):
-    """Nets whose pins the change file alters, by the base DEF's connections."""
+    """Nets whose pins the change file alters, by the base DEF's connections, and nets it reroutes."""
     pins = read_connections(base_def)
     nets = set()
     moved = {}
     for words in changes:
-        if words[0] == "net":
+        if words[0] in ("net", "reroute"):
             nets.add(words[1])
         elif words[0] == "connect":
             nets.add(words[3])

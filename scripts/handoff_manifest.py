@@ -28,16 +28,18 @@ def hand_off(level):
     if level == "rfib_lane":
         views = "flow/rfib_lane/views.sh"
         rows = [
-            ("rfib_lane.gds", views, "views", "6_final.gds of the run", True),
-            ("rfib_lane.lef", views, "views", "write_abstract_lef -bloat_factor 4 on 6_final.odb (flow/common/abstract.sh)", True),
-            ("rfib_lane.v", views, "views", "6_final.v of the run", True),
+            ("rfib_lane.gds", views, "views", "6_final.gds of the ECO'd lane", True),
+            ("rfib_lane.lef", "Makefile", "lef", "the base lane's abstract (write_abstract_lef -bloat_factor 4 on the "
+             "base 6_final.odb, flow/common/abstract.sh), which the top was built with and which covers every "
+             "M2 to M7 shape of the ECO'd lane (scripts/lef_cover_check.py)", True),
+            ("rfib_lane.v", views, "views", "6_final.v of the ECO'd lane", True),
             ("rfib_lane.spef", views, "views", SPEF_NOTE, False),
         ]
         library_source = "constraints/rfib_lane_views.sdc"
     else:
         views = "flow/rfib/views.sh"
         rows = [
-            ("rfib.gds", "Makefile", "gds", "6_final.gds of the run, with the lane GDS merged", True),
+            ("rfib.gds", "Makefile", "gds", "6_final.gds of the run merged again with the ECO'd lane GDS (flow top-eco-gds)", True),
             ("rfib.lef", views, "views", "write_abstract_lef -bloat_factor 4 on 6_final.odb (flow/common/abstract.sh)", True),
             ("rfib.v", "Makefile", "netlist", "6_final.v of the run, lanes as rfib_lane cells", True),
         ]
@@ -55,7 +57,9 @@ def hand_off(level):
     rows.append((f"{level}_scan_order.txt", "Makefile", "lists",
                  "scan_order.txt of the run: chain, position and flop after the re-stitch", True))
     rows.append((f"{level}_spare_cells.txt", "Makefile", "lists",
-                 "spare_cells.txt of the run: spare instance, master, lower-left corner in um, orientation", True))
+                 "spare instance, master, lower-left corner in um, orientation and use, "
+                 "from the run's spare_cells.txt and the ECO change file, held to the final netlist "
+                 "(scripts/spare_list.py)", True))
     return rows
 
 
@@ -89,6 +93,7 @@ def main():
     parser.add_argument("level", choices=["rfib_lane", "rfib"])
     parser.add_argument("directory", type=Path, help="the level's hand-off folder")
     parser.add_argument("--run", type=Path, required=True, help="flow work folder of the level")
+    parser.add_argument("--variant", default="base", help="flow variant of the level's final results")
     parser.add_argument("--command", action="append", default=[], metavar="KEY=TEXT",
                         help="the command that wrote the files of one key")
     arguments = parser.parse_args()
@@ -104,7 +109,7 @@ def main():
             fail(f"--command {item!r} is not KEY=TEXT")
         commands[key] = " ".join(text.split())
 
-    results = arguments.run / "results/asap7" / arguments.level / "base"
+    results = arguments.run / "results/asap7" / arguments.level / arguments.variant
     if not (results / "6_final.odb").is_file():
         fail(f"no routed database in {results}")
     run = str(arguments.run.resolve())

@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--halo", type=float, nargs=2, default=(4.0, 2.0), metavar=("X", "Y"),
                         help="macro halo, um")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--used", help="ECO change file whose spares are in use: their pins are not tied, "
+                        "and they count for no reach")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -101,6 +103,18 @@ def main():
     if die is None or not cells:
         fail(f"{args.level}: no die or no standard cells in {args.db}")
 
+    used = set()
+    if args.used:
+        for line in open(args.used):
+            words = line.split("#", 1)[0].split()
+            if words and words[0] == "spare":
+                used.add(words[1])
+        if not used:
+            fail(f"{args.level}: {args.used} names no spare")
+        unknown = sorted(used - set(spares))
+        if unknown:
+            fail(f"{args.level}: {args.used} names {', '.join(unknown)}, which is no spare here")
+
     # every planned cluster whole, and no spare outside one
     problems = []
     clusters = {}
@@ -136,6 +150,8 @@ def main():
             if use in ("POWER", "GROUND"):
                 if net not in ("VDD", "VSS"):
                     problems.append(f"{name}/{pin} has supply net {net}")
+            elif name in used:
+                continue
             elif direction == "INPUT" and net != low:
                 problems.append(f"{name}/{pin} is on {net}, not {low}")
             elif direction == "OUTPUT" and role == "tielo" and net != low:
@@ -163,6 +179,8 @@ def main():
     # reach: cell centre to spare centre, x plus y
     points = {}
     for name, (master, box, *_rest) in spares.items():
+        if name in used:
+            continue
         points.setdefault(kind_of(SPARE_NAME.match(name).group(2)), []).append(
             ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
     over = 0
@@ -183,8 +201,9 @@ def main():
     if over:
         fail(f"{args.level}: {over} cell and kind pairs farther than {args.bound:.1f} um from a spare, "
              f"farthest {farthest:.1f} um")
-    print(f"PASS spare_reach: {args.level}, {len(clusters)} whole clusters as planned, every cell within "
-          f"{farthest:.1f} um of a spare of each kind (bound {args.bound:.1f} um)")
+    free = f", {len(used)} used by {args.used.split('/')[-1]} and left out of the reach" if used else ""
+    print(f"PASS spare_reach: {args.level}, {len(clusters)} whole clusters as planned{free}, every cell within "
+          f"{farthest:.1f} um of a free spare of each kind (bound {args.bound:.1f} um)")
 
 
 if __name__ == "__main__":

@@ -4,17 +4,30 @@ design = "design.json"
 patience = 3
 
 # Flow work folders, lane views and database, as flow/Makefile sets them.
-# Each can be given with -D.
+# Each can be given with -D. The top's layout is release 1.3's, and its GDS
+# is merged again with the ECO'd lane's in the flow variant eco.
 [vars]
 work = "build/top/main"
-lane = "build/lane/main"
+lane = "build/lane/eco"
 views = "build/handoff/rfib_lane"
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "$work/results/asap7/rfib/base/1_2_yosys.v"
-odb = "$work/results/asap7/rfib/base/$stage.odb"
-gds = "$work/results/asap7/rfib/base/6_final.gds"
+odb = "$work/results/asap7/rfib/$variant/$stage.odb"
+gds = "$work/results/asap7/rfib/$variant/6_final.gds"
+
+[frozen]
+start = "$work/results/asap7/rfib/base/6_final.def"
+keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.4 changes only the lanes, in metal, so the top is signed off again on release 1.3's layout with the new lane views"
+
+# Targets of release 1.4 at the top
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0765
 
 [[mode]]
 name = "func"
@@ -41,7 +54,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "rfib_lane"
 lef = "$views/rfib_lane.lef"
-gds = "$lane/results/asap7/rfib_lane/base/6_final.gds"
+gds = "$lane/results/asap7/rfib_lane/eco/6_final.gds"
 lib = { slow = "$views/rfib_lane_slow.lib", typical = "$views/rfib_lane_typical.lib", fast = "$views/rfib_lane_fast.lib" }
 
 [[inserted]]

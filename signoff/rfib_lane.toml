@@ -2,16 +2,46 @@
 include = ["signoff/rfib_lane.limits.toml", "signoff/rfib_lane.power.toml"]
 design = "designs/rfib_lane.json"
 
-# Flow work folder and database, as flow/Makefile sets them. CI gives -D
-# stage=3_place to judge the placed lane.
+# Release 1.4 is release 1.3's lane with a change in metal. The base flow
+# works in work and the ECO in eco, as flow/Makefile sets them. CI gives
+# -D eco=WORK -D variant=base -D stage=3_place to judge the placed base lane.
 [vars]
 work = "build/lane/main"
+eco = "build/lane/eco"
+variant = "eco"
 stage = "6_final"
 
+# The reference is the 1.4 RTL, synthesized on its own (flow lane-synth-rtl)
 [files]
-synth = "$work/results/asap7/rfib_lane/base/1_2_yosys.v"
-odb = "$work/results/asap7/rfib_lane/base/$stage.odb"
-gds = "$work/results/asap7/rfib_lane/base/6_final.gds"
+synth = "$work/results/asap7/rfib_lane/rtl/1_2_yosys.v"
+odb = "$eco/results/asap7/rfib_lane/$variant/$stage.odb"
+gds = "$eco/results/asap7/rfib_lane/$variant/6_final.gds"
+
+[frozen]
+start = "$work/results/asap7/rfib_lane/base/6_final.odb"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 1.4 changes zero mode in metal alone, with five of the lane's spare cells (eco/rfib_lane_1_4.eco)"
+
+# Targets of the 1.4 ECO
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0283
 
 [[mode]]
 name = "func"

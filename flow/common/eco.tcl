@@ -16,7 +16,7 @@ proc eco_read_changes { path } {
       continue
     }
     set words [regexp -inline -all {\S+} $line]
-    set count [dict create spare 2 net 2 disconnect 3 connect 4]
+    set count [dict create spare 2 net 2 reroute 2 disconnect 3 connect 4]
     set verb [lindex $words 0]
     if { ![dict exists $count $verb] || [llength $words] != [dict get $count $verb] } {
       close $file
@@ -224,6 +224,16 @@ proc eco_apply { block path } {
         odb::dbNet_create $block $first
         lappend touched $first
       }
+      reroute {
+        set net [$block findNet $first]
+        if { $net == "NULL" || [$net isSpecial] } {
+          eco_fail "no signal net $first"
+        }
+        if { [$net isDoNotTouch] } {
+          eco_fail "net $first is dont_touch"
+        }
+        lappend touched $first
+      }
       disconnect {
         set iterm [eco_iterm $block $first $second]
         set net [$iterm getNet]
@@ -258,28 +268,77 @@ proc eco_apply { block path } {
   return [list $spares $ties [lsort -unique $touched]]
 }
 
-# Netlist of a change file without routing, for the equivalence fail test
-if { $::env(ECO_STEP) == "edit" } {
-  read_db $::env(ECO_BASE)
-  set block [ord::get_db_block]
-  lassign [eco_apply $block $::env(ECO_CHANGES)] spares ties touched
-  set physical {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set signal 0
-      foreach mterm [$master getMTerms] {
-        if { [$mterm getSigType] ni {POWER GROUND} } {
-          set signal 1
+# New metal stays inside the obstructions of the abstract that the parent
+# level was built with (ECO_KEEPOUT_LEF), so that this abstract stays true of
+# the ECO'd block. The rest of a window around every instance and net that
+# the change file names is blocked on the routing layers. Returns the
+# obstructions.
+proc eco_keepout { block path } {
+  set tech [[ord::get_db] getTech]
+  set obstructions {}
+  if { [info exists ::env(ECO_KEEPOUT_LEF)] && $::env(ECO_KEEPOUT_LEF) != "" } {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr { 10 * $dbu }]
+    set boxes {}
+    foreach change [eco_read_changes $path] {
+      lassign $change verb first second third
+      if { $verb in {disconnect connect spare} } {
+        set inst [$block findInst $first]
+        if { $inst != "NULL" } {
+          lappend boxes [$inst getBBox]
         }
       }
-      if { !$signal } {
-        lappend physical [$master getName]
+      foreach name [list [expr { $verb == "reroute" ? $first : "" }] [expr { $verb == "connect" ? $third : "" }]] {
+        set net [expr { $name == "" ? "NULL" : [$block findNet $name] }]
+        if { $net != "NULL" } {
+          foreach iterm [$net getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+          }
+        }
       }
     }
+    set x_min [expr { [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $margin }]
+    set y_min [expr { [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $margin }]
+    set x_max [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $margin }]
+    set y_max [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $margin }]
+
+    set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set layers {}
+    foreach layer [$tech getLayers] {
+      set level [$layer getRoutingLevel]
+      if { $level >= $bottom && $level <= $top } {
+        lappend layers [$layer getName]=[$layer getSpacing]
+      }
+    }
+    set keepout $::env(ECO_WORK)/eco_keepout.txt
+    if { [catch { exec $::env(ECO_PYTHON) $::env(ECO_ROOT)/scripts/eco_keepout.py --lef $::env(ECO_KEEPOUT_LEF) \
+                    --window $x_min $y_min $x_max $y_max --dbu $dbu --layers {*}$layers --out $keepout } message] } {
+      eco_fail "keep-out: $message"
+    }
+    set file [open $keepout r]
+    while { [gets $file line] >= 0 } {
+      lassign $line name x0 y0 x1 y1
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1]
+    }
+    close $file
+    puts "ECO keep-out: [llength $obstructions] rectangles on $layers (layer=spacing) outside the obstructions of [file tail $::env(ECO_KEEPOUT_LEF)]"
   }
-  write_verilog $::env(ECO_NETLIST) -remove_cells $physical
-  puts "ECO netlist with [llength $spares] spares and [llength $touched] touched nets: $::env(ECO_NETLIST)"
-  exit 0
+
+  # Places of earlier rounds' new violations, where the router met no rule
+  # against a held net
+  if { [info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)] } {
+    set file [open $::env(ECO_AVOID) r]
+    set count 0
+    while { [gets $file line] >= 0 } {
+      lassign $line name x0 y0 x1 y1
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1]
+      incr count
+    }
+    close $file
+    puts "ECO avoid: $count places of earlier rounds blocked"
+  }
+  return $obstructions
 }
 
 set work $::env(ECO_WORK)
@@ -298,6 +357,7 @@ if { $::env(ECO_STEP) == "route" } {
 
   # A database read from disk gives the global router no routes until its
   # guides are read back.
+  set keepout [eco_keepout $block $::env(ECO_CHANGES)]
   write_guides $work/base.guide
   read_guides $work/base.guide
   global_route -start_incremental
@@ -336,6 +396,9 @@ if { $::env(ECO_STEP) == "route" } {
   close $names
   puts "ECO spares used: [llength $spares] ([join $spares {, }])"
   puts "ECO touched nets: [llength $touched]"
+  foreach obstruction $keepout {
+    odb::dbObstruction_destroy $obstruction
+  }
   write_db $work/eco_open.odb
   write_def $work/eco_open.def
 
@@ -421,6 +484,8 @@ if { $::env(ECO_STEP) == "route" } {
   incr blocked [eco_block_patches $block $work/eco_open.def $touched]
   puts "ECO scratch: $removed nets held as [expr { $eco_hold == "special" ? "special nets" : "obstructions" }], $blocked shapes"
   set vias_before [llength [$block getVias]]
+
+  eco_keepout $block $::env(ECO_CHANGES)
 
   # Port band and other detailed-route set-up of the flow
   if { [info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) != "" } {

@@ -13,7 +13,8 @@ export DESIGN_NICKNAME = rfib_lane
 export PLATFORM = asap7
 
 # sources
-export VERILOG_FILES = $(sort $(wildcard $(RFIB_ROOT)/rtl/lane/*.sv)) \
+LANE_RTL ?= $(RFIB_ROOT)/rtl/lane
+export VERILOG_FILES = $(sort $(wildcard $(LANE_RTL)/*.sv)) \
                        $(addprefix $(RFIB_ROOT)/rtl/lib/,clock_gate.sv sram_hist.sv sram_state.sv)
 export SYNTH_HDL_FRONTEND = slang
 LANE_SDC ?= $(RFIB_ROOT)/constraints/rfib_lane_flow.sdc
