@@ -29,7 +29,10 @@ Release 1.3's spare-cell plan and its check, the metal-only ECO stage and
 its checks, and the top's flow changes were read by an independent reviewer
 while the lane of record run t6 was being placed and before its top and the
 clean run started, which gave R42 to R53 (the reviewer's F1 to F12). R40,
-R41, R54, R55 and R56 came from the runs of release 1.3.
+R41, R54, R55 and R56 came from the runs of release 1.3. Release 1.4, the
+change of zero mode in metal, was read by one more independent reviewer
+before its release runs (V1 to V5, here R57 to R61), and its trials gave
+R62 and R63.
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -803,13 +806,12 @@ has been done on the current design.
      - Review F3: check (c) built the intended netlist from the same change
        file, so a wrong change file passed (an inverter for the buffer).
      - high
-     - The intended netlist is the base netlist for a timing ECO, or one
-       that is given for a functional ECO, and too few proved points fail.
-       Registers are proved by induction from matching start states, so an
-       edit that keeps the function only in reachable states can pass.
-     - ``tests/eco_equiv_fails.sh`` with ``tests/eco/trial_1_3_wrong.eco``
-       leaves 12 points unproven
-     - closed, induction weakness open
+     - In 1.3 the intended netlist was the base netlist for a timing ECO, or
+       one given for a functional ECO. Release 1.4 removes check (c) and its
+       fail test: sign-off's ``equiv`` proves the ECO'd lane against the 1.4
+       RTL synthesized alone (``files.synth``), and ``rtl`` against the RTL.
+     - ``equiv`` and ``rtl`` of the 1.4 lane sign-off
+     - superseded by sign-off
    * - R45
      - Review F4: check (d) and the make target were missing, a missing DRC
        report counted as clean, and ``--no-checks`` exited 0.
@@ -870,10 +872,14 @@ has been done on the current design.
    * - R51
      - Review F10: the hand-off took a spare list with its header alone.
      - low
-     - A list or scan order without rows fails the manifest. The list is not
-       compared with the netlist.
-     - reading of ``scripts/handoff_manifest.py``
-     - closed, comparison open
+     - A list or scan order without rows fails the manifest. From 1.4 the
+       lane's list marks the spares that the ECO uses and is held to the
+       final netlist: each spare present with its master, a free one tied
+       low with its output open, a used one on signal nets
+       (``scripts/spare_list.py``).
+     - ``tests/spare_list_fails.sh``: the ECO'd netlist passes, the base
+       netlist, a used spare tied back and a free spare on a signal net fail
+     - closed
    * - R52
      - Review F11: the lanes' scan output buffers at the top were not
        protected. Marking them don't-touch before ``global_connect`` left
@@ -928,3 +934,84 @@ has been done on the current design.
      - ``runs/eco_trial.rst``: the trial's five nets routed clean in two
        iterations, and checks (a), (b) and the DRC over the window pass
      - open, worked around
+   * - R57
+     - Review V1: ``make signoff`` began with ``lane-final``, which told the
+       flow to read the lane RTL from the base copy, but only
+       ``lane-synth`` made that copy. From an empty ``build/`` synthesis
+       would have found no ``rfib_lane``. CI hid it, since it runs
+       ``lane-synth`` first.
+     - high
+     - Every lane stage target depends on ``lane-base-rtl``, which leaves
+       an unchanged copy with its dates, so the flow does not synthesize
+       again.
+     - the clean ``make signoff`` of release 1.4
+     - see ``runs/release_1_4.rst``
+   * - R58
+     - Review V2: the 1.3 base is ``rtl/lane`` with the 1.4 patch reversed.
+       A later edit of ``rtl/lane`` would have gone into the base unseen,
+       since ``patch`` applied nearby changes with fuzz. The requirements
+       keep a frozen design's RTL and apply an ECO as a patch to a copy;
+       the 1.4 issue asks for the changed lane in ``rtl/``.
+     - medium
+     - The patch is applied with no fuzz, and the copy must equal release
+       1.3's lane RTL by the sha256 of every file
+       (``eco/rfib_lane_1_3.sha256``). The RTL change stays in ``eco/`` as
+       the patch, and ``rtl/`` holds 1.4 as the issue asks.
+     - ``make -C flow lane-base-rtl`` fails with one digest changed
+     - closed
+   * - R59
+     - Review V3: neither ``[frozen]`` table compares with release 1.3
+       itself, since both start from the same run's base, and
+       ``make signoff`` did not run the comparison with 1.3.
+     - low
+     - ``make signoff`` checks the rebuilt base's final DEF and netlist
+       against 1.3's digests right after each base level
+       (``check-base-lane``, ``check-base-top``, also among the own checks).
+     - ``scripts/compare_runs.py --digest`` fails on c5's top against the
+       lane's digest; the clean run of 1.4
+     - closed
+   * - R60
+     - Review V4: the integration notes and R44 still named the removed
+       checks (a) and (c) and their fail test.
+     - low
+     - Both are rewritten for 1.4.
+     - reading of ``doc/integration.rst`` and this table
+     - closed
+   * - R61
+     - Review V5: the change record said "both polarizations of a beat",
+       and an input beat carries four channels.
+     - low
+     - It now says both outputs for a channel, and that the other channels
+       of the beat are not affected.
+     - reading of ``doc/specification.rst``
+     - closed
+   * - R62
+     - In the ECO's scratch copy the held nets are special nets, and the
+       router meets no corner-spacing rule against them. The first 1.4
+       trial failed sign-off's routing check (M3 corner spacing between
+       ``u_normalizer_x/_0134_`` and ``_0548_``), and with the keep-out of
+       R63 a route gave nine such places. A held scan-in pin beside the
+       flag's D pin also blocked the only access to D.
+     - high
+     - The stage compares the merged block's DRC over the window with the
+       base's after each round, blocks each new violation's place and
+       routes the touched nets again (at most four rounds). The change
+       file reroutes ``_0548_`` and the flag's scan-in net with the touched
+       nets.
+     - c5-based trial: two rounds, nine places blocked, no new violation
+       in the window; sign-off's routing and DRC checks of the 1.4 lane
+     - see ``runs/release_1_4.rst``
+   * - R63
+     - The first ECO'd lane's abstract differed from 1.3's: its new wires
+       lay outside 1.3's obstructions on M3, M4 and M5 (3.7, 9.9 and 0.08
+       um2), and the top, built with 1.3's abstract, failed sign-off's
+       ``macros`` check on the lane's LEF.
+     - high
+     - New metal of the ECO must stay inside the obstructions of the
+       abstract that the top was built with (``scripts/eco_keepout.py``),
+       and the hand-off keeps that abstract once
+       ``scripts/lef_cover_check.py`` sees every M2 to M7 shape of the
+       ECO'd GDS inside it.
+     - ``tests/lef_cover_fails.sh``: the ECO'd GDS passes and a copy with
+       one uncovered M4 square fails; the top's ``macros`` check
+     - see ``runs/release_1_4.rst``

@@ -13,14 +13,44 @@ behind them in :doc:`specification`.
 
 The figures here come from release 1.3 (commit 82eb4ef,
 ``runs/release_1_3.rst``), from its record run t6 unless a table names
-another run. The clean run c5 of that commit gives the same final DEF, netlist and GDS (apart from the GDS time stamps) at both levels. Release 1.3 added spare cells to both
-levels and changed the flow, and kept the RTL and the ports of release 1.0,
-whose clean run is c2 (``runs/clean_run.rst``). Both levels end in SIGNOFF
-PASS. The block is not signed off, because our own checks of pre-route wire
-capacitance and stage margins fail as they did in every release, and the
-setup slack of both levels is below its 1.3 target (lane +28.3 ps against
-+38.4 ps, top +76.5 ps against +86.6 ps). These misses stand in
-``signoff/pending`` and the design review (see :doc:`baseline`).
+another run, and the lane's function and timing changes from release 1.4
+(``runs/release_1_4.rst``, see "Release 1.4" below). Release 1.4 keeps both
+layouts of 1.3 and changes the lane in metal, so the placement, the clock
+tree, the pins and every figure of the top's own layout are still 1.3's.
+Both levels end in SIGNOFF PASS. The block is not signed off, because our
+own checks of pre-route wire capacitance and stage margins fail as they did
+in every release, and the setup slack of both levels is below its 1.3
+target (lane +28.3 ps against +38.4 ps, top +76.5 ps against +86.6 ps).
+These misses stand in ``signoff/pending`` and the design review (see
+:doc:`baseline`).
+
+Release 1.4
+===========
+
+Release 1.4 changes zero mode. When the X or the Y sample of a channel lies
+beyond K, both lane outputs for that channel are zero, and each flag still
+marks its own sample (:doc:`specification`, Normalizer). The top already
+flags the channel when either flag is set, so a flagged channel is now
+blank in X+Y, in the spectrum mean and at the output. Clip mode, the ports,
+the budgets and the latency do not change.
+
+The change is made in metal alone with five spare cells of the lane, on
+release 1.3's base layers. What the chip takes from 1.4:
+
+* a new lane GDS, lane netlist and lane Liberty at SS, TT and FF, written
+  from the ECO'd lane, and a new top GDS, which is 1.3's layout merged with
+  the new lane GDS;
+* the lane LEF of 1.3, unchanged. Every new wire of the ECO lies inside its
+  obstructions, which ``scripts/lef_cover_check.py`` checks on the GDS;
+* the top's netlist, LEF and placement of 1.3, unchanged, and top Liberty
+  written again on the new lane views;
+* spare lists in which the five spares that the ECO uses are marked
+  ``used:rfib_lane_1_4`` and are no longer free.
+
+Release 1.3's views are superseded. A 1.3 lane GDS must not be merged with
+1.4's netlist or Liberty, since the lane's function differs. The lane's
+out_x, out_y and flag ports keep their timing within a few femtoseconds
+(``runs/release_1_4.rst``, Liberty).
 
 Views
 =====
@@ -41,7 +71,8 @@ repository.
    * - ``rfib.gds``
      - the top's final GDS with the lane GDS merged in
    * - ``rfib.lef``
-     - abstract of the block's own shapes, grown by four track pitches
+     - abstract of the block's own shapes, grown by four track pitches (the
+       lane's is the base lane's abstract of 1.3, which covers the ECO)
    * - ``rfib.v``
      - final netlist, with the lanes as ``rfib_lane`` cells, whose netlist
        is ``rfib_lane.v``
@@ -55,8 +86,8 @@ repository.
    * - ``rfib_scan_order.txt``
      - every chain's flops in shift order (see Scan)
    * - ``rfib_spare_cells.txt``
-     - every spare cell with its master, lower-left corner in um and
-       orientation (see Spare cells and ECOs)
+     - every spare cell with its master, lower-left corner in um,
+       orientation and use (see Spare cells and ECOs)
 
 The lane's LEF and Liberty are written once, by the flow's ``lane-views``,
 and the top's flow and sign-off read those same files. The views of release 1.3 were written by ``make views`` of clean run c5 at commit 82eb4ef, from a clean tree, with the spare lists and scan orders among them (14 files for the lane, 13 for the top in ``MANIFEST.tsv``). The lane's
@@ -441,32 +472,37 @@ channels, the south band and the gaps between the spectrum buffers.
 the top's netlist the lanes' spares appear as ``u_laneK/spare_NN_KIND``.
 
 A metal-only ECO is made on a routed level with ``scripts/eco.sh BASE_WORK
-CHANGES ECO_WORK``. The change file names the spares that it uses, any new
-nets, and the pins that it disconnects and connects, one per line:
+CHANGES ECO_WORK``, which ``make -C flow lane-eco`` runs for release 1.4
+with ``eco/rfib_lane_1_4.eco``. The change file names the spares that it
+uses, any new nets, the pins that it disconnects and connects, and nets to
+be rerouted without a change of pins, one per line:
 
 .. code-block:: text
 
-    spare spare_36_buf0
-    net net7946_west
-    disconnect spare_36_buf0 A
-    connect spare_36_buf0 A net7946
-    connect spare_36_buf0 Y net7946_west
-    disconnect g_bank\[2\].u_bank/_2057_ A
-    connect g_bank\[2\].u_bank/_2057_ A net7946_west
+    spare spare_09_oai
+    net eco_blank_x
+    disconnect spare_09_oai B
+    connect spare_09_oai B eco_over_x_n
+    connect spare_09_oai Y eco_blank_x
+    disconnect load_slew4962 A
+    connect load_slew4962 A eco_blank_x
+    reroute u_normalizer_x/_0548_
 
 The stage adds, moves, resizes and swaps no instance. It routes the touched
 nets in a scratch copy of the block, in which every other net's wires near
-them are fixed obstacles, copies the new wires back, and writes the ECO'd
-database, DEF, netlist, SPEF and GDS through the flow's final steps. It then
-runs the router's DRC over the window and three checks: every layer below
-M1 and every instance's master, place and orientation as in the base; every
-net outside the change, the port pins and the blockages with the base's
-wires; and the ECO'd netlist proved equal to the base netlist, or to a
-netlist given with ``--intended`` for a functional change. A ``signoff
-run`` of the ECO'd level comes last. A spare flop used as a register bit
-needs its clock from a nearby leaf net of the tree and stays out of the
-scan chains, so the bit's stuck-at faults are not tested. The trial on
-release 1.3's lane is in ``runs/eco_trial.rst``.
+them are fixed, copies the new wires back, and writes the ECO'd database,
+DEF, netlist, SPEF and GDS through the flow's final steps. With
+``ECO_KEEPOUT_LEF`` set, as for the lane, new metal must stay inside the
+obstructions of the abstract that the top was built with. The router's DRC
+over the window is compared with the base's after each round, and a new
+violation is blocked at its place for the next round. Every net outside the
+change, the port pins and the blockages must keep the base's wires.
+Sign-off's ``frozen``, ``equiv`` and ``rtl`` checks then judge the base
+layers and the function. A spare flop used as a register bit needs its
+clock from a nearby leaf net of the tree and stays out of the scan chains,
+so the bit's stuck-at faults are not tested. The trial on release 1.3's
+lane is in ``runs/eco_trial.rst``, and release 1.4 in
+``runs/release_1_4.rst``.
 
 Port budgets and latency
 ========================
