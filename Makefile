@@ -170,8 +170,9 @@ views-lane:
 	  --command 'views=$(LANE_VIEWS_MAKE)' --command 'lef=$(LANE_LEF_KEEP)' --command 'spef=$(LANE_SPEF_COPY)' \
 	  --command 'sdc=$(LANE_SDC_COPY)' --command 'lists=$(LANE_LIST_COPY)'
 
-# The top's Liberty takes the lane's cells from the lane's hand-off views
-views-top: views-lane
+# The top's Liberty takes the lane's cells from the lane's hand-off views, so
+# views-lane runs first (make views, or make signoff)
+views-top:
 	$(TOP_VIEWS_MAKE)
 	$(TOP_GDS_COPY)
 	$(TOP_NETLIST_COPY)
