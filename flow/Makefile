@@ -118,10 +118,11 @@ lane-eco: kit
 	RFIB_KIT=$(KIT) ECO_THREADS=$(NUM_CORES) ECO_KEEPOUT_LEF=$(LANE_BASE_VIEWS)/rfib_lane.lef \
 	  $(ROOT)/scripts/eco.sh $(LANE_WORK) \
 	  $(ROOT)/eco/rfib_lane_1_4.eco $(LANE_ECO_WORK)
-	LAYOUT_DB=$(LANE_ECO_RESULTS)/6_final.odb LAYOUT_BOXES=$(LANE_ECO_WORK)/lane_eco.boxes \
-	  openroad -no_splash -no_init -exit common/layout_boxes.tcl > $(LANE_ECO_WORK)/lane_eco_picture.log 2>&1
-	python3 common/layout_picture.py $(LANE_ECO_WORK)/lane_eco.boxes $(LANE_ECO_WORK)/lane_eco.png \
-	  $(ROOT)/eco/rfib_lane_1_4.eco
+	USED_SPARES="$$(awk '$$1 == "spare" { print $$2 }' $(ROOT)/eco/rfib_lane_1_4.eco)" \
+	  TOP_ODB=$(LANE_ECO_RESULTS)/6_final.odb RECTS=$(LANE_ECO_WORK)/lane_eco.rects \
+	  openroad -no_init -no_splash -exit rfib/layout_picture.tcl > $(LANE_ECO_WORK)/lane_eco_picture.log 2>&1
+	klayout -b -r rfib/layout_picture.py -rd rects=$(LANE_ECO_WORK)/lane_eco.rects \
+	  -rd png=$(LANE_ECO_WORK)/lane_eco.png -rd level=lane
 
 # The top's layout is built with the base lane's views. The hand-off views
 # are the ECO'd lane's (LANE_VIEW_SOURCE and LANE_VIEWS from the top Makefile).

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
 """Placement picture from the output of layout_boxes.tcl, cells coloured by top-level unit"""
-# usage: layout_picture.py BOXES PNG [CHANGES], where the spares that an ECO
-# change file names are drawn in a colour of their own, each with a frame
 
 import re
 import struct
@@ -35,14 +33,6 @@ def write_png(path, width, height, pixels):
 
 def main():
     boxes_path, png_path = sys.argv[1], sys.argv[2]
-    used = set()
-    if len(sys.argv) > 3:
-        for line in open(sys.argv[3]):
-            words = line.split("#", 1)[0].split()
-            if words and words[0] == "spare":
-                used.add(words[1])
-        if not used:
-            sys.exit(f"{sys.argv[3]} names no spare")
     boxes = []
     for line in open(boxes_path):
         kind, name, *coords = line.split()
@@ -65,15 +55,12 @@ def main():
                 offset = (y * width + x) * 3
                 pixels[offset:offset + 3] = bytes(colour)
 
-    spare = re.compile(r"^spare_\d+_")
-    units = sorted({unit_of(box[1]) for box in boxes if box[0] == "cell" and not spare.match(box[1])})
+    units = sorted({unit_of(box[1]) for box in boxes if box[0] == "cell"})
     colours = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(units)}
     for kind, name, x0, y0, x1, y1 in boxes:
         if kind == "macro":
             fill(x0, y0, x1, y1, (200, 200, 200))
             fill(x0, y0, x1, y1, (80, 80, 80), outline=True)
-        elif kind == "cell" and spare.match(name):
-            fill(x0, y0, x1, y1, (60, 60, 60))
         elif kind == "cell":
             fill(x0, y0, x1, y1, colours[unit_of(name)])
     for kind, name, x0, y0, x1, y1 in boxes:
@@ -81,18 +68,8 @@ def main():
             fill(x0, y0, x1, y1, (0, 0, 0), outline=True)
         elif kind == "pin":
             fill(x0, y0 - 100, x1 + 600, y1 + 100, (0, 0, 0))
-    found = set()
-    for kind, name, x0, y0, x1, y1 in boxes:
-        if kind == "cell" and name in used:
-            found.add(name)
-            fill(x0 - 300, y0 - 300, x1 + 300, y1 + 300, (255, 0, 255))
-            fill(x0 - 4000, y0 - 4000, x1 + 4000, y1 + 4000, (255, 0, 255), outline=True)
-    if found != used:
-        sys.exit(f"not in the layout: {', '.join(sorted(used - found))}")
     fill(*die[2:], (0, 0, 0), outline=True)
     write_png(png_path, width, height, pixels)
-    if used:
-        print(f"ECO spares in magenta (255, 0, 255): {', '.join(sorted(used))}; free spares (60, 60, 60)")
     print("colours: " + ", ".join(f"{unit} {colours[unit]}" for unit in units))
 
 

@@ -16,6 +16,7 @@ if level == "lane":
         ("clock tree", 0x17becf, ["clkbuf", "clkload", "delaybuf"]),
         ("hold buffers", 0x8c564b, ["hold"]),
         ("spare cells", 0xff00ff, ["spare"]),
+        ("spares used by the ECO", 0x0000ff, ["spare_used"]),
         ("other flow buffers", 0xbcbd22, []),
     ]
 else:
@@ -72,6 +73,8 @@ for kind, name, *corners in lines:
     elif name == "spare":
         # a spare cell is one row high, so it is drawn 1 um taller to be seen
         top.shapes(layers["spare cells"]).insert(box.enlarged(0, 500))
+    elif name == "spare_used":
+        top.shapes(layers["spares used by the ECO"]).insert(box.enlarged(1500, 1500))
     else:
         top.shapes(layers[group_of.get(name, "other flow buffers")]).insert(box)
 

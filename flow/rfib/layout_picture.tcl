@@ -1,5 +1,6 @@
 # Rectangles of a level for layout_picture.py, logic cells tagged by module
-# openroad -no_init -exit layout_picture.tcl, with TOP_ODB and RECTS set
+# openroad -no_init -exit layout_picture.tcl, with TOP_ODB and RECTS set, and
+# USED_SPARES naming the spares that an ECO uses, if any
 
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
@@ -10,6 +11,7 @@ proc put { out kind name box } {
 }
 
 put $out die - [$block getDieArea]
+set used [expr { [info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : {} }]
 
 # Fillers, decaps, taps and end caps cover every free site of a routed level
 # and would hide the logic, so they are left out.
@@ -25,7 +27,9 @@ foreach inst [$block getInsts] {
   }
 
   # cells of an RTL module carry its instance name, the flow's own cells a prefix
-  if { [regexp {^(u_[a-z_]+)/} $name -> module] } {
+  if { [lsearch -exact $used $name] >= 0 } {
+    put $out cell spare_used [$inst getBBox]
+  } elseif { [regexp {^(u_[a-z_]+)/} $name -> module] } {
     put $out cell $module [$inst getBBox]
   } elseif { [string match {g_bank*} $name] } {
     put $out cell g_bank [$inst getBBox]
