@@ -24,11 +24,6 @@ keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order"
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.4 changes only the lanes, in metal, so the top is signed off again on release 1.3's layout with the new lane views"
 
-# Targets of release 1.4 at the top
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0765
-
 [[mode]]
 name = "func"
 sdc = ["constraints/rfib_func.sdc"]

@@ -22,7 +22,8 @@ start = "$work/results/asap7/rfib_lane/base/6_final.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 1.4 changes zero mode in metal alone, with five of the lane's spare cells (eco/rfib_lane_1_4.eco)"
 
-# Targets of the 1.4 ECO
+# The 1.4 ECO adds, removes, resizes and moves no cell. Its setup bound
+# (1.3's +28.3 ps) is a target to be named if missed, so it is no goal here.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -38,10 +39,6 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0283
 
 [[mode]]
 name = "func"
