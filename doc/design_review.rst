@@ -915,11 +915,15 @@ has been done on the current design.
        lane).
      - low
      - ``scripts/compare_runs.py`` compares the GDS with those time words
-       masked and the DEF and netlist byte for byte. Proposed: write the
-       final GDS without time stamps.
+       masked and the DEF and netlist byte for byte. From 1.4 every final
+       GDS is written with its time words set to zero
+       (``scripts/gds_no_stamps.py``), and ``--exact-gds`` demands the GDS
+       byte for byte.
      - ``tests/compare_runs_fails.sh`` on t6's lane: new time stamps alone
-       pass, one changed coordinate fails
-     - open
+       pass, one changed coordinate fails; c6's GDS of both levels byte for
+       byte as c5's with the time words zeroed, and c6's ECO'd lane as
+       trial e7's
+     - closed
    * - R56
      - The installed detailed router cannot route only the nets that an ECO
        touches. On one two-pin net of lane c4 with its wire destroyed, it
@@ -944,8 +948,9 @@ has been done on the current design.
      - Every lane stage target depends on ``lane-base-rtl``, which leaves
        an unchanged copy with its dates, so the flow does not synthesize
        again.
-     - the clean ``make signoff`` of release 1.4
-     - see ``runs/release_1_4.rst``
+     - the clean ``make signoff`` of release 1.4 (c6), from an empty
+       ``build/``
+     - closed
    * - R58
      - Review V2: the 1.3 base is ``rtl/lane`` with the 1.4 patch reversed.
        A later edit of ``rtl/lane`` would have gone into the base unseen,
@@ -998,9 +1003,10 @@ has been done on the current design.
        routes the touched nets again (at most four rounds). The change
        file reroutes ``_0548_`` and the flag's scan-in net with the touched
        nets.
-     - c5-based trial: two rounds, nine places blocked, no new violation
-       in the window; sign-off's routing and DRC checks of the 1.4 lane
-     - see ``runs/release_1_4.rst``
+     - trial e7 and c6: two rounds, nine places blocked, no new violation
+       in the window; sign-off's ``routing`` and ``drc`` pass on c6's lane
+       and top
+     - closed, the router's gap open
    * - R63
      - The first ECO'd lane's abstract differed from 1.3's: its new wires
        lay outside 1.3's obstructions on M3, M4 and M5 (3.7, 9.9 and 0.08
@@ -1013,5 +1019,5 @@ has been done on the current design.
        ``scripts/lef_cover_check.py`` sees every M2 to M7 shape of the
        ECO'd GDS inside it.
      - ``tests/lef_cover_fails.sh``: the ECO'd GDS passes and a copy with
-       one uncovered M4 square fails; the top's ``macros`` check
-     - see ``runs/release_1_4.rst``
+       one uncovered M4 square fails; the top's ``macros`` check of c6
+     - closed

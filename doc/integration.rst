@@ -13,8 +13,8 @@ behind them in :doc:`specification`.
 
 The figures here come from release 1.3 (commit 82eb4ef,
 ``runs/release_1_3.rst``), from its record run t6 unless a table names
-another run, and the lane's function and timing changes from release 1.4
-(``runs/release_1_4.rst``, see "Release 1.4" below). Release 1.4 keeps both
+another run, and the lane's function and timing changes from release 1.4 (commit a27b460,
+clean run c6, ``runs/release_1_4.rst``, see "Release 1.4" below). Release 1.4 keeps both
 layouts of 1.3 and changes the lane in metal, so the placement, the clock
 tree, the pins and every figure of the top's own layout are still 1.3's.
 Both levels end in SIGNOFF PASS. The block is not signed off, because our
@@ -89,8 +89,10 @@ repository.
      - every spare cell with its master, lower-left corner in um,
        orientation and use (see Spare cells and ECOs)
 
-The lane's LEF and Liberty are written once, by the flow's ``lane-views``,
-and the top's flow and sign-off read those same files. The views of release 1.3 were written by ``make views`` of clean run c5 at commit 82eb4ef, from a clean tree, with the spare lists and scan orders among them (14 files for the lane, 13 for the top in ``MANIFEST.tsv``). The lane's
+The lane's LEF and Liberty are written by the flow's ``lane-views``. The
+top's flow reads the base lane's views (``build/lane/base_views/``, 1.3's
+file for file), and the top's sign-off reads the hand-off views of the
+ECO'd lane. The views of release 1.4 were written by clean run c6's ``make signoff`` at commit a27b460, from a clean tree, with the spare lists and scan orders among them (14 files for the lane, 13 for the top in ``MANIFEST.tsv``). The lane's views come from the ECO'd lane, except its LEF, which is the base lane's abstract of 1.3 (see "Release 1.4"), and the top's GDS is 1.3's layout merged with the ECO'd lane. The lane's
 folder also holds ``rfib_lane.spef``, the same extraction as its three
 corner files.
 

@@ -416,3 +416,36 @@ stage did not produce the figure.
      - 0 new
      - 4,440 (unchanged)
      - :doc:`eco_trial`
+   * - lane e1
+     - rfib_lane
+     - c5's lane, first change file at 379f1f4's stage without the keep-out, trial
+     - GDS of the ECO'd lane; the stage's window DRC and sign-off ``routing`` fail (one M3 corner spacing)
+     -
+     -
+     -
+     -
+     - 1 new
+     - 4,440 (unchanged)
+     - :doc:`release_1_4`
+   * - lane e7
+     - rfib_lane
+     - c5's lane, ``eco/rfib_lane_1_4.eco`` and stage of 379f1f4, trial
+     - GDS of the ECO'd lane, two routing rounds, window DRC and wire check pass
+     - +28.5 (sign-off, d2)
+     - 0
+     - +12.9 (sign-off, FF)
+     -
+     - 0 new
+     - 4,440 (unchanged)
+     - :doc:`release_1_4`
+   * - lane c6
+     - rfib_lane
+     - a27b460, clean ``make signoff``, base and ECO
+     - GDS of base and ECO'd lane, SIGNOFF PASS (30 checks)
+     - +28.5 (sign-off)
+     - 0
+     - +12.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,440
+     - :doc:`release_1_4`

@@ -4,7 +4,7 @@ Quillwort-RFIB is the impulsive-RFI blanker and normalizer of the
 pulsar-search back-end chip. It takes a 4 GHz dual-polarization band in 1,024
 channels, four channels of X and Y power a cycle at 1.0 GHz, learns each
 channel's median and MAD from a running 32-bin histogram, scales every sample
-by them, clips or zeroes outliers and flags them. The top adds X and Y,
+by them, clips outliers or, in zero mode, blanks the channel, and flags them. The top adds X and Y,
 removes each spectrum's mean (zero-DM), flags broadband bursts and sends four
 8-bit channels a cycle to the dedisperser. It is built in ASAP7 as four
 hardened lane partitions (`rfib_lane`) and a top (`rfib`), with 51 SRAM
@@ -12,7 +12,8 @@ macros.
 
 <img src="runs/img/top_final_t6.png" width="480" alt="routed top of record run t6: four grey lanes, the top's logic coloured by module in the channels and the south band, spare cells in magenta, three spectrum buffers and the keep-out">
 
-Routed top of record run t6 of release 1.3 (runs/release_1_3.rst), drawn
+Routed top of record run t6 of release 1.3 (runs/release_1_3.rst), whose
+layout release 1.4 keeps, drawn
 from its final database by flow/rfib/layout_picture.tcl and
 flow/rfib/layout_picture.py with fillers, decaps and taps left out. The
 lanes are grey, the top's logic sits in the 12 um channels and the south
@@ -20,13 +21,17 @@ band, coloured by module, the spare-cell clusters are magenta, and the
 keep-out is the red square on the south edge beside the three spectrum
 buffers. Both levels end in SIGNOFF PASS, but the design is not signed off,
 because some of our own checks and targets fail (see Status below). The
-routed lane of t6, with a legend, is in `runs/img/lane_final_t6.png`.
+routed lane of t6, with a legend, is in `runs/img/lane_final_t6.png`, and
+the lane of release 1.4 with its ECO in `runs/img/lane_eco_c6.png`.
 
 ## Targets
 
 Slack figures are at SS with 5% OCV and the 30 ps uncertainty, hold at the
-worst of SS, TT and FF. Every figure comes from record run t6 of release
-1.3 (runs/release_1_3.rst) unless the row names another run. The clean run c5 of the release commit gives the same final DEF, netlist and GDS (apart from the GDS time stamps) at both levels, so its layout figures are t6's.
+worst of SS, TT and FF. Every figure comes from clean run c6 of release 1.4
+(runs/release_1_4.rst) unless the row names another run. Release 1.4 keeps
+1.3's layouts, so the layout figures of record run t6 and clean run c5 of
+release 1.3 (runs/release_1_3.rst) are also c6's, and rows that name t6 hold
+for 1.4.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,9 +39,9 @@ worst of SS, TT and FF. Every figure comes from record run t6 of release
 | input to output | at most 280 cycles | 274 on every beat | bench, all twelve runs |
 | mutants, lane / top | 26 of 30 and 14 of 20 | 27/30 and 18/20, 30/30 and 17/20 | sign-off |
 | coverage, lane / top | 90% of lines and branches | 100% and 98.8%, 100% and 99.0% | sign-off |
-| core clock, lane | 1.0 GHz, and in 1.3 no less than 1.2's +38.4 ps | +28.3 ps setup at sign-off (SS, `rst_n` to a bank's reset flop; the 1.3 target is missed, R54) | lane t6 |
-| core clock, top | 1.0 GHz, and in 1.3 at least 1.1's +86.6 ps | +76.5 ps setup at sign-off in func, +3,709.1 ps in shift (SS, a lane's scan output to `scan_out[11]`; the 1.3 target is missed, R39) | top t6 |
-| hold | 10 ps uncertainty | lane +12.9 ps, top +13.0 ps at sign-off (FF) | lane t6, top t6 |
+| core clock, lane | 1.0 GHz, no less than 1.2's +38.4 ps in 1.3, and 1.3's +28.3 ps in 1.4 | +28.5 ps setup at sign-off (SS, `rst_n` to a bank's reset flop; the 1.3 target is missed, R54, and the 1.4 bound is met) | lane c6 |
+| core clock, top | 1.0 GHz, at least 1.1's +86.6 ps in 1.3, and 1.3's +76.5 ps in 1.4 | +76.4 ps setup at sign-off in func (SS, `u_lane3/scan_out[3]` to `scan_out[15]`; the 1.3 target is missed, R39, and the 1.4 bound by 0.09 ps, since the ECO made the lane's `scan_out[3]` 0.10 ps slower) | top c6 |
+| hold | 10 ps uncertainty | lane +12.9 ps, top +13.0 ps at sign-off (FF) | lane c6, top c6 |
 | flat timing, top with lanes | setup and hold met, func and shift, SS and FF | setup +56.9 ps, hold +12.9 ps (4 sessions with parasitics) | scripts/flat_timing.py |
 | SLVT share | at most 25% a level | lane 0.0%, top 0.0% | scripts/slvt_share.tcl |
 | lane utilization | 52% | 53.4% of the 31,603 um2 core, with 4,440 um2 of cells at sign-off, spares included | lane floorplan check on the routed lane |
@@ -45,30 +50,38 @@ worst of SS, TT and FF. Every figure comes from record run t6 of release
 | channels between lanes | at most 12 um | 12.000 um both ways | top floorplan check |
 | keep-out | 40 um square, south edge centre | no cells, macros or signal routing (253,471 signal wire shapes, none inside) | top floorplan check on the routed top |
 | static IR drop | 1% lane, 2% top (3% in all) | lane 0.462%, top 1.086% with the lanes' power | sign-off ir group |
-| spare cells (1.3) | about 1 to 2% of each level's cell area, every cell within the plan's reach | lane 55 clusters, 72.2 um2 (1.63%), every cell within 20.5 um of each kind (bound 25 um); top 29 clusters, 38.1 um2 (1.97%), within 44.7 um (bound 50 um) | scripts/spare_reach_check.py |
+| spare cells (1.3) | about 1 to 2% of each level's cell area, every cell within the plan's reach | lane 55 clusters, 72.2 um2 (1.63%), every cell within 20.5 um of each kind (bound 25 um), 5 spares used by the 1.4 ECO and 710 free; top 29 clusters, 38.1 um2 (1.97%), within 44.7 um (bound 50 um) | scripts/spare_reach_check.py, scripts/spare_list.py |
 | runs that repeat (1.3) | two runs at the release commit give the same final DEF, netlist and GDS | t6 and c5 give the same final DEF and netlist byte for byte and the same GDS apart from its time stamps, at both levels (R55) | t6 and c5 |
+| base layers (1.4) | 1.3's lane and top rebuilt unchanged, final DEF and netlist byte for byte | both levels as 1.3's digests, and the GDS, now without time stamps, byte for byte as c5's with its time words zeroed | c6, scripts/compare_runs.py |
+| metal-only ECO (1.4) | no cell added, removed, resized or moved; LEF unchanged | 0, 0, 0 and 0, 15 nets rerouted; the hand-off LEF is 1.3's and covers every M2 to M7 shape of the ECO'd lane | sign-off frozen, scripts/lef_cover_check.py |
 | hold cells | at most half of 1.1's, 3,363 lane and 2,156 top | lane 3,050, top 1,839 | scripts/hold_cells_check.py |
 | pre-route wire capacitance | within 10% of extraction on 90% of nets over 20 um | lane 47.1% of 5,659 nets, top 42.2% of 2,076 nets, with the RC that the run sourced (missed; 1.2 gave 46.5% and 40.0%) | scripts/wire_cap_check.py |
 | global-route setup slack | within 30 ps of sign-off, worst 500 endpoints | lane 49.1 ps, top 119.0 ps (missed; the top timed with the level's table, R49) | scripts/stage_margins.py |
 | stage margins | each at most 80 ps | setup losses at placement, tree and global route of 308.7, 290.6 and 33.0 ps in the lane and 348.3, 84.9 and 119.0 ps at the top (missed) | scripts/stage_margins.py |
-| cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,448 and top 11,352 synthesized (sign-off size) | sign-off |
+| cells | lane 44,000, top 20,000 (twice the estimates) | lane 26,492 (1.4 RTL) and top 11,352 synthesized (sign-off size) | sign-off |
 
 SRAM views are typical only, and every figure that depends on them is an
 estimate.
 
 ## Status
 
-**Not signed off.** Record run t6 of release 1.3 (runs/release_1_3.rst)
-gives SIGNOFF PASS at both levels, and `signoff run --release` on its
-build at the release commit 82eb4ef gives SIGNOFF PASS at both levels (29 and 30 checks). The clean `make signoff`, run c5 at 82eb4ef, gives SIGNOFF PASS at both levels (29 and 30 checks, lock and record applied), with the same layouts as t6. The
-floorplan checks on the routed layouts, the mutant proof, flat timing, scan
-shift against the re-stitched order, the four-state reset simulation, the
-SLVT share, the clock tree, hold cells and spare cells pass on the
-layouts of t6 and c5. Our own checks of pre-route wire capacitance and of stage margins
-fail as in every release and stand in `signoff/pending`, and the setup
-slack of both levels is below its 1.3 target (R54, R39). The design is
-signed off only when those checks pass as well. doc/design_review.rst gives
-the state of every review case, with R40 to R56 on release 1.3.
+**Not signed off.** Release 1.4's clean `make signoff`, run c6 at a27b460
+(runs/release_1_4.rst), rebuilds 1.3's lane and top byte for byte, applies
+the zero-mode ECO to the lane in metal, and gives SIGNOFF PASS at both
+levels (30 and 31 checks, lock and record applied, the lane with its
+`[frozen]` table, `equiv` against the 1.4 RTL and goals of no cell added,
+removed, resized or moved, the top with a `[frozen]` table that keeps every
+layer of 1.3's top). `signoff run --release` at a27b460 on c6's layouts
+gives SIGNOFF PASS at both levels (30 and 31 checks). The floorplan checks on the routed layouts, the mutant
+proof, flat timing, scan shift against the re-stitched order, the
+four-state reset simulation, the SLVT share, the clock tree, hold cells and
+spare cells pass on c6's layouts. Our own checks of pre-route wire
+capacitance and of stage margins fail as in every release and stand in
+`signoff/pending`, and the setup slack of both levels is below its 1.3
+target (R54, R39). The top also misses 1.4's bound of 1.3's +76.5 ps by
+0.09 ps. The design is signed off only when those checks pass as well.
+doc/design_review.rst gives the state of every review case, with R57 to R63
+on release 1.4.
 
 ## Releases
 
@@ -84,6 +97,66 @@ is named by a tag here.
 | 1.1 | 85b84c4 | c3 (runs/release_1_1.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
 | 1.2 | b72601e | c4 (runs/release_1_2.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
 | 1.3 | 82eb4ef | c5, whose layouts are t6's (runs/release_1_3.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels on t6's build, 29 and 30 checks |
+| 1.4 | a27b460 | c6, base layers 1.3's, lane ECO in metal (runs/release_1_4.rst) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS at both levels on c6's layouts, 30 and 31 checks |
+
+## Release 1.4
+
+Release 1.4 changes zero mode: when the X or the Y sample of a channel lies
+beyond K, both lane outputs for that channel are zero, and each flag still
+marks its own sample, so a flagged channel is blank at the top's output.
+Clip mode, the ports, the budgets and the latency do not change
+(doc/specification.rst, Normalizer and Change record). The change is made in
+metal alone with five of the lane's spare cells, on release 1.3's base
+layers (commit a27b460, runs/release_1_4.rst, doc/baseline.rst
+"Functional ECO", design review R57 to R63).
+
+- The RTL change is in the lane only (`eco/rfib_lane_1_4.patch`), and
+  `rtl/` holds 1.4. The base flow reverses the patch on a copy and checks
+  the copy against 1.3's digests, so `make signoff` rebuilds 1.3's lane and
+  top: their final DEF and netlist are 1.3's byte for byte, and the GDS is
+  now written without time stamps (R55).
+- `make -C flow lane-eco` applies `eco/rfib_lane_1_4.eco` to the rebuilt
+  lane: two OAI21 and three inverters of clusters 09 and 13, 15 nets touched
+  and 137 um of wire added. New metal stays inside the obstructions of 1.3's
+  lane abstract, so the lane LEF is unchanged (R63), and each new DRC
+  violation in the window against a held net is blocked and routed again
+  (R62).
+- Sign-off's `frozen` (cells added, removed, resized and moved all 0, 15
+  nets rerouted), `equiv` against the 1.4 RTL synthesized alone, and `rtl`
+  pass on the ECO'd lane. The top keeps 1.3's layout, its GDS is merged again
+  with the ECO'd lane, and it is signed off with the new lane views under a
+  `[frozen]` table that keeps every layer.
+- The bench's zero case has 41 beats with only X and 41 with only Y beyond
+  K. The bench passes on 1.4 and fails on 1.3's RTL and in the gate
+  simulation of 1.3's lane netlists.
+
+<img src="runs/img/lane_eco_c6.png" width="480" alt="ECO'd lane of clean run c6: the twelve memories in grey, the lane's logic coloured by module, free spare clusters in magenta and the five spares that the ECO uses in blue in the normalizers">
+
+ECO'd lane of clean run c6, drawn from its `6_final.odb` by
+flow/rfib/layout_picture.tcl and flow/rfib/layout_picture.py with
+`-rd level=lane` and the change file's spares in blue: `spare_09` serves the
+X normalizer and `spare_13` the Y normalizer, both in the green normalizer
+block.
+
+| figure | 1.3 (t6) | 1.4 (c6) |
+|---|---|---|
+| lane setup / hold at sign-off | +28.3 / +12.9 ps | +28.5 / +12.9 ps |
+| top setup / hold at sign-off | +76.5 / +13.0 ps | +76.4 / +13.0 ps |
+| lane / top cell area | 4,440.3 / 1,934.4 um2 | 4,440.3 / 1,934.4 um2 (no cell added) |
+| lane / top power | 83.80 / 354.73 mW | 83.80 / 354.73 mW |
+| lane wire length | 376,073 um | 376,210 um (+137 um) |
+| lane free spares | 715 | 710 |
+| ECO'd endpoints, worst setup / hold | +233.6 / +36.7 ps (c5) | +112.2 / +36.7 ps (trial e7 with d2's extraction; c6's lane is e7's byte for byte) |
+| lane flow, ECO, lane sign-off | 66.9 minutes to GDS (t6) | 60.6, 9.5 and 11.3 minutes |
+| top flow, top sign-off | 41.0 from placement and 21.6 minutes (t6) | 36.6 (beside the lane's ECO and sign-off) and 16.7 minutes |
+
+| item | state |
+|---|---|
+| top setup | +76.42 ps against 1.3's +76.51 ps, on `u_lane3/scan_out[3]` to `scan_out[15]`: the lane's `scan_out[3]` clock-to-output grew by 0.10 ps, with the ECO's new wires near the lane's west edge |
+| lane setup (R54), top setup (R39) | the 1.3 targets stay missed |
+| `wire_cap_check`, `stage_margins` | see the table above and `signoff/pending`; the base is 1.3's, so their figures are too |
+| ECO stage | the router meets no corner-spacing rule against held nets, which the stage's rounds work around (R62); the router still passes over the whole die (R56) |
+| R49, R50 | stage margins time global route with the level's table, the re-stitch does not check what `remove_buffers` removed |
 
 ## Release 1.3
 
@@ -297,7 +370,8 @@ Open after 1.1, and listed in `signoff/pending` and the design review:
 | `tb/` | top-level testbench and the SRAM simulation models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and our Tcl hooks: `kit/`, `common/`, `rfib_lane/`, `rfib/` |
-| `scripts/` | our own checks: floorplan and kit cells, reset four-state simulation, scan shift, SLVT share, flat timing, clock tree, hold cells by class, wire capacitance, stage margins, stage constraints, and the IR estimate and feed points |
+| `scripts/` | our own checks: floorplan and kit cells, reset four-state simulation, scan shift, SLVT share, flat timing, clock tree, hold cells by class, spare cells and the spare list, the ECO stage with its keep-out, wire and DRC checks, the LEF cover check, run comparison, wire capacitance, stage margins, stage constraints, and the IR estimate and feed points |
+| `eco/` | the release 1.4 lane change: the RTL patch against 1.3, the digests of 1.3's lane RTL, and the ECO change file |
 | `signoff/` | signoff configurations, the locked limits, and `pending` |
 | `runs/` | the run table, run records and layout pictures |
 
@@ -323,14 +397,17 @@ failed'.
 
 Other targets: `make vectors` (regenerate `tests/cases/`), `make bench`,
 `make lane-synth lane-place`, `make top-synth top-place`, `make early`,
-`make check-floorplan`, `make own-checks` (mutant proof, floorplan,
+`make check-floorplan`, `make own-checks` (the base against 1.3's digests, mutant proof, floorplan,
 four-state reset, scan shift against the re-stitched order, SLVT share,
 flat timing, clock tree, hold cells, spare cells, wire capacitance and
-stage margins on the final layouts), `make eco-trial` (the metal-only ECO
-stage, its checks and their fail tests on a copy of the routed lane), `make ir-sources` (the
+stage margins on the final layouts), `make -C flow lane-eco` (the 1.4 ECO
+on the rebuilt lane), `make eco-trial` (the ECO stage with 1.3's trial
+change file, its wire and DRC checks and their fail tests on a copy of the
+routed lane), `make ir-sources` (the
 IR feed points in `signoff/*.power.toml`), `make rc-fit` (the fitted RC
 tables in `flow/kit/` from the routed levels), `make clock-groups RUN=name`
-(the clock-group latencies of the flow SDCs from the routed levels), and `make signoff`, which rebuilds both levels to
-GDS from a clean checkout, runs `signoff` at both levels and then our own
-checks, and fails where any fails. `build/` should be a link to a folder
+(the clock-group latencies of the flow SDCs from the routed levels), and `make signoff`, which rebuilds both levels'
+1.3 base layers to GDS from a clean checkout, checks them against 1.3,
+applies the 1.4 ECO to the lane, writes the views, runs `signoff` at both
+levels and then our own checks, and fails where any fails. `build/` should be a link to a folder
 under `/var/cache`.
