@@ -37,8 +37,12 @@ All runs used 8 threads unless a line says otherwise.
   a27b460 under ``/work`` whose ``build/`` links c6's lane, top, hand-off
   and kit folders and keeps its own ``signoff/``: SIGNOFF PASS at both
   levels, 30 and 31 checks.
-* ``runs/signoff.csv`` keeps 1.3's figures, which c6's ``record`` checks
-  found within 2% at both levels. A first try at ``--record`` on c6's build
+* ``runs/signoff.csv`` held 1.3's figures at the release commit, which
+  c6's ``record`` checks found within 2% at both levels. After the release
+  runs, ``signoff run --record`` at both levels on c6's layouts, in a clone
+  of a27b460 set up like the release clone, gave SIGNOFF PASS (29 and 30
+  checks, ``record`` not applicable while recording), and its rows were
+  committed after the release commit. A first try at ``--record`` on c6's build
   from ``/work/main``, with the layouts given by absolute paths, failed:
   the lane's run listed no layout among its inputs, so the top's ``levels``
   check found no run that had judged the lane GDS, and the top's power left
@@ -379,6 +383,9 @@ Sign-off
    * - c6's layouts, ``--release`` at a27b460
      - SIGNOFF PASS, 30 checks, release
      - SIGNOFF PASS, 31 checks, release
+   * - c6's layouts, ``--record`` at a27b460, after the release runs
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
 
 d2's top led to the last change before c6: the setup bounds of 1.4 left
 the goals, since the issue asks for a missed bound to be named, while both

@@ -9,8 +9,8 @@ rfib,exceptions,19
 rfib,hold_slack_ns,0.012993
 rfib,max_delays_ns,11
 rfib,period_ns,1
-rfib,power_mw,354.731
-rfib,setup_slack_ns,0.076513
+rfib,power_mw,354.732
+rfib,setup_slack_ns,0.07642
 rfib,synth_cells,11352
 rfib,timed_endpoints,10037
 rfib,wire_length_um,159721
@@ -21,10 +21,10 @@ rfib_lane,core_area_um2,31602.9
 rfib_lane,die_area_um2,31997.6
 rfib_lane,excepted_endpoints,0
 rfib_lane,exceptions,1
-rfib_lane,hold_slack_ns,0.012894
+rfib_lane,hold_slack_ns,0.012935
 rfib_lane,period_ns,1
-rfib_lane,power_mw,83.8024
-rfib_lane,setup_slack_ns,0.028326
-rfib_lane,synth_cells,26448
+rfib_lane,power_mw,83.8027
+rfib_lane,setup_slack_ns,0.028519
+rfib_lane,synth_cells,26492
 rfib_lane,timed_endpoints,23853
-rfib_lane,wire_length_um,376073
+rfib_lane,wire_length_um,376210
