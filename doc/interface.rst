@@ -259,13 +259,15 @@ and the testbench checks it in every cycle.
    * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``
      - ``m_axis_tvalid``
      - the values of the last beat sent, held
-     - zero from the second ``clk`` edge after ``rst_n`` falls until the
-       first beat after the release
+     - zero from the third ``clk`` edge after ``rst_n`` falls (the fourth
+       when ``reset_sync`` resolves late) until the first beat after the
+       release
    * - ``ring_out_data``
      - ``ring_out_valid``
      - ``ring_in_data`` of four ``ring_clk`` cycles earlier, unchanged
-     - zero from the first ``ring_clk`` edge after ``ring_rst_n`` falls up
-       to and including the fifth edge after the release
+     - zero from the third ``ring_clk`` edge after ``ring_rst_n`` falls (the
+       fourth when ``reset_sync`` resolves late) up to and including the
+       fifth edge after the release
 
 The output register of ``m_axis`` is loaded only for a beat. A spectrum
 leaves in 256 consecutive beats, so between spectra the port holds beat 255
@@ -289,16 +291,16 @@ Resets
      - seen at the ports
    * - ``rst_n``
      - 100 ns, both clocks running
-     - ``m_axis_tvalid`` falls at the first ``clk`` edge after ``rst_n``
-       falls, and stays low until the first output of the new run. Input beats are ignored through the initialization
+     - ``m_axis_tvalid`` falls at the third ``clk`` edge after ``rst_n``
+       falls (the fourth when ``reset_sync`` resolves late), and stays low until the first output of the new run. Input beats are ignored through the initialization
        sweep (512 cycles after release) and the first ``s_axis_tlast`` after
        it. The ring keeps working, and the core receives the programmed
        configuration again before the sweep ends. The status registers keep
        their last values until the core sends new ones.
    * - ``ring_rst_n``
      - 60 ns, both clocks running
-     - ``ring_out_valid`` falls at the first ``ring_clk`` edge after
-       ``ring_rst_n`` falls, and ``ring_in`` is ignored until two
+     - ``ring_out_valid`` falls at the third ``ring_clk`` edge after
+       ``ring_rst_n`` falls (the fourth when ``reset_sync`` resolves late), and ``ring_in`` is ignored until two
        ``ring_clk`` cycles after the release. A frame cut by the release
        leaves as a short frame and is not executed. Registers read back their
        reset values, and the core runs on those from the next beat 0 after
@@ -327,6 +329,11 @@ Where requests meet
      - cannot meet. Increments use phases 0 and 2 of the bank frame, and the
        refresh uses phases 1 and 3. The sweep, which has no increments to
        serve, clears a word in phase 2 as well as in phase 3.
+   * - a histogram bank
+     - the increments of two beats in one frame
+     - cannot meet. Beats of one bank are four beats apart within a spectrum,
+       and beat 0 after a resynchronization comes at least four cycles after
+       the last accepted beat (:doc:`specification`, Beat alignment).
    * - a histogram bank
      - a maintenance read and a maintenance write in one frame
      - cannot meet. The refresh writes a polarization's banks only after its

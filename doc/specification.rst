@@ -58,8 +58,9 @@ Beat alignment
 3. the epoch spectrum counter s advances by one, as at the end of a spectrum,
 4. every later beat is ignored up to and including the first beat with
    ``s_axis_tlast`` high that arrives at least 256 cycles after the beat that
-   started the most recent refresh (beat j of a spectrum with s = j), and the
-   beat after that is beat 0.
+   started the most recent refresh (beat j of a spectrum with s = j) and at
+   least three cycles after the last accepted beat, and the beat after that
+   is beat 0.
 
 The 256-cycle rule keeps the refresh schedule safe. A refresh started at beat
 j of the broken spectrum may run for 240 cycles, and beat j of the next
@@ -67,6 +68,12 @@ accepted spectrum must not reach its histogram before it ends. For example,
 if beat 0 starts the refresh of channel 0, beat 1 carries an early tlast and
 beat 2 carries another tlast, the tlast on beat 2 does not end the
 resynchronization, and the block waits for a later one.
+
+The three-cycle rule keeps the increments of one histogram bank four cycles
+apart, because the last accepted beat k and the next beat 0 share a bank when
+k mod 4 = 0. For example, with beat 4 accepted in cycle t, an early tlast in
+t+1 and tlasts in t+2 and t+3, the tlast in t+2 is ignored, the one in t+3
+ends the resynchronization, and beat 0 can come in t+4.
 
 Start-up
 --------
@@ -149,8 +156,9 @@ Every bank repeats a four-cycle frame without stopping:
 
 A beat reaches its bank at any phase, so each bank holds the increment (word
 address and one-hot bin select) in a holding register for 0 to 3 cycles until
-phase 0. The next increment for the same bank comes at least four cycles
-later. The modify step is one cycle: the read word is registered, the selected
+phase 0. The bank has one holding register, so its increments must come at
+least four cycles apart, which the beat order and the beat alignment rules
+give. The modify step is one cycle: the read word is registered, the selected
 16-bit field is incremented with saturation and merged into the word, and the
 result is the write data in phase 2. An idle increment slot writes nothing.
 
@@ -492,11 +500,14 @@ therefore lag the core by at most 100 ns.
 Resets
 ======
 
-``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
-released through a two-flop ``reset_sync`` in their own domain. ASAP7 scan
-flops have no asynchronous reset, so every other flop uses the synchronized
-reset synchronously, and each ``clock_gate`` ORs its domain's synchronized
-reset into its enable, so that flops behind a closed gate still see it.
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous to the clocks.
+Each passes through a ``reset_sync`` of two plain flops in its own domain,
+and every flop of the domain takes the synchronized reset at its D input, so
+that all of them enter and leave reset on the same edge: the third edge of
+the domain's clock after the port falls or rises, or the fourth when the
+first synchronizer flop resolves late. Each ``clock_gate`` ORs its domain's
+synchronized reset into its enable, so that flops behind a closed gate see
+it on that edge too.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -517,13 +528,15 @@ reset into its enable, so that flops behind a closed gate still see it.
      - the core keeps running on its configuration until the ring sends the
        reset values, within 100 ns after the release
 
-The minimum low times are in :doc:`interface`. The 100 ns of ``rst_n`` cover the synchronizer (two ``clk`` cycles), the clock
-gate's latch (one cycle), and the status handshake: a ring capture of the
-status bank in flight must end, and the ring's acknowledge must fall, before
-the core may load the bank again. That takes at most five ``ring_clk`` cycles
-after the core's request falls. The 60 ns of ``ring_rst_n`` cover the
-synchronizer and the latch (three ``ring_clk`` cycles) and the core's side of
-both handshakes, which clears in four ``clk`` cycles. No port accepts a
+The minimum low times are in :doc:`interface`. A domain stays in reset for
+as many edges as its synchronizer samples the port low, so for at least the
+low time less one cycle of its clock. The 100 ns of ``rst_n`` cover the
+status handshake: a ring capture of the status bank in flight must end, and
+the ring's acknowledge must fall, before the core may load the bank again.
+That takes at most five ``ring_clk`` cycles after the core's request falls.
+The 60 ns of ``ring_rst_n`` hold the ring domain for five ``ring_clk``
+cycles, which covers the core's side of both handshakes (four ``clk``
+cycles). No port accepts a
 transfer while the logic behind it is in reset.
 
 Clocks, scan and gating

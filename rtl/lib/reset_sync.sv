@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, two-flop release
+// Reset synchronizer: two plain flops, asserted and released on a clock edge
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
@@ -9,14 +9,12 @@ module reset_sync (
   logic meta;
   logic stable;
 
-  always_ff @(posedge clk or negedge rst_n_async) begin
-    if (!rst_n_async) begin
-      meta <= 1'b0;
-      stable <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      stable <= meta;
-    end
+  // No asynchronous clear. The port reset is sampled like any other level, so
+  // the synchronized reset is timed to every flop of the domain and all of
+  // them enter and leave reset on the same edge.
+  always_ff @(posedge clk) begin
+    meta <= rst_n_async;
+    stable <= meta;
   end
 
   // Scan mode hands the port reset straight through so that the tester controls it.

@@ -101,6 +101,24 @@ module stream_in (
     end
   end
 
+  // Cycles since the last accepted beat, saturating at 3. Beat 0 after a
+  // resynchronization may use the bank of that beat, which holds only one
+  // increment, so the tlast that ends it must come three cycles later.
+  logic [1:0] accept_age;
+  logic       accept_clear;
+
+  assign accept_clear = (accept_age == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_age <= 2'd3;
+    end else if (accept) begin
+      accept_age <= 2'd1;
+    end else if (!accept_clear) begin
+      accept_age <= accept_age + 2'd1;
+    end
+  end
+
   // Start-up and resynchronization
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,7 +132,7 @@ module stream_in (
         ready <= 1'b1;
       end
     end else if (resync) begin
-      if (west_valid && west_last && refresh_clear) begin
+      if (west_valid && west_last && refresh_clear && accept_clear) begin
         resync <= 1'b0;
         beat <= 8'd0;
         beat_first <= 1'b1;
