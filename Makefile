@@ -79,44 +79,40 @@ check-floorplan-final:
 
 # Whole sign-off from a clean checkout: both levels to GDS, the lane before the
 # top since the top's levels check reads the lane's run, then our own checks.
-# The base lane and its views come first. The ECO, the lane's views and its
-# sign-off then run beside the top's base flow, which reads the base views.
-FLOW_DIRS = LANE_WORK=$(abspath $(LANE_WORK)) LANE_ECO_WORK=$(abspath $(LANE_ECO_WORK)) TOP_WORK=$(abspath $(TOP_WORK))
+# The base lane, its views, the ECO and the ECO'd lane's hand-off views come
+# first. The lane's sign-off then runs beside the top's flow, which reads
+# those views.
+FLOW_DIRS = LANE_WORK=$(abspath $(LANE_WORK)) LANE_ECO_WORK=$(abspath $(LANE_ECO_WORK)) TOP_WORK=$(abspath $(TOP_WORK)) \
+	LANE_HANDOFF_VIEWS=$(LANE_HANDOFF)
 
-.PHONY: signoff-lane signoff-top-base signoff-top
+.PHONY: signoff-lane signoff-top-flow signoff-top
 
 signoff:
 	$(MAKE) -C flow lane-final lane-views $(FLOW_DIRS)
 	$(MAKE) check-base-lane
-	$(MAKE) -j2 signoff-lane signoff-top-base
+	$(MAKE) -j1 -C flow lane-synth-rtl lane-eco $(FLOW_DIRS)
+	$(MAKE) -j1 views-lane
+	$(MAKE) -j2 signoff-lane signoff-top-flow
 	$(MAKE) signoff-top
 	$(MAKE) views-top
 	$(MAKE) -k own-checks
 
 signoff-lane:
-	$(MAKE) -j1 -C flow lane-synth-rtl lane-eco $(FLOW_DIRS)
-	$(MAKE) -j1 views-lane
 	signoff run signoff/rfib_lane.toml -D work=$(LANE_WORK) -D eco=$(LANE_ECO_WORK)
 
-signoff-top-base:
+signoff-top-flow:
 	$(MAKE) -j1 -C flow top-final $(FLOW_DIRS)
-	$(MAKE) check-base-top
 
-# The base layouts must be release 1.3's: final DEF and netlist by the
-# leading digits of their sha256 in runs/release_1_3.rst
-.PHONY: check-base check-base-lane check-base-top
-check-base: check-base-lane check-base-top
+# The base lane must be release 1.3's: final DEF and netlist by the leading
+# digits of their sha256 in runs/release_1_3.rst
+.PHONY: check-base check-base-lane
+check-base: check-base-lane
 
 check-base-lane:
 	scripts/compare_runs.py --level rfib_lane $(LANE_WORK) \
 	  --digest 6_final.def=da45502055c66c5c --digest 6_final.v=c9b649f06f88c664
 
-check-base-top:
-	scripts/compare_runs.py --level rfib $(TOP_WORK) \
-	  --digest 6_final.def=5df7b47e991727a2 --digest 6_final.v=a79ed65377087ae5
-
 signoff-top:
-	$(MAKE) -C flow top-eco-gds $(FLOW_DIRS)
 	signoff run signoff/rfib.toml -D work=$(TOP_WORK) -D lane=$(LANE_ECO_WORK)
 
 # Hand-off views of both levels. The lane's LEF and Liberty are the files that
@@ -148,7 +144,7 @@ LANE_LEF_KEEP = mv $(LANE_HANDOFF)/rfib_lane.lef $(abspath $(LANE_ECO_WORK))/rfi
 
 TOP_VIEWS_MAKE = $(MAKE) -C flow top-views TOP_WORK=$(abspath $(TOP_WORK)) \
 	LANE_VIEWS=$(LANE_HANDOFF) TOP_VIEWS=$(TOP_HANDOFF)
-TOP_GDS_COPY = cp $(TOP_WORK)/results/asap7/rfib/eco/6_final.gds $(TOP_HANDOFF)/rfib.gds
+TOP_GDS_COPY = cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/rfib.gds
 TOP_NETLIST_COPY = cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/rfib.v
 TOP_SPEF_COPY = for corner in $(VIEW_CORNERS); do \
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/rfib_$$corner.spef; done
@@ -238,8 +234,17 @@ eco-trial:
 check-formal:
 	tests/formal/mutant15/run.sh
 
-# four-state reset simulation in Icarus
-check-reset: check-reset-rtl check-reset-netlist
+# four-state reset simulation in Icarus, and no flop with an asynchronous
+# clear or set, so that each domain takes its synchronized reset on one edge
+check-reset: check-reset-rtl check-reset-netlist check-async-flops check-async-flops-netlist
+
+.PHONY: check-async-flops check-async-flops-netlist
+check-async-flops:
+	scripts/async_flop_check.py
+
+check-async-flops-netlist:
+	scripts/async_flop_check.py --netlist $(TOP_RESULTS)/6_final.v $(LANE_FINAL)/6_final.v
+	tests/async_flop_fails.sh $(TOP_RESULTS)/6_final.v build/own/async_flops
 
 check-reset-rtl:
 	scripts/reset_xcheck.py
@@ -296,7 +301,7 @@ check-clock-tree:
 
 # What CI runs after .ci/run has installed the tools. Every step runs even
 # after a failure, and the last line counts them.
-CI_STEPS = model-test vectors-check check-formal bench-lane bench-top lane-synth lane-synth-rtl lane-place lane-gate early-lane \
+CI_STEPS = model-test vectors-check check-formal check-async-flops bench-lane bench-top lane-synth lane-synth-rtl lane-place lane-gate early-lane \
 	check-floorplan-lane lane-abstract top-synth early-top top-floorplan check-floorplan-top
 
 ci:

@@ -68,10 +68,10 @@ set_multicycle_path -setup 10 -from $test_inputs
 set_multicycle_path -hold 9 -from $test_inputs
 set_max_delay -ignore_clock_latency 10000 -from $test_inputs -to [get_clocks ring_clk]
 
-# Both resets are asserted asynchronously. With scan_mode free they also pass
-# the bypass in reset_sync and reach every flop of their domain, as the
-# synchronized reset does in func. We bound each to one period of its own
-# clock and leave removal to the synchronizer.
+# Both resets are asynchronous to their clocks. With scan_mode free they also
+# pass the bypass in reset_sync and reach every flop of their domain. We bound
+# each to one period of its own clock and cut hold, since in func only
+# reset_sync samples them and it resolves either value.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]

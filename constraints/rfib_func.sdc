@@ -61,9 +61,10 @@ set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$ring_edge -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[18]}]
 
-# Both resets are asserted asynchronously and in this mode reach only the
-# reset_sync flops. We bound each to one period of its own clock, so that the
-# assertion is seen in the next cycle, and leave removal to the synchronizer.
+# Both resets are asynchronous to their clocks and in this mode reach only the
+# first flop of reset_sync. We bound each to one period of its own clock, so
+# that a change is sampled within a cycle, and cut hold, since the
+# synchronizer resolves either value.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]

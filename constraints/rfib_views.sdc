@@ -58,8 +58,8 @@ set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$ring_edge -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[18]}]
 
-# Resets are asserted asynchronously, bounded to one period of their own clock
-# and released through the synchronizers.
+# Resets are asynchronous, bounded to one period of their own clock and
+# sampled by the synchronizers.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]

@@ -124,8 +124,8 @@ lane-eco: kit
 	klayout -b -r rfib/layout_picture.py -rd rects=$(LANE_ECO_WORK)/lane_eco.rects \
 	  -rd png=$(LANE_ECO_WORK)/lane_eco.png -rd level=lane
 
-# The top's layout is built with the base lane's views. The hand-off views
-# are the ECO'd lane's (LANE_VIEW_SOURCE and LANE_VIEWS from the top Makefile).
+# The base lane's views give the ECO its keep-out. The hand-off views are the
+# ECO'd lane's (LANE_VIEW_SOURCE and LANE_VIEWS from the top Makefile).
 LANE_BASE_VIEWS = $(BUILD)/lane/base_views
 LANE_VIEWS ?= $(LANE_BASE_VIEWS)
 LANE_VIEW_SOURCE ?= $(LANE_RESULTS)
@@ -144,12 +144,13 @@ TOP_SDC ?= $(ROOT)/constraints/rfib_flow.sdc
 LANE_ABSTRACT ?= $(BUILD)/top/lane_abstract
 LANE_ABSTRACT_STAGE ?= 3_place
 
-# The top reads the routed lane's views, unmodified, once they exist, and
-# until then (in CI) an abstract of the placed lane.
-TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/rfib_lane.lef),$(LANE_VIEWS),$(LANE_ABSTRACT))
+# The top reads the ECO'd lane's hand-off views, unmodified, once they exist,
+# and until then (in CI) an abstract of the placed lane.
+LANE_HANDOFF_VIEWS ?= $(BUILD)/handoff/rfib_lane
+TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_HANDOFF_VIEWS)/rfib_lane.lef),$(LANE_HANDOFF_VIEWS),$(LANE_ABSTRACT))
 TOP_LANE = $(TOP_LANE_VIEWS)
 
-TOP_ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/rfib/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	RFIB_KIT=$(KIT) \
@@ -157,8 +158,8 @@ TOP_ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) \
 	LANE_LEF=$(TOP_LANE)/rfib_lane.lef \
 	LANE_LIB=$(TOP_LANE)/rfib_lane_slow.lib \
 	NUM_CORES=$(TOP_THREADS) \
+	LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds \
 	DONT_USE_CELLS="$(KIT_DONT_USE_CELLS) $(KIT_HOLD_CELLS)"
-TOP_ORFS = $(TOP_ORFS_COMMON) LANE_GDS=$(LANE_RESULTS)/6_final.gds
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rfib/base
 TOP_STAGE_CHECK = $(STAGE_CHECK) $(TOP_WORK)/logs/asap7/rfib/base $(TOP_RESULTS)
 
@@ -212,18 +213,6 @@ top-final: kit $(TOP_LANE)/rfib_lane.lef
 	  openroad -no_init -no_splash -exit rfib/layout_picture.tcl > $(TOP_WORK)/layout_picture.log 2>&1
 	klayout -b -r rfib/layout_picture.py -rd rects=$(TOP_WORK)/6_final.rects -rd png=$(TOP_WORK)/top_final.png
 	$(TOP_STAGE_CHECK)
-
-# The top's layout stays release 1.3's. Its GDS is merged again with the
-# ECO'd lane's, in a flow variant of its own.
-.PHONY: top-eco-gds
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rfib/eco
-
-top-eco-gds: kit
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/rfib/eco $(TOP_WORK)/logs/asap7/rfib/eco
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/rfib/eco $(TOP_WORK)/reports/asap7/rfib/eco
-	cd $(TOP_RESULTS) && cp 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS_COMMON) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds do-gds
-	python3 $(ROOT)/scripts/gds_no_stamps.py $(TOP_ECO_RESULTS)/6_final.gds
 
 # views of the top for chip integration, with the lane's views at each corner
 TOP_VIEWS ?= $(BUILD)/handoff/rfib

@@ -30,7 +30,7 @@ def hand_off(level):
         rows = [
             ("rfib_lane.gds", views, "views", "6_final.gds of the ECO'd lane", True),
             ("rfib_lane.lef", "Makefile", "lef", "the base lane's abstract (write_abstract_lef -bloat_factor 4 on the "
-             "base 6_final.odb, flow/common/abstract.sh), which the top was built with and which covers every "
+             "base 6_final.odb, flow/common/abstract.sh), which covers every "
              "M2 to M7 shape of the ECO'd lane (scripts/lef_cover_check.py)", True),
             ("rfib_lane.v", views, "views", "6_final.v of the ECO'd lane", True),
             ("rfib_lane.spef", views, "views", SPEF_NOTE, False),
@@ -39,7 +39,7 @@ def hand_off(level):
     else:
         views = "flow/rfib/views.sh"
         rows = [
-            ("rfib.gds", "Makefile", "gds", "6_final.gds of the run merged again with the ECO'd lane GDS (flow top-eco-gds)", True),
+            ("rfib.gds", "Makefile", "gds", "6_final.gds of the run, merged with the ECO'd lane's GDS", True),
             ("rfib.lef", views, "views", "write_abstract_lef -bloat_factor 4 on 6_final.odb (flow/common/abstract.sh)", True),
             ("rfib.v", "Makefile", "netlist", "6_final.v of the run, lanes as rfib_lane cells", True),
         ]

@@ -4,25 +4,18 @@ design = "design.json"
 patience = 3
 
 # Flow work folders, lane views and database, as flow/Makefile sets them.
-# Each can be given with -D. The top's layout is release 1.3's, and its GDS
-# is merged again with the ECO'd lane's in the flow variant eco.
+# Each can be given with -D.
 [vars]
 work = "build/top/main"
 lane = "build/lane/eco"
 views = "build/handoff/rfib_lane"
-variant = "eco"
+variant = "base"
 stage = "6_final"
 
 [files]
 synth = "$work/results/asap7/rfib/base/1_2_yosys.v"
 odb = "$work/results/asap7/rfib/$variant/$stage.odb"
 gds = "$work/results/asap7/rfib/$variant/6_final.gds"
-
-[frozen]
-start = "$work/results/asap7/rfib/base/6_final.def"
-keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.4 changes only the lanes, in metal, so the top is signed off again on release 1.3's layout with the new lane views"
 
 [[mode]]
 name = "func"
@@ -74,7 +67,7 @@ reason = "each bank is loaded only while no exchange is open and is held until t
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through reset_sync in their own domain"
+reason = "each reset reaches only the first flop of its reset_sync, two plain flops in its own domain, whose output every other flop of the domain takes at its D input"
 
 [[crossing]]
 scheme = "other"

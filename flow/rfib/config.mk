@@ -22,7 +22,7 @@ export SDC_FILE = $(TOP_SDC)
 # lane abstract and spectrum buffers, typical views only for the buffers
 LANE_LEF ?= $(RFIB_ROOT)/build/top/lane_abstract/rfib_lane.lef
 LANE_LIB ?= $(RFIB_ROOT)/build/top/lane_abstract/rfib_lane_slow.lib
-LANE_GDS ?= $(RFIB_ROOT)/build/lane/main/results/asap7/rfib_lane/base/6_final.gds
+LANE_GDS ?= $(RFIB_ROOT)/build/lane/eco/results/asap7/rfib_lane/eco/6_final.gds
 BUFFER_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(LANE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(LANE_LIB) $(BUFFER_LIB)
