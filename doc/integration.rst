@@ -358,15 +358,15 @@ Resets
 ======
 
 ``rst_n`` resets the core (``clk``) and ``ring_rst_n`` the ring
-(``ring_clk``). Both are active low, asserted asynchronously and released
-through a two-flop ``reset_sync`` in their domain. The chip needs no
-synchronizer for them. Each must be held low for its minimum length with
+(``ring_clk``). Both are active low and asynchronous to the clocks. Each
+passes a ``reset_sync`` of two plain flops in its domain, which asserts and
+releases it on a clock edge, so the chip needs no synchronizer for them. Each must be held low for its minimum length with
 both clocks running, as :doc:`interface` gives it (Resets).
 
 The two resets are independent. They can be released in either order or
 together, and neither domain waits for the other. After ``rst_n`` is
-released the core spends 512 cycles clearing its histograms and state, and
-then waits for the first ``s_axis_tlast``. The filterbank can keep sending
+released the core clears its histograms and state, and then waits for the
+first ``s_axis_tlast`` after the edge that :doc:`interface` (Resets) gives. The filterbank can keep sending
 throughout. After either release the configuration crosses to the core
 again by itself, as :doc:`interface` describes. ``scan_mode`` must be low in
 functional operation, since it bypasses both reset synchronizers.

@@ -79,7 +79,9 @@ Ports
      - 1
      - north
      - 
-     - ring clock, 100 MHz, asynchronous to ``clk``
+     - ring clock, 100 MHz, asynchronous to ``clk``. The 100 ns bounds of
+       the configuration and status transfers hold from 90 MHz up to the
+       100 MHz at which the ring is timed.
    * - ``ring_rst_n``
      - in
      - 1
@@ -215,17 +217,20 @@ leaves unchanged.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``READY``, [1] ``CONFIG_VALID``
+     - [0] ``READY``, [1] ``CONFIG_VALID``, high once the core holds a
+       configuration from the ring, cleared only by ``rst_n``
    * - 0x11
      - ``SPECTRA``
      - RO
      - 0
-     - spectra sent, modulo 65,536
+     - spectra sent, modulo 65,536, counted as the spectrum's last beat
+       leaves
    * - 0x12
      - ``BURSTS``
      - RO
      - 0
-     - spectra sent with the burst flag, modulo 65,536
+     - spectra sent with the burst flag, modulo 65,536, counted as the
+       spectrum's last beat leaves
    * - 0x13
      - ``ALIGN_ERRORS``
      - RO
@@ -235,13 +240,22 @@ leaves unchanged.
      - ``EPOCHS``
      - RO
      - 0
-     - epochs started, modulo 65,536
+     - epochs started, modulo 65,536, counted at the start-up tlast and at
+       each spectrum end where s returns to 0
 
 Unused bits read as 0. A write reaches the core within 100 ns of the frame's
 last byte entering ``ring_in`` and takes effect at the next beat 0, so the
 first spectrum that starts 100 ns or more after the write uses it.
 ``EPOCH_LENGTH`` is read when a spectrum ends. The status registers follow
-the core with a lag of at most 100 ns.
+the core with a lag of at most 100 ns, and while ``rst_n`` is low they keep
+their last values until the core sends new ones.
+
+A core counter moves at the second ``clk`` edge after the edge that samples
+the beat that moves it: the inconsistent beat for ``ALIGN_ERRORS``, and the
+tlast that ends a spectrum with s returning to 0 for ``EPOCHS``. ``SPECTRA``
+and ``BURSTS`` move at the ``clk`` edge that follows the one that puts the
+spectrum's last beat on ``m_axis``. A read frame samples its register at the
+``ring_clk`` edge that takes byte 3 from ``ring_in_data``.
 
 Outputs while valid is low
 ==========================
@@ -292,11 +306,13 @@ Resets
    * - ``rst_n``
      - 100 ns, both clocks running
      - ``m_axis_tvalid`` falls at the third ``clk`` edge after ``rst_n``
-       falls (the fourth when ``reset_sync`` resolves late), and stays low until the first output of the new run. Input beats are ignored through the initialization
-       sweep (512 cycles after release) and the first ``s_axis_tlast`` after
-       it. The ring keeps working, and the core receives the programmed
-       configuration again before the sweep ends. The status registers keep
-       their last values until the core sends new ones.
+       falls (the fourth when ``reset_sync`` resolves late), and stays low
+       until the first output of the new run. Counting the first ``clk``
+       edge after ``rst_n`` rises as edge 0, input beats sampled up to edge
+       513 are ignored, and so are the later ones up to and including the
+       first with ``s_axis_tlast`` high. Every edge number is one higher when
+       ``reset_sync`` resolves late. The ring keeps working, and the core
+       receives the programmed configuration again before the sweep ends.
    * - ``ring_rst_n``
      - 60 ns, both clocks running
      - ``ring_out_valid`` falls at the third ``ring_clk`` edge after

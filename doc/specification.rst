@@ -81,8 +81,9 @@ Start-up
 After ``rst_n`` is released the core clears every histogram and state word in
 an initialization sweep of 512 cycles. Input beats are ignored during the
 sweep and up to and including the first beat with ``s_axis_tlast`` high after
-it. The beat after that is beat 0 of spectrum 0 of the first epoch. Status bit
-``READY`` is high from then on.
+it, and :doc:`interface` (Resets) gives the exact edge. The beat after that
+is beat 0 of spectrum 0 of the first epoch. Status bit ``READY`` rises when
+that tlast is taken.
 
 Epochs and the refresh schedule
 ===============================
@@ -90,8 +91,8 @@ Epochs and the refresh schedule
 An epoch is E spectra, where E is the ``EPOCH_LENGTH`` register (reset 4,096,
 at least 512). The core keeps the spectrum index s within the epoch. s is 0
 in the first spectrum after start-up and advances at every spectrum end
-(``s_axis_tlast``) and at every dropped spectrum. When s+1 would reach E, s
-returns to 0 instead. E is read at that moment, so a new epoch length takes
+(``s_axis_tlast``) and at every dropped spectrum. When s+1 would reach or
+pass E, s returns to 0 instead. E is read at that moment, so a new epoch length takes
 effect at the next spectrum end.
 
 In spectrum s of an epoch, for s < 256, every lane refreshes its lane channel
@@ -349,12 +350,12 @@ Lane ports
    * - ``cfg_clip_level``
      - in
      - 11
-     - K
+     - K, for the beat presented with it
    * - ``cfg_zero_mode``
      - in
      - 1
      - zero both samples of a beat when either lies beyond K, instead of
-       clipping
+       clipping, for the beat presented with it
    * - ``out_valid``
      - out
      - 1
@@ -382,8 +383,12 @@ Lane ports
 
 The result of the beat presented at ``in_*`` in cycle t is at ``out_*`` in
 cycle t+7 (parameter ``LATENCY``). ``in_valid`` is low and ``in_refresh`` is
-ignored until ``out_ready`` is high. Every data port is registered inside the
-lane.
+ignored until ``out_ready`` is high. Beats of one bank (``in_beat`` mod 4)
+come at least four cycles apart, ``in_refresh`` comes at least 241 cycles
+apart, and no beat of a refreshed channel comes within 240 cycles of its
+``in_refresh``. Every data port is registered inside the lane. ``out_valid``
+and ``out_ready`` are low from the first ``clk`` edge that samples ``rst_n``
+low.
 
 While ``out_valid`` is low, ``out_x``, ``out_y``, ``out_x_flag`` and
 ``out_y_flag`` are not defined and must be ignored. The normalizers run in
@@ -516,7 +521,8 @@ it on that edge too.
      - effect in its own domain
      - seen by the other domain
    * - ``rst_n``
-     - pipelines, counters and configuration copy cleared, ``m_axis_tvalid``
+     - pipelines and counters cleared, configuration copy set to the
+       registers' reset values, ``m_axis_tvalid``
        low, input ignored until the sweep is over and a ``s_axis_tlast`` has
        passed, histograms and state cleared by the sweep
      - ``CONFIG_VALID`` falls, so the ring sends the whole configuration
@@ -686,11 +692,13 @@ Power
 Lanes have M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
 2.7 um per rail, and bring their supplies out as M7 straps, also every
 2.7 um per rail. Each
-macro has its own M5 straps every 1.08 um per rail on its M4 supply pins,
-because the twelve macros draw most of a lane's power and a state macro is
-only 8.4 um wide. The top adds an M8 and M9 mesh over the whole die, with M8
-straps every 10 um per rail, which land on the lanes' M7, and M9 straps
-every 20 um per rail. The M8 straps are placed so that all four lanes, two
+state macro has its own M5 straps every 1.08 um per rail on its M4 supply
+pins, because a state macro is only 8.4 um wide, and the histogram macros
+take the lane's M5 straps on their M4 pins. Outside the lanes the top has M1
+and M2 rails, M5 and M6 straps every 5.4 um and M7 straps every 10.8 um per
+rail, and the spectrum buffers take its M5 straps. The top adds an M8 and M9
+mesh over the whole die, with M8 straps every 10 um per rail, which land on
+the lanes' M7, and M9 straps every 10 um per rail. The M8 straps are placed so that all four lanes, two
 of them mirrored in y, see the same landing points. The static IR-drop limit
 of 3% is shared out as 1% in a lane and 2% at the top. The lane's check is
 fed only where the top's M8 straps cross its M7 straps, so the M7 run
