@@ -32,7 +32,9 @@ clean run started, which gave R42 to R53 (the reviewer's F1 to F12). R40,
 R41, R54, R55 and R56 came from the runs of release 1.3. Release 1.4, the
 change of zero mode in metal, was read by one more independent reviewer
 before its release runs (V1 to V5, here R57 to R61), and its trials gave
-R62 and R63.
+R62 and R63. Release 1.5 mends two defects of the top's RTL (R64 and R65),
+and its change of the beat alignment and reset plan was read by another
+independent reviewer before its runs (V1 to V7, here R66 to R72).
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -1021,3 +1023,90 @@ has been done on the current design.
      - ``tests/lef_cover_fails.sh``: the ECO'd GDS passes and a copy with
        one uncovered M4 square fails; the top's ``macros`` check of c6
      - closed
+   * - R64
+     - Beat k (k mod 4 = 0) accepted in cycle t, an early tlast in t+1, a
+       tlast in t+2 that ended the resynchronization and beat 0 in t+3:
+       both beats reached bank 4p+0 three cycles apart, and ``hist_bank``,
+       which holds one increment a frame, dropped beat 0's in one case of
+       four (``one_increment_held`` fired). Thirty such restarts gave beat
+       0 after the next refresh as 0xd0d0d0d0 instead of 0xe8e8e8e8.
+     - high
+     - A tlast ends the resynchronization only when it also comes at least
+       three cycles after the last accepted beat (specification, Beat
+       alignment), so beat 0 comes four cycles after it at the earliest.
+     - bench case ``restart`` in the align run, at each of the four bank
+       phases, checked through the reference model; it fails on the 1.4
+       RTL
+     - closed
+   * - R65
+     - Both ``reset_sync`` flops had an asynchronous clear, so each
+       synchronized reset fell anywhere in the clock period and reached the
+       other flops through a buffered net with skew. A ``ring_node`` frame
+       could leave with byte 3 cleared and still valid, ``status_sync``
+       could load its bank from cleared counters, and ``stream_out`` could
+       send one beat with part of its data cleared.
+     - high
+     - ``reset_sync`` is two plain flops, so each domain enters and leaves
+       reset on one edge, which STA times like any other path
+       (specification, Resets).
+     - ``scripts/async_flop_check.py`` on the RTL in CI and on both final
+       netlists, with ``tests/async_flop_fails.sh``; the bench's reset edge
+       checks fail on the 1.4 RTL
+     - closed
+   * - R66
+     - Review V1: a ring write frame whose byte 3 is taken at the first or
+       second ``ring_clk`` edge after ``ring_rst_n`` falls is executed and
+       can cross to the core, which then runs on it until the reset values
+       arrive. The interface said only that cut frames are not executed.
+     - medium
+     - The interface states the outcome (Resets, and Where requests meet).
+     - reading of ``doc/interface.rst``; no bench case aims at that window
+     - closed in the documents
+   * - R67
+     - Review V2: the integration notes cited the four-state reset run and
+       timing figures of top c4 and the top layout of 1.3, which have the
+       old ``reset_sync`` and ``stream_in``.
+     - medium
+     - The notes cite the release 1.5 runs.
+     - clean run of 1.5
+     - closed with that run
+   * - R68
+     - Review V3: the example of the three-cycle rule holds only where the
+       256-cycle rule is met, which with spectra back to back is s = 5 to 8
+       or s >= 257.
+     - low
+     - The example names spectrum 300.
+     - reading of ``doc/specification.rst``
+     - closed
+   * - R69
+     - Review V4: "``ring_in`` is ignored until two ``ring_clk`` cycles
+       after the release" and the fifth edge for ``ring_out_data`` are one
+       edge short when ``reset_sync`` resolves late.
+     - low
+     - The interface gives the third edge after the release (the fourth
+       when late), and the sixth edge in the late case.
+     - reading of ``doc/interface.rst``
+     - closed
+   * - R70
+     - Review V5: after a ring reset the read-only registers show the
+       core's values, not their reset values.
+     - low
+     - The interface says so.
+     - reading of ``doc/interface.rst``
+     - closed
+   * - R71
+     - Review V6: the integration notes described the four-state reset
+       scenarios as released as the clocks start, which a synchronizer
+       without a clear cannot pass.
+     - low
+     - The notes describe the two scenarios of ``scripts/reset_xcheck.py``.
+     - reading of ``doc/integration.rst``
+     - closed
+   * - R72
+     - Review V7: the bench sweeps the resets over each cycle of a
+       configuration transfer, but meets the cycles of a status transfer
+       only by chance in the mid-traffic runs.
+     - low
+     - none yet
+     - none
+     - open

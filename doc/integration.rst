@@ -374,9 +374,9 @@ functional operation, since it bypasses both reset synchronizers.
 The bench resets each domain alone and both together, in mid-traffic and
 from each cycle of a configuration transfer, at the minimum lengths. The
 four-state reset simulation (``make check-reset``) runs the RTL and the final
-netlists from power-up with both resets asserted, once released as the
-clocks start and once released in the same cycle with the clocks already
-running, and finds no unknown control output in 4,000 core cycles (top c4
+netlists from power-up, once with both resets asserted as the clocks start
+and once with the ring reset asserted later, so that both are released in
+the same cycle, and finds no unknown control output in 4,000 core cycles (top c4
 with lane c4).
 
 Scan

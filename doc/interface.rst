@@ -281,7 +281,7 @@ and the testbench checks it in every cycle.
      - ``ring_in_data`` of four ``ring_clk`` cycles earlier, unchanged
      - zero from the third ``ring_clk`` edge after ``ring_rst_n`` falls (the
        fourth when ``reset_sync`` resolves late) up to and including the
-       fifth edge after the release
+       fifth edge after the release (the sixth when late)
 
 The output register of ``m_axis`` is loaded only for a beat. A spectrum
 leaves in 256 consecutive beats, so between spectra the port holds beat 255
@@ -316,12 +316,16 @@ Resets
    * - ``ring_rst_n``
      - 60 ns, both clocks running
      - ``ring_out_valid`` falls at the third ``ring_clk`` edge after
-       ``ring_rst_n`` falls (the fourth when ``reset_sync`` resolves late), and ``ring_in`` is ignored until two
-       ``ring_clk`` cycles after the release. A frame cut by the release
-       leaves as a short frame and is not executed. Registers read back their
-       reset values, and the core runs on those from the next beat 0 after
-       they arrive, within 100 ns of the release. The output stream continues
-       without a gap.
+       ``ring_rst_n`` falls (the fourth when ``reset_sync`` resolves late).
+       A frame whose byte 3 is taken before that edge is executed, and it
+       leaves cut short. Frames cut by the reset are not executed. The
+       first byte taken after the release is the one sampled at the third
+       ``ring_clk`` edge after ``ring_rst_n`` rises (the fourth when late).
+       The read-write registers read back their reset values, and the core
+       runs on those from the next beat 0 after they arrive, within 100 ns of
+       the release. The read-only registers show the core's values, which
+       the ring captures before any frame can read them. The output stream
+       continues without a gap.
 
 Both resets may be asserted together, in any order, and at any point of a
 transfer between the clocks.
@@ -368,6 +372,12 @@ Where requests meet
      - the transfer in flight completes with the bank as it was loaded, and
        a second transfer carries the new value. The core ends with the last
        value written.
+   * - the core's configuration
+     - a ring write and ``ring_rst_n``
+     - a write whose frame ends before the ring domain enters reset is
+       executed and may cross to the core. The core may then use it from a
+       beat 0, and read a new ``EPOCH_LENGTH`` at a spectrum end, until the
+       reset values arrive.
    * - one register
      - two writes in successive frames
      - the later write wins.

@@ -71,9 +71,10 @@ resynchronization, and the block waits for a later one.
 
 The three-cycle rule keeps the increments of one histogram bank four cycles
 apart, because the last accepted beat k and the next beat 0 share a bank when
-k mod 4 = 0. For example, with beat 4 accepted in cycle t, an early tlast in
-t+1 and tlasts in t+2 and t+3, the tlast in t+2 is ignored, the one in t+3
-ends the resynchronization, and beat 0 can come in t+4.
+k mod 4 = 0. For example, in spectrum 300 of an epoch with spectra sent back
+to back, with beat 4 accepted in cycle t, an early tlast in t+1 and tlasts in
+t+2 and t+3, the tlast in t+2 is ignored, the one in t+3 ends the
+resynchronization, and beat 0 can come in t+4.
 
 Start-up
 --------
@@ -715,6 +716,12 @@ Change record
 
    * - release
      - change
+   * - 1.5
+     - After an alignment error, a tlast that comes less than three cycles
+       after the last accepted beat no longer ends the resynchronization.
+       Each reset takes effect at the third edge of its clock after the port
+       falls (up to 1.4, ``m_axis_tvalid`` and ``ring_out_valid`` fell at the
+       first edge), and every output of the domain clears on that edge.
    * - 1.4
      - In zero mode a lane sets both of its outputs for a channel (X and
        Y) to zero when the X or the Y sample of that channel lies beyond K,
