@@ -277,6 +277,7 @@ class RfibModel:
 
         self.waiting = True
         self.refresh_line = None
+        self.accept_line = None
         self.spectrum = 0
         self.epoch = 0
         self.beat_samples = []
@@ -299,7 +300,7 @@ class RfibModel:
 
         # Start-up and resynchronization
         if self.waiting:
-            if last and self._refresh_clear(line):
+            if last and self._resync_clear(line):
                 self.waiting = False
             return []
 
@@ -315,6 +316,7 @@ class RfibModel:
 
         self.beat_samples.append(np.asarray(samples, dtype=np.int64).reshape(SLOTS, 2))
         self.beat_lines.append(line)
+        self.accept_line = line
         if beat == self.spectrum:
             self.refresh_line = line
         if beat < BEATS - 1:
@@ -324,11 +326,15 @@ class RfibModel:
         self._advance_spectrum()
         return beats
 
-    def _refresh_clear(self, line):
+    def _resync_clear(self, line):
         # A resynchronizing tlast must come 256 cycles after the beat that
         # started the last refresh, or the refresh could still be running
-        # when its channel's next sample arrives.
-        return self.refresh_line is None or line - self.refresh_line >= BEATS
+        # when its channel's next sample arrives. It must also come three
+        # cycles after the last accepted beat, so that beat 0 reaches a bank
+        # at least four cycles after the increment that the bank still holds.
+        refresh_clear = self.refresh_line is None or line - self.refresh_line >= BEATS
+        accept_clear = self.accept_line is None or line - self.accept_line >= 3
+        return refresh_clear and accept_clear
 
     def run(self, rows):
         """rows: (valid, last, samples) per cycle, line number = position."""

@@ -29,6 +29,10 @@ def priming_row():
     return (1, 1, np.zeros((model.SLOTS, 2), dtype=np.int64))
 
 
+def idle_row():
+    return (0, 0, np.zeros((model.SLOTS, 2), dtype=np.int64))
+
+
 def new_block(**writes):
     registers = model.Registers()
     for address, value in writes.items():
@@ -346,7 +350,7 @@ def test_missing_tlast_on_beat_255():
     block = new_block()
     x = np.zeros(model.CHANNELS)
     rows = [priming_row()] + spectrum_rows(x, last_beat=-1)
-    rows += [priming_row()] + spectrum_rows(x)
+    rows += [idle_row(), priming_row()] + spectrum_rows(x)
     outputs = block.run(rows)
     assert block.counters.align_errors == 1
     assert block.counters.beats_taken == 255 + 256
@@ -357,7 +361,7 @@ def test_missing_tlast_on_beat_255():
 def test_tlast_on_beat_zero_advances_epoch():
     block = new_block(epoch_length=512)
     x = np.full(model.CHANNELS, 1000)
-    rows = [priming_row()] + spectrum_rows(x)
+    rows = [priming_row()] + spectrum_rows(x) + [idle_row()]
     rows += [priming_row(), priming_row()] * 511
     rows += spectrum_rows(x)
     block.run(rows)
@@ -384,3 +388,25 @@ def test_dropped_spectrum_refreshes_only_if_beat_was_taken(error_beat, refreshed
     block.run(spectrum_rows(np.full(model.CHANNELS, 1000), beats=error_beat + 1, last_beat=error_beat))
     assert sorted({e.channel // model.SLOTS for e in block.refresh_events}) == refreshed
     assert block.spectrum == 6
+
+
+# Beat 4 is taken on line 4 and line 5 carries an early tlast. The tlast that
+# ends the resynchronization must come on line 7 or later, so a tlast on line
+# 6 is ignored and so is every beat up to the next tlast.
+@pytest.mark.parametrize("after_error, first_line", [
+    ([priming_row(), priming_row()], 8),
+    ([idle_row(), priming_row()], 8),
+    ([priming_row()], 7 + 256),
+    ([], 6 + 256),
+])
+def test_resync_ends_three_cycles_after_last_beat(after_error, first_line):
+    block = new_block(epoch_length=512)
+    block.waiting = False
+    block.spectrum = 300
+    x = np.full(model.CHANNELS, 1000)
+    rows = spectrum_rows(x, beats=5) + [priming_row()] + after_error
+    rows += spectrum_rows(x) + spectrum_rows(x)
+    outputs = block.run(rows)
+    assert block.counters.align_errors == 1
+    assert outputs[0].line == first_line
+    assert len(outputs) == 256 * (2 if first_line == 8 else 1)
