@@ -794,6 +794,140 @@ def case_align(root, rng):
     require(refreshed == [0, 1, 2, 3, 4, 5, 6, 8], f"refreshed beats {refreshed}")
 
 
+# Bins of the reset window for the beats whose increments may meet in a bank,
+# X in bins 0 and 29, Y in bins 1 and 19
+RESTART_BINS = ((0, 29), (1, 19))
+
+
+def restart_value(rng, polarization, side):
+    low = RESTART_BINS[polarization][side] << 11
+    return int(rng.integers(low + 200, low + 1848))
+
+
+def case_restart(root, rng):
+    k = 4
+    restarts = 2
+    groups = 4
+    after = {0: 1, k: k + 1}
+
+    # Beats 0 and k of every accepted spectrum until their lane channels are
+    # refreshed in the next epoch, each marked when another increment of its
+    # bank comes four cycles away
+    samples = {0: [], k: []}
+    plan = []
+
+    def frames():
+        return rng.integers(0, 16, size=(model.BEATS, model.SLOTS, 2))
+
+    def taken(data, beats, risk):
+        for beat in (0, k):
+            if beat in beats:
+                samples[beat].append((data, risk[beat]))
+
+    for group in range(groups):
+        for number in range(restarts):
+            data = frames()
+            taken(data, (0, k), {0: number > 0, k: True})
+            plan.append(("restart", group, number, data))
+        data = frames()
+        taken(data, (0, k), {0: True, k: False})
+        plan.append(("whole", group, 0, data))
+        data = frames()
+        taken(data, (0, k), {0: False, k: False})
+        plan.append(("old", group, 0, data))
+    refresh = [frames() for _ in range(after[k] + 1)]
+    for index, data in enumerate(refresh):
+        taken(data, [beat for beat in (0, k) if index <= beat], {0: False, k: False})
+
+    # A histogram with T counts in two bins has its median exactly on the
+    # edge when ceil(T/2) of them lie in one bin, the upper one for odd T.
+    # The marked samples go there, so that losing one moves the median.
+    edge = {}
+    for beat, entries in samples.items():
+        total = len(entries)
+        side = total % 2
+        wanted = (total + 1) // 2
+        marked = [data for data, risk in entries if risk]
+        plain = [data for data, risk in entries if not risk]
+        require(len(marked) <= wanted, f"{len(marked)} marked samples on beat {beat}")
+        chosen = marked + plain[:wanted - len(marked)]
+        for data in plain[wanted - len(marked):]:
+            for p in range(2):
+                data[beat, :, p] = [restart_value(rng, p, 1 - side) for _ in range(model.SLOTS)]
+        for data in chosen:
+            for p in range(2):
+                data[beat, :, p] = [restart_value(rng, p, side) for _ in range(model.SLOTS)]
+        edge[beat] = (total, side)
+
+    # The beat after each refresh lies 40 steps above the lower bin's centre,
+    # clear of the clip level, and far below the median if it moved up
+    probes = {0: refresh[after[0]], k: refresh[after[k]]}
+    for beat, data in probes.items():
+        for p in range(2):
+            data[beat, :, p] = (RESTART_BINS[p][0] << 11) + 1024 + 40 * 64
+
+    stream = Stream(rng)
+    stream.prime(12)
+    stream.skip_spectra(model.BEATS)
+    for kind, group, number, data in plan:
+        if kind == "restart":
+            if number == 0:
+                # Beat k of the group on bank phase group
+                stream.idle((group - len(stream) - k) % 4, stray_last=True)
+            stream.spectrum(data, beats=k + 1)
+            for _ in range(3):
+                stream.junk(1, last_at_end=True)
+        elif kind == "whole":
+            stream.spectrum(data)
+        else:
+            # tlast two cycles after beat k, then beat 0 at once, which the
+            # whole spectrum ignores up to its own tlast
+            stream.spectrum(data, beats=k + 1)
+            for _ in range(2):
+                stream.junk(1, last_at_end=True)
+            stream.junk(model.BEATS - 1)
+            stream.junk(1, last_at_end=True)
+    skipped = EPOCH - model.BEATS - groups * (restarts + 2)
+    stream.skip_spectra(skipped)
+    for data in refresh:
+        stream.spectrum(data)
+
+    config = config_writes(epoch_length=EPOCH)
+    block, _ = write_case(root, "restart", config, stream,
+                          [("restarts", groups * restarts), ("edge_counts_beat0", edge[0][0]),
+                           ("edge_counts_beat4", edge[k][0])])
+    errors = model.BEATS + skipped + groups * (restarts + 1)
+    require(block.counters.align_errors == errors, f"{block.counters.align_errors} alignment errors, expected {errors}")
+    spectra = [(r.epoch, r.spectrum) for r in block.spectrum_results]
+    require(len(spectra) == groups + len(refresh) and spectra[groups] == (1, 0), f"spectra {spectra}")
+
+    # One increment fewer in the marked bin must change the output
+    for beat, (total, side) in edge.items():
+        result = next(r for r in block.spectrum_results if (r.epoch, r.spectrum) == (1, after[beat]))
+        for slot in range(model.SLOTS):
+            channel = model.SLOTS * beat + slot
+            for p in range(2):
+                counts = [0] * model.BINS
+                counts[RESTART_BINS[p][side]] = (total + 1) // 2
+                counts[RESTART_BINS[p][1 - side]] = total // 2
+                event = next(e for e in block.refresh_events
+                             if e.epoch == 1 and e.channel == channel and e.polarization == p)
+                require(model.refresh_histogram(counts, model.RESET_STATE).state == event.result.state,
+                        f"counts of channel {channel} polarization {p}")
+                counts[RESTART_BINS[p][side]] -= 1
+                lost = model.refresh_histogram(counts, model.RESET_STATE).state
+                z, flag = model.normalize([probes[beat][beat, slot, p]], lost[2], lost[3], lost[4],
+                                          block.registers.clip_level, 0)
+                lane_out = result.lane_out.copy()
+                lane_flags = result.lane_flags.copy()
+                lane_out[channel, p] = z[0]
+                lane_flags[channel, p] = flag[0]
+                changed = model.zero_dm(lane_out[:, 0], lane_out[:, 1], lane_flags[:, 0], lane_flags[:, 1],
+                                        block.registers)
+                require(changed.out[channel] != result.out[channel] or changed.flags[channel] != result.flags[channel],
+                        f"a lost increment of channel {channel} polarization {p} shows")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -830,6 +964,7 @@ def main():
     for phase in range(4):
         case_gaps(root, generator(4 + phase), phase)
     case_align(root, generator(8))
+    case_restart(root, generator(11))
     case_lost(root, generator(9))
     case_long(root, generator(10))
 
