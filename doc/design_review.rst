@@ -1107,6 +1107,12 @@ has been done on the current design.
        configuration transfer, but meets the cycles of a status transfer
        only by chance in the mid-traffic runs.
      - low
-     - none yet
-     - none
-     - open
+     - The reset_core and reset_ring runs sweep each reset at its minimum
+       length over 30 start cycles, 0 to 87 ``clk`` cycles from a
+       ``ring_clk`` edge in steps of 3, which covers the status handshake
+       (about 60 ns) more than once, with status reads across each reset.
+     - bench: a copy whose status bank also loads in a core reset fails at
+       11 of the 30 start cycles; only 20 of the handshake's 60 ``clk``
+       phases are met, and the ring sweep was not seen to fail on a bad
+       input
+     - closed, with those limits
