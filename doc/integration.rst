@@ -372,7 +372,8 @@ again by itself, as :doc:`interface` describes. ``scan_mode`` must be low in
 functional operation, since it bypasses both reset synchronizers.
 
 The bench resets each domain alone and both together, in mid-traffic and
-from each cycle of a configuration transfer, at the minimum lengths. The
+from each cycle of a configuration transfer, at the minimum lengths, and
+each reset alone from each cycle of a status transfer. The
 four-state reset simulation (``make check-reset``) runs the RTL and the final
 netlists from power-up, once with both resets asserted as the clocks start
 and once with the ring reset asserted later, so that both are released in
