@@ -21,9 +21,10 @@ LANE_WORK ?= $(BUILD)/lane/main
 LANE_SDC ?= $(ROOT)/constraints/rfib_lane_flow.sdc
 
 # The lane's base layers are release 1.3's, so its flow synthesizes the 1.3
-# RTL: rtl/lane with the 1.4 change taken out again. Release 1.4 is made in
-# metal on that base (lane-eco).
-LANE_CHANGE = $(ROOT)/eco/rfib_lane_1_4.patch
+# RTL: rtl/lane with the later changes taken out again, newest first.
+# Release 1.4 is made in metal on that base (lane-eco). Release 1.5 changes
+# only when the lane's assertions start, which synthesis drops.
+LANE_CHANGES = $(ROOT)/eco/rfib_lane_1_5.patch $(ROOT)/eco/rfib_lane_1_4.patch
 LANE_BASE_RTL = $(LANE_WORK)/base_rtl
 
 LANE_ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) \
@@ -52,7 +53,9 @@ lane-base-rtl:
 	rm -rf $(LANE_BASE_RTL).new
 	mkdir -p $(LANE_BASE_RTL).new/rtl
 	cp -r $(ROOT)/rtl/lane $(LANE_BASE_RTL).new/rtl/
-	patch -R -p1 -s -F0 --no-backup-if-mismatch -d $(LANE_BASE_RTL).new < $(LANE_CHANGE)
+	for change in $(LANE_CHANGES); do \
+	  patch -R -p1 -s -F0 --no-backup-if-mismatch -d $(LANE_BASE_RTL).new < $$change || exit 1; \
+	done
 	cd $(LANE_BASE_RTL).new && grep -v '^#' $(LANE_BASE_DIGESTS) | sha256sum --strict --quiet -c -
 	test $$(ls $(LANE_BASE_RTL).new/rtl/lane | wc -l) -eq $$(grep -vc '^#' $(LANE_BASE_DIGESTS))
 	if diff -r -q $(LANE_BASE_RTL).new $(LANE_BASE_RTL) > /dev/null 2>&1; then \

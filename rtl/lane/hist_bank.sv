@@ -165,17 +165,28 @@ module hist_bank (
     .rdata (macro_rdata)
   );
 
+  // Checks start once the reset has been seen on two edges. Every flop
+  // powers up random, and the synchronized reset can read high on the first
+  // two edges, before it has acted.
+  logic [1:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // A second increment before the held one is served would need the read
   // slot twice in one frame, so the four-cycle spacing per bank is checked.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       one_increment_held: assert (!(inc_valid && hold_valid));
     end
   end
 
   // Increment and maintenance on one word in one frame
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       maint_read_apart: assert (!(slot_maint_read && maint_read && active_valid && maint_addr == active_addr));
       maint_write_apart: assert (!(slot_maint_write && maint_write && active_valid && maint_addr == active_addr));
     end
@@ -184,7 +195,7 @@ module hist_bank (
   // A maintenance read keeps the read register, so a write to the same bank
   // in that frame would store the word just read
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       maint_read_write_apart: assert (!(slot_maint_write && maint_write && maint_return));
     end
   end

@@ -251,8 +251,19 @@ module hist_search #(
     end
   end
 
+  // Checks start once the reset has been seen on two edges. Every flop
+  // powers up random, and the synchronized reset can read high on the first
+  // two edges, before it has acted.
+  logic [1:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n && (state == ALIGN || state == WINDOW)) begin
+    if (rst_n && reset_seen[1] && (state == ALIGN || state == WINDOW)) begin
       search_found: assert (found);
     end
   end

@@ -255,8 +255,19 @@ module rfib_lane #(
     .state_wdata   (state_wdata)
   );
 
+  // Checks start once the reset has been seen on two edges. Every flop
+  // powers up random, and the synchronized reset can read high on the first
+  // two edges, before it has acted.
+  logic [1:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       refresh_while_busy: assert (!(refresh_start && search_busy));
     end
   end

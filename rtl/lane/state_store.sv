@@ -36,6 +36,17 @@ module state_store (
   logic [3:0]  macro_read;
   logic [3:0]  macro_write;
 
+  // Checks start once the reset has been seen on two edges. Every flop
+  // powers up random, and the synchronized reset can read high on the first
+  // two edges, before it has acted.
+  logic [1:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   for (genvar m = 0; m < 4; m++) begin : g_macro
     localparam logic POL = 1'(m / 2);
     localparam logic ODD = 1'(m % 2);
@@ -54,7 +65,7 @@ module state_store (
     );
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen[1]) begin
         read_write_apart: assert (!(macro_read[m] && macro_write[m] && read_channel[7:1] == waddr));
       end
     end

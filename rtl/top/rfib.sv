@@ -259,9 +259,20 @@ module rfib (
     .out_beat  (result_beat)
   );
 
+  // Checks start once the reset has been seen on two edges. Every flop
+  // powers up random, and the synchronized reset can read high on the first
+  // two edges, before it has acted.
+  logic [1:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // The lanes keep their own valid, which must agree with the delayed one
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen[1]) begin
       assert (lane_out_valid == {4{result_valid}});
     end
   end

@@ -118,9 +118,20 @@ module spectrum_buffer (
     end
   end
 
+  // Checks start once the reset has been seen on two edges. Every flop
+  // powers up random, and the synchronized reset can read high on the first
+  // two edges, before it has acted.
+  logic [1:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // A buffer is never written and read in one cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       assert (!(write_valid && read_active && (write_select == read_select)));
     end
   end
