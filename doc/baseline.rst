@@ -473,8 +473,10 @@ next block can take them in the same order.
    one, and it must fail on the released RTL and in the gate simulation of
    the released netlist before any layout work starts.
 2. The smallest RTL change, in the block only. The diff against the
-   released RTL is kept as ``eco/rfib_lane_1_4.patch``. The base flow copies
-   ``rtl/lane`` and applies the patch in reverse (``make -C flow
+   released RTL is kept as ``eco/rfib_lane_1_4.patch``, and each later
+   change of the lane's RTL as a patch of its own (``eco/rfib_lane_1_5.patch``
+   changes only when the assertions start). The base flow copies ``rtl/lane``
+   and applies the patches in reverse, newest first (``make -C flow
    lane-base-rtl``), so ``make signoff`` rebuilds the released base layers
    byte for byte although ``rtl/`` holds the new function.
 3. Feasibility on the rebuilt base. We find the nets of the final netlist
@@ -504,12 +506,15 @@ next block can take them in the same order.
    clock_tree, pins, pin_order and outline, and ``files.synth`` names the
    changed RTL synthesized alone (``make -C flow lane-synth-rtl``), so that
    ``equiv`` proves the ECO against the new function. Its goals are no cell
-   added, removed, resized or moved, and the released setup slack.
-7. The parent's sign-off. The top is not built again. Its GDS is merged
-   again with the ECO'd lane (``make -C flow top-eco-gds``), and its
-   ``[frozen]`` table starts from the released top's DEF and keeps netlist,
-   placement, base_layers, clock_tree, pins, pin_order, outline and every
-   metal and via layer. It is signed off with the ECO'd lane's views.
+   added, removed, resized or moved. The released setup slack is a target
+   that the release record names if it is missed.
+7. The parent's sign-off. In release 1.4 the top was not built again. Its
+   GDS was merged again with the ECO'd lane (flow target ``top-eco-gds``),
+   and its ``[frozen]`` table started from the released top's DEF and kept
+   netlist, placement, base_layers, clock_tree, pins, pin_order, outline and
+   every metal and via layer (both at commit a27b460). When the parent's
+   RTL changes too, as in release 1.5, the parent is laid out again on the
+   ECO'd block's hand-off views and signed off like any new layout.
 
 Three things each cost a trial on 1.4. In the scratch copy the held nets
 are special nets, and the router enforces no corner-spacing rule against

@@ -34,7 +34,8 @@ change of zero mode in metal, was read by one more independent reviewer
 before its release runs (V1 to V5, here R57 to R61), and its trials gave
 R62 and R63. Release 1.5 mends two defects of the top's RTL (R64 and R65),
 and its change of the beat alignment and reset plan was read by another
-independent reviewer before its runs (V1 to V7, here R66 to R72).
+independent reviewer before its runs (V1 to V7, here R66 to R72). Its
+record run t7 gave R73.
 The table keeps each case, the fix that went into the specification, and the
 test or run that covers it. The status column says whether that test or run
 has been done on the current design.
@@ -1116,3 +1117,17 @@ has been done on the current design.
        phases are met, and the ring sweep was not seen to fail on a bad
        input
      - closed, with those limits
+   * - R73
+     - With ``reset_sync`` of two plain flops, the synchronized reset reads
+       random on the first two ``clk`` edges of a random start, and the
+       assertions that it alone guarded checked random states. Sign-off's
+       gate simulation failed from seed 2 and from all ones: at
+       ``rfib.sv:265`` in the lane's (top RTL, lane netlist) and at
+       ``hist_bank.sv:172`` in the top's (top netlist, lane RTL).
+     - high
+     - Each module with assertions holds them off until its reset has been
+       seen on two edges, in a register that starts at zero and that only
+       the assertions read. The lane's part is ``eco/rfib_lane_1_5.patch``,
+       which the lane's base flow takes out before the 1.4 patch.
+     - sign-off's ``gatesim`` at both levels in t7
+     - closed with t7

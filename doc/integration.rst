@@ -11,46 +11,43 @@ the east, and the register ring, the clocks, the resets and scan enter from
 the north. What the ports carry is in :doc:`interface`, and the function
 behind them in :doc:`specification`.
 
-The figures here come from release 1.3 (commit 82eb4ef,
-``runs/release_1_3.rst``), from its record run t6 unless a table names
-another run, and the lane's function and timing changes from release 1.4 (commit a27b460,
-clean run c6, ``runs/release_1_4.rst``, see "Release 1.4" below). Release 1.4 keeps both
-layouts of 1.3 and changes the lane in metal, so the placement, the clock
-tree, the pins and every figure of the top's own layout are still 1.3's.
-Both levels end in SIGNOFF PASS. The block is not signed off, because our
-own checks of pre-route wire capacitance and stage margins fail as they did
-in every release, and the setup slack of both levels is below its 1.3
-target (lane +28.3 ps against +38.4 ps, top +76.5 ps against +86.6 ps).
-These misses stand in ``signoff/pending`` and the design review (see
-:doc:`baseline`).
+The figures here come from release 1.5 (``runs/release_1_5.rst``), from
+its record run t7 unless a table names another run. Release 1.5 lays out
+the top again and keeps the lane of release 1.4, which is 1.3's lane with
+an ECO in metal, so the lane's own layout figures are those of record run
+t6 of 1.3 (``runs/release_1_3.rst``) and clean run c6 of 1.4
+(``runs/release_1_4.rst``). Both levels end in SIGNOFF PASS. The block is
+not signed off, because our own checks of pre-route wire capacitance and
+stage margins fail as they did in every release. These misses stand in
+``signoff/pending`` and the design review (see :doc:`baseline`).
 
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 changes zero mode. When the X or the Y sample of a channel lies
-beyond K, both lane outputs for that channel are zero, and each flag still
-marks its own sample (:doc:`specification`, Normalizer). The top already
-flags the channel when either flag is set, so a flagged channel is now
-blank in X+Y, in the spectrum mean and at the output. Clip mode, the ports,
-the budgets and the latency do not change.
+Release 1.5 mends two faults of the top. After an alignment error, a tlast
+that comes less than three cycles after the last accepted beat no longer
+ends the resynchronization, so the shortest restart loses no histogram
+increment (:doc:`specification`, Beat alignment). Each reset now reaches
+every flop of its domain on one clock edge, the third after the port falls
+(the fourth when the synchronizer resolves late), and the outputs clear on
+that edge (:doc:`interface`, Resets). For the chip this means that the
+filterbank must leave three cycles between the last beat it sent and the
+tlast that ends a resynchronization, that ``m_axis_tvalid`` and
+``ring_out_valid`` fall two edges later than in 1.4, and that a ring write
+whose frame ends in the two ``ring_clk`` edges before the ring domain
+enters reset is executed.
 
-The change is made in metal alone with five spare cells of the lane, on
-release 1.3's base layers. What the chip takes from 1.4:
+What the chip takes from 1.5:
 
-* a new lane GDS, lane netlist and lane Liberty at SS, TT and FF, written
-  from the ECO'd lane, and a new top GDS, which is 1.3's layout merged with
-  the new lane GDS;
-* the lane LEF of 1.3, unchanged. Every new wire of the ECO lies inside its
-  obstructions, which ``scripts/lef_cover_check.py`` checks on the GDS;
-* the top's netlist, LEF and placement of 1.3, unchanged, and top Liberty
-  written again on the new lane views;
-* spare lists in which the five spares that the ECO uses are marked
-  ``used:rfib_lane_1_4`` and are no longer free.
+* a new top GDS, netlist, LEF and Liberty, from a new layout of the top;
+* the lane's views of 1.4. The lane's layout is release 1.4's ECO'd lane,
+  rebuilt byte for byte, and its LEF is still the base lane's abstract of
+  1.3, which covers every shape of the ECO;
+* the lane's spare list of 1.4, with the five spares of its ECO marked
+  ``used:rfib_lane_1_4``, and a new spare list of the top.
 
-Release 1.3's views are superseded. A 1.3 lane GDS must not be merged with
-1.4's netlist or Liberty, since the lane's function differs. The lane's
-out_x, out_y and flag ports keep their timing within a few femtoseconds
-(``runs/release_1_4.rst``, Liberty).
+Release 1.4's views are superseded at the top. Release 1.4 changed zero
+mode in metal on the lane (``runs/release_1_4.rst``).
 
 Views
 =====
@@ -90,9 +87,11 @@ repository.
        orientation and use (see Spare cells and ECOs)
 
 The lane's LEF and Liberty are written by the flow's ``lane-views``. The
-top's flow reads the base lane's views (``build/lane/base_views/``, 1.3's
-file for file), and the top's sign-off reads the hand-off views of the
-ECO'd lane. The views of release 1.4 were written by clean run c6's ``make signoff`` at commit a27b460, from a clean tree, with the spare lists and scan orders among them (14 files for the lane, 13 for the top in ``MANIFEST.tsv``). The lane's views come from the ECO'd lane, except its LEF, which is the base lane's abstract of 1.3 (see "Release 1.4"), and the top's GDS is 1.3's layout merged with the ECO'd lane. The lane's
+top's flow and sign-off read the hand-off views of the ECO'd lane. The
+views of release 1.5 were written in record run t7 from clean trees, with
+the spare lists and scan orders among them (14 files for the lane at
+d62f041 and 13 for the top at dd9c6ea, in ``MANIFEST.tsv``). The lane's views come from the ECO'd lane, except its
+LEF, which is the base lane's abstract of 1.3. The lane's
 folder also holds ``rfib_lane.spef``, the same extraction as its three
 corner files.
 
