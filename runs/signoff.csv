@@ -1,19 +1,19 @@
 name,figure,value
 rfib,bench_latency_cycles,274
 rfib,bench_samples_per_cycle,8
-rfib,cell_area_um2,1934.37
+rfib,cell_area_um2,1957.15
 rfib,core_area_um2,157664
 rfib,die_area_um2,158054
-rfib,excepted_endpoints,2202
+rfib,excepted_endpoints,2198
 rfib,exceptions,19
-rfib,hold_slack_ns,0.012993
+rfib,hold_slack_ns,0.011813
 rfib,max_delays_ns,11
 rfib,period_ns,1
-rfib,power_mw,354.732
-rfib,setup_slack_ns,0.07642
-rfib,synth_cells,11352
-rfib,timed_endpoints,10037
-rfib,wire_length_um,159721
+rfib,power_mw,354.742
+rfib,setup_slack_ns,0.089618
+rfib,synth_cells,11367
+rfib,timed_endpoints,10043
+rfib,wire_length_um,158976
 rfib_lane,bench_latency_cycles,274
 rfib_lane,bench_samples_per_cycle,8
 rfib_lane,cell_area_um2,4440.28
