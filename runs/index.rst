@@ -449,3 +449,39 @@ stage did not produce the figure.
      - 0
      - 4,440
      - :doc:`release_1_4`
+   * - lane t7
+     - rfib_lane
+     - d62f041 for the layout, sign-off at dd9c6ea
+     - GDS of base and ECO'd lane, both byte for byte 1.4's; SIGNOFF PASS
+       (30 checks, ``--release``) after a first sign-off that failed
+       ``gatesim`` (R73)
+     - +28.5 (sign-off)
+     - 0
+     - +12.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,440
+     - :doc:`release_1_5`
+   * - top t7 first
+     - rfib
+     - 9d30fff
+     - stopped in detailed route; its synthesized netlist failed
+       ``gatesim`` (R73)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_5`
+   * - top t7
+     - rfib
+     - dd9c6ea
+     - GDS, SIGNOFF PASS (29 checks, ``--record``)
+     - +89.6 (sign-off)
+     - 0
+     - +11.8 (sign-off, FF)
+     - 0
+     - 0
+     - 1,957
+     - :doc:`release_1_5`
