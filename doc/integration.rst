@@ -376,8 +376,9 @@ each reset alone from each cycle of a status transfer. The
 four-state reset simulation (``make check-reset``) runs the RTL and the final
 netlists from power-up, once with both resets asserted as the clocks start
 and once with the ring reset asserted later, so that both are released in
-the same cycle, and finds no unknown control output in 4,000 core cycles (top c4
-with lane c4).
+the same cycle, and finds no unknown control output in 4,000 core cycles (top t7
+with lane t7). ``make check-reset`` also finds no flop with an asynchronous
+clear in the RTL or the final netlists (``scripts/async_flop_check.py``).
 
 Scan
 ====
@@ -531,30 +532,28 @@ The budgets are those of the specification (Timing budgets), set in
      - hold at FF
      - run
    * - ``rfib`` sign-off, func and shift
-     - +103.4, from the core's reset synchronizer (``u_core_reset/stable``)
-       to the enable of a clock gate in ``u_stream_out``
-     - +8.2, and +39.6 at SS (a scan hop in ``u_stream_in``, from
-       ``lane_data[117]`` to the SI pin of ``active_burst_mean[11]``)
-     - top c4
+     - +115.1, from ``u_stream_out/out_last`` to the ``SPECTRA`` counter
+       (``u_core_status/spectra[9]``)
+     - +11.8, a scan hop in ``u_stream_in`` (``scan_in[17]`` to the SI pin
+       of ``lane_data[87]``)
+     - top t7
    * - ``rfib`` sign-off, to output ports
-     - +69.0, from ``u_lane2/scan_out[3]`` to the port ``scan_out[11]``
+     - +89.6, from ``u_lane0/scan_out[3]`` to the port ``scan_out[3]``
        against its 500 ps output budget
      -
-     - top c4
+     - top t7
    * - flat timing of the top with its four lanes, func and shift
-     - +49.6, from a lane's bank 4 (``maint_return``) to its search
-       engine (``load_word[65]``)
-     - +8.2, and +39.6 at SS, on the same scan hop as the top's sign-off
-     - top c4 with lane c4
+     - +56.9
+     - +11.9
+     - top t7 with lane t7
    * - ``rfib_lane`` sign-off, func and shift
-     - +38.4, from ``rst_n`` to a bank's ``active_valid`` register against
-       the lane's 400 ps input budget
-     - +10.7, on a scan hop (``zero_1`` to the SI pin of
-       ``u_normalizer_x/scale_1[3]``)
-     - lane c4
+     - +28.5, from ``rst_n`` to a bank's reset flop against the lane's
+       400 ps input budget
+     - +12.9, on a scan hop
+     - lane t7, as c6
 
 A beat of ``s_axis`` leaves ``m_axis`` 274 cycles after it entered when its
-spectrum is sent back to back (testbench, all runs, and the top c4 sign-off
+spectrum is sent back to back (testbench, all runs, and the top t7 sign-off
 figure ``bench_latency_cycles``). The dedisperser's time stamps assume at
 most 280. Gaps inside a spectrum add their length, as :doc:`interface`
 describes.
