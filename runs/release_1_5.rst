@@ -165,7 +165,9 @@ Sign-off
        ``frozen`` not applicable), 62 minutes, 58 of them in ``drc``
    * - top, ``--release``
      - 70b760f
-     - not ended when this was written
+     - unfinished: 24 checks passed and none failed when the end of the
+       session stopped it, with routing, mutants, drc, levels, goals and
+       record still to run
 
 The lane's figures at dd9c6ea equal 1.4's (setup +28.5 ps, hold +12.9 ps,
 4,440.3 um2, 83.80 mW) except the synthesized reference, 26,419 cells
@@ -256,7 +258,8 @@ Not run or open
 ===============
 
 * No clean ``make signoff`` from one commit ran for 1.5 (see Runs).
-* The top's ``--release`` run: see the table above.
+* The top's ``--release`` run did not finish (see Sign-off). The top's
+  ``--record`` run at dd9c6ea is its whole sign-off.
 * The new resynchronization counter has no mutant in the draw, the bench
   sees only the zero-delay reset edges, and the status sweep meets 20 of
   the handshake's 60 ``clk`` phases.

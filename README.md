@@ -68,7 +68,7 @@ the top again with the mended RTL. The lane's `signoff run --release` at
 dd9c6ea gives SIGNOFF PASS (30 checks, lock and record applied, the lane
 with its `[frozen]` table, `equiv` against the lane RTL and goals of no
 cell added, removed, resized or moved). The top's sign-off with `--record`
-at dd9c6ea gives SIGNOFF PASS (29 checks, lock applied, its figures written to `runs/signoff.csv`). `signoff run --release` on the top at 70b760f, whose only change after dd9c6ea that sign-off reads is the top's rows in `runs/signoff.csv`, had not ended when this was written. Our own checks on t7's
+at dd9c6ea gives SIGNOFF PASS (29 checks, lock applied, its figures written to `runs/signoff.csv`). `signoff run --release` on the top at 70b760f, whose only change after dd9c6ea that sign-off reads is the top's rows in `runs/signoff.csv`, had not ended when this was written; by then 24 checks had passed and none had failed, with routing, mutants, drc, levels, goals and record still to run, and the end of the session stopped it. Our own checks on t7's
 layouts: the lane's base against 1.3's digests, the mutant proof, the floorplan and keep-out on the routed layouts, the four-state reset simulation, the check for asynchronous flops, scan shift, SLVT share, flat timing, clock tree, hold cells and spare cells pass. Pre-route wire capacitance and stage margins fail
 as in every release and stand in `signoff/pending`. The design is signed off
 only when those checks pass as well. No clean `make signoff` from one
@@ -90,7 +90,7 @@ fresh clone lists none, so no release is named by a tag here.
 | 1.2 | b72601e | c4 (runs/release_1_2.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels, 29 and 30 checks |
 | 1.3 | 82eb4ef | c5, whose layouts are t6's (runs/release_1_3.rst) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS at both levels on t6's build, 29 and 30 checks |
 | 1.4 | a27b460 | c6, base layers 1.3's, lane ECO in metal (runs/release_1_4.rst) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS at both levels on c6's layouts, 30 and 31 checks |
-| 1.5 | 70b760f, layouts at dd9c6ea | t7, the lane 1.4's byte for byte and the top laid out again (runs/release_1_5.rst) | SIGNOFF PASS, 30 checks (`--release` at dd9c6ea) | SIGNOFF PASS, 29 checks (`--record` at dd9c6ea) | lane SIGNOFF PASS at dd9c6ea; top not ended when this was written |
+| 1.5 | 70b760f, layouts at dd9c6ea | t7, the lane 1.4's byte for byte and the top laid out again (runs/release_1_5.rst) | SIGNOFF PASS, 30 checks (`--release` at dd9c6ea) | SIGNOFF PASS, 29 checks (`--record` at dd9c6ea) | lane SIGNOFF PASS at dd9c6ea; top unfinished: 24 checks passed, none failed, stopped with the session |
 
 ## Release 1.5
 
