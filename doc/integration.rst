@@ -31,8 +31,9 @@ increment (:doc:`specification`, Beat alignment). Each reset now reaches
 every flop of its domain on one clock edge, the third after the port falls
 (the fourth when the synchronizer resolves late), and the outputs clear on
 that edge (:doc:`interface`, Resets). For the chip this means that the
-filterbank must leave three cycles between the last beat it sent and the
-tlast that ends a resynchronization, that ``m_axis_tvalid`` and
+filterbank must leave three cycles between the last beat that the block
+accepted and the tlast that ends a resynchronization (:doc:`specification`,
+Beat alignment), that ``m_axis_tvalid`` and
 ``ring_out_valid`` fall two edges later than in 1.4, and that a ring write
 whose frame ends in the two ``ring_clk`` edges before the ring domain
 enters reset is executed.

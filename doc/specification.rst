@@ -500,8 +500,9 @@ that starts at least 100 ns after the frame's last byte enters ``ring_in``.
 Status. The core keeps a status bank with no reset. When no status transfer is
 in progress (request low and synchronized acknowledge low) it loads the bank
 from its counters and raises the request, and the ring captures the bank
-into its read-only registers in the same four-phase way. The status registers
-therefore lag the core by at most 100 ns.
+into its read-only registers in the same four-phase way. The lag of the
+status registers behind the core, and after a ring reset, is given once in
+:doc:`interface` (Registers).
 
 Resets
 ======
