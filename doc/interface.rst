@@ -248,10 +248,11 @@ last byte entering ``ring_in`` and takes effect at the next beat 0, so the
 first spectrum that starts 100 ns or more after the write uses it.
 ``EPOCH_LENGTH`` is read when a spectrum ends. The status registers follow
 the core with a lag of at most 100 ns. While ``rst_n`` is low they keep their
-last values until the core sends new ones; if ``ring_rst_n`` is released
-while ``rst_n`` is low, they read zero until then. A read whose byte 3 is taken
-within 150 ns of the release of ``ring_rst_n`` may show the values of up to
-100 ns before ``ring_rst_n`` fell.
+last values until the core sends new ones; if ``rst_n`` is low at the
+``ring_clk`` edge that takes the first byte after a release of ``ring_rst_n``,
+they can read zero until then. A read whose byte 3 is taken within 150 ns of
+the release of ``ring_rst_n`` may show the values of up to 100 ns before
+``ring_rst_n`` fell.
 
 A core counter moves at the second ``clk`` edge after the edge that samples
 the beat that moves it: the inconsistent beat for ``ALIGN_ERRORS``, and the
@@ -326,10 +327,11 @@ Resets
        ``ring_clk`` edge after ``ring_rst_n`` rises (the fourth when late).
        The read-write registers read back their reset values, and the core
        runs on those from the next beat 0 after they arrive, within 100 ns of
-       the release. Unless ``rst_n`` is low at the release, the read-only
-       registers never read the zeros of their reset: the ring captures the
-       core's values before any frame can read them, with the lag that
-       Registers gives. The output stream continues without a gap.
+       the release. Unless ``rst_n`` is low when the first byte after the
+       release is taken, the read-only registers never read the zeros of
+       their reset: the ring captures the core's values before any frame can
+       read them, with the lag that Registers gives. The output stream
+       continues without a gap.
 
 Both resets may be asserted together, in any order, and at any point of a
 transfer between the clocks.

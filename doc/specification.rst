@@ -528,8 +528,8 @@ it on that edge too.
        low, input ignored until the sweep is over and a ``s_axis_tlast`` has
        passed, histograms and state cleared by the sweep
      - ``CONFIG_VALID`` falls, so the ring sends the whole configuration
-       again. The status registers keep their last values until the core
-       sends new ones.
+       again. The status registers behave as :doc:`interface` (Registers)
+       gives.
    * - ``ring_rst_n``
      - registers return to their reset values, ``ring_out_valid`` low, the
        ring input is ignored
